@@ -1,0 +1,454 @@
+Lamprey-ECC interface specification
+===================================
+
+Lamprey-ECC sits between four DRAM channels and their memory controllers.
+It encodes every write with an RS(18,16) code, corrects every read, parks
+the raw contents of stripes that can't be corrected, and answers retries of
+writes that are still pending inside the block. This document gives what
+you see at every port and register of the top level ``lamprey_ecc`` and of
+the channel partition ``lamprey_channel``, fully enough to verify the block
+from it. The plan (``doc/plan.rst``) gives the floorplan, clocking and sizes.
+
+Terms
+-----
+
+============== ==============================================================
+Term           Meaning
+============== ==============================================================
+symbol         8 bits, an element of GF(2^8) with the primitive polynomial
+               x^8+x^4+x^3+x^2+1 (0x11D) and alpha = 0x02
+beat           one codeword: 18 symbols, one unit interval of the 18
+               sub-channels. Positions 0 to 15 carry data, 16 and 17 check.
+PHY word       288 bits on one ck_mem edge, two beats
+stripe         one DRAM burst (BL8): eight beats, four PHY words, 1,024 data
+               bits (128 bytes)
+host word      512 data bits, two PHY words; a stripe is two host words,
+               low word first
+stripe address 30-bit address of a stripe, in units of 128 bytes
+lane map       18 bits per channel, bit s set when sub-channel s is dead
+============== ==============================================================
+
+Data formats
+------------
+
+Sub-channel ``s`` carries bits ``[16s+15:16s]`` of a PHY word. Its low byte
+is symbol ``s`` of the first beat and its high byte is symbol ``s`` of the
+second beat. Symbol ``s`` of beat ``b`` is therefore PHY word bits
+``[16s+8b+7 : 16s+8b]``.
+
+The 256 data bits of a PHY word are ordered beat by beat. Bits
+``[128b+8s+7 : 128b+8s]`` of the data are symbol ``s`` (0 to 15) of beat
+``b``. Host word bits ``[255:0]`` are the data of the first PHY word of the
+pair and bits ``[511:256]`` that of the second. The four PHY words of a
+stripe carry host word 0 (the low word) in PHY words 0 and 1, and host word 1
+in PHY words 2 and 3.
+
+Code
+~~~~
+
+A beat ``c`` is a codeword when both syndromes are zero:
+
+* S0 = c0 + c1 + ... + c17
+* S1 = c0 + c1 alpha + c2 alpha^2 + ... + c17 alpha^17
+
+The encoder keeps the 16 data symbols and sets the check symbols so that both
+syndromes are zero. With P0 the sum of the data symbols and P1 the sum of
+``d_i alpha^i`` over the data::
+
+  c16 = (P1 + P0 alpha^17) / (alpha^16 + alpha^17)
+  c17 = P0 + c16
+
+Values for checking an implementation:
+
+========================== ==================
+Quantity                   Value
+========================== ==================
+alpha^8                    0x1D
+alpha^16                   0x4C
+alpha^17                   0x98
+1 / alpha                  0x8E
+checks of all-zero data    c16 = 0x00, c17 = 0x00
+checks of d0 = 1, rest 0   c16 = 0x0C, c17 = 0x0D
+checks of d_i = i+1        c16 = 0x36, c17 = 0x26
+checks of all 0xFF         c16 = 0x8E, c17 = 0x8E
+========================== ==================
+
+Decoding
+~~~~~~~~
+
+Each beat is decoded alone. The erased positions are the set bits of the
+channel's lane map in force when the read was accepted. With S0 and S1 the
+syndromes of the received beat and E the number of erased positions:
+
+===== ======================== =============================================
+E     Syndromes                Outcome
+===== ======================== =============================================
+any   S0 = 0 and S1 = 0        clean, data unchanged (E of 3 or more aside)
+0     S0 != 0, S1 != 0, and    corrected: symbol j gets S0 added
+      S1 / S0 = alpha^j with
+      j in 0 to 17
+0     any other                uncorrectable
+1     S1 = S0 alpha^k for the  corrected: symbol k gets S0 added
+      erased position k
+1     any other                uncorrectable
+2     any, erased k and l      corrected: e_l = (S1 + S0 alpha^k) /
+                               (alpha^k + alpha^l), e_k = S0 + e_l, both
+                               added (clean when both values are zero)
+3+    any                      uncorrectable
+===== ======================== =============================================
+
+An uncorrectable beat passes unchanged. A correction of a check symbol
+changes no data but still counts the beat as corrected.
+
+Clocks
+------
+
+========= ================================ ======== ==========================
+Clock     Source                           Period   Domain
+========= ================================ ======== ==========================
+ck_mem    top port ``ck_mem``              833 ps   PHY data, read and write
+                                                    pipelines, SRAM ports
+ck_half   top divider, ck_mem / 2          1666 ps  host ports, PHY command,
+                                                    configuration, tags
+ck_qtr    top divider, ck_mem / 4          3332 ps  RAS sideband
+ck_shift  top port ``ck_shift``            10 ns    scan shift only
+========= ================================ ======== ==========================
+
+A 2-bit counter clocked by ck_mem makes both divided clocks. Bit 0 toggles on
+every ck_mem edge and bit 1 toggles on the edges where bit 0 rises. ck_half
+is the inverted bit 0 and ck_qtr is bit 1, so every rising edge of ck_qtr is
+a rising edge of ck_half and of ck_mem. The counter has no reset.
+``div_sync`` (sampled on ck_mem) loads it with 0b11 on the next edge, so that
+the edge after that is a rising edge of ck_half and ck_qtr together. Your
+neighbours' dividers take the same ``div_sync``. Ports on ck_half and ck_qtr
+are timed to those clocks as seen at the block's edge.
+
+``half_phase`` is a partition input. At the output of its pin register it is
+1 exactly when the next ck_mem rising edge is also a ck_half rising edge.
+
+Crossings between ck_mem and ck_half are synchronous. Every ck_mem register
+that captures from ck_half, or that feeds a ck_half register, loads only at a
+ck_mem edge that is not a ck_half edge. That keeps data stable for a whole
+ck_mem cycle around each shared edge.
+
+Top-level ports
+---------------
+
+Ports ``phyN_*`` and ``mcN_*`` repeat for channels N = 0 to 3.
+
+============================ ===== ======== ===================================
+Port                         Dir   Clock    Meaning
+============================ ===== ======== ===================================
+``ck_mem``                   in    (clock)  1.2 GHz memory clock
+``ck_shift``                 in    (clock)  scan shift clock
+``div_sync``                 in    ck_mem   divider load, see Clocks
+``rst_mem_n``                in    async    ck_mem domain reset, active low
+``rst_half_n``               in    async    ck_half domain reset, active low
+``rst_qtr_n``                in    async    ck_qtr domain reset, active low
+``test_mode``                in    static   1 in scan modes
+``scan_en``                  in    static   scan shift enable
+``scan_in[15:0]``            in    ck_shift scan chain inputs
+``scan_out[15:0]``           out   ck_shift scan chain outputs
+``phyN_rd_data[287:0]``      in    ck_mem   PHY read data
+``phyN_rd_valid``            in    ck_mem   PHY read data valid
+``phyN_wr_data[287:0]``      out   ck_mem   PHY write data, encoded
+``phyN_wr_valid``            out   ck_mem   PHY write data valid
+``phyN_cmd_valid``           out   ck_half  PHY command valid
+``phyN_cmd_write``           out   ck_half  1 write, 0 read
+``phyN_cmd_addr[29:0]``      out   ck_half  stripe address
+``mcN_cmd_valid``            in    ck_half  command valid
+``mcN_cmd_ready``            out   ck_half  command ready
+``mcN_cmd_op[1:0]``          in    ck_half  0 READ, 1 WRITE, 2 RETRY, 3 CONFIG
+``mcN_cmd_addr[29:0]``       in    ck_half  stripe address
+``mcN_cmd_tag[7:0]``         in    ck_half  the controller's own tag
+``mcN_wr_valid``             in    ck_half  write data valid
+``mcN_wr_ready``             out   ck_half  write data ready
+``mcN_wr_data[511:0]``       in    ck_half  write data, one host word
+``mcN_rd_valid``             out   ck_half  read data valid
+``mcN_rd_data[511:0]``       out   ck_half  read data, one host word
+``mcN_rd_tag[7:0]``          out   ck_half  tag of the READ or RETRY
+``mcN_rd_status[1:0]``       out   ck_half  0 CLEAN, 1 CORRECTED, 2 POISON,
+                                            3 FORWARDED
+``mcN_rd_last``              out   ck_half  second host word of the stripe
+``ras_valid``                out   ck_qtr   sideband word valid
+``ras_ready``                in    ck_qtr   sideband word taken
+``ras_data[31:0]``           out   ck_qtr   sideband word
+============================ ===== ======== ===================================
+
+A transfer on a valid/ready pair happens at a rising edge of its clock where
+both are high. Every output is driven from a register.
+
+PHY interface
+-------------
+
+Commands
+~~~~~~~~
+
+The block presents one PHY command per stripe on ``phy_cmd_*`` for exactly
+one ck_half cycle. Commands are at least two ck_half cycles apart, which is
+the burst time of a stripe on the data bus. The PHY has no ready, and its
+sequencer applies the DRAM timing.
+
+Read data
+~~~~~~~~~
+
+The PHY returns the four PHY words of a read in four consecutive ck_mem
+cycles with ``phy_rd_valid`` high, in command order. The first word comes a
+fixed number of ck_mem cycles (the PHY read latency, between 8 and 24) after
+the ck_mem edge that launched the command. ``phy_rd_valid`` is never high for any other
+reason.
+
+Write data
+~~~~~~~~~~
+
+The first PHY word of a write is presented with ``phy_wr_valid`` high at the
+sixth ck_mem edge after the ck_mem edge that launched its write command, and
+the other three follow on the next three edges. Each PHY word carries two
+encoded beats.
+
+Memory controller interface
+---------------------------
+
+Commands
+~~~~~~~~
+
+Every command is for one stripe. A WRITE is followed on ``mc_wr`` by two host
+words, low first. A CONFIG is followed by one host word, its packet. READ
+and RETRY carry no data. The memory controller must keep these rules:
+
+* it sends write data in command order, no earlier than the cycle in which
+  the command is accepted;
+* it never waits for read data before it sends the data of an accepted
+  WRITE or CONFIG;
+* it reserves room for the read data of a READ or RETRY before it sends the
+  command, because ``mc_rd`` has no ready.
+
+``mc_cmd_ready`` is high only while every one of these has at least two free
+entries beyond a command held in the pin register:
+
+============================= ====================== =======
+Structure                     Entry taken by         Depth
+============================= ====================== =======
+command queue                 READ, WRITE, CONFIG    16
+pending-write tag table       WRITE                  PENDING_ENTRIES / 2
+retry queue                   RETRY                  4
+read record                   READ, RETRY, patrol    16
+============================= ====================== =======
+
+``mc_wr_ready`` is high only while the host word buffer (eight host words)
+has at least two free entries beyond a word held in the pin register. Both
+readies are low while either in-reset flag of the channel is high.
+
+Ordering
+~~~~~~~~
+
+Commands reach the PHY in acceptance order, with the exceptions below. A
+WRITE is pending from its acceptance until its PHY write command issues, and
+it issues only once both of its host words have arrived.
+
+================================== ===========================================
+Requests that meet                 Outcome
+================================== ===========================================
+READ A after WRITE A               the READ issues after the WRITE and returns
+                                   the written data from the DRAM
+RETRY A, WRITE A pending           hit on the newest pending WRITE A: the
+                                   stripe is answered from the pending-write
+                                   SRAM with status FORWARDED and no PHY
+                                   command
+RETRY A, no WRITE A pending        miss: issued to the DRAM as a read ahead of
+                                   queued READs and WRITEs
+RETRY A, WRITE A issued earlier,   miss. A tag stops matching once its PHY
+tag still held for a forward       write has issued, although it keeps its
+                                   SRAM entry for forwards in progress
+RETRY hit before the WRITE's data  the retry waits in the retry queue, outside
+                                   the command queue, and the queue goes on
+RETRY hit, data arrived            the forward starts only when all four SRAM
+                                   rows of the stripe have been written
+RETRY and queued CONFIG            a RETRY never passes a CONFIG accepted
+                                   before it
+two RETRYs                         answered in acceptance order
+CONFIG and reads                   a CONFIG takes effect only when every read
+                                   and retry accepted before it has finished;
+                                   later commands wait until its settings
+                                   have reached the channel
+read data order                    READs and RETRY misses return in issue
+                                   order; a forward can overtake them
+================================== ===========================================
+
+A RETRY hit takes one issue slot (two ck_half cycles) without a PHY command,
+so that a two-cycle gap opens on ``mc_rd``. The forwarded stripe waits in a
+one-stripe forward buffer until ``mc_rd`` is free for two consecutive
+cycles. A second hit waits while the buffer is full. A tag is freed once its
+PHY write has issued and no forward of it is outstanding.
+
+Read data
+~~~~~~~~~
+
+A stripe returns as two host words in consecutive ck_half cycles, low word
+first, with ``mc_rd_last`` high on the second. Stripes are never
+interleaved. ``mc_rd_tag`` repeats the command's ``mc_cmd_tag``.
+``mc_rd_status`` is given for each host word:
+
+======== ========= =========================================================
+Value    Name      Meaning
+======== ========= =========================================================
+0        CLEAN     every beat of the host word decoded with zero syndromes
+1        CORRECTED at least one beat corrected, none uncorrectable
+2        POISON    at least one beat uncorrectable; data passes unchanged
+3        FORWARDED answered from a pending write
+======== ========= =========================================================
+
+Without contention, the first PHY word of a host word reaches the host pins
+no more than 11 ck_mem cycles after it is sampled at the PHY pins.
+
+Configuration packets
+---------------------
+
+A CONFIG's host word is a packet for its own channel. Only bits [63:0] are
+read. The opcode is in bits [3:0]:
+
+====== =================== ===============================================
+Opcode Name                Fields
+====== =================== ===============================================
+0      barrier             none; only orders the commands around it
+1      set lane map        [49:32] lane map
+2      set scrub interval  [63:32] interval in ck_half cycles, 0 stops
+                           patrol reads
+3      dump park slot      [37:32] slot
+4      release park slot   [37:32] slot
+others ignored             none
+====== =================== ===============================================
+
+The lane maps and scrub intervals survive a reset of any single domain. They
+are cleared only while all three resets are asserted together.
+
+Scrubbing
+---------
+
+Each channel has a patrol address, 0 after the three resets together, which
+advances by one stripe after each patrol read and wraps. With a non-zero
+interval I, a patrol read is requested once I/2 ck_half cycles have passed
+since the last one, and takes an issue slot that has no command waiting. Once
+I cycles have passed it is forced, and takes the next issue slot after any
+waiting RETRY. A patrol read's data never appears on ``mc_rd``. It is decoded
+and parked like any other read, and its events carry kind 2.
+
+Parking
+-------
+
+Every stripe read from the DRAM (READ, RETRY miss or patrol) is written as
+it arrives into the channel's staging slot of the park store, one raw PHY
+word and its two per-beat uncorrectable flags per row. If any beat of the
+stripe is uncorrectable, the slot becomes busy and a new staging slot is
+chosen (the lowest free one). Otherwise the slot is written again by the
+next stripe. With no slot free, nothing is written and the event reports the
+stripe as not parked. A slot stays busy until a release packet frees it, or
+until its event is dropped. A dump reads the slot's four rows. Its reads take
+the SRAM ahead of the staging writes, and a stripe whose staging row was
+lost that way is reported as not parked.
+
+RAS sideband
+------------
+
+The sideband carries records of two or more 32-bit words. ``ras_data[31]``
+is 1 on the first word of each record and 0 on the rest. Bits [30:28] of the
+first word give the type, [27:26] the channel, and [25:22] the number of that
+channel's events dropped since its last record left (saturating at 15).
+
+===== ======= ================================================================
+Type  Name    Contents
+===== ======= ================================================================
+0     UNCORR  word 0: [21:20] kind (0 READ, 1 RETRY miss, 2 patrol),
+              [19:12] uncorrectable beat mask, [11] parked, [10:5] slot.
+              word 1: [29:0] stripe address
+1     CORR    word 1: [30:0] beats corrected since the channel's last CORR
+              record, saturating
+2     DUMP    word 0: [21] refused, [10:5] slot. Unless refused, 40 data
+              words follow, ten per row in row order, each with [30:29]
+              the row and [28:0] the next 29 bits of the row's 290 bits
+              {flags[1:0], check[31:0], data[255:0]}, low bits first
+===== ======= ================================================================
+
+The event queue holds eight records. A CORR record enters only when at least
+three entries are free and at most once every 64 ck_qtr cycles per channel.
+When an UNCORR record finds the queue full it is dropped, counted, and its
+park slot freed. A dump requested while another dump is in progress is
+answered with a refused DUMP record. Nothing behind the sideband ever stops a
+channel or a CONFIG packet. ``rst_qtr_n`` alone empties the queue into the
+dropped counts, frees the park slots of the records it empties, and restarts
+record framing.
+
+Resets
+------
+
+Each functional domain has an active-low reset port. The top synchronizes it
+with two ck flip-flops, then raises the domain's in-reset flag at once. On
+that flag every ready of the channels goes low, and the channels start no PHY
+command, SRAM copy or forward read. After a drain, long enough for every
+transfer already started to finish, the domain is cleared synchronously. It
+stays cleared while the port is low. The flag falls one cycle after the
+clear ends.
+
+========== ================================================ ==============
+Reset      Clears                                           Minimum length
+========== ================================================ ==============
+rst_mem_n  read and write pipelines, SRAM port logic,       64 ck_mem
+           park slot state
+rst_half_n command queue, tags, retry queue, read record,   32 ck_half
+           host word buffer, forward buffer, event pairing
+rst_qtr_n  sideband queue and framing                       8 ck_qtr
+all three  the above, plus lane maps, scrub intervals and   64 ck_mem
+           patrol addresses
+========== ================================================ ==============
+
+While ``half_in_reset`` is high, ``mc_rd_valid`` stays low and the read data
+of reads in flight is dropped. Their events are still reported.
+
+Partition interface
+-------------------
+
+Partition ports carry the top's names without the channel number. The
+partition adds these ports toward the top. Every one is registered at the
+partition's pin, except the clocks and test pins.
+
+============================= ===== ======== ===================================
+Port                          Dir   Clock    Meaning
+============================= ===== ======== ===================================
+``ck_mem``, ``ck_half``       in    (clock)  from the top's clock root
+``rst_mem_n``, ``rst_half_n`` in    own      synchronized domain clears
+``mem_in_reset``              in    ck_mem   ck_mem domain in-reset flag
+``half_in_reset``             in    ck_half  ck_half domain in-reset flag
+``half_phase``                in    ck_mem   see Clocks
+``pw_req_valid``              out   ck_mem   pending-write SRAM request
+``pw_req_write``              out   ck_mem   1 copy write, 0 forward read
+``pw_req_addr[5:0]``          out   ck_mem   row: {tag[3:0], host word, half}
+``pw_req_data[255:0]``        out   ck_mem   row data for a copy
+``pw_rd_valid``               in    ck_mem   forward read row returned
+``pw_rd_data[255:0]``         in    ck_mem   forward read row
+``park_valid``                out   ck_mem   raw PHY word of a read stripe
+``park_row[1:0]``             out   ck_mem   PHY word index in the stripe
+``park_data[287:0]``          out   ck_mem   raw PHY word as captured
+``park_flags[1:0]``           out   ck_mem   uncorrectable flag of each beat
+``ras_ev_valid``              out   ck_half  stripe with a corrected or
+                                             uncorrectable beat
+``ras_ev_fail``               out   ck_half  some beat uncorrectable
+``ras_ev_kind[1:0]``          out   ck_half  0 READ, 1 RETRY miss, 2 patrol
+``ras_ev_addr[29:0]``         out   ck_half  stripe address
+``ras_ev_beats[7:0]``         out   ck_half  uncorrectable beat mask
+``ras_ev_corr[3:0]``          out   ck_half  corrected beats in the stripe
+``scrub_req``                 in    ck_half  patrol read wanted
+``scrub_force``               in    ck_half  patrol read overdue
+``scrub_addr[29:0]``          in    ck_half  patrol stripe address
+``scrub_ack``                 out   ck_half  patrol read issued, one cycle
+``cfg_valid``                 out   ck_half  CONFIG packet, one cycle
+``cfg_data[63:0]``            out   ck_half  packet bits [63:0]
+``cfg_done``                  in    ck_half  packet applied, one cycle
+``cfg_lane_map[17:0]``        in    ck_half  the channel's lane map
+============================= ===== ======== ===================================
+
+The pending-write SRAM (64 rows of 256 bits) serves one request per ck_mem
+cycle in request order, so a forward read issued after a copy write sees its
+data. A forward read's row returns on ``pw_rd_*`` a fixed number of ck_mem
+cycles after the request. Park rows of one stripe arrive in four consecutive
+ck_mem cycles. ``cfg_done`` is asserted no earlier than the cycle in which
+``cfg_lane_map`` carries the new map at the partition's pins.
