@@ -7,7 +7,7 @@ the raw contents of stripes that can't be corrected, and answers retries of
 writes that are still pending inside the block. This document gives what
 you see at every port and register of the top level ``lamprey_ecc`` and of
 the channel partition ``lamprey_channel``, fully enough to verify the block
-from it. The plan (``doc/plan.rst``) gives the floorplan, clocking and sizes.
+from it. The floorplan, clocking and sizes are in the "Lamprey-ECC design plan".
 
 Terms
 -----

@@ -1,0 +1,247 @@
+Lamprey-ECC design review
+=========================
+
+The plan review was made before design work began, against the requirements.
+It worked concrete cases through the plan in ordinary traffic, at limits,
+errors and mode changes, and against the area, pin, timing and power budgets,
+and found DR-1 to DR-16. A second plan review found DR-17 to DR-21. Each fix below is part of the Lamprey-ECC
+interface specification or of the design plan.
+
+The last column names the testbench run (by its ``test=`` plusarg), the
+protocol models (``make model``, the message model and the pipeline model),
+or the run that shows the fix. A run marked planned has not been made yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 34 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A WRITE to X is accepted ahead of its data. A RETRY to X hits its tag
+       and returns what the pending-write entry held before, with status
+       FORWARDED. A tag freed when its PHY write issues can also be reused
+       while a forward is still reading its entry.
+     - Each tag has two data-arrived bits. A retry on a tag whose data is
+       incomplete waits outside the command queue, where it can't block the
+       writes that bring that data. A tag is freed only after its PHY write
+       has issued and no forward of it is outstanding. The memory controller
+       sends the data of accepted writes without waiting for reads.
+     - ``test=retry``, ``make model``
+   * - DR-2
+     - serious
+     - With one tag free, WRITEs in two consecutive cycles both see
+       ``mc_cmd_ready``, because ready is computed before the command in the
+       pin register is counted. READs queued behind a WRITE that waits for
+       data can fill the command queue without limit.
+     - ``mc_cmd_ready`` is high only while the command queue, tag table,
+       retry queue and read record each keep two free entries beyond the pin
+       register's command. ``mc_wr_ready`` follows the same rule for the
+       host word buffer.
+     - ``test=ordering``, ``test=random``
+   * - DR-3
+     - serious
+     - At full read rate ``mc_rd`` is busy in each ck_half cycle and has no
+       ready. The two host words of a forwarded retry collide with DRAM
+       data. At full write rate the copies take all cycles of the
+       single-port pending-write SRAM, and a forward read gets no slot.
+     - A RETRY hit takes one issue slot without a PHY command, which opens a
+       two-cycle gap on ``mc_rd``. The stripe waits for the gap in a
+       one-stripe forward buffer. The forward read takes the SRAM ahead of
+       the copies, with ``mc_wr_ready`` low while copies wait.
+     - ``test=retry``, ``test=workload``
+   * - DR-4
+     - serious
+     - With a second dead lane every stripe fails. One two-word event per
+       stripe is twice the sideband's rate, and the 64 park slots fill in
+       213 ns and are overwritten while their events or dumps wait. A
+       rst_qtr_n between the two words of an event misframes all later
+       words.
+     - A stripe is parked only into a free slot, and otherwise its event
+       reports it as not parked. ``ras_data[31]`` marks the first word of
+       each record. A saturating dropped-event count per channel leaves with
+       the next record. A dump requested during another is refused with
+       status. rst_qtr_n alone empties the queue into the counts. Nothing
+       behind the sideband stops a channel. DR-20 and DR-21 later changed
+       the slot rule and the event rate.
+     - ``test=ras``, ``test=reset_qtr``
+   * - DR-5
+     - serious
+     - WRITE W waits for data, a CONFIG marks lane 7, and RETRY A passes both
+       and is decoded with the old map. A map change also reaches reads
+       already in flight. rst_half_n alone clears the maps while the lanes
+       stay dead, and about 6% of double errors then pass as single ones.
+     - A RETRY never passes a CONFIG accepted before it. A CONFIG takes
+       effect once every earlier read has finished, and later commands wait
+       until its settings reach the channel. Lane maps and scrub intervals
+       are cleared only by all three resets together.
+     - ``test=config``, ``test=reset_half``
+   * - DR-6
+     - serious
+     - The divider counter powers up in any state. In half of all power-ups
+       ck_half is one ck_mem cycle off the neighbours' 600 MHz clock, and
+       every ck_half port has 83 ps instead of 833 ps. With ck_half from bit
+       0 and ck_qtr from bit 1, ck_qtr rises one ck_mem cycle after ck_half,
+       while timing assumes common edges.
+     - ``div_sync``, shared with the neighbours' dividers, loads the counter.
+       ck_half is the inverted bit 0 and ck_qtr is bit 1.
+     - ``test=clocks``, flat timing script (planned)
+   * - DR-7
+     - serious
+     - rst_half_n alone after READ A has issued: A's data returns after the
+       reset and is delivered to the next READ with good status. rst_mem_n
+       between the second and third PHY words frames the rest of the stripe
+       into the next one. rst_mem_n between a PHY write command and its data
+       leaves the DRAM write without data.
+     - The in-reset flag rises from the synchronizer, and readies and PHY
+       issue stop at once. The domain is cleared after each issued transfer
+       has finished, and each reset's minimum length covers that drain.
+     - ``test=reset_mem``, ``test=reset_half``, ``test=reset_all``
+   * - DR-8
+     - serious
+     - Moving ``PENDING_ENTRIES`` from 32 to 16 removes only 3,000 to 6,000
+       cells and only lowers the count, while placement adds about 20,000
+       port buffers plus clock trees and hold cells to the synthesized
+       count.
+     - Planned sizes are placed cells, predicted from the first synthesis
+       plus port buffers and the cells that the first placement adds. The
+       parameter only trims. A larger difference corrects the planned size,
+       and the design is not padded or cut.
+     - first synthesis and first placement records (planned)
+   * - DR-9
+     - minor
+     - ck_mem and ck_half split at the root, and 5% OCV applies to both
+       insertions. With up to 80 ps of crossing skew, hold fails at the fast
+       corner on about 1,500 crossing bits per channel.
+     - Every ck_mem register on a ck_half crossing loads only between
+       ck_half edges, and those paths carry a multicycle hold of one ck_mem
+       cycle with its reason and an assertion. The few other crossings get
+       hold cells, counted in the cell budget.
+     - ``test=clocks``, crossing-skew script and flat timing script
+       (planned)
+   * - DR-10
+     - minor
+     - The typical-only fakeram hold of 50 ps plus 8 ps of uncertainty is
+       more than the fast-corner clock-to-output of the scan flop in front of
+       the SRAM pin. The plan's reason for retiming was also wrong, because
+       the 200 um wire is about 100 ps, not a cycle.
+     - Each SRAM clock pin leads its input registers by 25 ps at the fast
+       corner, or the hold cells are counted. Retiming is kept to separate
+       the 240 ps derated access from the wire.
+     - flat timing script (planned)
+   * - DR-11
+     - minor
+     - A counter clocked from the raw ``ck_mem`` port is not on ck_shift in
+       shift mode. Behind the mux, the divided clocks pass one mux more than
+       a delay matched to clock-to-output alone.
+     - The counter is clocked from the ck_mem mux output, and the ck_mem
+       delay matches clock-to-output plus a second mux.
+     - crossing-skew script (planned)
+   * - DR-12
+     - minor
+     - The counter has no reset. It stays unknown in a four-state
+       simulation, and no divided clock leaves X.
+     - That simulation pulses ``div_sync`` before the resets end.
+     - four-state reset simulation (planned)
+   * - DR-13
+     - minor
+     - The plan's widths add to 608 um. A 290 um center slot is at 54%, and
+       no region gives the top its 52%.
+     - The outline is 618 x 140 um with a 300 um slot. The top's utilization
+       is its cell area plus SRAM area over the slot.
+     - floorplan check in CI (planned)
+   * - DR-14
+     - minor
+     - ``half_phase`` registered at the partition pin arrives one cycle late
+       and inverted. A registered ``scan_en`` would itself shift.
+     - Clock and test pins are not registered. The top drives
+       ``half_phase`` one cycle early, and its meaning is defined at the pin
+       register's output.
+     - ``test=clocks``, ``test=workload``
+   * - DR-15
+     - minor
+     - The plan counted 8 ck_mem cycles of read latency, leaving out the
+       wait for a ck_half edge, which makes it 9 on one phase.
+     - The latency is counted on both phases with that wait. The design
+       plan's count is 7 and 8 cycles, under the limit of 11.
+     - ``test=workload``, with an even and an odd PHY read latency
+   * - DR-16
+     - minor
+     - The requirements call one codeword a beat, and the plan called the
+       288-bit word a beat.
+     - A beat is one codeword, and the 288-bit word is a PHY word.
+     - the interface specification's terms, no test needed
+
+Second plan review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 34 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-17
+     - serious
+     - WRITE A (data 1) is pending when RETRY A hits it, and the forward
+       waits for its gap. WRITE A (data 2) is then accepted and both writes
+       issue. The second tag is freed and the first is kept for its forward.
+       A later RETRY A matches only the first tag and returns data 1 as
+       FORWARDED, although the DRAM already holds data 2.
+     - A tag stops matching once its PHY write has issued. It keeps its SRAM
+       entry until the forwards in progress have finished.
+     - ``test=retry``, ``make model``
+   * - DR-18
+     - serious
+     - RETRY A waits for WRITE A's data. The second host word sets the last
+       data-arrived bit and releases the retry, while that word is still on
+       its way into the SRAM as two rows. The forward read takes the port
+       first and returns an older row as FORWARDED. The fault depends on
+       cycle spacing, and a retry a few cycles later passes.
+     - A forward starts only when all four SRAM rows of its stripe have been
+       written. The data-arrived bits only release the WRITE.
+     - ``test=retry``, with the retry at each cycle offset from the last
+       data word, ``make model``
+   * - DR-19
+     - serious
+     - WRITEs W0 to W7 are accepted before any data. RETRY R1 hits W7 and
+       fills the only holding register, and RETRY R2 hits W6 and waits in the
+       command queue ahead of every WRITE. The host word buffer fills, W0
+       can't issue past R2, ``mc_wr_ready`` stays low, and the channel hangs.
+     - A RETRY that can't proceed waits in a four-entry retry queue outside
+       the command queue, and queued READs and WRITEs go on. The retry queue
+       is one of the structures in the ``mc_cmd_ready`` rule.
+     - ``test=ordering``, ``make model``
+   * - DR-20
+     - serious
+     - Stripe X is parked in slot 0 and its event leaves. The slot is then
+       free, and stripe Y is parked in it before the dump request for X
+       arrives. The dump returns Y's raw words as X's, although 63 other
+       slots may be free.
+     - A slot stays busy until a release packet frees it, with or without a
+       dump first, or until its event is dropped.
+     - ``test=ras``
+   * - DR-21
+     - serious
+     - With one dead lane in channel 0, nearly every stripe at full read rate
+       has corrected beats and sends an event every 3.33 ns, while the
+       sideband needs 6.66 ns per event. The queue stays full, an
+       uncorrectable event from channel 3 is only counted and its address
+       lost, and its park slot is never freed. After 64 of these, channel 3
+       parks nothing. Records emptied by rst_qtr_n leak their slots too.
+     - Corrected beats are summed per channel and sent as CORR records, at
+       most one per channel every 64 ck_qtr cycles and only while three queue
+       entries are free, which keeps room for UNCORR records. A dropped
+       UNCORR record frees its slot, and so does each record that rst_qtr_n
+       empties.
+     - ``test=ras``, ``test=reset_qtr``

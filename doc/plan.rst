@@ -1,0 +1,516 @@
+Lamprey-ECC design plan
+=======================
+
+Lamprey-ECC is built at two levels. The channel partition
+``lamprey_channel`` holds the read, write and command paths of one DRAM
+channel. It is hardened once and placed four times. The top level
+``lamprey_ecc`` places the four copies in a row, two on each side of a center
+slot that holds the 16 SRAMs and the units shared by the channels. What you
+see at the ports and registers of both levels is given in the Lamprey-ECC
+interface specification, and this plan does not repeat it.
+
+Figures marked as estimates rest on the first estimates of cell area. They
+are replaced by measured figures once synthesis and placement have run, and
+each is given with its formula so that you can redo it.
+
+Levels and sizes
+----------------
+
+========= ==================== ====================== ========================
+Level     Module               Instances              Planned placed cells
+========= ==================== ====================== ========================
+partition ``lamprey_channel``  ``u_channel0`` to      26,000 each (estimate)
+                               ``u_channel3``, west
+                               to east
+top       ``lamprey_ecc``      one                    12,000 of its own
+                                                      (estimate), plus 16 SRAMs
+========= ==================== ====================== ========================
+
+``u_channel2`` and ``u_channel3`` are mirrored about the vertical axis (MY),
+and the center-side pins of all four copies face the center slot.
+
+The top contains these units:
+
+================ ======= =======================================================
+Unit             Per     Contents
+================ ======= =======================================================
+``park_store``   channel two 256x128 SRAMs (raw data) and one 256x34 SRAM
+                         (check symbols and beat flags), 64 slots of four rows,
+                         slot allocation, retiming registers
+``pw_store``     channel one 64x256 SRAM, 32 entries of two rows, copy writes
+                         and forward reads, retiming registers
+``scrub_sched``  block   interval counter and patrol address of each channel
+``cfg_regs``     block   CONFIG packet decode, lane maps, scrub intervals, dump
+                         and release requests
+``ras_out``      block   event pairing, record queue, ck_half to ck_qtr
+                         crossing, sideband framing, dump readout
+``clock_root``   block   scan muxes, divider counter, matched delay,
+                         ``half_phase``
+``reset_sync``   domain  two-flop synchronizer, in-reset flag, drain counter,
+                         fan-out pipeline
+================ ======= =======================================================
+
+The planned sizes count placed cells. Placement adds a buffer at each
+switching port (about 2,700 per partition and 6,800 at the top), the clock
+trees and the hold cells. A synthesized count is therefore turned into a
+prediction before it is compared with the plan::
+
+  placed = synthesized + port buffers + clock tree cells + hold cells
+
+The last two terms come from the first placement. ``PENDING_ENTRIES``, the
+pending-write entries per channel (16 to 32, planned at 32), moves the
+prediction by about 3,000 to 6,000 cells and is used to trim an overshoot of
+that size. A larger difference is recorded as a corrected planned size. The
+design is not padded or cut to meet a size, and the 64x256 SRAM keeps its
+full size whatever the setting.
+
+Clocks
+------
+
+Clock root
+~~~~~~~~~~
+
+The block receives ``ck_mem`` and ``ck_shift``. Three scan muxes, selected by
+``test_mode``, form the root of the clock trees:
+
+=========== ============================ ====================================
+Mux         Input at test_mode 0 / 1     Drives
+=========== ============================ ====================================
+ck_mem mux  ``ck_mem`` / ``ck_shift``    the divider counter, and through the
+                                         matched delay the ck_mem tree
+ck_half mux counter bit 0, inverted /    the ck_half tree
+            ``ck_shift``
+ck_qtr mux  counter bit 1 / ``ck_shift`` the ck_qtr tree
+=========== ============================ ====================================
+
+The counter and its load by ``div_sync`` are described in the interface
+specification, section "Clocks". The counter is clocked from the ck_mem mux
+output, which puts it on ck_shift in shift mode like the other registers. The
+matched delay in the ck_mem branch copies what the divided branches pass
+after that mux: the counter flop's clock-to-output and a second scan mux of
+the same cell. The three trees therefore start together. Generated clocks are
+defined at the outputs of the ck_half and ck_qtr muxes, not at the
+counter's pins.
+
+The match is exact only at the corner for which the delay is sized. Whatever
+is left at the other corners shows in the crossing-skew report, which holds
+every crossing flop pair within the specification's 80 ps.
+
+The counter has no reset. A four-state simulation therefore pulses
+``div_sync`` before the resets end, or no divided clock leaves X.
+
+The partitions receive ck_mem and ck_half on their south edge. ck_qtr is used
+in the top only.
+
+Phase signal
+~~~~~~~~~~~~
+
+A ck_mem register in ``clock_root`` drives ``half_phase`` to all four
+partitions. It loads the counter's phase one cycle ahead, because the
+partition's pin register adds a cycle. At the output of that pin register
+``half_phase`` is 1 when the next ck_mem rising edge is also a ck_half rising
+edge. The top's own crossing registers use a local copy with the same
+meaning.
+
+Crossings
+~~~~~~~~~
+
+ck_mem and ck_half split at the root. Their insertions have no common path
+below it, and 5% OCV applies to both. With up to 80 ps between them at a
+crossing pair, a same-edge hold check fails at the fast corner on most
+crossing bits. Each partition has about 1,500 such bits (estimate), made up
+of read data towards the host port, host write data towards the encoder,
+pending-write copies and forwards, the lane map and the events. A buffer or
+two on each would add 1,500 to 3,000 cells per partition, and would lengthen
+the same paths at the slow corner.
+
+These crossings follow the rule of the interface specification, section
+"Clocks". Every ck_mem register that captures from ck_half, or that feeds a
+ck_half register, loads only at a ck_mem edge that is not a ck_half edge. Its
+load enable is decoded from ``half_phase``, through the register's clock gate
+where it has one. Data on a crossing therefore never changes at a shared
+edge, and the hold check that matters is one ck_mem cycle away from the one
+that the timer assumes. The func mode constraints move it with a multicycle
+hold of one ck_mem cycle:
+
+================== =============================== ============================
+Direction          Exception                       Reason
+================== =============================== ============================
+ck_half to ck_mem  ``set_multicycle_path -hold     the capture register ignores
+                   -end 1``                        the shared edge at which its
+                                                   data was launched
+ck_mem to ck_half  ``set_multicycle_path -hold     the launch register never
+                   -start 1``                      changes at a shared edge
+================== =============================== ============================
+
+Setup stays single-cycle at ck_mem. The exceptions name the crossing register
+banks, exist in the func mode only, and carry their reason in the SDC. The
+testbench asserts, at each crossing bank, that its load enable is low at each
+ck_mem edge that is also a ck_half edge.
+
+Hold cells are used instead on the following paths. They are counted in the
+placed-cell prediction of their level.
+
+=============================== ===============================================
+Path                            Reason
+=============================== ===============================================
+ck_half to ck_qtr and back, in  under 100 bits (estimate), one record entry
+``ras_out``, and the ck_qtr     and its handshake, too few to justify a
+in-reset flag                   second phase signal
+SRAM data, address and enable   only where the SRAM clock pin can't lead its
+inputs                          input registers by 25 ps at the fast corner
+=============================== ===============================================
+
+Resets
+------
+
+Each domain's reset port passes a two-flop synchronizer in ``reset_sync``.
+The in-reset flag rises straight from it, and reaches the partitions through
+the fan-out pipeline (the top's register and the partition's pin register).
+``reset_sync`` then counts a fixed drain in its own clock before it starts the
+clear. A fixed count is used instead of tracking transfers, because the
+tracking state lives in the domain being reset and can hold any value at
+power-up. The clear passes the same fan-out pipeline and stays on while the
+port is low. In shift mode ``test_mode`` holds the synchronized resets
+inactive.
+
+The drain is set by the longest transfer that can have started before the
+flag took effect. For rst_mem_n and rst_half_n that is a READ whose PHY
+command leaves in the last issue slot: it returns after the PHY read latency
+of at most 24 ck_mem cycles, its four PHY words take three more, and the last
+word then passes the read pipeline to the ck_half crossing register. A WRITE
+issued in the same slot ends earlier, six ck_mem edges to its first PHY word
+and three more to its last, 11 cycles in all. Each minimum length in the
+interface specification, section "Resets", is the sum of these parts with
+margin for fan-out stages that placement may add.
+
+=============================================== ========= ========== =========
+Part                                            rst_mem_n rst_half_n rst_qtr_n
+=============================================== ========= ========== =========
+synchronizer, plus one cycle for where the      3         3          3
+asynchronous edge falls
+fan-out pipeline                                2         2          1
+last PHY command still issued                   2         1
+PHY read latency, at most                       24        12
+burst, three more PHY words                     3         2
+read pipeline to the ck_half crossing register  5         3
+events to the top's event pairing                         2
+sideband word in flight                                              1
+clear                                           1         1          1
+sum                                             40        26         6
+specification's minimum length                  64        32         8
+unit                                            ck_mem    ck_half    ck_qtr
+=============================================== ========= ========== =========
+
+The ck_half column converts ck_mem parts by halving and rounding up. For
+rst_mem_n the last command is the one that the ck_half issue logic selects
+before it samples the flag, up to two ck_mem cycles after the flag arrives.
+For rst_half_n the events of the drained reads must reach the top before the
+event pairing in ``ras_out`` is cleared, because the interface specification
+still reports them. rst_qtr_n drains only the sideband word on the port, and
+empties the queue in the clear cycle itself.
+
+The lane maps, scrub intervals and patrol addresses are cleared when
+``cfg_regs`` sees all three clears at once. The longest of the three sums is
+rst_half_n at 26 ck_half (52 ck_mem), and bringing the other two clears into
+ck_half takes one ck_half cycle more, so all three together need 54 ck_mem
+against the specification's 64.
+
+Read latency
+------------
+
+The interface specification limits the read path to 11 ck_mem cycles from the
+PHY pins to the host pins. Counted in ck_mem edges after the first PHY word of
+a host word is sampled:
+
+================= ================================================ ==========
+Stage             Register                                         Edge
+================= ================================================ ==========
+capture           partition pin register on ``phy_rd_data``        0
+syndromes         S0 and S1 of both beats                          1
+solve             error position or erasure values, and the        2
+                  ``park_*`` pin registers
+correct           none, applied on the way into the pack register
+pack              host word, loaded at an edge that is not a       4 or 5
+                  ck_half edge
+crossing          first ck_half register                           5 or 6
+host pin register ``mc_rd_data`` pin register                      7 or 8
+================= ================================================ ==========
+
+The first PHY word of a host word waits in a hold register while the second
+is solved. A PHY command leaves at a ck_half edge, so the parity of the PHY
+read latency sets the phase. An odd latency gives 7 cycles and an even one 8.
+The worst case leaves three ck_mem cycles of room under the limit, enough for
+a correct register of its own if the correction misses timing. The workload
+run must cover both parities, and prints the largest latency that it sees.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a strip with the PHY ports on the south edge and the memory
+controller ports on the north. From west to east:
+
+================= ========== ===================================================
+Region            Width (um) Contents
+================= ========== ===================================================
+west band         5          RAS sideband output register and port buffers
+``u_channel0``    72
+channel           10         top repeaters for ``u_channel0``'s center-side
+                             signals
+``u_channel1``    72
+center slot       300        SRAMs, retiming registers, shared units
+``u_channel2``    72         mirrored
+channel           10         top repeaters for ``u_channel3``'s center-side
+                             signals
+``u_channel3``    72         mirrored
+east band         5          die edge margin, matching the west
+total             618
+================= ========== ===================================================
+
+The height is 140 um. Each partition is 130 um tall, between a 5 um north
+band for the memory controller port buffers and a 5 um south band for the PHY
+port buffers. A north band holds a partition's 1,080 port buffers at 22% of
+its 360 um2. The outline is 618 x 140 um, 4.4:1.
+
+Areas are sized for a starting utilization of 52%. The partition's figure is
+its cell area over its core. The top's figure is its cell area plus the SRAM
+area over the center slot, and the floorplan check reads that region.
+
+====================================== =============================== ===========
+Quantity                               Formula                         Value
+====================================== =============================== ===========
+partition cell area, A_p               first synthesis                 4,800 um2
+                                                                       (estimate)
+top cell area, A_t                     first synthesis                 2,900 um2
+                                                                       (estimate)
+SRAM area, A_s                         from the LEF sizes below        18,960 um2
+partition core                         A_p / 0.52                      9,231 um2
+partition width at 130 um              core / 130, rounded up          72 um
+center slot                            (A_t + A_s) / 0.52              42,039 um2
+center slot width at 140 um            slot / 140                      300 um
+height H                               solve (30 + 4 core / (H - 10)   138.2 um,
+                                       + slot / H) / H = 4.5, then     140 um
+                                       round up to 10 um
+utilization, partition                 A_p / (72 x 130)                51.3%
+utilization, center slot               (A_t + A_s) / (300 x 140)       52.0%
+====================================== =============================== ===========
+
+In the height formula, 30 um is the two end bands and the two channels. When
+synthesis gives real areas, redo the table in this order and let the width
+follow the strip's shape. The 10 um channels and 5 um bands stay fixed.
+Sizes are snapped to the placement site (0.054 x 0.270 um) last.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Each partition has three pin edges. The clock, reset, test and PHY pins are
+on the south edge, the memory controller pins on the north edge, and the
+center-side pins on the edge that faces the center slot (east for
+``u_channel0`` and ``u_channel1``).
+
+The north edge carries 1,080 pins: 42 of the command port, 514 of the write
+port and 524 of the read port. They alternate between M5 and M3 in bus order,
+which puts 540 on each layer, and no layer may be filled beyond 60% of its
+tracks. The pitches come from the ASAP7 technology LEF:
+
+======== ========== =================== ==================== ===============
+Layer    Pitch (um) Pins                Minimum edge (um)    Fill at 72 um
+======== ========== =================== ==================== ===============
+M3       0.036      540                 540 x 0.036 / 0.6    27%
+                                        = 32.4
+M5       0.048      540                 540 x 0.048 / 0.6    36%
+                                        = 43.2
+======== ========== =================== ==================== ===============
+
+M5 sets the minimum north edge at 43.2 um, which the 72 um partition meets
+with margin. Had the pins been shared in proportion to the tracks of each
+layer, the bound would be 37.0 um. If a later size makes an edge fuller than
+60%, the partition is made wider and shorter before anything else is tried.
+
+The center-side edge carries 977 pins, counted from the interface
+specification, section "Partition interface":
+
+=================== ====
+Group               Pins
+=================== ====
+``pw_*``            521
+``park_*``          293
+``ras_ev_*``        46
+``scrub_*``         33
+``cfg_*``           84
+total               977
+=================== ====
+
+These pins are on M4 (pitch 0.048 um), the highest horizontal layer of the
+partition. They need at least 977 x 0.048 / 0.6 = 78.2 um of the 130 um edge,
+and fill 36% of it. The ``pw_*`` pins take the north part of the edge and the
+``park_*`` pins the south part, level with the SRAM rows that they feed.
+
+The south edge carries 610 PHY pins and 41 clock, reset, phase and test pins,
+alternating on M5 and M3 like the north edge, and needs 26.1 um.
+
+Port budgets
+~~~~~~~~~~~~
+
+The specification's port budgets apply at the block's edge, and count from
+the mean clock arrival at the port registers. A partition's north and south
+edges lie 5 um from the block's edges, and the top puts no retiming register
+on these ports. The top takes a port buffer, under 10 um of wire, and an
+allowance for the difference between the two levels' mean clock arrivals,
+50 ps in all (estimate). The partition's constraints add that to the top's
+budget.
+
+================= ======== ============= ========= =============== ==============
+Interface         Clock    Top's budget  Top takes Partition's     Left for the
+                                                   delay           pin register
+================= ======== ============= ========= =============== ==============
+PHY read data     ck_mem   300 ps input  50 ps     350 ps input    458 ps
+PHY write data    ck_mem   300 ps output 50 ps     350 ps output   458 ps
+PHY command       ck_half  670 ps output 50 ps     720 ps output   896 ps
+MC command, write ck_half  750 ps        50 ps     800 ps          816 ps
+and read
+================= ======== ============= ========= =============== ==============
+
+The last column is the period, less the setup uncertainty (25 ps on ck_mem,
+50 ps on ck_half) and the partition's delay. It holds the path between the
+pin and its register, which is ample for a buffer and a flop.
+
+The center-side ports are not limited by the specification. The partition
+keeps 200 ps of a ck_mem cycle and 400 ps of a ck_half cycle for its pin
+register and buffer. The rest goes to the top (608 ps on ck_mem, 1,216 ps on
+ck_half), which carries the outer partitions' signals about 200 um over the
+inner partition on M6 and M7, repeated in the 10 um channels, to a retiming
+register at the center. That wire with its drivers is about 100 ps
+(estimate).
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+=================== ============= ========== ===== ============
+Macro               Size (um)     Area (um2) Count Total (um2)
+=================== ============= ========== ===== ============
+``fakeram_256x128`` 16.72 x 84.00 1,404.5    8     11,235.8
+``fakeram7_256x34`` 8.93 x 42.00  375.1      4     1,500.2
+``fakeram7_64x256`` 33.25 x 46.80 1,556.1    4     6,224.4
+total                                        16    18,960.5
+=================== ============= ========== ===== ============
+
+Every signal pin of these macros is on M4 at the west edge, and their
+obstructions stop at M4. The top can therefore route M5 to M7 across them. Mirrored
+pairs face a shared pin channel, which holds the retiming registers of both
+macros. A pin channel is as wide as those registers need at 52%::
+
+  channel width = registers x 0.3645 um2 / (0.52 x macro height)
+
+The register area is that of an SDFHx1 scan flop. Each macro has a register
+on each input and output pin. Where an SRAM clock pin can't lead its input
+registers (see below), the hold buffers on those inputs are placed in the same
+channel, which widens by their area at 52%.
+
+============================ ========== ========= ============= ==============
+Pair                         Registers  Height    Width needed  Width used
+============================ ========== ========= ============= ==============
+two 256x128                  532        84.0 um   4.4 um        6 um
+two 256x34                   156        42.0 um   2.6 um        4 um
+two 64x256                   1,040      46.8 um   15.6 um       16 um
+============================ ========== ========= ============= ==============
+
+The park SRAMs stand in a row along the south side of the center slot,
+grouped by channel in west-to-east order. The west half is placed as follows,
+and the east half repeats the same sequence for channels 2 and 3:
+
+=================== ======= =========== ============================ ==========
+Macro               Channel Orientation Contents                     Pins face
+=================== ======= =========== ============================ ==========
+``fakeram_256x128`` 0       MY          raw data bits 127:0          east
+``fakeram_256x128`` 0       R0          raw data bits 255:128        west
+``fakeram7_256x34`` 0       MY          check symbols, beat flags    east
+``fakeram7_256x34`` 1       R0          check symbols, beat flags    west
+``fakeram_256x128`` 1       MY          raw data bits 127:0          east
+``fakeram_256x128`` 1       R0          raw data bits 255:128        west
+=================== ======= =========== ============================ ==========
+
+A 10 um band is kept free between each inner partition and the first macro,
+where the partition's center-side pins and the repeated signals of the outer
+partition come in. Each half of the row is 100.7 um wide, which leaves 78.5 um
+at the middle of the south side for the spine: ``clock_root``,
+``reset_sync``, ``cfg_regs``, ``scrub_sched`` and the ck_half side of
+``ras_out``, above the clock entry. The park SRAMs of channel 0 lie at the
+west end. Channel 0's signals, which have already crossed ``u_channel1``,
+land within 60 um of the slot's edge, and channel 1's within about 110 um.
+Above each 256x34, which is half as tall as the row, the space holds the slot
+allocation logic of ``park_store``.
+
+The four pending-write SRAMs stand along the north side, two pairs facing a
+16 um pin channel each. Channels 0 (MY) and 1 (R0) take the west end and
+channels 2 (MY) and 3 (R0) the east end. Between the rows there is a 9.2 um
+horizontal routing gap (140 - 84 - 46.8).
+
+The fakeram views are typical only, and sign-off derates the paths through
+them by 10%. The retiming registers put the 240 ps access (derated) and the
+wire to the partition in separate cycles. The fakeram hold of 50 ps applies
+at the fast corner too. Each SRAM clock pin therefore leads its input
+registers by at least 25 ps there, or the hold cells are counted as described
+under Crossings.
+
+Power
+-----
+
+Each partition has a grid on M1 to M5: the cell rails on M1 and M2,
+horizontal stripes on M4 and vertical stripes on M5. The M5 stripes are the
+partition's supply pins. The top's mesh is on M8 and M9, fed from the bump
+positions on M9 that the sign-off configuration gives. Below the mesh the top
+has straps on M6 and M7 over the whole block, and on M5 outside the
+partitions. The M6 straps land on each partition's M5 pins, and the SRAMs'
+M4 supply stripes are strapped to the top's M5. The M5 stripe pitch starts at
+the platform's default of 5.4 um at both levels, and the pitches are set by
+the first static IR run.
+
+The specification's static IR-drop limit of 3% is shared between the levels,
+because their drops add. Sign-off measures it at the typical corner (0.70 V).
+
+================== ============= ===============
+Level              Share of 3%   Drop at 0.70 V
+================== ============= ===============
+partition          0.75%         5.25 mV
+top                2.25%         15.75 mV
+================== ============= ===============
+
+The SRAMs are modeled with the specification's fixed powers. Their 48.6 mA
+at 0.70 V is drawn from the center slot alone, and the mesh over the slot is
+sized for it first.
+
+=================== ============== ===== ============ =============
+Macro               Power per SRAM Count Total power  Current
+=================== ============== ===== ============ =============
+256x128             2.5 mW         8     20.0 mW      28.6 mA
+64x256              2.5 mW         4     10.0 mW      14.3 mA
+256x34              1.0 mW         4     4.0 mW       5.7 mA
+total                              16    34.0 mW      48.6 mA
+=================== ============== ===== ============ =============
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop (SDFH), swapped in after synthesis and
+stitched by the project's scan scripts. Each level has 16 chains, and each
+chain stays in one clock domain (ck_mem or ck_half in a partition, and ck_qtr
+too in the top). The chains are shared among the domains in proportion to
+their flip-flop counts, at least one each, and are balanced within a domain
+to one flip-flop. The split is set from the first synthesis.
+
+Chain k of the block enters at ``scan_in[k]``, passes the top's chain k and
+then chain k of ``u_channel0`` to ``u_channel3``, and leaves at
+``scan_out[k]``. A lockup latch in the top sits at each junction between two
+levels, because their trees can differ by more than a scan flop's
+clock-to-output in shift mode. No chain ends on the first stage of a
+synchronizer, to keep that stage's output loaded by the second stage alone.
+
+Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper. Each
+register bank wider than 32 bits that has a load enable is gated, with
+``scan_en`` on the gate's test enable to keep the clock running in shift
+mode. The crossing banks are gated like the rest, and their gate enable
+includes the phase condition of the crossing rule.
