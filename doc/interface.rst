@@ -120,7 +120,10 @@ is the inverted bit 0 and ck_qtr is bit 1, so every rising edge of ck_qtr is
 a rising edge of ck_half and of ck_mem. The counter has no reset.
 ``div_sync`` (sampled on ck_mem) loads it with 0b11 on the next edge, so that
 the edge after that is a rising edge of ck_half and ck_qtr together. Your
-neighbours' dividers take the same ``div_sync``. Ports on ck_half and ck_qtr
+neighbours' dividers take the same ``div_sync``. A pulse that finds the
+counter out of step moves the divided clocks' phase, so apply it only while
+all three resets are asserted. A pulse that finds the counter in step changes
+nothing and may come at any time. Ports on ck_half and ck_qtr
 are timed to those clocks as seen at the block's edge.
 
 ``half_phase`` is a partition input. At the output of its pin register it is
