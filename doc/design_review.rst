@@ -91,7 +91,10 @@ Plan review
        0 and ck_qtr from bit 1, ck_qtr rises one ck_mem cycle after ck_half,
        while timing assumes common edges.
      - ``div_sync``, shared with the neighbours' dividers, loads the counter.
-       ck_half is the inverted bit 0 and ck_qtr is bit 1.
+       The fix as first worded (ck_qtr as bit 1, with bit 1 toggling where
+       bit 0 rises) still put ck_qtr's rise on a falling edge of ck_half, so
+       the counter counts up and both divided clocks are inverted bits.
+       An assertion in ``clock_root`` checks every ck_qtr rise.
      - ``test=clocks``, flat timing script (planned)
    * - DR-7
      - serious

@@ -114,12 +114,12 @@ ck_qtr    top divider, ck_mem / 4          3332 ps  RAS sideband
 ck_shift  top port ``ck_shift``            10 ns    scan shift only
 ========= ================================ ======== ==========================
 
-A 2-bit counter clocked by ck_mem makes both divided clocks. Bit 0 toggles on
-every ck_mem edge and bit 1 toggles on the edges where bit 0 rises. ck_half
-is the inverted bit 0 and ck_qtr is bit 1, so every rising edge of ck_qtr is
-a rising edge of ck_half and of ck_mem. The counter has no reset.
-``div_sync`` (sampled on ck_mem) loads it with 0b11 on the next edge, so that
-the edge after that is a rising edge of ck_half and ck_qtr together. Your
+A 2-bit up-counter clocked by ck_mem makes both divided clocks. ck_half is
+the inverted bit 0 and ck_qtr the inverted bit 1. Bit 1 changes only where
+bit 0 falls, so every rising edge of ck_qtr is a rising edge of ck_half and of
+ck_mem. The counter has no reset. ``div_sync`` (sampled on ck_mem) loads it
+with 0b11, so that the next edge is a rising edge of ck_half and ck_qtr
+together. Your
 neighbours' dividers take the same ``div_sync``. A pulse that finds the
 counter out of step moves the divided clocks' phase, so apply it only while
 all three resets are asserted. A pulse that finds the counter in step changes
@@ -353,7 +353,7 @@ lost that way is reported as not parked.
 RAS sideband
 ------------
 
-The sideband carries records of two or more 32-bit words. ``ras_data[31]``
+The sideband carries records of 32-bit words. ``ras_data[31]``
 is 1 on the first word of each record and 0 on the rest. Bits [30:28] of the
 first word give the type, [27:26] the channel, and [25:22] the number of that
 channel's events dropped since its last record left (saturating at 15).
@@ -366,7 +366,8 @@ Type  Name    Contents
               word 1: [29:0] stripe address
 1     CORR    word 1: [30:0] beats corrected since the channel's last CORR
               record, saturating
-2     DUMP    word 0: [21] refused, [10:5] slot. Unless refused, 40 data
+2     DUMP    word 0: [21] refused, [10:5] slot. A refused record is this
+              word alone. Otherwise 40 data
               words follow, ten per row in row order, each with [30:29]
               the row and [28:0] the next 29 bits of the row's 290 bits
               {flags[1:0], check[31:0], data[255:0]}, low bits first

@@ -80,7 +80,8 @@ ck_mem mux  ``ck_mem`` / ``ck_shift``    the divider counter, and through the
                                          matched delay the ck_mem tree
 ck_half mux counter bit 0, inverted /    the ck_half tree
             ``ck_shift``
-ck_qtr mux  counter bit 1 / ``ck_shift`` the ck_qtr tree
+ck_qtr mux  counter bit 1, inverted /   the ck_qtr tree
+            ``ck_shift``
 =========== ============================ ====================================
 
 The counter and its load by ``div_sync`` are described in the interface

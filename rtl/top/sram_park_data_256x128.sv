@@ -1,0 +1,20 @@
+// Park data SRAM wrapper
+module sram_park_data_256x128 (
+  input  logic         clk,
+  input  logic         select,
+  input  logic         write,
+  input  logic [7:0]   addr,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_macro (
+    .rd_out(read_data),
+    .addr_in(addr),
+    .we_in(write),
+    .wd_in(write_data),
+    .clk(clk),
+    .ce_in(select)
+  );
+
+endmodule
