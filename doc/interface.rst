@@ -269,7 +269,11 @@ RETRY hit, data arrived            the forward starts only when all four SRAM
                                    rows of the stripe have been written
 RETRY and queued CONFIG            a RETRY never passes a CONFIG accepted
                                    before it
-two RETRYs                         answered in acceptance order
+two RETRYs                         the order is free. The oldest retry
+                                   that can proceed goes first, so a miss
+                                   never waits behind a hit whose data is
+                                   late; each returns the data as of its
+                                   own acceptance
 CONFIG and reads                   a CONFIG takes effect only when every read
                                    and retry accepted before it has finished;
                                    later commands wait until its settings
@@ -282,7 +286,8 @@ A RETRY hit takes one issue slot (two ck_half cycles) without a PHY command,
 so that a two-cycle gap opens on ``mc_rd``. The forwarded stripe waits in a
 one-stripe forward buffer until ``mc_rd`` is free for two consecutive
 cycles. A second hit waits while the buffer is full. A tag is freed once its
-PHY write has issued and no forward of it is outstanding.
+PHY write has issued, all four of its rows have been copied into the SRAM,
+and no forward of it is outstanding.
 
 Read data
 ~~~~~~~~~

@@ -279,8 +279,9 @@ Variant (``FAULT_...``)     Review        Runs                           Error
 The message model has no timing, so the DR-3 variants and the ready rule
 run in the pipeline model only. Two variants were also run on the
 pipeline model at its base size without a result, and are not part of
-``make model-faults``. ``FREE_BEFORE_COPY`` was cut off at 300 s without a
-counterexample, because there a copy lags its WRITE only while a forward
+``make model-faults``. ``FREE_BEFORE_COPY`` finished its state search
+(about 24.7 million states) without a counterexample, and its completion
+proof was cut off at 300 s. There a copy lags its WRITE only while a forward
 holds the SRAM port. ``RETRY_FIFO`` passed (2,662,423 states), because there
 a hit waits for its copies only a cycle or two after its data, and a later
 WRITE could only overtake the waiting miss while another forward holds the
