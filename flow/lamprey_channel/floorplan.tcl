@@ -1,0 +1,213 @@
+# Channel partition floorplan
+
+source flow/common/setup.tcl
+set build build/lamprey_channel
+set netlist $build/orfs/results/asap7/lamprey_channel/base/1_2_yosys.v
+
+# Read the synthesized netlist
+foreach lef $asap7_lefs {
+  read_lef $lef
+}
+read_verilog $netlist
+link_design lamprey_channel
+source $platform/setRC.tcl
+read_constraints constraints/lamprey_channel.func.sdc $build/reports/floorplan_check_setup.txt
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Sum the cell area with every flop at its scan twin's size
+set cell_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> edge drive suffix]} {
+    set master [$db findMaster SDF${edge}x${drive}_$suffix]
+    incr flops
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "floorplan: %d cells, %d flops, %.1f um2 with scan flops" [llength [$block getInsts]] $flops $cell_area]
+
+# Size the core for 52% utilization. The partition is 130 um tall, as the
+# strip's height gives it, so its width follows from the cell area. A margin
+# of four rows is left around the core for pin access.
+set site_width 0.054
+set row_height 0.270
+set margin 1.08
+set die_height 130.0
+set core_area [expr {$cell_area / 0.52}]
+set core_height [expr {floor(($die_height - 2 * $margin) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Insert well taps and end caps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L
+
+# Index the ports by bus
+set buses [dict create]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(.+)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+    dict lappend buses $bus $bit
+  } else {
+    dict set buses [$bterm getName] {}
+  }
+}
+
+# Expand bus and port names into pin names, low bit first
+proc pins {args} {
+  global buses
+  set names {}
+  foreach bus $args {
+    if {![dict exists $buses $bus]} {
+      error "floorplan: the netlist has no port $bus"
+    }
+    set bits [lsort -integer [dict get $buses $bus]]
+    if {![llength $bits]} {
+      lappend names $bus
+    }
+    foreach bit $bits {
+      lappend names "$bus\[$bit\]"
+    }
+  }
+  return $names
+}
+
+# Spread pins evenly over one stretch of an edge, cycling through the
+# layers and snapping each pin to a track of its own layer. Pins are 0.2 um
+# long and located by their centers. The stretch
+# fails if its pins would take more than 60% of the layers' tracks.
+set placed [dict create]
+proc place_edge_pins {names edge from to layers} {
+  global block dbu die_width die_height placed used
+  set tracks 0
+  foreach layer $layers {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set lines [expr {$edge eq "east" ? [$grid getGridY] : [$grid getGridX]}]
+    set origin($layer) [lindex $lines 0]
+    set pitch($layer) [expr {[lindex $lines 1] - [lindex $lines 0]}]
+    set tracks [expr {$tracks + int(($to - $from) * $dbu / $pitch($layer))}]
+  }
+  set fill [expr {double([llength $names]) / $tracks}]
+  if {$fill > 0.6} {
+    error [format "floorplan: %d pins on %s between %.2f and %.2f um fill %.0f%% of the tracks" \
+      [llength $names] $edge $from $to [expr {100 * $fill}]]
+  }
+
+  set step [expr {($to - $from) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
+    set along [expr {round((($from + ($index + 0.5) * $step) * $dbu - $origin($layer)) / $pitch($layer))}]
+    if {[info exists used($edge,$layer,$along)]} {
+      error "floorplan: $name and $used($edge,$layer,$along) meet on one $layer track"
+    }
+    set used($edge,$layer,$along) $name
+    set along [expr {($origin($layer) + $along * $pitch($layer)) / double($dbu)}]
+    switch $edge {
+      north {
+        place_pin -pin_name $name -layer $layer -location [list $along [expr {$die_height - 0.1}]] \
+          -pin_size [list $width 0.2] -force_to_die_boundary
+      }
+      south {
+        place_pin -pin_name $name -layer $layer -location [list $along 0.1] \
+          -pin_size [list $width 0.2] -force_to_die_boundary
+      }
+      east {
+        place_pin -pin_name $name -layer $layer -location [list [expr {$die_width - 0.1}] $along] \
+          -pin_size [list 0.2 $width] -force_to_die_boundary
+      }
+    }
+    dict set placed $name $edge
+    incr index
+  }
+  return $fill
+}
+
+# North and south edges are cut into 19 slots: the 18 sub-channels west to
+# east with the control slot between sub-channels 8 and 9. Host data bits sit
+# over the sub-channel of their symbol, so both edges line up with the
+# read and write data flow.
+set slot_width [expr {$core_width / 19}]
+set control_slot 9
+proc slot_span {position} {
+  global margin slot_width
+  return [list [expr {$margin + $position * $slot_width}] [expr {$margin + ($position + 1) * $slot_width}]]
+}
+proc sub_channel_span {sub_channel} {
+  return [slot_span [expr {$sub_channel < 9 ? $sub_channel : $sub_channel + 1}]]
+}
+set vertical_layers {M3 M5}
+
+# Place the PHY data by sub-channel on the south edge
+for {set sub_channel 0} {$sub_channel < 18} {incr sub_channel} {
+  set names {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set index [expr {16 * $sub_channel + $bit}]
+    lappend names "phy_rd_data\[$index\]" "phy_wr_data\[$index\]"
+  }
+  place_edge_pins $names south {*}[sub_channel_span $sub_channel] $vertical_layers
+}
+
+# Place the PHY command, clocks, resets and test pins in the south control slot
+set names [pins phy_cmd_addr phy_cmd_write phy_cmd_valid phy_rd_valid phy_wr_valid \
+  rst_mem_n mem_in_reset half_phase ck_mem ck_half rst_half_n half_in_reset \
+  scan_en test_mode scan_in scan_out]
+place_edge_pins $names south {*}[slot_span $control_slot] $vertical_layers
+
+# Place host data over the sub-channel of its symbol on the north edge
+for {set symbol 0} {$symbol < 16} {incr symbol} {
+  set names {}
+  for {set quarter 0} {$quarter < 4} {incr quarter} {
+    for {set bit 0} {$bit < 8} {incr bit} {
+      set index [expr {128 * $quarter + 8 * $symbol + $bit}]
+      lappend names "mc_wr_data\[$index\]" "mc_rd_data\[$index\]"
+    }
+  }
+  place_edge_pins $names north {*}[sub_channel_span $symbol] $vertical_layers
+}
+
+# Place the memory controller's command and handshakes in the north control slot
+set names [pins mc_cmd_valid mc_cmd_ready mc_cmd_op mc_cmd_addr mc_cmd_tag \
+  mc_wr_valid mc_wr_ready mc_rd_valid mc_rd_tag mc_rd_status mc_rd_last]
+place_edge_pins $names north {*}[slot_span $control_slot] $vertical_layers
+
+# Place the center-side ports on the east edge, park data nearest the read
+# capture in the south and pending-write data nearest the host in the north
+set names [pins park_valid park_row park_flags park_data \
+  ras_ev_valid ras_ev_fail ras_ev_kind ras_ev_addr ras_ev_beats ras_ev_corr \
+  scrub_req scrub_force scrub_addr scrub_ack \
+  cfg_valid cfg_data cfg_done cfg_lane_map \
+  pw_rd_valid pw_rd_data pw_req_valid pw_req_write pw_req_addr pw_req_data]
+place_edge_pins $names east $margin [expr {$margin + $core_height}] {M4}
+
+# Require a place for every port
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {![dict exists $placed [$bterm getName]]} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "floorplan: no side is planned for [llength $unplaced] ports: [lrange $unplaced 0 20]"
+}
+
+# Report the edges
+set report [open $build/reports/floorplan.txt w]
+puts $report [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts $report [format "cell area %.1f um2 with scan flops, utilization %.1f%%" $cell_area [expr {100 * $cell_area / ($core_width * $core_height)}]]
+foreach edge {north south east} {
+  puts $report "$edge pins [llength [dict keys [dict filter $placed value $edge]]]"
+}
+close $report
+puts [exec cat $build/reports/floorplan.txt]
+
+write_db $build/floorplan.odb

@@ -1,0 +1,151 @@
+# Lamprey-ECC channel partition
+include = "signoff/lamprey_channel.limits.toml"
+design = "designs/lamprey_channel.json"
+
+[files]
+synth = "build/lamprey_channel/orfs/results/asap7/lamprey_channel/base/1_2_yosys.v"
+odb = "build/lamprey_channel/final.odb"
+gds = "build/lamprey_channel/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lamprey_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lamprey_channel.shift.sdc"]
+
+# Port budgets, derived from the top's as the Lamprey-ECC design plan sets out under Port budgets
+[[timing.port]]
+name = "phy_rd_*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "phy_wr_*"
+modes = ["func"]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "phy_cmd_*"
+modes = ["func"]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "mc_*"
+modes = ["func"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.800]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Center-side ports, resets, flags and scan: the partition keeps 200 ps of
+# ck_mem and 400 ps of ck_half
+[[timing.port]]
+name = "pw_*"
+modes = ["func"]
+input_ns = [0.0, 0.608]
+output_ns = [0.0, 0.608]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "park_*"
+modes = ["func"]
+output_ns = [0.0, 0.608]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "ras_ev_*"
+modes = ["func"]
+output_ns = [0.0, 1.216]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scrub_*"
+modes = ["func"]
+input_ns = [0.0, 1.216]
+output_ns = [0.0, 1.216]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 1.216]
+output_ns = [0.0, 1.216]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_mem_n"
+modes = ["func"]
+input_ns = [0.0, 0.608]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "mem_in_reset"
+modes = ["func"]
+input_ns = [0.0, 0.608]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "half_phase"
+modes = ["func"]
+input_ns = [0.0, 0.608]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_half_n"
+modes = ["func"]
+input_ns = [0.0, 1.216]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "half_in_reset"
+modes = ["func"]
+input_ns = [0.0, 1.216]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.608]
+output_ns = [0.0, 0.608]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "ck_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Shift mode: the tester's 3000 ps at the top plus 1000 ps for the top's chain wiring
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Scan flops and chains are added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis, so only the layout has them"
