@@ -30,13 +30,14 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d cells, %d flops, %.1f um2 with scan flops" [llength [$block getInsts]] $flops $cell_area]
 
-# Size the core for 52% utilization. The partition is 130 um tall, as the
-# strip's height gives it, so its width follows from the cell area. A margin
-# of four rows is left around the core for pin access.
+# Size the core for 52% utilization. The partition is 162 um tall, the height
+# at which the block's strip comes out at 4.5:1 with the first synthesis's
+# areas, so its width follows from the cell area. A margin of four rows is
+# left around the core for pin access.
 set site_width 0.054
 set row_height 0.270
 set margin 1.08
-set die_height 130.0
+set die_height 162.0
 set core_area [expr {$cell_area / 0.52}]
 set core_height [expr {floor(($die_height - 2 * $margin) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
@@ -45,6 +46,11 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
+
+# Put M5 tracks on the M3 offset. A copy mirrored about the vertical axis
+# keeps both pin layers on the top's tracks only when their offsets are equal.
+odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+make_tracks M5 -x_offset 0.009 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
 
 # Insert well taps and end caps
 tapcell -distance 25 \

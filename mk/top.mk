@@ -1,0 +1,50 @@
+# Top level from synthesis through placement
+
+TOP_BUILD := build/lamprey_ecc
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/lamprey_ecc/base
+TOP_THREADS := 4
+TOP_RTL := $(wildcard rtl/common/*.sv rtl/channel/*.sv rtl/top/*.sv)
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so its
+# own list is repeated here.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# The partition's views at the top come from its placed database, or from a
+# later one given on the command line
+TOP_PARTITION_DB ?= build/lamprey_channel/placed.odb
+
+TOP_OPENROAD = FLOW_THREADS=$(TOP_THREADS) openroad -no_init -exit -threads $(TOP_THREADS)
+
+.PHONY: top-synth top-abstract top-floorplan top-pdn top-scan top-place top
+
+top-synth: $(TOP_RESULTS)/1_2_yosys.v
+top-abstract: $(TOP_BUILD)/lamprey_channel.lef
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-pdn: $(TOP_BUILD)/pdn.odb
+top-scan: $(TOP_BUILD)/scan.odb
+top-place: $(TOP_BUILD)/placed.odb
+top: top-place
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) flow/lamprey_ecc/config.mk constraints/lamprey_ecc.func.sdc
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lamprey_ecc/config.mk \
+	  CORNER=WC NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(CURDIR)/$@
+
+$(TOP_BUILD)/lamprey_channel.lef $(TOP_BUILD)/lamprey_channel.lib &: $(TOP_PARTITION_DB) flow/lamprey_ecc/abstract.tcl \
+  constraints/lamprey_channel.func.sdc
+	mkdir -p $(TOP_BUILD)/logs
+	PARTITION_DB=$(TOP_PARTITION_DB) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/abstract.log flow/lamprey_ecc/abstract.tcl
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/lamprey_channel.lef flow/lamprey_ecc/floorplan.tcl \
+  flow/lamprey_ecc/setup.tcl
+	mkdir -p $(TOP_BUILD)/logs
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/floorplan.log flow/lamprey_ecc/floorplan.tcl
+
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/lamprey_ecc/pdn.tcl flow/lamprey_ecc/setup.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/pdn.log flow/lamprey_ecc/pdn.tcl
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pdn.odb flow/lamprey_ecc/scan_swap.tcl flow/lamprey_ecc/setup.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/scan_swap.log flow/lamprey_ecc/scan_swap.tcl
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/scan.odb flow/lamprey_ecc/place.tcl flow/lamprey_ecc/setup.tcl \
+  constraints/lamprey_ecc.func.sdc
+	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/place.log flow/lamprey_ecc/place.tcl
