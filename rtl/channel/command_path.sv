@@ -2,7 +2,7 @@
 module command_path
   import lamprey_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 32
+  parameter int PENDING_ENTRIES = 16
 ) (
   input  logic                   ck_half,
   input  logic                   rst_half_n,

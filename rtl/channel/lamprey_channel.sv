@@ -2,7 +2,7 @@
 module lamprey_channel
   import lamprey_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 32
+  parameter int PENDING_ENTRIES = 16
 ) (
   input  logic                   ck_mem,
   input  logic                   ck_half,
