@@ -204,9 +204,10 @@ reason.
 Write data
 ~~~~~~~~~~
 
-The first PHY word of a write is presented with ``phy_wr_valid`` high at the
-sixth ck_mem edge after the ck_mem edge that launched its write command, and
-the other three follow on the next three edges. Each PHY word carries two
+The first PHY word of a write is launched, with ``phy_wr_valid`` high, by
+the sixth ck_mem edge after the ck_mem edge that launched its write command,
+so the PHY samples it at the seventh. The other three follow on the next
+three edges. Each PHY word carries two
 encoded beats.
 
 Memory controller interface
@@ -460,4 +461,8 @@ cycle in request order, so a forward read issued after a copy write sees its
 data. A forward read's row returns on ``pw_rd_*`` a fixed number of ck_mem
 cycles after the request. Park rows of one stripe arrive in four consecutive
 ck_mem cycles. ``cfg_done`` is asserted no earlier than the cycle in which
-``cfg_lane_map`` carries the new map at the partition's pins.
+``cfg_lane_map`` carries the new map at the partition's pins. After each
+``scrub_ack`` the partition ignores ``scrub_req`` and ``scrub_force`` for six
+ck_half cycles, which covers the round trip through the top's registers. While
+a patrol read is overdue, the partition holds one more read record entry back
+from ``mc_cmd_ready``, so that a stream of READs can't keep the patrol out.

@@ -7,6 +7,17 @@ synth = "build/lamprey_channel/orfs/results/asap7/lamprey_channel/base/1_2_yosys
 odb = "build/lamprey_channel/final.odb"
 gds = "build/lamprey_channel/final.gds"
 
+# The partition is tested where it stands, in the top's bench, which needs the top's SRAMs
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lamprey_channel.func.sdc"]

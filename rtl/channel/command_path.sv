@@ -267,11 +267,11 @@ module command_path
     else reads_reserved <= reads_reserved + {4'b0000, pin_reads} - {4'b0000, head_read_go} - {4'b0000, retry_go};
   end
 
-  // Register the scrub request; one seen within two cycles of an ack is the old one
+  // Register the scrub request; one seen within six cycles of an ack is the old one
   logic scrub_req_pin;
   logic scrub_force_pin;
   logic [ADDR_BITS-1:0] scrub_addr_pin;
-  logic [1:0] scrub_holdoff;
+  logic [2:0] scrub_holdoff;
   logic patrol_go;
 
   always_ff @(posedge ck_half) begin
@@ -290,8 +290,8 @@ module command_path
 
   always_ff @(posedge ck_half) begin
     if (!rst_half_n) scrub_holdoff <= '0;
-    else if (patrol_go) scrub_holdoff <= 2'd2;
-    else if (scrub_holdoff != 2'd0) scrub_holdoff <= scrub_holdoff - 2'd1;
+    else if (patrol_go) scrub_holdoff <= 3'd6;
+    else if (scrub_holdoff != 3'd0) scrub_holdoff <= scrub_holdoff - 3'd1;
   end
 
   // Issue one stripe command per two ck_half cycles, in priority order
@@ -316,7 +316,7 @@ module command_path
   assign retry_miss_go = retry_go && !picked_hit;
 
   assign head_config = head_valid && head_op == OP_CONFIG;
-  assign patrol_allowed = scrub_req_pin && scrub_holdoff == 2'd0 && !head_config
+  assign patrol_allowed = scrub_req_pin && scrub_holdoff == 3'd0 && !head_config
                           && record_free >= 6'd3 + {5'b00000, pin_reads};
   assign forced_patrol_go = slot_open && !gap_slot && !retry_any && scrub_force_pin && patrol_allowed;
 
@@ -398,14 +398,20 @@ module command_path
     if (head_write_go) launch_index <= consume_index;
   end
 
-  // Raise ready only with two free entries in every table beyond the pin register's command
+  // Raise ready only with two free entries in every table beyond the pin register's command.
+  // An overdue patrol read holds one more record entry back, so that a stream of
+  // READs can't keep it out.
   logic ready_next;
+  logic patrol_due;
+
+  assign patrol_due = scrub_force_pin && scrub_holdoff == 3'd0;
 
   assign ready_next = !in_reset
                       && 5'd16 - queue_count >= 5'd2 + {4'b0000, pin_valid && !pin_retry}
                       && tags_free >= 5'd2 + {4'b0000, pin_write}
                       && 3'd4 - retry_count >= 3'd2 + {2'b00, pin_retry}
-                      && record_free >= 6'd2 + {5'b00000, pin_reads} + {5'b00000, patrol_go};
+                      && record_free >= 6'd2 + {5'b00000, pin_reads} + {5'b00000, patrol_go}
+                                         + {5'b00000, patrol_due};
 
   always_ff @(posedge ck_half) begin
     if (!rst_half_n) mc_cmd_ready <= 1'b0;

@@ -1,0 +1,42 @@
+// Clock gate cell models
+
+// Latch ENA or SE while CLK is low and pass CLK while the latch is set.
+// Yosys's read_liberty leaves the kit's clock gates out, so their
+// behaviour is written here for every drive and Vt.
+`define ICG_CELL(name) \
+module name (output GCLK, input ENA, input SE, input CLK); \
+  reg enabled; \
+  always @* if (!CLK) enabled = ENA | SE; \
+  assign GCLK = CLK & enabled; \
+endmodule
+
+`ICG_CELL(ICGx1_ASAP7_75t_L)
+`ICG_CELL(ICGx1_ASAP7_75t_R)
+`ICG_CELL(ICGx1_ASAP7_75t_SL)
+`ICG_CELL(ICGx2_ASAP7_75t_L)
+`ICG_CELL(ICGx2_ASAP7_75t_R)
+`ICG_CELL(ICGx2_ASAP7_75t_SL)
+`ICG_CELL(ICGx2p67DC_ASAP7_75t_L)
+`ICG_CELL(ICGx2p67DC_ASAP7_75t_R)
+`ICG_CELL(ICGx2p67DC_ASAP7_75t_SL)
+`ICG_CELL(ICGx3_ASAP7_75t_L)
+`ICG_CELL(ICGx3_ASAP7_75t_R)
+`ICG_CELL(ICGx3_ASAP7_75t_SL)
+`ICG_CELL(ICGx4_ASAP7_75t_L)
+`ICG_CELL(ICGx4_ASAP7_75t_R)
+`ICG_CELL(ICGx4_ASAP7_75t_SL)
+`ICG_CELL(ICGx4DC_ASAP7_75t_L)
+`ICG_CELL(ICGx4DC_ASAP7_75t_R)
+`ICG_CELL(ICGx4DC_ASAP7_75t_SL)
+`ICG_CELL(ICGx5_ASAP7_75t_L)
+`ICG_CELL(ICGx5_ASAP7_75t_R)
+`ICG_CELL(ICGx5_ASAP7_75t_SL)
+`ICG_CELL(ICGx5p33DC_ASAP7_75t_L)
+`ICG_CELL(ICGx5p33DC_ASAP7_75t_R)
+`ICG_CELL(ICGx5p33DC_ASAP7_75t_SL)
+`ICG_CELL(ICGx6p67DC_ASAP7_75t_L)
+`ICG_CELL(ICGx6p67DC_ASAP7_75t_R)
+`ICG_CELL(ICGx6p67DC_ASAP7_75t_SL)
+`ICG_CELL(ICGx8DC_ASAP7_75t_L)
+`ICG_CELL(ICGx8DC_ASAP7_75t_R)
+`ICG_CELL(ICGx8DC_ASAP7_75t_SL)
