@@ -4,9 +4,9 @@ CI_BUILD := build/ci
 CI_THREADS := 4
 CI_LEVELS := lamprey_channel lamprey_ecc
 
-# Function checks on every landing. Mutants join the list once the bench
-# passes at both levels: make ci CI_FUNCTION_CHECKS=lock,design,bench,mutants
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# Function checks on every landing, mutants included now that the bench
+# passes at both levels
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 CI_OPENROAD = FLOW_THREADS=$(CI_THREADS) openroad -no_init -exit -threads $(CI_THREADS)
 CI_PYTHON = openroad -python -no_init -exit -threads $(CI_THREADS)
