@@ -21,6 +21,10 @@ module lamprey_tb;
 
   localparam int WINDOW_CYCLES = 1024;
 
+  // ck_mem cycles that a forced patrol read may take beyond its interval: the acknowledge, the top's counter
+  // and request registers, the partition's pin register and one issue slot
+  localparam int PATROL_SLACK_CYCLES = 40;
+
   // Clocks, resets and test pins
   logic ck_mem = 1'b0;
   logic ck_shift = 1'b0;
@@ -629,6 +633,8 @@ module lamprey_tb;
   // Retries: hits, misses, full structures and forwarding races
   task automatic test_retry();
     int first_id [4];
+    command written_first [4];
+    command retried_last [4];
     set_latencies(16, 9, 12, 21);
     power_up();
 
@@ -687,6 +693,27 @@ module lamprey_tb;
     foreach (envs[channel]) check_depth(channel, first_id[channel], 4, "retry queue");
     release_all();
     drain("full retry queue");
+
+    // The last of four queued hits waits behind three whose data is held, while its own WRITE gets its data and
+    // issues. It was a hit when accepted, so it must still be forwarded.
+    $display("retry: a queued hit whose WRITE issues while it waits");
+    foreach (envs[channel]) begin
+      written_first[channel] = envs[channel].write(30'h5380, random_stripe(), 10);
+      for (int index = 1; index < 4; index++) void'(envs[channel].write(30'h5380 + 30'(index), random_stripe(), 0, 1));
+      for (int index = 1; index < 4; index++) void'(envs[channel].retry(30'h5380 + 30'(index)));
+      retried_last[channel] = envs[channel].retry(30'h5380);
+    end
+    foreach (envs[channel]) begin
+      for (int waited = 0; waited < 400 && written_first[channel].issue_edge < 0; waited++) edges(1);
+      if (written_first[channel].issue_edge < 0) fail($sformatf("channel %0d never issued WRITE 5380", channel));
+      else if (written_first[channel].issue_edge < retried_last[channel].accept_edge)
+        fail($sformatf("channel %0d issued WRITE 5380 before its RETRY was accepted, so the case was not run", channel));
+    end
+    half_cycles(16);
+    release_all();
+    drain("hit that outlives its WRITE's issue");
+    foreach (envs[channel])
+      if (retried_last[channel].served != null) fail($sformatf("channel %0d sent the waiting hit on 5380 to the DRAM", channel));
 
     $display("retry: back-to-back READs into a full read record");
     foreach (envs[channel]) for (int index = 0; index < 40; index++) void'(envs[channel].read(30'h5400 + 30'(index)));
@@ -839,6 +866,8 @@ module lamprey_tb;
   // Lane maps, patrol reads and configuration ordering
   task automatic test_config();
     int patrols;
+    command first_read;
+    command last_read;
     set_latencies(8, 12, 17, 22);
     power_up();
 
@@ -917,8 +946,38 @@ module lamprey_tb;
     if (envs[2].patrol_count != patrols) fail("patrol reads went on after the interval was set to 0");
     if (patrols < 10) fail($sformatf("channel 2 issued only %0d patrol reads", patrols));
     else $display("channel 2 issued %0d patrol reads, longest gap %0d ck_mem", patrols, envs[2].longest_patrol_gap);
-    if (envs[2].longest_patrol_gap > 2 * 64 + 40) fail($sformatf("patrol read %0d ck_mem after the last one, interval 64 ck_half",
-                                                                 envs[2].longest_patrol_gap));
+    if (envs[2].longest_patrol_gap > 2 * 64 + PATROL_SLACK_CYCLES)
+      fail($sformatf("patrol read %0d ck_mem after the last one, interval 64 ck_half", envs[2].longest_patrol_gap));
+
+    // Back-to-back READs leave no issue slot empty, so only the forced patrol read gets in, at least once in
+    // every interval plus the slack
+    $display("config: forced patrol reads under a stream of READs");
+    void'(envs[0].configure(4'd2, 32'd40));
+    drain("patrol start");
+    edges(120);
+    first_read = envs[0].read(30'h7300);
+    for (int index = 1; index < 160; index++) last_read = envs[0].read(30'h7300 + 30'(index));
+    for (int waited = 0; waited < 2000 && first_read.served == null; waited++) edges(1);
+    patrols = envs[0].patrol_count;
+    envs[0].longest_patrol_gap = 0;
+    for (int waited = 0; waited < 2000 && last_read.served == null; waited++) edges(1);
+    if (first_read.served == null || last_read.served == null) begin
+      fail("channel 0 never issued the READ stream");
+    end else begin
+      int span;
+      int least;
+      span = last_read.served.launch_edge - first_read.served.launch_edge;
+      least = span / (2 * 40 + PATROL_SLACK_CYCLES);
+      patrols = envs[0].patrol_count - patrols;
+      $display("channel 0 issued %0d patrol reads in %0d ck_mem of READs, longest gap %0d ck_mem", patrols, span,
+               envs[0].longest_patrol_gap);
+      if (patrols < least) fail($sformatf("channel 0 issued %0d patrol reads in %0d ck_mem of READs, interval 40 ck_half", patrols, span));
+      if (envs[0].longest_patrol_gap > 2 * 40 + PATROL_SLACK_CYCLES)
+        fail($sformatf("forced patrol read %0d ck_mem after the last one, interval 40 ck_half", envs[0].longest_patrol_gap));
+    end
+    drain("reads with forced patrols");
+    void'(envs[0].configure(4'd2, 32'd0));
+    drain("patrol stop");
     settle_sideband();
     foreach (envs[channel]) envs[channel].check_sideband(0, 0);
     if (envs[2].uncorrectable_records == 0) fail("the failing patrol stripe gave no UNCORR record");
@@ -1078,6 +1137,32 @@ module lamprey_tb;
       release_slots(channel, 0);
     end
     drain("release after paced failures");
+
+    // Eight records can't fill the queue of eight, so none may be dropped, however the channels meet
+    $display("ras: back-to-back failures on every channel at once");
+    for (int turn = 0; turn < 8; turn++) begin
+      foreach (envs[channel]) begin
+        envs[channel].clear_sideband();
+        for (int index = 0; index < 2; index++) begin
+          command item;
+          logic [29:0] address;
+          address = 30'h8B00 + 30'(16 * turn + 4 * channel + index);
+          inject(channel, address, 6);
+          item = envs[channel].read(address);
+          if (index == 0) item.delay_before = (turn * (channel + 1)) % 4;
+        end
+      end
+      drain("simultaneous failures");
+      settle_sideband();
+      foreach (envs[channel]) begin
+        envs[channel].check_sideband(1, 1);
+        if (envs[channel].failures_next != 2 || envs[channel].failures_skipped != 0 || envs[channel].dropped_reported != 0)
+          fail($sformatf("channel %0d reported %0d of 2 failures and %0d drops with the queue never full", channel,
+                         envs[channel].failures_next - envs[channel].failures_skipped, envs[channel].dropped_reported));
+        release_slots(channel, 0);
+      end
+      drain("release after simultaneous failures");
+    end
 
     $display("ras: dropped events free their park slots");
     ras_exact_slots = 0;

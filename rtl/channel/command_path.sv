@@ -391,10 +391,12 @@ module command_path
   end
 
   always_ff @(posedge ck_half) begin
-    if (phy_issue) begin
-      phy_cmd_write <= head_write_go;
-      phy_cmd_addr <= head_write_go ? head_addr : record_addr;
-    end
+    if (!rst_half_n) phy_cmd_write <= 1'b0;
+    else if (phy_issue) phy_cmd_write <= head_write_go;
+  end
+
+  always_ff @(posedge ck_half) begin
+    if (phy_issue) phy_cmd_addr <= head_write_go ? head_addr : record_addr;
     if (head_write_go) launch_index <= consume_index;
   end
 

@@ -69,7 +69,8 @@ module ras_port (
   );
 
   always_ff @(posedge out_clock) begin
-    ras_data <= next_data;
+    if (!clear_n || in_reset) ras_data <= '0;
+    else if (skid_valid || push) ras_data <= next_data;
     ras_last <= skid_valid ? skid_last : word_last;
   end
 
