@@ -301,7 +301,8 @@ set_io_pin_constraint -region left:[expr {$die_height / 2 - 15}]-[expr {$die_hei
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
 # Fence the clock root right above the clock entry, so that the trees start
-# at the middle of the strip
+# at the middle of the strip. The partitions' half_phase registers stay out,
+# so that each can stand near its own partition.
 set root_x0 [expr {$spine_center - 6.0}]
 set root_y0 $core_y0
 set region [odb::dbRegion_create $block clock_root]
@@ -310,7 +311,8 @@ odb::dbBox_create $region [ord::microns_to_dbu $root_x0] [ord::microns_to_dbu $r
   [ord::microns_to_dbu [expr {$root_x0 + 12.0}]] [ord::microns_to_dbu [expr {$root_y0 + 6.0}]]
 set group [odb::dbGroup_create $region clock_root]
 foreach inst [$block getInsts] {
-  if {[string match u_clock_root.* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match u_clock_root.* $name] && ![string match u_clock_root.channel_half_phase* $name]} {
     $group addInst $inst
   }
 }

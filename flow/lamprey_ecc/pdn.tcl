@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Line the mesh up with the bumps
 # The sign-off configuration puts the VDD bumps over x = 12.5 + 50k um and
-# the VSS bumps over x = 37.5 + 50k um, in rows at y = 20, 70 and 120 um, so
+# the VSS bumps over x = 37.5 + 50k um, in rows at y = 35, 85 and 135 um, so
 # each net's M9 straps run under its bump columns. M8 alternates the nets
 # every 12.5 um, with VDD straps on the bump rows. Offsets count from the
 # core's corner to the first strap's center.
@@ -21,7 +21,7 @@ set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set mesh_width 1.6
 set m9_offset [expr {12.5 - $core_x0}]
-set m8_offset [expr {7.5 - $core_y0}]
+set m8_offset [expr {10.0 - $core_y0}]
 
 # Draw the rails and core straps
 # M5 stops at the partitions, whose own M5 carries their supply pins, so
@@ -33,7 +33,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {5.4 - 0.544}] -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {12.5 - $mesh_width}] -pitch 25.0 \
-  -offset $m8_offset -starts_with GROUND
+  -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {25.0 - $mesh_width}] -pitch 50.0 \
   -offset $m9_offset -starts_with POWER
 

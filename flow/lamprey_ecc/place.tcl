@@ -34,7 +34,11 @@ global_placement -density 0.60 -timing_driven
 estimate_parasitics -placement
 repair_design
 
-# Legalize
+# Legalize, then repair the long nets that legalizing has pushed past the
+# slew limit and legalize their new buffers
+detailed_placement
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

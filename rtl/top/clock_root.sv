@@ -78,9 +78,12 @@ module clock_root (
   // Flag the ck_mem cycles that end on a ck_half rising edge
   assign mem_phase = !mirror_half_level;
 
-  // Drive half_phase one cycle early for the partitions' pin registers
-  always_ff @(posedge mem_clock) begin
-    channel_half_phase <= {4{mirror_half_level_next}};
+  // Drive half_phase one cycle early for the partitions' pin registers, from
+  // one kept register per partition
+  for (genvar channel = 0; channel < 4; channel++) begin : gen_half_phase
+    always_ff @(posedge mem_clock) begin
+      channel_half_phase[channel] <= mirror_half_level_next;
+    end
   end
 
   // Sample the ck_qtr level between ck_half edges, then flag the ck_half

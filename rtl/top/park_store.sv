@@ -34,6 +34,15 @@ module park_store (
   logic [63:0]  free_mask;
   logic [5:0]   staging_slot;
   logic         staging_ok;
+  logic [63:0]  staging_mask;
+  logic [63:0]  search_free;
+  logic [7:0]   search_group;
+  logic [2:0]   group_pick;
+  logic         pick_ok;
+  logic [2:0]   pick_group;
+  logic [7:0]   pick_slots;
+  logic [5:0]   spare_slot;
+  logic         spare_ok;
   logic         stripe_fail;
   logic         stripe_lost;
   logic         row_written;
@@ -69,11 +78,12 @@ module park_store (
     slot_decode = valid ? (64'd1 << slot) : 64'd0;
   endfunction
 
-  function automatic logic [5:0] lowest_free(input logic [63:0] used);
-    lowest_free = 6'd0;
-    for (int slot = 63; slot >= 0; slot--) begin
-      if (!used[slot]) lowest_free = 6'(slot);
-    end
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    logic [3:0] half;
+    lowest_of_eight[2] = !(|bits[3:0]) && (|bits[7:4]);
+    half = lowest_of_eight[2] ? bits[7:4] : bits[3:0];
+    lowest_of_eight[1] = !(|half[1:0]) && (|half[3:2]);
+    lowest_of_eight[0] = lowest_of_eight[1] ? !half[2] && half[3] : !half[0] && half[1];
   endfunction
 
   // Register the park rows at the macros
@@ -201,14 +211,45 @@ module park_store (
     else busy <= busy_next;
   end
 
-  // Move staging to the lowest free slot after a park, or once one frees up
+  // Register the free slots other than staging, with a flag per group of
+  // eight
+  assign staging_mask = slot_decode(staging_ok, staging_slot);
+
+  always_ff @(posedge clk) begin
+    search_free <= ~busy & ~staging_mask;
+    for (int group = 0; group < 8; group++) begin
+      search_group[group] <= |(~busy[8 * group +: 8] & ~staging_mask[8 * group +: 8]);
+    end
+  end
+
+  // Pick the lowest free group and take its slots
+  assign group_pick = lowest_of_eight(search_group);
+
+  always_ff @(posedge clk) begin
+    pick_ok <= |search_group;
+    pick_group <= group_pick;
+    pick_slots <= search_free[8 * group_pick +: 8];
+  end
+
+  // Pick the lowest free slot in that group
+  always_ff @(posedge clk) begin
+    spare_ok <= pick_ok;
+    spare_slot <= {pick_group, lowest_of_eight(pick_slots)};
+  end
+
+  // Move staging to the spare slot after a park, or once one frees up. The
+  // spare is three cycles old, so a freed slot counts as free from the fourth
+  // cycle on. Parks are at least four cycles apart, because a stripe takes
+  // four rows, so every spare that is used was found after the last move of
+  // staging. The search needs no clear, since it refills from the cleared
+  // busy bits before a stripe can end.
   always_ff @(posedge clk) begin
     if (!clear_n) begin
       staging_ok <= 1'b1;
       staging_slot <= 6'd0;
     end else if (park_now || !staging_ok) begin
-      staging_ok <= !(&busy_next);
-      staging_slot <= lowest_free(busy_next);
+      staging_ok <= spare_ok;
+      staging_slot <= spare_slot;
     end
   end
 
@@ -236,8 +277,11 @@ module park_store (
     end
   end
 
-  // Check the crossing loads
+  // Check the crossing loads and that every spare in use is current
   assert property (@(posedge clk) !(mem_phase && cross_load));
+
+  assert property (@(posedge clk) disable iff (!clear_n)
+    !(park_now && spare_ok && (spare_slot == staging_slot || busy[spare_slot])));
 
   assert property (@(posedge clk) !(mem_phase && read_back));
 

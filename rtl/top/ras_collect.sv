@@ -54,6 +54,9 @@ module ras_collect
   logic [3:0][3:0]   corr_add;
 
   // Pairing of failing events with park results
+  logic [3:0]        result_push;
+  logic [3:0][5:0]   result_push_slot;
+  logic [3:0]        result_push_parked;
   logic [3:0]        pending_valid;
   logic [3:0]        pending_full;
   logic [3:0][39:0]  pending_head;
@@ -188,6 +191,16 @@ module ras_collect
       .head(pending_head[channel])
     );
 
+    // Register the park result on ck_half before the pairing. It comes from
+    // a ck_mem register across the slot and has half a ck_half cycle, too
+    // little for the wire and the grant logic together.
+    always_ff @(posedge clk) begin
+      if (!clear_n) result_push[channel] <= 1'b0;
+      else result_push[channel] <= report_valid[channel];
+      result_push_slot[channel] <= report_slot[channel];
+      result_push_parked[channel] <= report_parked[channel];
+    end
+
     // Queue park results until their event arrives
     assign result_valid[channel] = result_count[channel] != 3'd0;
     assign result_full[channel] = result_count[channel] == 3'd4;
@@ -200,14 +213,14 @@ module ras_collect
         result_read[channel] <= 2'd0;
         result_count[channel] <= 3'd0;
       end else begin
-        if (report_valid[channel]) result_write[channel] <= result_write[channel] + 2'd1;
+        if (result_push[channel]) result_write[channel] <= result_write[channel] + 2'd1;
         if (pair_pop[channel]) result_read[channel] <= result_read[channel] + 2'd1;
-        result_count[channel] <= result_count[channel] + 3'(report_valid[channel]) - 3'(pair_pop[channel]);
+        result_count[channel] <= result_count[channel] + 3'(result_push[channel]) - 3'(pair_pop[channel]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (report_valid[channel]) result_slot[channel][result_write[channel]] <= report_slot[channel];
+      if (result_push[channel]) result_slot[channel][result_write[channel]] <= result_push_slot[channel];
     end
 
     // Forget parked slots when the park store is cleared
@@ -215,8 +228,8 @@ module ras_collect
       for (int index = 0; index < 4; index++) begin
         if (park_cleared) begin
           result_parked[channel][index] <= 1'b0;
-        end else if (report_valid[channel] && result_write[channel] == 2'(index)) begin
-          result_parked[channel][index] <= report_parked[channel];
+        end else if (result_push[channel] && result_write[channel] == 2'(index)) begin
+          result_parked[channel][index] <= result_push_parked[channel];
         end
       end
     end
@@ -226,7 +239,7 @@ module ras_collect
     // Drop a paired record at once when either side would overflow
     assign force_drop[channel] = paired[channel]
                                  && ((pending_full[channel] && event_push[channel])
-                                     || (result_full[channel] && report_valid[channel]));
+                                     || (result_full[channel] && result_push[channel]));
 
     // Count corrected beats, saturating, and pace the CORR records
     assign corr_ready[channel] = corr_count[channel] != 31'd0 && corr_timer[channel] == 7'd127;
@@ -515,7 +528,7 @@ module ras_collect
       !(event_push[channel] && pending_full[channel] && !pair_pop[channel]));
 
     assert property (@(posedge clk) disable iff (!clear_n)
-      !(report_valid[channel] && result_full[channel] && !pair_pop[channel]));
+      !(result_push[channel] && result_full[channel] && !pair_pop[channel]));
   end
 
 endmodule

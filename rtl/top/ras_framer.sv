@@ -35,6 +35,7 @@ module ras_framer
   logic         single_word;
   logic         last_chunk;
   logic [289:0] row_bits;
+  logic         row_clock;
   logic [28:0]  chunk_bits;
   logic [31:0]  header_word;
   logic [31:0]  second_word;
@@ -66,8 +67,22 @@ module ras_framer
   assign second_word = head_type == TYPE_CORR ? {1'b0, head_payload[30:0]}
                                               : {2'b00, head_payload[29:0]};
 
-  // Cut the fetched row into 29-bit chunks, low bits first
-  assign row_bits = row_data[head_channel];
+  // Take the fetched row on ck_qtr as the fetch is acknowledged. The park
+  // store's row register is a ck_mem register across the slot, and reading
+  // it straight into the word register left only one ck_mem cycle for the
+  // wire and the chunk select together.
+  clock_gate u_row_gate (
+    .clk(clk),
+    .enable(fetch_acked),
+    .test_enable(scan_en),
+    .gated_clk(row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    row_bits <= row_data[head_channel];
+  end
+
+  // Cut the row into 29-bit chunks, low bits first
   assign chunk_bits = row_bits[29 * dump_chunk +: 29];
 
   assign single_word = head_type == TYPE_DUMP && head_flag;

@@ -44,12 +44,18 @@ module reset_sync #(
     clear_state <= request && drain_line[DRAIN_CYCLES-1];
   end
 
-  // Fan out one copy per destination
+  // Fan out one copy per destination. Each copy is a register of its own,
+  // which synthesis keeps, so that placement can stand it near its partition.
   always_ff @(posedge clk) begin
     flag_stage <= flag_state;
     clear_stage <= clear_state;
-    flag_copy <= {COPIES{flag_stage}};
-    clear_copy <= {COPIES{clear_stage}};
+  end
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : gen_copy
+    always_ff @(posedge clk) begin
+      flag_copy[copy] <= flag_stage;
+      clear_copy[copy] <= clear_stage;
+    end
   end
 
   // Hold every copy inactive in scan shift
