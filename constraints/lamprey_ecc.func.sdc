@@ -23,6 +23,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports ck_shift]
 
+# With 16 pending-write entries the partition uses 32 of the SRAM's 64 rows,
+# so it ties pw_req_addr[5] to 0 and its timing view has no arc on that pin.
+# State the constant, so that the top's address register bit is not taken as
+# unconstrained.
+set_case_analysis 0 [get_pins {u_channel0/pw_req_addr[5] u_channel1/pw_req_addr[5] u_channel2/pw_req_addr[5] u_channel3/pw_req_addr[5]}]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -45,3 +45,9 @@ set_output_delay {*}$shift_edge -min 0 $shift_outputs
 # still enter their synchronizers, so the same bound as in func is kept.
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_mem_n rst_half_n rst_qtr_n}]
 set_false_path -hold -from [get_ports {rst_mem_n rst_half_n rst_qtr_n}]
+
+# With 16 pending-write entries the partition uses 32 of the SRAM's 64 rows,
+# so it ties pw_req_addr[5] to 0 and its timing view has no arc on that pin.
+# State the constant, so that the top's address register bit is not taken as
+# unconstrained.
+set_case_analysis 0 [get_pins {u_channel0/pw_req_addr[5] u_channel1/pw_req_addr[5] u_channel2/pw_req_addr[5] u_channel3/pw_req_addr[5]}]

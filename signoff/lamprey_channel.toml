@@ -160,3 +160,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, so only the layout has them"
+
+# With 16 pending-write entries the partition uses 32 of the SRAM's 64 rows
+[[allow]]
+what = "constant_output"
+names = ["pw_req_addr[5]"]
+reason = "PENDING_ENTRIES = 16 stores 8 stripes in SRAM rows 0 to 31, so the top row address bit is always 0"
