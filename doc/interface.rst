@@ -414,6 +414,12 @@ all three  the above, plus lane maps, scrub intervals and   64 ck_mem
 While ``half_in_reset`` is high, ``mc_rd_valid`` stays low and the read data
 of reads in flight is dropped. Their events are still reported.
 
+``rst_mem_n`` frees every park slot. An UNCORR record still in the queue then
+reports its stripe as not parked. The two records whose words the sideband
+framer has already formed keep the slot they name, which a later stripe may
+reuse, so after ``rst_mem_n`` you must not dump a slot named by a record that
+was in flight across the reset.
+
 Partition interface
 -------------------
 

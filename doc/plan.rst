@@ -19,11 +19,12 @@ Levels and sizes
 ========= ==================== ====================== ========================
 Level     Module               Instances              Planned placed cells
 ========= ==================== ====================== ========================
-partition ``lamprey_channel``  ``u_channel0`` to      26,000 each (estimate)
-                               ``u_channel3``, west
+partition ``lamprey_channel``  ``u_channel0`` to      53,400 each (corrected
+                               ``u_channel3``, west   from 26,000, see below)
                                to east
-top       ``lamprey_ecc``      one                    12,000 of its own
-                                                      (estimate), plus 16 SRAMs
+top       ``lamprey_ecc``      one                    35,400 of its own
+                                                      (corrected from 12,000),
+                                                      plus 16 SRAMs
 ========= ==================== ====================== ========================
 
 ``u_channel2`` and ``u_channel3`` are mirrored about the vertical axis (MY),
@@ -63,6 +64,22 @@ prediction by about 3,000 to 6,000 cells and is used to trim an overshoot of
 that size. A larger difference is recorded as a corrected planned size. The
 design is not padded or cut to meet a size, and the 64x256 SRAM keeps its
 full size whatever the setting.
+
+The first synthesis and placement (run records channel-place-3 and
+top-place-1, and the size record in runs/) gave 53,413 placed cells per
+partition and 35,397 at the top, so the block places about 249,000 cells
+before its clock trees and hold cells, against the 116,000 first planned.
+``PENDING_ENTRIES`` is set to 16, the setting nearest the plan, which removes
+about 1,750 placed cells per partition. The rest of the difference is the
+design's storage: each partition holds 13,690 flip-flops (the eight-word host
+buffer is 4,096 of them, the forward buffer 1,024, the pin registers about
+3,700 and the read pipeline 2,600), and the ASAP7 scan flip-flop has only an
+inverted output, which costs about 8,600 inverters per partition. The top
+holds about 7,500 flip-flops, most of them the registers on both sides of
+the SRAMs. The corrected planned sizes in the table above are these placed
+counts. The first clock tree of the partition (channel-cts-3) added about
+5,500 hold buffers on the crossings and the scan paths, which is counted on
+top of them.
 
 Clocks
 ------
@@ -254,27 +271,27 @@ Outline
 The outline is a strip with the PHY ports on the south edge and the memory
 controller ports on the north. From west to east:
 
-================= ========== ===================================================
-Region            Width (um) Contents
-================= ========== ===================================================
-west band         5          RAS sideband output register and port buffers
-``u_channel0``    72
-channel           10         top repeaters for ``u_channel0``'s center-side
-                             signals
-``u_channel1``    72
-center slot       300        SRAMs, retiming registers, shared units
-``u_channel2``    72         mirrored
-channel           10         top repeaters for ``u_channel3``'s center-side
-                             signals
-``u_channel3``    72         mirrored
-east band         5          die edge margin, matching the west
-total             618
-================= ========== ===================================================
+================= ============ =================================================
+Region            Width (um)   Contents
+================= ============ =================================================
+west band         about 6      RAS sideband output register and port buffers
+``u_channel0``    102.8
+channel           10           top repeaters for ``u_channel0``'s center-side
+                               signals
+``u_channel1``    102.8
+center slot       268.8        SRAMs, retiming registers, shared units
+``u_channel2``    102.8        mirrored
+channel           10           top repeaters for ``u_channel3``'s center-side
+                               signals
+``u_channel3``    102.8        mirrored
+east band         about 6      die edge margin, matching the west
+total             711.8
+================= ============ =================================================
 
-The height is 140 um. Each partition is 130 um tall, between a 5 um north
-band for the memory controller port buffers and a 5 um south band for the PHY
-port buffers. A north band holds a partition's 1,080 port buffers at 22% of
-its 360 um2. The outline is 618 x 140 um, 4.4:1.
+The first cut of the plan, from the first area estimates, was 618 x 140 um
+with 72 um partitions. The widths above come from the first synthesis
+(top-place-1). The outline is 711.8 x 169.8 um, 4.19:1. Each partition is
+162 um tall, between thin north and south bands for the top's port buffers.
 
 Areas are sized for a starting utilization of 52%. The partition's figure is
 its cell area over its core. The top's figure is its cell area plus the SRAM
@@ -283,26 +300,26 @@ area over the center slot, and the floorplan check reads that region.
 ====================================== =============================== ===========
 Quantity                               Formula                         Value
 ====================================== =============================== ===========
-partition cell area, A_p               first synthesis                 4,800 um2
-                                                                       (estimate)
-top cell area, A_t                     first synthesis                 2,900 um2
-                                                                       (estimate)
+partition cell area, A_p               first synthesis, scan flops     8,362 um2
+top cell area, A_t                     first placement                 4,474 um2
 SRAM area, A_s                         from the LEF sizes below        18,960 um2
-partition core                         A_p / 0.52                      9,231 um2
-partition width at 130 um              core / 130, rounded up          72 um
-center slot                            (A_t + A_s) / 0.52              42,039 um2
-center slot width at 140 um            slot / 140                      300 um
-height H                               solve (30 + 4 core / (H - 10)   138.2 um,
-                                       + slot / H) / H = 4.5, then     140 um
-                                       round up to 10 um
-utilization, partition                 A_p / (72 x 130)                51.3%
-utilization, center slot               (A_t + A_s) / (300 x 140)       52.0%
+partition core                         A_p / 0.52                      16,080 um2
+partition die                          162 um tall, width from core    102.8 x
+                                                                       162.0 um
+center slot                            (A_t + A_s) / 0.52              45,070 um2
+center slot at the top's height        slot / 167.7                    268.8 um
+outline                                sum of the widths, height of    711.8 x
+                                       the partitions and bands        169.8 um
+utilization, partition                 A_p / core                      52.0%
+utilization, center slot               (A_t + A_s) / slot, placed      51.7%
 ====================================== =============================== ===========
 
-In the height formula, 30 um is the two end bands and the two channels. When
-synthesis gives real areas, redo the table in this order and let the width
-follow the strip's shape. The 10 um channels and 5 um bands stay fixed.
-Sizes are snapped to the placement site (0.054 x 0.270 um) last.
+The partition height of 162 um was chosen for a 4.5:1 strip from the
+synthesized partition area and a first guess of the top's area. The top
+placed with more area in its center slot than that guess, so the strip came
+out at 4.19:1. A 4.5:1 strip at these areas needs the partitions about 10%
+shorter, which the north edge's pin fill allows. The 10 um channels stay
+fixed, and sizes are snapped to the placement site (0.054 x 0.270 um) last.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -318,15 +335,15 @@ which puts 540 on each layer, and no layer may be filled beyond 60% of its
 tracks. The pitches come from the ASAP7 technology LEF:
 
 ======== ========== =================== ==================== ===============
-Layer    Pitch (um) Pins                Minimum edge (um)    Fill at 72 um
+Layer    Pitch (um) Pins                Minimum edge (um)    Fill at 102.8 um
 ======== ========== =================== ==================== ===============
-M3       0.036      540                 540 x 0.036 / 0.6    27%
+M3       0.036      540                 540 x 0.036 / 0.6    19%
                                         = 32.4
-M5       0.048      540                 540 x 0.048 / 0.6    36%
+M5       0.048      540                 540 x 0.048 / 0.6    25%
                                         = 43.2
 ======== ========== =================== ==================== ===============
 
-M5 sets the minimum north edge at 43.2 um, which the 72 um partition meets
+M5 sets the minimum north edge at 43.2 um, which the 102.8 um partition meets
 with margin. Had the pins been shared in proportion to the tracks of each
 layer, the bound would be 37.0 um. If a later size makes an edge fuller than
 60%, the partition is made wider and shorter before anything else is tried.
