@@ -1,0 +1,39 @@
+# Channel partition: scan stitching through hand-off views
+
+CHANNEL_BACKEND_BUILD := build/lamprey_channel
+CHANNEL_BACKEND_THREADS := 4
+CHANNEL_BACKEND_OPENROAD = FLOW_THREADS=$(CHANNEL_BACKEND_THREADS) openroad -no_init -exit -threads $(CHANNEL_BACKEND_THREADS)
+CHANNEL_VIEWS := $(foreach corner,slow typical fast,$(CHANNEL_BACKEND_BUILD)/lamprey_channel_$(corner).lib)
+
+.PHONY: channel-stitch channel-cts channel-route channel-finish channel-views channel-backend channel-signoff
+
+channel-stitch: $(CHANNEL_BACKEND_BUILD)/stitched.odb
+channel-cts: $(CHANNEL_BACKEND_BUILD)/cts.odb
+channel-route: $(CHANNEL_BACKEND_BUILD)/routed.odb
+channel-finish: $(CHANNEL_BACKEND_BUILD)/final.gds
+channel-views: $(CHANNEL_VIEWS) $(CHANNEL_BACKEND_BUILD)/lamprey_channel.lef
+channel-backend: channel-views
+
+$(CHANNEL_BACKEND_BUILD)/stitched.odb: $(CHANNEL_BACKEND_BUILD)/placed.odb flow/lamprey_channel/scan_stitch.tcl
+	mkdir -p $(CHANNEL_BACKEND_BUILD)/logs $(CHANNEL_BACKEND_BUILD)/reports
+	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/scan_stitch.log flow/lamprey_channel/scan_stitch.tcl
+
+$(CHANNEL_BACKEND_BUILD)/cts.odb: $(CHANNEL_BACKEND_BUILD)/stitched.odb flow/lamprey_channel/cts.tcl constraints/lamprey_channel.func.sdc
+	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/cts.log flow/lamprey_channel/cts.tcl
+
+$(CHANNEL_BACKEND_BUILD)/routed.odb: $(CHANNEL_BACKEND_BUILD)/cts.odb flow/lamprey_channel/route.tcl
+	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/route.log flow/lamprey_channel/route.tcl
+
+$(CHANNEL_BACKEND_BUILD)/final.odb $(CHANNEL_BACKEND_BUILD)/final.gds &: $(CHANNEL_BACKEND_BUILD)/routed.odb flow/lamprey_channel/finish.tcl
+	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/finish.log flow/lamprey_channel/finish.tcl
+
+# Each corner's timing view is written in a session of its own, because a
+# session with several corners gives every view the slow clock-to-output
+$(CHANNEL_BACKEND_BUILD)/lamprey_channel_%.lib: $(CHANNEL_BACKEND_BUILD)/final.odb flow/lamprey_channel/views.tcl constraints/lamprey_channel.func.sdc
+	VIEW_CORNER=$* $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/views_$*.log flow/lamprey_channel/views.tcl
+
+$(CHANNEL_BACKEND_BUILD)/lamprey_channel.lef: $(CHANNEL_BACKEND_BUILD)/lamprey_channel_typical.lib
+
+# Run every sign-off check on the finished partition
+channel-signoff: channel-views
+	signoff run signoff/lamprey_channel.toml -j $(CHANNEL_BACKEND_THREADS) --out build/signoff/lamprey_channel.full
