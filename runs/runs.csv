@@ -2,3 +2,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 channel-cts-1,lamprey_channel,cts,,,-26.3,,,69157,10145.7,chains stitched by location; 11435 hold buffers
 channel-cts-2,lamprey_channel,cts,-55.9,-169.7,-8.4,,,62250,9608.4,chains reordered by clock leaf; pw_rd_valid drives a clock gate enable from its pin
 channel-cts-3,lamprey_channel,cts,-56.2,-128.1,-8.4,0,,60829,9426.5,scan_en buffer tree built before global route; 5468 hold buffers
+channel-place-3,lamprey_channel,place,27.7,0,,,,53413,8647.6,16 pending-write entries; 162 um tall
+channel-place-4,lamprey_channel,place,-1.6,-1.6,,,,53216,8619.6,CI at 8f500af; patrol and reset fixes in
+top-place-1,lamprey_ecc,place,91.1,0,,,,35397,,park and RAS paths retimed; ck_half +292.7 ck_qtr +226.6
+top-place-2,lamprey_ecc,place,109.6,0,,,,35619,,CI at 8f500af; ck_half +292.1 ck_qtr +230.3

@@ -66,8 +66,9 @@ their timing on the sideband are unchanged.
 ``half_phase`` copies out of the clock root's fence.
 
 Legalization left some long nets over the 320 ps slew limit with x1 drivers.
-In one trial placement the ``pw_rd_data`` outputs into ``u_channel0`` came out
-at -75 ps that way. ``place.tcl`` now runs ``repair_design`` again after
+In a trial placement against the earlier 106.164 um partition, the
+``pw_rd_data`` outputs into ``u_channel0`` came out at -75 ps that way.
+``place.tcl`` now runs ``repair_design`` again after
 ``detailed_placement`` and legalizes the new buffers::
 
   [INFO RSZ-0034] Found 70 slew violations.
