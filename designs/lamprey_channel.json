@@ -80,7 +80,18 @@
     "seconds": 40,
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=decode",
+      "+test=retry",
+      "+test=ordering",
+      "+test=config",
+      "+test=ras",
+      "+test=reset_mem",
+      "+test=reset_half",
+      "+test=reset_qtr",
+      "+test=reset_all",
+      "+test=clocks",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -123,8 +123,8 @@ in the top only.
 Phase signal
 ~~~~~~~~~~~~
 
-A ck_mem register in ``clock_root`` drives ``half_phase`` to all four
-partitions. It loads the counter's phase one cycle ahead, because the
+``clock_root`` drives ``half_phase`` to each partition from a ck_mem register
+of its own, placed near that partition. Each loads the counter's phase one cycle ahead, because the
 partition's pin register adds a cycle. At the output of that pin register
 ``half_phase`` is 1 when the next ck_mem rising edge is also a ck_half rising
 edge. The top's own crossing registers use a local copy with the same

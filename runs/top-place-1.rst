@@ -127,11 +127,13 @@ changed RTL, with 307.3 Gb/s per channel and a read latency of 9 cycles.
 Open items
 ----------
 
-``make ci-flow-lamprey_ecc`` fails on four unconstrained endpoints,
-``u_pw_store0.request_addr[5]`` to ``u_pw_store3.request_addr[5]``. With 16
-pending-write entries the partition drives ``pw_req_addr[5]`` from a constant,
-so its timing model has no arc on that pin. The unchanged RTL fails the same
-way.
+On this database the flow check (``scripts/check_flow.tcl``) first failed on
+four unconstrained endpoints, ``u_pw_store0.request_addr[5]`` to
+``u_pw_store3.request_addr[5]``. With 16 pending-write entries the partition
+drives ``pw_req_addr[5]`` from a constant, so its timing model has no arc on
+that pin, and the unchanged RTL fails the same way. With the case analysis
+that the top's constraints now put on that pin, the check passes on the same
+database. The placement itself was not rerun under those constraints.
 
 The strip comes out at 4.19:1, not 4.5:1. With the center slot at 52% of the
 top's cells and SRAMs, 4.5:1 would need a slot about 50 um wider or a shorter

@@ -551,23 +551,26 @@ module lamprey_tb;
     $display("FIGURE read_latency_cycles %0d", latency);
   endtask
 
-  // Lane map of a decode round: none, each lane alone, pairs at every position and distance, then three lanes
+  // Lane map of a decode round: none, each of the 18 lanes alone, pairs at every position and distance, then
+  // three lanes
+  localparam int DECODE_ROUNDS = 26;
+
   function automatic logic [17:0] decode_map(int round, int channel);
     logic [17:0] map;
     int pair;
     int first;
     map = '0;
-    pair = 4 * (round - 6) + channel;
-    if (round >= 1 && round <= 5) begin
-      map[(4 * (round - 1) + channel) % 18] = 1'b1;
-    end else if (round >= 6 && round <= 10 && pair < 17) begin
+    pair = 4 * (round - 19) + channel;
+    if (round >= 1 && round <= 18) begin
+      map[(round - 1 + 5 * channel) % 18] = 1'b1;
+    end else if (round >= 19 && round <= 23 && pair < 17) begin
       first = (7 * pair) % (17 - pair);
       map[first] = 1'b1;
       map[first + pair + 1] = 1'b1;
-    end else if (round >= 6 && round <= 10) begin
+    end else if (round >= 19 && round <= 23) begin
       map[16 - 4 * (pair - 17)] = 1'b1;
       map[17 - (pair - 17)] = 1'b1;
-    end else if (round >= 11) begin
+    end else if (round >= 24) begin
       while (count_ones(32'(map)) < 3) map[random_below(18)] = 1'b1;
     end
     return map;
@@ -589,7 +592,7 @@ module lamprey_tb;
       end
     end
     drain("single-bit syndromes");
-    for (int round = 0; round < 13; round++) begin
+    for (int round = 0; round < DECODE_ROUNDS; round++) begin
       $display("decode: round %0d, %0d erased lanes", round, count_ones(32'(decode_map(round, 0))));
       foreach (envs[channel]) begin
         logic [17:0] map;

@@ -26,10 +26,15 @@ proc report_slack {title} {
   flush $report
 }
 
-# Route signals on M2 to M5 and clocks on M4 and M5, with the platform's
-# capacity adjustment. The partition owns no layer above M5.
+# Route signals on M2 to M5 and clocks on M4 and M5. The partition owns no
+# layer above M5. M2 carries the pin access of every cell, and with the
+# platform's flat adjustment of 0.25 most of the detailed router's first
+# markers were end-of-line and short faults on M2 while M4 and M5 stayed
+# under 40% used, so M2 and M3 are derated further.
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M5 0.2
 
 # Free the scan controls, so that repair also covers hold along the chains
 unset_case_analysis [get_ports {scan_en test_mode}]

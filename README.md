@@ -42,7 +42,7 @@ estimates.
 | Bench runs | all pass | 12 of 12 pass | `signoff --only lock,design,bench` |
 | Line and branch coverage | 90% | 99.8% lines, 99.3% branches | `signoff --only coverage` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | `signoff run signoff/lamprey_ecc.toml --only mutants` |
-| Mutants caught, partition draw | 26 of 30, 14 of 20 control | 21 of 30, 13 of 20 (listed in `signoff/pending`) | `signoff run signoff/lamprey_channel.toml --only mutants` |
+| Mutants caught, partition draw | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | `signoff run signoff/lamprey_channel.toml --only mutants` |
 | Protocol models | no error, no deadlock | pass, 19 fault variants each caught | `make model` |
 | Partition setup WNS at placement, slow corner | within about 5% of the period (-42 ps, -83 ps) | ck_mem -1.6 ps, ck_half +176.8 ps | channel-place-4 (estimate) |
 | Top setup WNS at placement, slow corner | within about 5% of the period | ck_mem +109.6 ps, ck_half +292.1 ps, ck_qtr +230.3 ps | top-place-2 (estimate) |
@@ -60,7 +60,8 @@ Closed:
 
 - The specification, the protocol models, the reference model, the RTL of both
   levels and the testbench. The bench passes all twelve runs, coverage
-  passes, and the top's mutants draw passes its bars.
+  passes, and both mutants draws pass their bars (the partition's after its
+  bench was given all twelve runs, at the commit that adds this line).
 - Both levels placed at 1.2 GHz with positive setup slack at the slow corner,
   with scan flip-flops, clock gates, OCV and uncertainty in.
 - CI (`make ci`, run by `.ci/run`): the function checks at both levels, both
@@ -84,11 +85,11 @@ Open:
 - After `rst_mem_n`, the two sideband records already formed keep a park
   slot number that a later stripe may reuse (interface specification,
   "Resets").
-- The partition's own mutants draw misses its bars (21 of 30 and 13 of 20
-  caught). Its survivors sit in the decoder's beat-1 solve and outcome
-  stages, the erasure count, the retry queue, the forward rows and the
-  forced patrol, so the decode and retry runs need sharper sweeps. The row in
-  `signoff/pending` says so.
+- Six mutants of the partition's draw survive (a forward read right after a
+  ck_mem-only reset, the order of the two pending-write words, the host
+  buffer's release delay after reset, back-to-back forwards through the hold
+  path, the read record wrapping with entry 6 full). Both draws pass their
+  bars, but these still want directed tests.
 - Five mutants of the top's draw survive. The bench cannot see them at the
   ports within the specification (a forward row that always loads from its
   hold register, a retry-queue entry overwritten before it is read,
