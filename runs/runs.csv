@@ -6,3 +6,5 @@ channel-place-3,lamprey_channel,place,27.7,0,,,,53413,8647.6,16 pending-write en
 channel-place-4,lamprey_channel,place,-1.6,-1.6,,,,53216,8619.6,CI at 8f500af; patrol and reset fixes in
 top-place-1,lamprey_ecc,place,91.1,0,,,,35397,,park and RAS paths retimed; ck_half +292.7 ck_qtr +226.6
 top-place-2,lamprey_ecc,place,109.6,0,,,,35619,,CI at 8f500af; ck_half +292.1 ck_qtr +230.3
+channel-route-1,lamprey_channel,grt,-58.1,-158.4,-10.4,0,4264,,,stopped by an outside signal in the third detailed route pass
+channel-route-2,lamprey_channel,grt,,,,1115,,60669,,M2 0.5 M3 0.35 M4-M5 0.2 adjustment overflowed at the east edge

@@ -132,23 +132,18 @@ module pending_port
   end
 
   // Register the returned rows
+  // The data register loads every cycle, because a clock gate enabled
+  // straight from pw_rd_valid left its enable 53 ps short at the tree's
+  // early gate arrival. Only cycles with read_valid are ever used.
   logic read_valid;
   logic [DATA_BITS-1:0] read_data;
-  logic read_clk;
 
   always_ff @(posedge ck_mem) begin
     if (!rst_mem_n) read_valid <= 1'b0;
     else read_valid <= pw_rd_valid;
   end
 
-  clock_gate u_read_gate (
-    .clk(ck_mem),
-    .enable(pw_rd_valid),
-    .test_enable(scan_en),
-    .gated_clk(read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge ck_mem) begin
     read_data <= pw_rd_data;
   end
 
