@@ -97,7 +97,7 @@ ck_mem mux  ``ck_mem`` / ``ck_shift``    the divider counter, and through the
                                          matched delay the ck_mem tree
 ck_half mux counter bit 0, inverted /    the ck_half tree
             ``ck_shift``
-ck_qtr mux  counter bit 1, inverted /   the ck_qtr tree
+ck_qtr mux  counter bit 1, inverted /    the ck_qtr tree
             ``ck_shift``
 =========== ============================ ====================================
 
@@ -317,9 +317,39 @@ utilization, center slot               (A_t + A_s) / slot, placed      51.7%
 The partition height of 162 um was chosen for a 4.5:1 strip from the
 synthesized partition area and a first guess of the top's area. The top
 placed with more area in its center slot than that guess, so the strip came
-out at 4.19:1. A 4.5:1 strip at these areas needs the partitions about 10%
-shorter, which the north edge's pin fill allows. The 10 um channels stay
-fixed, and sizes are snapped to the placement site (0.054 x 0.270 um) last.
+out at 4.19:1. The 10 um channels stay fixed, and sizes are snapped to the
+placement site (0.054 x 0.270 um) last.
+
+Outline at the RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is derived again from the frozen RTL's areas: the partition's cell
+area with scan flops from its floorplan log (8,384.0 um2), the top's cell
+area (4,474.2 um2) and the SRAM area (18,960.5 um2), all at 52%. The fixed
+parts are kept from the built floorplan: a 1.08 um core margin on each side
+of the partition and of the top, 5.67 um of north and south bands, and
+31.9 um of west and east bands and channels across the strip.
+
+====================================== ===================================== ==============
+Quantity                               Formula                               Value
+====================================== ===================================== ==============
+partition die width, w_p               A_p / 0.52 / (h - 2.16) + 2.16
+top die height, H                      h + 7.83
+center slot width, w_s                 (A_t + A_s) / 0.52 / (H - 2.16)
+die width, W                           31.9 + 4 w_p + w_s
+partition height at 4.5:1, h           W / H = 4.5, solved numerically       156.1 um
+die at 4.5:1                           W x H                                 737.9 x 164.0 um
+die area at 4.5:1                      W H                                   121,000 um2
+partition at 4.5:1                     w_p x h                               106.9 x 156.1 um
+center slot at 4.5:1                   w_s                                   278.5 um
+die as built, h = 162 um               W x H                                 712.8 x 169.8 um
+====================================== ===================================== ==============
+
+The built layout keeps the 162 um partition, so it is a 4.20:1 strip of
+about the same area (121,050 um2 against 121,000 um2 at 4.5:1). Reaching
+4.5:1 means floorplanning, placing and routing both levels again with a
+156.1 um partition, and is left open. The wider 106.9 um partition edge
+would give the north edge's 1,080 pins more room than the built 103.0 um.
 
 Partition pins
 ~~~~~~~~~~~~~~

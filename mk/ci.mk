@@ -4,9 +4,8 @@ CI_BUILD := build/ci
 CI_THREADS := 4
 CI_LEVELS := lamprey_channel lamprey_ecc
 
-# Function checks on every landing, mutants included now that the bench
-# passes at both levels
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Function checks on every landing. Coverage is held from the RTL freeze on.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 CI_OPENROAD = FLOW_THREADS=$(CI_THREADS) openroad -no_init -exit -threads $(CI_THREADS)
 CI_PYTHON = openroad -python -no_init -exit -threads $(CI_THREADS)

@@ -1,5 +1,5 @@
 channel-cts-2: chains reordered by clock leaf
-============================================
+=============================================
 
 This run reorders every scan chain by the leaf net at each flop's clock pin
 once the tree is built, as channel-cts-1 called for. It started from the
