@@ -8,3 +8,5 @@ top-place-1,lamprey_ecc,place,91.1,0,,,,35397,,park and RAS paths retimed; ck_ha
 top-place-2,lamprey_ecc,place,109.6,0,,,,35619,,CI at 8f500af; ck_half +292.1 ck_qtr +230.3
 channel-route-1,lamprey_channel,grt,-58.1,-158.4,-10.4,0,4264,,,stopped by an outside signal in the third detailed route pass
 channel-route-2,lamprey_channel,grt,,,,1115,,60669,,M2 0.5 M3 0.35 M4-M5 0.2 adjustment overflowed at the east edge
+channel-cts-4,lamprey_channel,cts,-52.6,-83.2,-5.6,,,60669,,pw_rd_valid drives a clock gate enable from its port
+channel-cts-5,lamprey_channel,cts,-10.5,-446.8,-6.6,,,60923,,read_data loads every cycle without a clock gate

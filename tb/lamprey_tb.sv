@@ -1109,6 +1109,27 @@ module lamprey_tb;
     failing_reads(2, 30'h8490, 2, 0);
     drain("failures after rst_mem_n");
     settle_sideband();
+
+    // Of the records still queued when rst_mem_n frees the slots, only the two that the framer has formed may
+    // name their slots
+    $display("ras: UNCORR records queued across rst_mem_n");
+    ras_ready_mode = 1;
+    failing_reads(2, 30'h84A0, 6, 4);
+    drain("failures queued for rst_mem_n");
+    edges(40);
+    if (envs[2].failures.size() - envs[2].failures_next != 6)
+      fail($sformatf("channel 2 reported %0d of 6 failures with the sideband stalled", 6 - envs[2].failures.size() + envs[2].failures_next));
+    envs[2].parked_across_reset = 0;
+    apply_reset(RESET_MEM, MEM_RESET_CYCLES);
+    drain("after rst_mem_n with queued records");
+    settle_sideband();
+    envs[2].check_sideband(1, 1);
+    if (envs[2].failures_next != envs[2].failures.size())
+      fail("channel 2 lost UNCORR records queued across rst_mem_n");
+    if (envs[2].parked_across_reset > 2)
+      fail($sformatf("channel 2 reported %0d stripes parked across rst_mem_n, at most 2 records were formed",
+                     envs[2].parked_across_reset));
+    else $display("channel 2 reported %0d of 6 queued stripes parked across rst_mem_n", envs[2].parked_across_reset);
     release_slots(2, 1);
     drain("release channel 2");
 

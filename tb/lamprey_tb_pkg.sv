@@ -236,6 +236,7 @@ package lamprey_tb_pkg;
     int edge_seen;
     int accept_edge;
     bit either_kind;
+    bit park_reset;
 
     function new(int kind, logic [29:0] address, logic [7:0] beats, stripe_t raw, int edge_seen);
       this.kind = kind;
@@ -247,6 +248,7 @@ package lamprey_tb_pkg;
       this.edge_seen = edge_seen;
       this.accept_edge = edge_seen;
       this.either_kind = 0;
+      this.park_reset = 0;
     endfunction
   endclass
 
@@ -320,6 +322,7 @@ package lamprey_tb_pkg;
     bit sideband_reset;
     int uncorrectable_records;
     int not_parked;
+    int parked_across_reset;
 
     // Figures
     int read_window_words;
@@ -378,6 +381,7 @@ package lamprey_tb_pkg;
       this.sideband_reset = 0;
       this.uncorrectable_records = 0;
       this.not_parked = 0;
+      this.parked_across_reset = 0;
       this.read_window_words = 0;
       this.write_window_words = 0;
       this.window_start = -1;
@@ -917,6 +921,14 @@ package lamprey_tb_pkg;
       failures_skipped += found - failures_next;
       failures_next = found + 1;
       event_item = failures[found];
+
+      // A record queued across rst_mem_n names a slot that the reset has freed
+      if (event_item.park_reset) begin
+        if (parked) parked_across_reset++;
+        else not_parked++;
+        if (trace) $display("trace %0d: %s UNCORR %h across rst_mem_n parked %0d slot %0d", cycle, name(), address, parked, slot);
+        return;
+      end
       if (ras_exact_slots && (parked != (event_item.predicted_slot >= 0) || (parked && slot != event_item.predicted_slot)))
         fail($sformatf("%s UNCORR %h parked %0d slot %0d, expected parked %0d slot %0d", name(), address, parked, slot,
                        event_item.predicted_slot >= 0, event_item.predicted_slot));
@@ -1009,6 +1021,7 @@ package lamprey_tb_pkg;
 
     // Park slots freed by a reset of the ck_mem domain
     function void clear_slots();
+      for (int index = failures_next; index < failures.size(); index++) failures[index].park_reset = 1;
       foreach (slot_busy[slot]) begin
         slot_busy[slot] = 0;
         slot_known[slot] = 0;

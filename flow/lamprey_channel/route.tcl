@@ -54,11 +54,14 @@ repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_slack "after repair at global route"
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Save the repaired global route, from which detailed routing can start again
+write_db $build/grouted.odb
 
 # Check antennas. The kit's technology LEF gives no antenna rules and the
 # library has no diode, so the check must come back empty.
