@@ -5,7 +5,7 @@ CHANNEL_BACKEND_THREADS := 8
 CHANNEL_BACKEND_OPENROAD = FLOW_THREADS=$(CHANNEL_BACKEND_THREADS) openroad -no_init -exit -threads $(CHANNEL_BACKEND_THREADS)
 CHANNEL_VIEWS := $(foreach corner,slow typical fast,$(CHANNEL_BACKEND_BUILD)/lamprey_channel_$(corner).lib)
 
-.PHONY: channel-stitch channel-cts channel-route channel-finish channel-views channel-backend channel-signoff
+.PHONY: channel-stitch channel-cts channel-route channel-finish channel-views channel-backend
 
 channel-stitch: $(CHANNEL_BACKEND_BUILD)/stitched.odb
 channel-cts: $(CHANNEL_BACKEND_BUILD)/cts.odb
@@ -33,7 +33,3 @@ $(CHANNEL_BACKEND_BUILD)/lamprey_channel_%.lib: $(CHANNEL_BACKEND_BUILD)/final.o
 	VIEW_CORNER=$* $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/views_$*.log flow/lamprey_channel/views.tcl
 
 $(CHANNEL_BACKEND_BUILD)/lamprey_channel.lef: $(CHANNEL_BACKEND_BUILD)/lamprey_channel_typical.lib
-
-# Run every sign-off check on the finished partition
-channel-signoff: channel-views
-	signoff run signoff/lamprey_channel.toml -j $(CHANNEL_BACKEND_THREADS) --out build/signoff/lamprey_channel.full

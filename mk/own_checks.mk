@@ -6,8 +6,8 @@ OWN_TIMEOUT := 3600
 OWN_PYTHON = timeout $(OWN_TIMEOUT) openroad -python -no_init -exit -threads $(OWN_THREADS)
 
 # Each level's final layout as signoff exports it, with its parasitics
-OWN_CHANNEL_SIGNOFF ?= build/signoff/lamprey_channel.full
-OWN_TOP_SIGNOFF ?= build/signoff/lamprey_ecc.full
+OWN_CHANNEL_SIGNOFF ?= build/signoff/lamprey_channel
+OWN_TOP_SIGNOFF ?= build/signoff/lamprey_ecc
 OWN_CHANNEL_NETLIST ?= $(OWN_CHANNEL_SIGNOFF)/layout/final.v
 OWN_CHANNEL_PARASITICS ?= $(OWN_CHANNEL_SIGNOFF)/parasitics
 OWN_TOP_NETLIST ?= $(OWN_TOP_SIGNOFF)/layout/final.v

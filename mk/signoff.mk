@@ -13,7 +13,7 @@ signoff-layouts:
 
 # Run every check of one level in both modes, and record its figures
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/$*.full
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --record
 
 # Run the command on both levels, then the own checks, going on past a
 # failure so that every miss is reported
