@@ -13,6 +13,16 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # later one given on the command line
 TOP_PARTITION_DB ?= build/lamprey_channel/placed.odb
 
+# The partition's hand-off views, for the back end. Others can be given on
+# the command line. On the routed partition the top takes the partition's
+# own LEF, so that it is built on the abstract handed off with the layout.
+TOP_CHANNEL_LEF ?= build/lamprey_channel/lamprey_channel.lef
+TOP_CHANNEL_LIB_SLOW ?= build/lamprey_channel/lamprey_channel_slow.lib
+TOP_CHANNEL_LIB_FAST ?= build/lamprey_channel/lamprey_channel_fast.lib
+TOP_CHANNEL_GDS ?= build/lamprey_channel/final.gds
+TOP_CHANNEL_CHAINS ?= build/lamprey_channel/chains.txt
+TOP_PARTITION_LEF := $(if $(filter build/lamprey_channel/final.odb,$(TOP_PARTITION_DB)),$(TOP_CHANNEL_LEF))
+
 TOP_OPENROAD = FLOW_THREADS=$(TOP_THREADS) openroad -no_init -exit -threads $(TOP_THREADS)
 
 .PHONY: top-synth top-abstract top-floorplan top-pdn top-scan top-place top
@@ -30,9 +40,9 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) flow/lamprey_ecc/config.mk constraints/la
 	  CORNER=WC NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(CURDIR)/$@
 
 $(TOP_BUILD)/lamprey_channel.lef $(TOP_BUILD)/lamprey_channel.lib &: $(TOP_PARTITION_DB) flow/lamprey_ecc/abstract.tcl \
-  constraints/lamprey_channel.func.sdc
+  constraints/lamprey_channel.func.sdc $(TOP_PARTITION_LEF)
 	mkdir -p $(TOP_BUILD)/logs
-	PARTITION_DB=$(TOP_PARTITION_DB) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/abstract.log flow/lamprey_ecc/abstract.tcl
+	PARTITION_DB=$(TOP_PARTITION_DB) PARTITION_LEF=$(TOP_PARTITION_LEF) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/abstract.log flow/lamprey_ecc/abstract.tcl
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/lamprey_channel.lef flow/lamprey_ecc/floorplan.tcl \
   flow/lamprey_ecc/setup.tcl
@@ -48,3 +58,36 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pdn.odb flow/lamprey_ecc/scan_swap.tcl flow/
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/scan.odb flow/lamprey_ecc/place.tcl flow/lamprey_ecc/setup.tcl \
   constraints/lamprey_ecc.func.sdc
 	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/place.log flow/lamprey_ecc/place.tcl
+
+# Top back end from the placed database to GDS
+TOP_BACKEND_OPENROAD = TOP_CHANNEL_LEF=$(TOP_CHANNEL_LEF) TOP_CHANNEL_LIB_SLOW=$(TOP_CHANNEL_LIB_SLOW) \
+  TOP_CHANNEL_LIB_FAST=$(TOP_CHANNEL_LIB_FAST) TOP_CHANNEL_GDS=$(TOP_CHANNEL_GDS) \
+  TOP_CHANNEL_CHAINS=$(TOP_CHANNEL_CHAINS) $(TOP_OPENROAD)
+TOP_CHANNEL_TIMING := $(TOP_CHANNEL_LIB_SLOW) $(TOP_CHANNEL_LIB_FAST)
+
+.PHONY: top-stitch top-cts top-route top-finish
+
+top-stitch: $(TOP_BUILD)/stitched.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/routed.odb
+top-finish: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/stitched.odb $(TOP_BUILD)/chains.txt &: $(TOP_BUILD)/placed.odb flow/lamprey_ecc/scan_stitch.tcl \
+  $(TOP_CHANNEL_CHAINS) $(TOP_CHANNEL_TIMING)
+	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/scan_stitch.log flow/lamprey_ecc/scan_stitch.tcl
+
+# Hold is repaired in a second session with the fast corner alone
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stitched.odb flow/lamprey_ecc/cts.tcl constraints/lamprey_ecc.func.sdc $(TOP_CHANNEL_TIMING)
+	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/lamprey_ecc/cts.tcl
+	TOP_HOLD_CORNER=fast $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/cts_hold.log flow/lamprey_ecc/cts.tcl
+
+# The routed top is timed again with each corner alone
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb flow/lamprey_ecc/route.tcl $(TOP_CHANNEL_TIMING)
+	QT_QPA_PLATFORM=offscreen $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/lamprey_ecc/route.tcl
+	TOP_TIMING_CORNER=slow $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route_slow.log flow/lamprey_ecc/route.tcl
+	TOP_TIMING_CORNER=fast $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route_fast.log flow/lamprey_ecc/route.tcl
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/routed.odb flow/lamprey_ecc/finish.tcl $(TOP_CHANNEL_LEF) \
+  $(TOP_CHANNEL_GDS)
+	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/finish.log flow/lamprey_ecc/finish.tcl

@@ -10,3 +10,7 @@ channel-route-1,lamprey_channel,grt,-58.1,-158.4,-10.4,0,4264,,,stopped by an ou
 channel-route-2,lamprey_channel,grt,,,,1115,,60669,,M2 0.5 M3 0.35 M4-M5 0.2 adjustment overflowed at the east edge
 channel-cts-4,lamprey_channel,cts,-52.6,-83.2,-5.6,,,60669,,pw_rd_valid drives a clock gate enable from its port
 channel-cts-5,lamprey_channel,cts,-10.5,-446.8,-6.6,,,60923,,read_data loads every cycle without a clock gate
+top-stitch-1,lamprey_ecc,stitch,73.9,0,-71.2,,,35536,,ideal clocks on early partition views; divider flops left out of the chains
+top-cts-1,lamprey_ecc,cts,,,,,,,,tree builder's own balancing; ck_mem insertion 1336 ps and skew 512 ps; stopped before repair
+top-cts-2,lamprey_ecc,cts,,,,,,,,builder's balancing off; an ICGx1 at 1084 ps slew; ck_mem skew 1418 ps; stopped before repair
+top-cts-3,lamprey_ecc,cts,-495.2,-989.5,-75.7,,,38153,,insertion 901 ps slow; div_sync into the divider misses setup; 12851 hold buffers then DPL-0036 in the port bands

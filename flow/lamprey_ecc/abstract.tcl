@@ -11,5 +11,12 @@ estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name lamprey_channel_slow -cell_name lamprey_channel $build/lamprey_channel.lib
 
-# Obstruct every layer that the partition uses
-write_abstract_lef -bloat_occupied_layers $build/lamprey_channel.lef
+# Take the partition's own abstract where it is given, so that the top is
+# built on the LEF handed off with the partition's layout. Otherwise
+# obstruct every layer that the partition uses.
+if {[info exists ::env(PARTITION_LEF)] && $::env(PARTITION_LEF) ne ""} {
+  file copy -force $::env(PARTITION_LEF) $build/lamprey_channel.lef
+  puts "abstract: took $::env(PARTITION_LEF)"
+} else {
+  write_abstract_lef -bloat_occupied_layers $build/lamprey_channel.lef
+}

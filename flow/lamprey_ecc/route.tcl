@@ -1,0 +1,162 @@
+# Top routing
+
+# Time the routed top at one corner, in a session of its own, from the
+# extracted parasitics. With both corners loaded, the divided clocks take
+# the slow corner's latency up to the divider at the fast corner too, so
+# the figures that count are these.
+if {[info exists ::env(TOP_TIMING_CORNER)]} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  set build build/lamprey_ecc
+  set corner $::env(TOP_TIMING_CORNER)
+  set process [dict get {slow SS fast FF} $corner]
+  set_thread_count $::env(FLOW_THREADS)
+  source $platform/liberty_suppressions.tcl
+  suppress_message STA 1111
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} release {211120.lib.gz 220122.lib.gz 211120.lib.gz 211120.lib.gz} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release
+    }
+    set sequential build/liberty/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    if {![file exists $sequential]} {
+      error "route: $sequential is missing, run the two-corner session first"
+    }
+    read_liberty $sequential
+  }
+  foreach sram {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
+    read_liberty $platform/lib/NLDM/$sram.lib
+  }
+  read_liberty $::env(TOP_CHANNEL_LIB_[string toupper $corner])
+  read_db $build/routed.odb
+  read_spef $build/routed.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/lamprey_ecc.func.sdc
+
+  set report [open $build/reports/route.txt a]
+  puts $report "after detailed route, extracted, $corner corner alone"
+  foreach {side word} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $side -group_path_count 1]
+    set slack [expr {[llength $paths] ? [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]] : "none"}]
+    puts $report [format "  %-5s worst slack %s ps, tns %.1f ps" $word $slack [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+  }
+  close $report
+  puts [exec cat $build/reports/route.txt]
+  set side [dict get {slow max fast min} $corner]
+  report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 \
+    > $build/reports/route_${corner}_paths.txt
+  return
+}
+
+source flow/common/setup.tcl
+set build build/lamprey_ecc
+
+# Read the SRAM and partition views at both corners
+foreach corner {slow fast} {
+  foreach sram {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
+    read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+  }
+}
+read_liberty -corner slow $::env(TOP_CHANNEL_LIB_SLOW)
+read_liberty -corner fast $::env(TOP_CHANNEL_LIB_FAST)
+read_db $build/cts.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_constraints constraints/lamprey_ecc.func.sdc $build/reports/route_check_setup.txt
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+set block [ord::get_db_block]
+set report [open $build/reports/route.txt w]
+
+# Report the worst setup and hold slack at each corner
+proc report_slack {title} {
+  global report
+  puts $report $title
+  foreach corner {slow fast} {
+    foreach {side word} {max setup min hold} {
+      set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
+      set slack [expr {[llength $paths] ? [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]] : "none"}]
+      puts $report [format "  %-4s %-5s worst slack %s ps, tns %.1f ps" $corner $word $slack \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]]
+    }
+  }
+  flush $report
+}
+
+# Route signals on M2 to M7 and clocks on M4 to M7. The partitions'
+# abstracts block M1 to M5 over them, so only M6 and M7 cross them.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route globally. Overflow is reported, and left to the detailed router,
+# whose markers are counted below.
+pin_access
+global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "after global route"
+
+# Repair setup from global route parasitics in the functional mode, then
+# reroute what moved. Hold is left to the clock tree stage's repair at the
+# fast corner alone, because with both corners loaded the divided clocks
+# take the slow latency up to the divider at the fast corner too.
+repair_design
+# The div_sync path into the divider can't be repaired by resizing, so the
+# repair is bounded in iterations.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 -verbose
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_slack "after repair at global route"
+
+# Check antennas. The kit's technology LEF gives no antenna rules and the
+# library has no diode, so the check must come back empty.
+set antenna_nets [check_antennas -report_file $build/reports/antenna.txt]
+puts $report "antenna violations after global route: $antenna_nets"
+if {$antenna_nets > 0} {
+  error "route: $antenna_nets nets break an antenna rule, and the library has no diode to repair them"
+}
+
+# Route in detail within the layers set above, M1 serving pin access only
+detailed_route \
+  -output_drc $build/reports/route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+# Count the router's remaining markers
+set markers 0
+if {[file exists $build/reports/route_drc.rpt]} {
+  set channel [open $build/reports/route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts $report "detailed route markers: $markers"
+global_connect
+
+# Write the database before extraction, which drops the router's patches
+write_db $build/routed.odb
+write_def $build/routed.def
+
+# Extract parasitics and time both corners with them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/routed.spef
+read_spef -corner slow $build/routed.spef
+read_spef -corner fast $build/routed.spef
+report_slack "after detailed route, extracted"
+set cell_count 0
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+    incr cell_count
+  }
+}
+puts $report "placed cells $cell_count"
+
+close $report
+puts [exec cat $build/reports/route.txt]
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $build/reports/route_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $build/reports/route_hold_paths.txt
+
+# Save a picture of the routed top without the power grid
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/routed.png
