@@ -14,3 +14,4 @@ top-stitch-1,lamprey_ecc,stitch,73.9,0,-71.2,,,35536,,ideal clocks on early part
 top-cts-1,lamprey_ecc,cts,,,,,,,,tree builder's own balancing; ck_mem insertion 1336 ps and skew 512 ps; stopped before repair
 top-cts-2,lamprey_ecc,cts,,,,,,,,builder's balancing off; an ICGx1 at 1084 ps slew; ck_mem skew 1418 ps; stopped before repair
 top-cts-3,lamprey_ecc,cts,-495.2,-989.5,-75.7,,,38153,,insertion 901 ps slow; div_sync into the divider misses setup; 12851 hold buffers then DPL-0036 in the port bands
+channel-route-3,lamprey_channel,route,-64.2,-741.9,-14.0,55,0,60923,,routed on 8 threads; 0 markers after 12 passes; fillers of each Vt

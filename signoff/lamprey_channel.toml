@@ -2,6 +2,9 @@
 include = "signoff/lamprey_channel.limits.toml"
 design = "designs/lamprey_channel.json"
 
+# ck_half is divided from ck_mem at the top and keeps a fixed phase to it
+related_clocks = [["ck_half", "ck_mem"]]
+
 [files]
 synth = "build/lamprey_channel/orfs/results/asap7/lamprey_channel/base/1_2_yosys.v"
 odb = "build/lamprey_channel/final.odb"
@@ -166,3 +169,8 @@ reason = "scan flops are swapped in and stitched after synthesis, so only the la
 what = "constant_output"
 names = ["pw_req_addr[5]"]
 reason = "PENDING_ENTRIES = 16 stores 8 stripes in SRAM rows 0 to 31, so the top row address bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top switches the partition's clocks for test, so no partition logic reads test_mode; the port stays as the interface specification gives it"

@@ -2,6 +2,10 @@
 include = "signoff/lamprey_ecc.limits.toml"
 design = "design.json"
 
+# ck_half and ck_qtr are divided from ck_mem on the block and keep a fixed
+# phase to it
+related_clocks = [["ck_half", "ck_mem", "ck_qtr"]]
+
 [files]
 synth = "build/lamprey_ecc/orfs/results/asap7/lamprey_ecc/base/1_2_yosys.v"
 odb = "build/lamprey_ecc/final.odb"

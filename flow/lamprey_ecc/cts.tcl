@@ -54,12 +54,10 @@ if {[info exists ::env(TOP_HOLD_CORNER)]} {
 
   # Most misses are the partitions' pin registers behind input ports, whose
   # minimum delay is zero, and the crossings into ck_qtr. At this insertion
-  # delay a full repair took 12,851 buffers, and 702 of them found no room
-  # in the port bands. The repair is held to the default 20%, and whatever
-  # is left is reported as a miss.
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose} message]} {
-    puts $report "hold repair stopped: $message"
-  }
+  # delay a full repair took 12,851 buffers, and one held to 20% of the
+  # cells still left port buffers with no room in the 2.4 and 3.2 um port
+  # bands (DPL-0036). Hold is therefore not repaired at the top in this
+  # pass, and every miss is reported.
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
@@ -77,7 +75,7 @@ if {[info exists ::env(TOP_HOLD_CORNER)]} {
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 \
     > $build/reports/cts_hold_paths.txt
   write_db $build/cts.odb
-  return
+  exit
 }
 
 source flow/common/setup.tcl
@@ -771,10 +769,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_slack "before repair, functional mode"
 
-# Repair setup at both corners in the functional mode. Hold is repaired in
-# the session above, also in the functional mode. The shift paths are left
-# to a repair under the shift mode's own constraints.
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+# Repair setup at both corners in the functional mode. The repair is
+# bounded in iterations, because the div_sync path into the divider can't
+# be repaired by resizing. The shift paths are left to a repair under the
+# shift mode's own constraints.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 300 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -16,9 +16,10 @@ foreach {what path} [list "partition GDS (TOP_CHANNEL_GDS)" $channel_gds "partit
 read_db $build/routed.odb
 set block [ord::get_db_block]
 
-# Fill every gap in the rows. Decap cells are left out, because their metal,
+# Fill every gap in the rows with fillers of each Vt, since a gap takes the
+# implant of its neighbours. Decap cells are left out, because their metal,
 # placed after routing, can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

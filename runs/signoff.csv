@@ -1,0 +1,16 @@
+name,figure,value
+lamprey_channel,bench_gbps_per_channel,307.3
+lamprey_channel,bench_read_latency_cycles,9
+lamprey_channel,cell_area_um2,9507.53
+lamprey_channel,core_area_um2,16123.4
+lamprey_channel,die_area_um2,16691.2
+lamprey_channel,excepted_endpoints,3936
+lamprey_channel,exceptions,10
+lamprey_channel,hold_slack_ns,-0.014399
+lamprey_channel,multicycles,1
+lamprey_channel,period_ns,0.833
+lamprey_channel,power_mw,18.5408
+lamprey_channel,setup_slack_ns,-0.066007
+lamprey_channel,synth_cells,52099
+lamprey_channel,timed_endpoints,57956
+lamprey_channel,wire_length_um,526570
