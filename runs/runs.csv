@@ -15,3 +15,4 @@ top-cts-1,lamprey_ecc,cts,,,,,,,,tree builder's own balancing; ck_mem insertion 
 top-cts-2,lamprey_ecc,cts,,,,,,,,builder's balancing off; an ICGx1 at 1084 ps slew; ck_mem skew 1418 ps; stopped before repair
 top-cts-3,lamprey_ecc,cts,-495.2,-989.5,-75.7,,,38153,,insertion 901 ps slow; div_sync into the divider misses setup; 12851 hold buffers then DPL-0036 in the port bands
 channel-route-3,lamprey_channel,route,-64.2,-741.9,-14.0,55,0,60923,,routed on 8 threads; 0 markers after 12 passes; fillers of each Vt
+channel-place-5,lamprey_channel,place,20.1,0,,,,53622,8666.6,frozen RTL; read_data without a clock gate
