@@ -45,16 +45,16 @@ The same run's global routing overflowed in one column at the east edge
 
 After the change (channel-cts-5, ``reports/cts.txt``, functional mode):
 
-=========================== ================ ================
-Figure                      channel-cts-4    channel-cts-5
-=========================== ================ ================
-placed cells (placement)    53,216           53,622
-slow setup WNS / TNS        -52.6 / -83.2    -10.5 / -446.8
-fast hold WNS               -5.6             -6.6
-ck_mem slow insertion, skew 313.0, 32.2      327.8, 37.7
-ck_half slow insertion, skew 310.6, 47.4     332.0, 40.8
-cells after repair          60,669           60,923
-=========================== ================ ================
+============================ ================ ================
+Figure                       channel-cts-4    channel-cts-5
+============================ ================ ================
+placed cells (placement)     53,216           53,622
+slow setup WNS / TNS         -52.6 / -83.2    -10.5 / -446.8
+fast hold WNS                -5.6             -6.6
+ck_mem slow insertion, skew  313.0, 32.2      327.8, 37.7
+ck_half slow insertion, skew 310.6, 47.4      332.0, 40.8
+cells after repair           60,669           60,923
+============================ ================ ================
 
 The TNS grew because more endpoints sit a few ps short, on the pending-write
 and host-word paths, rather than one path far short.

@@ -16,3 +16,6 @@ top-cts-2,lamprey_ecc,cts,,,,,,,,builder's balancing off; an ICGx1 at 1084 ps sl
 top-cts-3,lamprey_ecc,cts,-495.2,-989.5,-75.7,,,38153,,insertion 901 ps slow; div_sync into the divider misses setup; 12851 hold buffers then DPL-0036 in the port bands
 channel-route-3,lamprey_channel,route,-64.2,-741.9,-14.0,55,0,60923,,routed on 8 threads; 0 markers after 12 passes; fillers of each Vt
 channel-place-5,lamprey_channel,place,20.1,0,,,,53622,8666.6,frozen RTL; read_data without a clock gate
+top-place-3,lamprey_ecc,place,-24.3,,,,,35536,,CI at db3ce56; ck_half +294.7 ck_qtr +171.3; slot 51.8%
+top-route-1,lamprey_ecc,grt,,,,,,38153,,50 extra iterations allowed; stopped after 13 in global routing
+top-route-2,lamprey_ecc,grt,,,,,,38153,,10 extra iterations allowed; still in global routing after 45 minutes and stopped
