@@ -42,12 +42,12 @@ typical-only models is an estimate.
 | Bench runs | all pass | 12 of 12 pass | `signoff --only lock,design,bench` |
 | Line and branch coverage | 90% | top 99.8% lines, 99.4% branches; partition 99.8%, 99.2% | `signoff --only coverage` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `signoff --only mutants` |
-| Mutants caught, partition draw | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | partition's full signoff run |
+| Mutants caught, partition draw | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | channel-signoff-1 |
 | Protocol models | no error, no deadlock | pass, 19 fault variants each caught | `make model` |
 | Partition setup WNS, slow corner | within about 5% of the period | placement +20.1 ps; routed and extracted -64.2 ps (sign-off -66.0 ps) | channel-place-5, channel-route-3 |
 | Partition hold, fast corner | met | -14.0 ps routed (sign-off -12.8 ps func, -14.4 ps shift) | channel-route-3 |
 | Partition detailed routing | no marker | 0 markers after 12 passes | channel-route-3 |
-| Partition DRC, LVS, grid, IR, power | as the limits give | pass (DRC on 38 of the 187 windows that the deck drew; IR with ideal supplies at its M5 pins), 18.5 mW | partition's full signoff run |
+| Partition DRC, LVS, grid, IR, power | as the limits give | pass (DRC on the windows that the deck drew; IR with ideal supplies at its M5 pins), 18.5 mW | channel-signoff-1 |
 | Top setup WNS at placement, slow corner | within about 5% of the period | ck_mem -24.3 ps, ck_half +294.7 ps, ck_qtr +171.3 ps | top-place-3, CI at db3ce56 (estimate) |
 | Top after clock tree | insertion at most 590 ps (ck_mem) | 901 ps slow; setup -495.2 ps (div_sync), hold -75.7 ps fast, not repaired | top-cts-3 (on early partition views) |
 | Starting utilization | 52% | partition 52.0%, center slot 51.8% placed | channel-place-5, top-place-3 |
@@ -70,10 +70,12 @@ Closed:
   and both mutants draws pass their bars.
 - The partition from synthesis to GDS (`make channel-views`): scan chains,
   clock trees, routing with no detailed-route marker, fill, GDS and timing
-  views written one corner per session. Its full `signoff run` passes size,
-  placement, design, equiv, grid, lvs, parasitics, power, drc, ir, routing,
-  coverage, bench, mutants, corners, exceptions, constrained and sdc. Its
-  misses are listed in `signoff/pending`.
+  views written one corner per session. Its full `signoff run` ends SIGNOFF
+  OPEN (channel-signoff-1): it passes size, placement, structure, design,
+  crossings, equiv, grid, lvs, parasitics, power, drc, ir, routing,
+  coverage, bench, mutants, corners, exceptions, constrained and sdc, and
+  its misses are listed in `signoff/pending`. The partition is not signed
+  off.
 - CI (`make ci`, run by `.ci/run`): the function checks at both levels with
   coverage, both flows through placement with the flow checks, signoff's
   early runs and the floorplan check.
