@@ -94,7 +94,10 @@ Plan review
        The fix as first worded (ck_qtr as bit 1, with bit 1 toggling where
        bit 0 rises) still put ck_qtr's rise on a falling edge of ck_half, so
        the counter counts up and both divided clocks are inverted bits.
-       An assertion in ``clock_root`` checks every ck_qtr rise.
+       An assertion in ``clock_root`` checks every ck_qtr rise. After the
+       first clock tree run, ``div_sync`` is registered on the ck_mem tree
+       before it loads the counter, because the counter's flops at the root
+       could not meet a budget counted from the registers' mean arrival.
      - ``test=clocks``, flat timing script (planned)
    * - DR-7
      - serious

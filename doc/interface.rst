@@ -117,9 +117,11 @@ ck_shift  top port ``ck_shift``            10 ns    scan shift only
 A 2-bit up-counter clocked by ck_mem makes both divided clocks. ck_half is
 the inverted bit 0 and ck_qtr the inverted bit 1. Bit 1 changes only where
 bit 0 falls, so every rising edge of ck_qtr is a rising edge of ck_half and of
-ck_mem. The counter has no reset. ``div_sync`` (sampled on ck_mem) loads it
-with 0b11, so that the next edge is a rising edge of ck_half and ck_qtr
-together. Your
+ck_mem. The counter has no reset. ``div_sync`` is sampled on ck_mem by a
+register, and at the next edge the registered value loads the counter with
+0b11, so that the edge after that is a rising edge of ck_half and ck_qtr
+together: a ``div_sync`` sampled at edge N makes edge N + 2 the common rise.
+Your
 neighbours' dividers take the same ``div_sync``. A pulse that finds the
 counter out of step moves the divided clocks' phase, so apply it only while
 all three resets are asserted. A pulse that finds the counter in step changes

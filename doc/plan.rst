@@ -102,7 +102,13 @@ ck_qtr mux  counter bit 1, inverted /    the ck_qtr tree
 =========== ============================ ====================================
 
 The counter and its load by ``div_sync`` are described in the interface
-specification, section "Clocks". The counter is clocked from the ck_mem mux
+specification, section "Clocks". ``div_sync`` is registered on the ck_mem
+tree before it loads the counter. Its port budget counts from the mean
+clock arrival at the registers, like the PHY inputs', while the counter's
+flops stand at the root before any tree, so sampled straight into the
+counter it missed setup by about 495 ps at 900 ps of insertion
+(top-cts-3), and by about 170 ps even at the specification's 590 ps. The
+register costs one ck_mem cycle between the pulse and the common rise. The counter is clocked from the ck_mem mux
 output, which puts it on ck_shift in shift mode like the other registers. The
 matched delay in the ck_mem branch copies what the divided branches pass
 after that mux: the counter flop's clock-to-output and a second scan mux of

@@ -5,8 +5,9 @@ module lamprey_tb;
   import lamprey_ref_pkg::*;
   import lamprey_tb_pkg::*;
 
-  // div_sync loads the divider at the edge that samples it, so the next edge is the common rise of ck_half and ck_qtr
-  localparam int DIV_SYNC_EDGES = 1;
+  // div_sync is registered at the edge that samples it and loads the divider at the next, so the edge after that is the
+  // common rise of ck_half and ck_qtr
+  localparam int DIV_SYNC_EDGES = 2;
 
   // Minimum reset lengths in ck_mem cycles
   localparam int MEM_RESET_CYCLES = 64;

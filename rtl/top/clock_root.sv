@@ -23,6 +23,7 @@ module clock_root (
   logic       mirror_qtr_level_next;
   logic       qtr_level_sample;
   logic       sample_load;
+  logic       div_sync_seen;
 
   // Select the root clock for the divider and the ck_mem tree
   clock_mux u_mem_mux (
@@ -32,12 +33,21 @@ module clock_root (
     .out_clock(root_clock)
   );
 
+  // Register div_sync on the ck_mem tree. Its budget counts from the
+  // registers' mean clock arrival, like the PHY inputs', while the counter
+  // flops stand at the root, before any tree; sampled there, it missed setup
+  // by about 495 ps at 900 ps of insertion (top-cts-3). The register stands
+  // in the tree like the rest, so the counter loads one edge later.
+  always_ff @(posedge mem_clock) begin
+    div_sync_seen <= div_sync;
+  end
+
   // Count with the bits held inverted, so that each flop carries its clock
   // level. ck_half is ~count[0] and ck_qtr is ~count[1]. Loading 0b11 from
-  // div_sync leaves both low, so the next edge raises them together, and
-  // count[1] toggles where ck_half rises.
-  assign half_level_next = div_sync ? 1'b0 : !half_level;
-  assign qtr_level_next = div_sync ? 1'b0 : (half_level ? qtr_level : !qtr_level);
+  // the registered div_sync leaves both low, so the next edge raises them
+  // together, and count[1] toggles where ck_half rises.
+  assign half_level_next = div_sync_seen ? 1'b0 : !half_level;
+  assign qtr_level_next = div_sync_seen ? 1'b0 : (half_level ? qtr_level : !qtr_level);
 
   always_ff @(posedge root_clock) begin
     half_level <= half_level_next;
@@ -67,8 +77,8 @@ module clock_root (
   );
 
   // Mirror the counter on the ck_mem tree so phases never load from clock nets
-  assign mirror_half_level_next = div_sync ? 1'b0 : !mirror_half_level;
-  assign mirror_qtr_level_next = div_sync ? 1'b0 : (mirror_half_level ? mirror_qtr_level : !mirror_qtr_level);
+  assign mirror_half_level_next = div_sync_seen ? 1'b0 : !mirror_half_level;
+  assign mirror_qtr_level_next = div_sync_seen ? 1'b0 : (mirror_half_level ? mirror_qtr_level : !mirror_qtr_level);
 
   always_ff @(posedge mem_clock) begin
     mirror_half_level <= mirror_half_level_next;
