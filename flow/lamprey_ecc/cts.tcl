@@ -53,11 +53,15 @@ if {[info exists ::env(TOP_HOLD_CORNER)]} {
   report_corner "before hold repair"
 
   # Most misses are the partitions' pin registers behind input ports, whose
-  # minimum delay is zero, and the crossings into ck_qtr. At this insertion
-  # delay a full repair took 12,851 buffers, and one held to 20% of the
-  # cells still left port buffers with no room in the 2.4 and 3.2 um port
-  # bands (DPL-0036). Hold is therefore not repaired at the top in this
-  # pass, and every miss is reported.
+  # minimum delay is zero, and the crossings into ck_qtr. At 900 ps of
+  # insertion a full repair took 12,851 buffers, with no room in port bands
+  # sized for the port buffers alone (top-cts-3, DPL-0036). The bands now
+  # have room for two hold buffers an input, and the logic stays in the
+  # slot. The repair is capped at a fifth of the cells; a miss that is left
+  # is reported.
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose} message]} {
+    puts "cts: hold repair stopped: $message"
+  }
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
@@ -319,10 +323,25 @@ clock_tree_synthesis \
   -delay_buffer_derate 0 \
   -repair_clock_nets
 
-# Feed each partition clock pin from its root net through a BUFx24 every
-# 60 um, so that the pins lead the top's registers by the partition's own
-# latency. One buffer at the root drives the four feeds, because the root
-# mux is a weak AO22x2, and with every feed on it the pins came 200 ps late.
+# Feed each partition clock pin from its root net through BUFx24 stations
+# on free ground: the entry channel at the slot's south corner on the
+# partition's side, and for an outer partition the channel between it and
+# the inner one, each at the height of the south band, where the clock pins
+# stand. Placed every 60 um along the straight line instead, the feeds ran
+# under the south SRAM row, and legalizing moved their buffers up to 80 um
+# away, so that a feed took about 80 ps a stage and the pins came 450 to
+# 540 ps after the root at the slow corner (top-cts-3). One buffer at the
+# root drives the four feeds, because the root mux is a weak AO22x2, and
+# with every feed on it the pins came 200 ps late.
+set partition_boxes [lmap partition $partitions {[$block findInst $partition] getBBox}]
+set slot_x0 [um [[lindex $partition_boxes 1] xMax]]
+set slot_x1 [um [[lindex $partition_boxes 2] xMin]]
+set station_y [expr {[um [[$block getCoreArea] yMin]] + 1.0}]
+set stations [dict create \
+  u_channel0 [list [expr {$slot_x0 + 5.0}] [expr {([um [[lindex $partition_boxes 0] xMax]] + [um [[lindex $partition_boxes 1] xMin]]) / 2}]] \
+  u_channel1 [list [expr {$slot_x0 + 5.0}]] \
+  u_channel2 [list [expr {$slot_x1 - 5.0}]] \
+  u_channel3 [list [expr {$slot_x1 - 5.0}] [expr {([um [[lindex $partition_boxes 2] xMax]] + [um [[lindex $partition_boxes 3] xMin]]) / 2}]]]
 set repeaters 0
 foreach clock $partition_clocks {
   set pins [lmap partition $partitions {[$block findInst $partition] findITerm $clock}]
@@ -333,17 +352,16 @@ foreach clock $partition_clocks {
   lassign [center [$block findInst [dict get $root_pins $clock]]] root_x root_y
   insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [lmap partition $partitions {string cat $partition/$clock}] \
     -location [list $root_x $root_y] -buffer_name ${clock}_feed_root -net_name ${clock}_fed
-  foreach partition $partitions pin $pins {
-    set box [$pin getBBox]
-    set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set pin_y [expr {[um [$box yMin]] - 1.0}]
-    set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
-    set steps [expr {max(1, int(ceil($length / 60.0)))}]
-    for {set step 1} {$step < $steps} {incr step} {
-      set fraction [expr {double($step) / $steps}]
-      set x [expr {$root_x + $fraction * ($pin_x - $root_x)}]
-      set y [expr {$root_y + $fraction * ($pin_y - $root_y)}]
-      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [list $partition/$clock] -location [list $x $y] \
+  # Keep it in the clock root's fence: legalized among the spine's logic,
+  # it went 78 um north, and the root mux then drove that wire, which cost
+  # about 260 ps at the slow corner before the first station
+  set feed_root [[[[$block findInst u_channel0] findITerm $clock] getNet] getFirstOutput]
+  [$block findGroup clock_root] addInst [$feed_root getInst]
+  foreach partition $partitions {
+    set step 0
+    foreach x [dict get $stations $partition] {
+      incr step
+      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [list $partition/$clock] -location [list $x $station_y] \
         -buffer_name ${partition}_${clock}_feed_$step -net_name ${partition}_${clock}_fed_$step
       incr repeaters
     }

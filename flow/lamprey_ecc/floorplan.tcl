@@ -71,16 +71,29 @@ set end_band 5.0
 set channel_width [expr {10.0 - 0.144}]
 set entry_width 10.0
 
-# Size the port buffer bands from the ports on each partition edge
+# Size the port buffer bands from the ports on each partition edge, with
+# room for two hold buffers behind each input: an input's minimum delay is
+# zero, and the partition's flops behind it are clocked after the top's
+# registers that the budget counts from (top-cts-3: up to 75 ps short at
+# the fast corner, 12,851 hold buffers with no room in bands sized for the
+# port buffers alone)
 set port_buffer_area [expr {[um [[$db findMaster $port_buffer] getWidth]] * $row_height}]
+set band_hold_area [expr {2 * [um [[$db findMaster BUFx2_ASAP7_75t_R] getWidth]] * $row_height}]
+set south_area 0.0
+set north_area 0.0
 set south_ports 0
 set north_ports 0
 foreach channel {0 1 2 3} {
-  set south_ports [expr {max($south_ports, [llength [get_ports phy${channel}_*]])}]
-  set north_ports [expr {max($north_ports, [llength [get_ports mc${channel}_*]])}]
+  foreach side {south north} interface {phy mc} {
+    set ports [get_ports ${interface}${channel}_*]
+    set inputs [llength [get_ports ${interface}${channel}_* -filter "direction == input"]]
+    set area [expr {[llength $ports] * $port_buffer_area + $inputs * $band_hold_area}]
+    set ${side}_area [expr {max([set ${side}_area], $area)}]
+    set ${side}_ports [expr {max([set ${side}_ports], [llength $ports])}]
+  }
 }
-set south_band [expr {[snap_up [expr {$south_ports * $port_buffer_area / $utilization / $partition_width}] $row_height] + $halo}]
-set north_band [expr {[snap_up [expr {$north_ports * $port_buffer_area / $utilization / $partition_width}] $row_height] + $halo}]
+set south_band [expr {[snap_up [expr {$south_area / $utilization / $partition_width}] $row_height] + $halo}]
+set north_band [expr {[snap_up [expr {$north_area / $utilization / $partition_width}] $row_height] + $halo}]
 
 # Size the center slot for 52% of the top's cells and SRAMs
 set core_height [snap_up [expr {$south_band + $partition_height + $north_band}] $row_height]

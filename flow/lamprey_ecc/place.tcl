@@ -27,8 +27,114 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# Keep the logic in the center slot. Left free, the placer spread about
+# 8,000 of the top's cells into the port bands and the channels beside the
+# partitions, near the outer partitions' center-side pins, and their nets
+# then crossed the inner partitions on M6, the only free horizontal layer
+# over a partition, which global routing could not carry (top-route-1 and
+# -2: 51,309 overflows, all horizontal, over u_channel1 and u_channel2).
+# Buffers of ports outside the slot stand next to their ports, spread over
+# the rows of their band, and stay fixed while the rest is placed globally
+# behind blockages over everything west and east of the slot. The blockages
+# go before legalization, so that later stages may put buffers there.
+set partition_boxes [lmap name {u_channel1 u_channel2} {[$block findInst $name] getBBox}]
+set slot_x0 [[lindex $partition_boxes 0] xMax]
+set slot_x1 [[lindex $partition_boxes 1] xMin]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set partition_y0 [[lindex $partition_boxes 0] yMin]
+set partition_y1 [[lindex $partition_boxes 0] yMax]
+set halo [expr {4 * $row_height}]
+set pinned [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x > $slot_x0 && $x < $slot_x1} {
+    continue
+  }
+  # Band rows clear of the partition's halo: south below it, north above
+  # it, and for the ports at the west end the rows beside the port
+  if {$y <= [$core yMin]} {
+    set rows [list [$core yMin] [expr {$partition_y0 - $halo - $row_height}]]
+  } elseif {$y >= [$core yMax]} {
+    set rows [list [expr {$partition_y1 + $halo}] [expr {[$core yMax] - $row_height}]]
+  } else {
+    set x [expr {[$core xMin] + $row_height}]
+    set rows [list [expr {$y - 8 * $row_height}] [expr {$y + 8 * $row_height}]]
+  }
+  dict lappend pinned $rows [list $buffer $x]
+}
+set pinned_count 0
+dict for {rows items} $pinned {
+  lassign $rows low high
+  set row_count [expr {max(1, ($high - $low) / $row_height + 1)}]
+  set index 0
+  foreach item [lsort -integer -index 1 $items] {
+    lassign $item buffer x
+    set y [expr {$low + ($index % $row_count) * $row_height}]
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+    $buffer setPlacementStatus FIRM
+    incr index
+    incr pinned_count
+  }
+}
+set blockages [list \
+  [odb::dbBlockage_create $block [$core xMin] [$core yMin] $slot_x0 [$core yMax]] \
+  [odb::dbBlockage_create $block $slot_x1 [$core yMin] [$core xMax] [$core yMax]]]
+puts "place: $pinned_count port buffers fixed beside their ports outside the slot"
+
+# The placer counts the blockages into the clock root's fence as well, and
+# diverged at its first step (GPL-0304). The fence's cells are fixed in it
+# by hand instead while the rest is placed, and fenced again after.
+set fence [lindex [[$block findRegion clock_root] getBoundaries] 0]
+lassign [list [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]] fence_x0 fence_y0 fence_x1 fence_y1
+set fence_insts [[$block findGroup clock_root] getInsts]
+odb::dbGroup_destroy [$block findGroup clock_root]
+odb::dbRegion_destroy [$block findRegion clock_root]
+set x $fence_x0
+set y $fence_y0
+foreach inst $fence_insts {
+  set width [[$inst getMaster] getWidth]
+  if {$x + $width > $fence_x1} {
+    set x $fence_x0
+    set y [expr {$y + 2 * $row_height}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $width + 4 * 54}]
+}
+
 # Place globally, timing-driven
 global_placement -density 0.60 -timing_driven
+
+# Free the port buffers and the ground outside the slot again
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+dict for {rows items} $pinned {
+  foreach item $items {
+    [lindex $item 0] setPlacementStatus PLACED
+  }
+}
+set region [odb::dbRegion_create $block clock_root]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $fence_x0 $fence_y0 $fence_x1 $fence_y1
+set group [odb::dbGroup_create $region clock_root]
+foreach inst $fence_insts {
+  $group addInst $inst
+  $inst setPlacementStatus PLACED
+}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

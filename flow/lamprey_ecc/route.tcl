@@ -82,9 +82,14 @@ proc report_slack {title} {
 }
 
 # Route signals on M2 to M7 and clocks on M4 to M7. The partitions'
-# abstracts block M1 to M5 over them, so only M6 and M7 cross them.
+# abstracts block M1 to M5 over them, so only M6 and M7 cross them, and M6
+# is the only horizontal layer that carries the outer partitions' 978
+# center-side nets each over the inner ones. M6 and M7 keep their whole
+# capacity; with a quarter held back there, M6 overflowed 25,373 times
+# over the inner partitions, and 7,434 without (on top-cts-3's placement).
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.0
 
 # Route globally. Overflow is reported, and left to the detailed router,
 # whose markers are counted below. Ten extra iterations are allowed, because
