@@ -84,7 +84,8 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stitched.odb flow/lamprey_ecc/cts.tcl constra
 
 # The routed top is timed again with each corner alone
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb flow/lamprey_ecc/route.tcl $(TOP_CHANNEL_TIMING)
-	QT_QPA_PLATFORM=offscreen $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/lamprey_ecc/route.tcl
+	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/lamprey_ecc/route.tcl
+	TOP_ROUTE_DETAIL=1 QT_QPA_PLATFORM=offscreen $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route_detail.log flow/lamprey_ecc/route.tcl
 	TOP_TIMING_CORNER=slow $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route_slow.log flow/lamprey_ecc/route.tcl
 	TOP_TIMING_CORNER=fast $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route_fast.log flow/lamprey_ecc/route.tcl
 

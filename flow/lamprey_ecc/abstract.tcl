@@ -16,6 +16,9 @@ write_timing_model -library_name lamprey_channel_slow -cell_name lamprey_channel
 # obstruct every layer that the partition uses.
 if {[info exists ::env(PARTITION_LEF)] && $::env(PARTITION_LEF) ne ""} {
   file copy -force $::env(PARTITION_LEF) $build/lamprey_channel.lef
+  # The copy keeps the source's time in whole seconds, which make then
+  # reads as older than the source, so it is dated now
+  file mtime $build/lamprey_channel.lef [clock seconds]
   puts "abstract: took $::env(PARTITION_LEF)"
 } else {
   write_abstract_lef -bloat_occupied_layers $build/lamprey_channel.lef

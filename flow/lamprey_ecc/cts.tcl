@@ -158,6 +158,7 @@ puts $report "partition view latency: $view_latencies"
 
 # Clock arrival at a pin, midway between early and late, in ps
 proc pin_arrival {name clock corner} {
+  sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
   if {![dict exists $times $clock $corner]} {
     error "cts: no $clock arrival at $name at the $corner corner"
@@ -612,6 +613,47 @@ puts $report "SRAM feed buffers: $sram_feeds, delay buffers: $sram_delays"
 detailed_placement
 estimate_parasitics -placement
 report_clocks "after balancing, SRAMs on the register tree"
+
+# Hang the div_sync register on a branch of its own from the ck_mem root.
+# Its input's budget counts from the registers' mean arrival, and its
+# output loads the divider's flops at the root in the next cycle, so at the
+# register tree's 815 ps (slow) it missed setup into the divider by 157 ps.
+# The window lies between the mean less 473 ps (the port's 300 ps budget,
+# its buffer, setup and uncertainty, less a period) and 711 ps (a period
+# after the divider's 41 ps, less clock-to-output, the load mux, setup and
+# uncertainty). The branch is delayed to the middle of it at the slow corner.
+# Its paths into the ck_mem registers of the next cycle then need hold
+# buffers, which the hold session adds.
+set sync_flop ""
+foreach inst [$block getInsts] {
+  if {[string match {u_clock_root.div_sync_seen*} [$inst getName]]} {
+    set sync_flop $inst
+  }
+}
+if {$sync_flop eq ""} {
+  error "cts: no div_sync register in u_clock_root"
+}
+set sync_clock [$sync_flop findITerm CLK]
+$sync_clock disconnect
+$sync_clock connect [root_net ck_mem]
+estimate_parasitics -placement
+set sync_target [expr {([mean [register_arrivals ck_mem slow]] + 238.0) / 2}]
+set sync_pin "[$sync_flop getName]/CLK"
+set sync_delays 0
+while {[pin_arrival $sync_pin ck_mem slow] < $sync_target - 12.0} {
+  if {$sync_delays >= 40} {
+    error "cts: 40 delay buffers leave the div_sync register short of $sync_target ps"
+  }
+  insert_buffer -buffer_cell $delay_cell -load_pins [list $sync_pin] -location [center $sync_flop] \
+    -buffer_name div_sync_delay_$sync_delays -net_name div_sync_delayed_$sync_delays
+  incr sync_delays
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+puts $report [format "div_sync register: %d delay buffers, clock at %.1f ps slow (target %.1f), %.1f ps fast" \
+  $sync_delays [pin_arrival $sync_pin ck_mem slow] $sync_target [pin_arrival $sync_pin ck_mem fast]]
+flush $report
 
 # Report each SRAM's lead over its input registers at the fast corner
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
