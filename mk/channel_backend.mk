@@ -33,3 +33,14 @@ $(CHANNEL_BACKEND_BUILD)/lamprey_channel_%.lib: $(CHANNEL_BACKEND_BUILD)/final.o
 	VIEW_CORNER=$* $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/views_$*.log flow/lamprey_channel/views.tcl
 
 $(CHANNEL_BACKEND_BUILD)/lamprey_channel.lef: $(CHANNEL_BACKEND_BUILD)/lamprey_channel_typical.lib
+
+# A timing ECO on the routed partition (runs/channel-eco-1). Its detailed
+# routing stops at DRT-1231 on a scan enable pin of a cell that it did not
+# touch, so it is not yet part of the chain: finish still reads routed.odb.
+.PHONY: channel-eco
+channel-eco: $(CHANNEL_BACKEND_BUILD)/eco.odb
+
+$(CHANNEL_BACKEND_BUILD)/eco.odb: $(CHANNEL_BACKEND_BUILD)/routed.odb flow/lamprey_channel/eco.tcl \
+  constraints/lamprey_channel.func.sdc
+	ECO_LOG=$(CHANNEL_BACKEND_BUILD)/logs/eco.log $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco.log \
+	  flow/lamprey_channel/eco.tcl
