@@ -26,6 +26,13 @@ global_connect
 write_db $build/final.odb
 write_def $build/final.def
 
+# Merge from a folder of its own. KLayout also reads every LEF in the DEF's
+# folder, and the top's build folder holds the abstract's copy of the
+# partition LEF, which then came in twice ("Duplicate MACRO name").
+set merge $build/merge
+file mkdir $merge
+file copy -force $build/final.def $merge/final.def
+
 # Write KLayout's technology with the LEFs named from the DEF's folder,
 # because KLayout resolves them from there and a DEF streamed with wrong
 # paths loses its vias with only a warning
@@ -44,9 +51,9 @@ foreach inst [$block getInsts] {
 lappend lefs [file normalize $channel_lef]
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform/KLayout/asap7.lyt \
-  --output $build/klayout.lyt \
+  --output $merge/klayout.lyt \
   --lef-files {*}$lefs \
-  --reference-dir $build
+  --reference-dir $merge
 
 # Merge the kit's cell layouts and the partition's layout into the routed
 # DEF. The kit has no layout for the fakeram SRAMs, so their cells stay
@@ -64,11 +71,11 @@ set ::env(GDS_ALLOW_EMPTY) "^([join $srams |])\$"
 set status [catch {
   exec klayout -zz \
     -rd design_name=lamprey_ecc \
-    -rd in_def=$build/final.def \
+    -rd in_def=$merge/final.def \
     -rd in_files=[join $layouts " "] \
     -rd seal_file= \
     -rd out_file=$build/final.gds \
-    -rd tech_file=$build/klayout.lyt \
+    -rd tech_file=$merge/klayout.lyt \
     -rd layer_map= \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 } message]
