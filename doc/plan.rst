@@ -357,6 +357,13 @@ about the same area (121,050 um2 against 121,000 um2 at 4.5:1). Reaching
 156.1 um partition, and is left open. The wider 106.9 um partition edge
 would give the north edge's 1,080 pins more room than the built 103.0 um.
 
+Since top-place-4 the port bands also hold two hold buffers behind each
+input (south 3.24 um, north 4.86 um, against 2.43 and 3.24 um before), so
+the bands and margins take 10.26 um of the height instead of 7.83 um. The
+die as built is then 709.2 x 172.3 um, 4.12:1 and 122,164 um2. Solved again
+with these bands, 4.5:1 needs a 154.5 um partition (108.0 um wide) and a
+741.2 x 164.7 um die of 122,100 um2, with a 277.2 um center slot.
+
 Partition pins
 ~~~~~~~~~~~~~~
 

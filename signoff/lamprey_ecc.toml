@@ -80,11 +80,8 @@ from = ["rst_mem_n", "rst_half_n", "rst_qtr_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each synchronized by sync_2ff in reset_sync"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_mem_n", "rst_half_n", "rst_qtr_n"]
-modes = ["shift"]
-reason = "the same synchronizers, whose outputs test_mode holds inactive in shift"
+# No entry for the shift mode: signoff searches no crossing there, since
+# that mode only shifts the chains, and an entry that matches nothing fails
 
 # Scan flops and chains are added after synthesis
 [[inserted]]
