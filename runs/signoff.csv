@@ -14,3 +14,19 @@ lamprey_channel,setup_slack_ns,-0.066007
 lamprey_channel,synth_cells,52099
 lamprey_channel,timed_endpoints,57956
 lamprey_channel,wire_length_um,526570
+lamprey_ecc,bench_gbps_per_channel,307.3
+lamprey_ecc,bench_read_latency_cycles,9
+lamprey_ecc,cell_area_um2,6306.7
+lamprey_ecc,core_area_um2,120246
+lamprey_ecc,die_area_um2,122145
+lamprey_ecc,excepted_endpoints,113
+lamprey_ecc,exceptions,16
+lamprey_ecc,hold_slack_ns,-0.190454
+lamprey_ecc,max_delays_ns,0.833
+lamprey_ecc,multicycles,1
+lamprey_ecc,period_ns,0.833
+lamprey_ecc,power_mw,183.606
+lamprey_ecc,setup_slack_ns,-0.080771
+lamprey_ecc,synth_cells,26022
+lamprey_ecc,timed_endpoints,53788
+lamprey_ecc,wire_length_um,982700

@@ -51,17 +51,19 @@ typical-only models is an estimate.
 | Partition detailed routing | no marker | 0 markers after 12 passes | channel-route-3 |
 | Partition DRC, LVS, grid, IR, power | as the limits give | pass (DRC on the windows that the deck drew; IR with ideal supplies at its M5 pins), 18.5 mW | channel-signoff-1 |
 | Top setup WNS at placement, slow corner | within about 5% of the period | ck_mem +1.8 ps, ck_half +296.5 ps, ck_qtr +288.7 ps (CI, 4 threads); -38.7, -69.6, +252.6 ps (8 threads) | CI at 47f35fb, top-place-4 |
-| Top clock trees | insertion at most 590 ps (ck_mem) | about 825 ps slow; hold repaired in the estimate (+2.3 ps, 6,648 buffers) | top-cts-5 |
+| Top clock trees | insertion at most 590 ps (ck_mem), 710 ps divided | about 825 ps slow in the estimate, 1,000 ps latest on the routed layout; hold repaired in the estimate (+2.3 ps, 6,648 buffers) | top-cts-5, top-signoff-1 |
 | Top detailed routing | no marker | 0 markers after 6 passes, 591 global overflows | top-route-3 |
 | Top routed, extracted | met | setup -80.8 ps slow (scan outputs); hold -150.2 ps fast, tns -275,467 ps, not repaired | top-route-3 |
-| Flat timing, both levels | met | func SS setup -128.5 ps, func FF hold -137.9 ps | own `flat_timing` on top-route-3 |
+| Flat timing, both levels | met | func SS setup -128.5 ps, func FF hold -137.9 ps, shift SS hold -246.1 ps | own `flat_timing` (top-signoff-1) |
 | Top IR drop, bumps on M9 | 2.25% | VDD 2.84%, VSS 4.82% | top-signoff-1 |
 | Starting utilization | 52% | partition 52.0%, center slot 52.6% placed | channel-place-5, CI at 47f35fb |
 | Outline | strip of about 4.5:1 | 709.2 x 172.3 um, 4.12:1 (4.5:1 needs 154.5 um partitions, see the plan) | top-place-4 |
 | Placed cells | about 116,000 | 4 x 53,622 + 34,559 = 249,047 placed; top 43,075 routed | channel-place-5, CI at 47f35fb, top-route-3 |
-| Vt mix | SLVT at most 25% | 4.5% partition, 3.3% top | own `vt_mix` on channel-cts-3 and top-place-1 |
+| Vt mix | SLVT at most 25% | 5.0% partition, 3.4% top | own `vt_mix` on the final layouts (top-signoff-1) |
 | Four-state reset simulation | no control output unknown | 33 of 33 known | own `fourstate` |
-| Scan shift, partition | every chain flushes | 16 chains pass on the routed netlist | own `scan_shift` on channel-route-3 |
+| Scan shift | every chain flushes | 16 partition chains and 16 top chains (up to 4,050 flops) pass | own `scan_shift` on the final netlists (top-signoff-1) |
+| Crossing skew, ck_mem and divided clocks | at most 80 ps a pair | up to 126.7 ps between ck_mem and ck_half at SS; ck_qtr pairs within 74.9 ps | own `crossing_skew` (top-signoff-1) |
+| Top sign-off | SIGNOFF PASS | FAIL first run: 19 passed; misses listed in `signoff/pending` | top-signoff-1 |
 
 ## What is closed and what is open
 
