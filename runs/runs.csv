@@ -23,3 +23,5 @@ top-place-4,lamprey_ecc,place,-69.6,,,4603,,34491,,logic kept in the slot; ck_me
 top-cts-4,lamprey_ecc,cts,-157.0,,2.3,,,42912,,feeds on free ground; 6648 hold buffers at the fast corner alone; div_sync register at the tree's end misses into the divider
 top-cts-5,lamprey_ecc,cts,-19.3,-19.3,2.3,,,42810,,div_sync register on its own branch at 527.6 ps slow; insertion about 825 ps
 channel-eco-1,lamprey_channel,eco,,,,,,,,repairs estimated at +5.0 ps setup; detailed routing stopped at DRT-1231 on an untouched scan enable pin
+top-route-3,lamprey_ecc,route,-80.8,-709.6,-150.2,591,0,43075,,0 markers after 6 passes; hold not repaired after routing (tns -275467 ps at FF)
+top-signoff-1,lamprey_ecc,signoff,-80.8,,-190.5,,,43075,,SIGNOFF FAIL: 19 passed; crossings and levels fixed after, the rest in signoff/pending
