@@ -9,7 +9,7 @@ lamprey_channel,exceptions,10
 lamprey_channel,hold_slack_ns,-0.014399
 lamprey_channel,multicycles,1
 lamprey_channel,period_ns,0.833
-lamprey_channel,power_mw,18.5408
+lamprey_channel,power_mw,18.538
 lamprey_channel,setup_slack_ns,-0.066007
 lamprey_channel,synth_cells,52099
 lamprey_channel,timed_endpoints,57956

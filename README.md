@@ -82,7 +82,7 @@ Closed:
 - The partition from synthesis to GDS (`make channel-views`): scan chains,
   clock trees, routing with no detailed-route marker, fill, GDS and timing
   views written one corner per session. Its full `signoff run` ends SIGNOFF
-  OPEN (channel-signoff-1), with its misses listed in `signoff/pending`.
+  OPEN (channel-signoff-1, run again as channel-signoff-2 after the `div_sync` change), with its misses listed in `signoff/pending`.
 - The top from synthesis to GDS on the routed partition (`make top-finish
   TOP_PARTITION_DB=build/lamprey_channel/final.odb`): placement with the
   logic in the center slot, scan chains, clock trees with the partition
