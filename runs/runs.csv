@@ -25,3 +25,4 @@ top-cts-5,lamprey_ecc,cts,-19.3,-19.3,2.3,,,42810,,div_sync register on its own 
 channel-eco-1,lamprey_channel,eco,,,,,,,,repairs estimated at +5.0 ps setup; detailed routing stopped at DRT-1231 on an untouched scan enable pin
 top-route-3,lamprey_ecc,route,-80.8,-709.6,-150.2,591,0,43075,,0 markers after 6 passes; hold not repaired after routing (tns -275467 ps at FF)
 top-signoff-1,lamprey_ecc,signoff,-80.8,,-190.5,,,43075,,SIGNOFF FAIL: 19 passed; crossings and levels fixed after, the rest in signoff/pending
+top-signoff-2,lamprey_ecc,signoff,-80.8,,-190.5,,,43075,,SIGNOFF OPEN: 20 passed; every miss in signoff/pending

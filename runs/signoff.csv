@@ -25,7 +25,7 @@ lamprey_ecc,hold_slack_ns,-0.190454
 lamprey_ecc,max_delays_ns,0.833
 lamprey_ecc,multicycles,1
 lamprey_ecc,period_ns,0.833
-lamprey_ecc,power_mw,183.606
+lamprey_ecc,power_mw,183.594
 lamprey_ecc,setup_slack_ns,-0.080771
 lamprey_ecc,synth_cells,26022
 lamprey_ecc,timed_endpoints,53788

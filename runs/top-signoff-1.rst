@@ -50,3 +50,11 @@ Own scripts (``make own-checks``), from ``build/own_checks.out``::
   clock_slew     no SDC sets a clock-path slew limit, so sign-off's clock-pin check stands   PASS
   fourstate      33 of 33 control outputs known after reset                                  PASS
   scan_shift     16 chains of the partition and 16 of the top (up to 4,050 flops) shift      PASS
+
+Second run (top-signoff-2), after both fixes, same layout, ``-j 10``, 47 minutes::
+
+  SIGNOFF OPEN lamprey_ecc (not signed off): 20 passed; open: gatesim, equiv, rtl, ir, lvs, slack,
+  clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` is open because the partition's own run (channel-signoff-2) is
+OPEN. Every miss is listed in ``signoff/pending``.

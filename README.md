@@ -63,7 +63,7 @@ typical-only models is an estimate.
 | Four-state reset simulation | no control output unknown | 33 of 33 known | own `fourstate` |
 | Scan shift | every chain flushes | 16 partition chains and 16 top chains (up to 4,050 flops) pass | own `scan_shift` on the final netlists (top-signoff-1) |
 | Crossing skew, ck_mem and divided clocks | at most 80 ps a pair | up to 126.7 ps between ck_mem and ck_half at SS; ck_qtr pairs within 74.9 ps | own `crossing_skew` (top-signoff-1) |
-| Top sign-off | SIGNOFF PASS | FAIL first run: 19 passed; misses listed in `signoff/pending` | top-signoff-1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 20 passed, every miss listed in `signoff/pending` (first run FAIL on two entries since fixed) | top-signoff-1, -2 |
 
 ## What is closed and what is open
 
@@ -90,7 +90,7 @@ Closed:
   in the clock stage's estimate, global routing that converges, detailed
   routing with no marker, fill and the GDS merged with the partition's
   layout (top-route-3). Its full `signoff run` in both modes is recorded
-  as top-signoff-1, with its misses listed in `signoff/pending`.
+  as top-signoff-1 and -2 (SIGNOFF OPEN), with its misses listed in `signoff/pending`.
 - The project's own sign-off scripts, run by `make own-checks` on both
   final layouts: flat timing, crossing skew, skew and insertion,
   utilization, Vt mix, clock slew, the four-state simulation and scan
