@@ -9,7 +9,7 @@ SIGNOFF_LEVELS := lamprey_channel lamprey_ecc
 # routed partition.
 signoff-layouts:
 	$(MAKE) channel-views
-	$(MAKE) top-finish TOP_PARTITION_DB=build/lamprey_channel/final.odb TOP_THREADS=8
+	$(MAKE) top-finish TOP_PARTITION_DB=build/lamprey_channel/final.odb
 
 # Run every check of one level in both modes, and record its figures
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:

@@ -60,9 +60,13 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/scan.odb flow/lamprey_ecc/place.tcl flow/l
 	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/place.log flow/lamprey_ecc/place.tcl
 
 # Top back end from the placed database to GDS
+# Placement depends on the thread count, so every stage has its own fixed
+# count, the same in CI and in make signoff
+TOP_BACKEND_THREADS := 8
 TOP_BACKEND_OPENROAD = TOP_CHANNEL_LEF=$(TOP_CHANNEL_LEF) TOP_CHANNEL_LIB_SLOW=$(TOP_CHANNEL_LIB_SLOW) \
   TOP_CHANNEL_LIB_FAST=$(TOP_CHANNEL_LIB_FAST) TOP_CHANNEL_GDS=$(TOP_CHANNEL_GDS) \
-  TOP_CHANNEL_CHAINS=$(TOP_CHANNEL_CHAINS) $(TOP_OPENROAD)
+  TOP_CHANNEL_CHAINS=$(TOP_CHANNEL_CHAINS) FLOW_THREADS=$(TOP_BACKEND_THREADS) \
+  openroad -no_init -exit -threads $(TOP_BACKEND_THREADS)
 TOP_CHANNEL_TIMING := $(TOP_CHANNEL_LIB_SLOW) $(TOP_CHANNEL_LIB_FAST)
 
 .PHONY: top-stitch top-cts top-route top-finish

@@ -11,6 +11,7 @@ import odb
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.05
 CHANNEL_WIDTH_MAX = 10.0
+ASPECT_RANGE = (4.4, 4.6)
 HALO_MIN = 1.0
 SCAN_CHAINS = 16
 
@@ -128,6 +129,16 @@ print(f"check_floorplan: {what} utilization {100 * utilization:.1f}% ({used:.0f}
 if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
     findings.append(f"{what} at {100 * utilization:.1f}%, outside {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f}%")
 judge("utilization", findings)
+
+# Check the strip's shape
+# The top is a strip of about 4.5:1, width over height of the die.
+findings = []
+if level == "lamprey_ecc":
+    aspect = die.dx() / die.dy()
+    print(f"check_floorplan: die {um(die.dx()):.3f} x {um(die.dy()):.3f} um, {aspect:.2f}:1")
+    if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
+        findings.append(f"die is {aspect:.2f}:1, outside {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+judge("outline", findings)
 
 # Check the keep-outs
 # The plain channels between partitions stay within the specification's

@@ -33,3 +33,10 @@ name = "ck_shift"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.100]
+
+# Outline at the RTL freeze: the partition's frozen cell area at 52%
+# starting utilization, 108.0 x 154.5 um for the 4.5:1 strip, with an
+# allowance for snapping to rows and tracks
+[[goal]]
+figure = "die_area_um2"
+max = 16750

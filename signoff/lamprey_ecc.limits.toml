@@ -90,3 +90,10 @@ min = 307
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 11
+
+# Outline at the RTL freeze: the frozen areas at 52% starting utilization
+# in a 4.5:1 strip, 741.2 x 164.7 um, with an allowance for snapping to
+# rows and tracks
+[[goal]]
+figure = "die_area_um2"
+max = 122500

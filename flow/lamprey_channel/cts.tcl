@@ -93,10 +93,12 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Build both trees. The leaves are kept small enough for the clock slew
-# limit of 60 ps at the typical corner.
+# limit of 60 ps at the typical corner. SLVT buffers take about 40 ps off
+# the tree's 296 ps (LVT, channel-route-3), which the top's insertion
+# budget needs.
 clock_tree_synthesis \
-  -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_size 16 \
   -sink_clustering_max_diameter 20 \

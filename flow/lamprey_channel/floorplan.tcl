@@ -30,18 +30,78 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d cells, %d flops, %.1f um2 with scan flops" [llength [$block getInsts]] $flops $cell_area]
 
-# Size the core for 52% utilization. The partition is 162 um tall, the height
-# at which the block's strip comes out at 4.5:1 with the first synthesis's
-# areas, so its width follows from the cell area. A margin of four rows is
-# left around the core for pin access.
+# Sum the top's cells and SRAMs from its synthesized netlist, every flop
+# at its scan twin's size, for the strip's outline
+set top_netlist build/lamprey_ecc/orfs/results/asap7/lamprey_ecc/base/1_2_yosys.v
+proc lef_area {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
+    error "floorplan: no SIZE in $path"
+  }
+  return [expr {$width * $height}]
+}
+set top_cell_area 0.0
+set sram_area 0.0
+set file [open $top_netlist]
+while {[gets $file line] >= 0} {
+  if {![regexp {^\s+(\S+)\s+\S+\s+\($} $line -> name]} {
+    continue
+  }
+  if {[regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} $name -> edge drive suffix]} {
+    set name SDF${edge}x${drive}_$suffix
+  }
+  set master [$db findMaster $name]
+  if {$master ne "NULL"} {
+    set top_cell_area [expr {$top_cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  } elseif {[string match fakeram* $name]} {
+    set sram_area [expr {$sram_area + [lef_area $platform/lef/$name.lef]}]
+  }
+}
+close $file
+if {$sram_area == 0.0} {
+  error "floorplan: no SRAM found in $top_netlist"
+}
+puts [format "floorplan: top cells %.1f um2 with scan flops, SRAMs %.1f um2" $top_cell_area $sram_area]
+
+# Solve the strip for 4.5:1
+# The partition's width follows from its height at 52%, the top's height
+# adds the port bands (3.24 and 4.86 um) and margins, and the center slot
+# holds the top's cells and SRAMs at 52%. The fixed widths are the end
+# bands, the plain channels and the margins.
 set site_width 0.054
 set row_height 0.270
 set margin 1.08
-set die_height 162.0
-set core_area [expr {$cell_area / 0.52}]
-set core_height [expr {floor(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
+set utilization 0.52
+set aspect 4.5
+set bands [expr {3.24 + 4.86}]
+set fixed_width [expr {2 * $margin + 2 * 5.0 + 2 * (10.0 - 0.144)}]
+proc strip {height} {
+  global cell_area top_cell_area sram_area margin row_height site_width utilization bands fixed_width
+  set core_height [expr {floor(($height - 2 * $margin) / $row_height) * $row_height}]
+  set core_width [expr {ceil($cell_area / $utilization / $core_height / $site_width) * $site_width}]
+  set width [expr {$core_width + 2 * $margin}]
+  set top_core_height [expr {ceil(($height + $bands) / $row_height - 1e-9) * $row_height}]
+  set slot_width [expr {($top_cell_area + $sram_area) / $utilization / $top_core_height}]
+  return [list $core_height $core_width $width [expr {$fixed_width + 4 * $width + $slot_width}] \
+    [expr {$top_core_height + 2 * $margin}]]
+}
+set low 100.0
+set high 250.0
+for {set step 0} {$step < 60} {incr step} {
+  set height [expr {($low + $high) / 2}]
+  lassign [strip $height] core_height core_width die_width strip_width strip_height
+  if {$strip_width / $strip_height > $aspect} {
+    set low $height
+  } else {
+    set high $height
+  }
+}
+set die_height [expr {$core_height + 2 * $margin}]
+lassign [strip $die_height] core_height core_width die_width strip_width strip_height
+puts [format "floorplan: partition %.3f x %.3f um, strip %.1f x %.1f um (%.2f:1)" \
+  $die_width $die_height $strip_width $strip_height [expr {$strip_width / $strip_height}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

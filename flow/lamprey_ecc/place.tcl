@@ -19,10 +19,11 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 # Read the functional constraints
 read_sdc constraints/lamprey_ecc.func.sdc
 
-# Buffer every port. buffer_ports skips the scan controls because they are
-# under case analysis, so those get their buffers by name.
+# Buffer every port. buffer_ports skips the scan controls and the shift
+# clock because they are under case analysis, so those get their buffers by
+# name.
 buffer_ports -buffer_cell $port_buffer
-foreach port {scan_en test_mode} {
+foreach port {scan_en test_mode ck_shift} {
   insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $port_buffer \
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
