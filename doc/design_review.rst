@@ -251,3 +251,115 @@ Second plan review
        UNCORR record frees its slot, and so does each record that rst_qtr_n
        empties.
      - ``test=ras``, ``test=reset_qtr``
+
+Clock distribution review
+-------------------------
+
+A review of the plan's clock distribution, section "Clock distribution",
+was made against the requirements and the plan alone, before the structure
+was built. It found CR-1 to CR-12. The last column names the run that
+shows the fix, or says that the row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 34 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-1
+     - high
+     - The measured column adds to 784 ps on ck_mem without the balance
+       buffers, so the budget closes only if every stage is cut to its row.
+       The gated alternative removes the matched delay and the balance stage.
+     - The structure is kept, because every stage has a known cause of its
+       excess (weak root cells, thin feed wires, LVT trees, balancing to a
+       late register tree). Each stage's figure is recorded against its row,
+       and the gated structure is taken if the root and feeds miss their rows.
+     - open
+   * - CR-2
+     - medium
+     - The measured figures do not add up, and rows for the port buffer, the
+       clock gates and the ck_qtr branch to the west band are missing.
+     - The measured column is redone per branch (inner and outer partition,
+       top) from one walk of each clock path, with a row for every cell.
+     - open
+   * - CR-3
+     - high
+     - The 70 ps crossing budget leaves 10 ps, and 5% OCV on about 1,000 ps
+       of unshared path adds 50 to 100 ps in the timer.
+     - The crossing budget is taken from measured pairs at SS and FF with
+       OCV. The unshared path shortens with the insertion; the miss stays
+       listed until the crossing-skew report passes.
+     - open
+   * - CR-4
+     - high
+     - No single target arrival is given, so the levels are not centred.
+     - One target per domain, the partition flops' arrival, is used by the
+       top's balancing, and the centring error is reported per domain at
+       both corners.
+     - open
+   * - CR-5
+     - medium
+     - FF is not 0.6 times SS where wire is balanced against cells.
+     - Balancing and skew are judged at both corners on global-route
+       parasitics, and the delay elements of matched branches use one cell
+       and Vt.
+     - open
+   * - CR-6
+     - high
+     - The ``div_sync`` path into the counter loses slack one for one with
+       insertion, about -250 ps at the measured 1,000 ps.
+     - The register stays on the ordinary tree as the plan rules, and its
+       slack is reported by the clock tree stage. A mid-tree tap is the
+       fallback if the insertion stays over 700 ps.
+     - open
+   * - CR-7
+     - medium
+     - A ``half_phase`` register sampling the root counter would miss hold
+       by the insertion.
+     - Already handled: each ``half_phase`` register and the top's phase
+       flops load from the mirror counter, which is clocked on the ck_mem
+       tree, not from the root counter.
+     - ``rtl/top`` clock root, top-cts-5
+   * - CR-8
+     - high
+     - In shift mode ck_shift reaches the ck_mem tree through the ck_mem mux
+       and the matched delay, but the divided trees through their own mux
+       only, about 100 ps earlier. The chain junctions between partition
+       copies have no lockup latch.
+     - A lockup latch now follows every partition's ``scan_out``
+       (``scan_stitch.tcl``). The shift-mode offset between the trees is
+       open.
+     - open
+   * - CR-9
+     - medium
+     - Counter flops at the root in a chain would fail shift hold by the
+       insertion.
+     - Already handled: flops on the divider's clock net are left out of the
+       chains.
+     - top-stitch-1
+   * - CR-10
+     - medium
+     - The SRAM clock rule conflicts with the SRAM placement text.
+     - One rule is kept: the SRAM clock pins hang on the register tree and
+       lead their input registers by 25 to 55 ps at FF, with hold buffers
+       only where they can't.
+     - top-cts-5
+   * - CR-11
+     - medium
+     - Clock gates are missing from the budget, and a gate's enable path
+       loses the gate-to-flop delay.
+     - The gates are moved to their registers' centre before the tree is
+       built, and the gated branches are balanced on global-route
+       parasitics. Clock-gating setup is reported by sign-off.
+     - open
+   * - CR-12
+     - medium
+     - No clock slew limit or station spacing is derived, and the feeds
+       share M6 and M7 with the outer partitions' center-side signals.
+     - The sign-off limit of 60 ps at TT bounds every clock pin. Station
+       spacing and reserved feed tracks are open.
+     - open

@@ -185,6 +185,77 @@ SRAM data, address and enable   only where the SRAM clock pin can't lead its
 inputs                          input registers by 25 ps at the fast corner
 =============================== ===============================================
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The three clocks leave the clock root on twin branches that are built to
+match. A strong driver follows each root mux, the ck_mem branch carries a
+matched delay for the divider's clock-to-output, and each partition clock
+pin is fed over equal M6 and M7 wires at double width and spacing from
+buffer stations on free ground: the entry channel at the slot's south
+corner and, for an outer partition, the plain channel beside it. The top's
+own registers hang on a tree built from the same root drivers, delayed at
+its root until they arrive with the partitions' flops. The alternative,
+ck_half and ck_qtr formed by clock gates on the ck_mem tree near their
+registers, would share almost all of the path between the clocks, but
+changes the RTL, the clock definitions and every crossing exception, and
+the budget below closes without it.
+
+The table gives the budget of each stage from the ``ck_mem`` pin to the
+register clock pins at both levels, at the slow corner (SS), with the
+figures measured on the first routed layouts (top-route-3 and
+channel-route-3, slow corner, extracted). Figures at the fast corner (FF)
+are about 0.6 times the slow ones.
+
+============================ ============================== ======== ======== =====================
+Stage                        Cells                          ck_mem   ck_half, Measured, ck_mem /
+                                                            (ps)     ck_qtr   divided (ps)
+                                                                     (ps)
+============================ ============================== ======== ======== =====================
+Root mux                     AO22x2 scan mux                50       50       47 / 47
+Divider or matched delay     counter flop, inverter and     100      100      173 / 192
+                             mux, or buffer and mux, all
+                             in the clock root fence
+Root drivers                 one BUFx24 per tree and per    30       30       40 / 36
+                             feed, in the fence
+Partition feeds              one BUFx24 station for an      90       90       228, then 228 of
+                             inner partition, two for an                      balance buffers
+                             outer one
+Partition tree               SLVT BUFx4 to BUFx24 on M5,    280      280      296 / 320
+                             ck_mem delayed to ck_half
+**At the partition flops**                                  **550**  **550**  1,000 / 1,115
+Top register tree            tree from the root drivers,    370      370      about 340, then
+                             delayed at its root                              balance buffers
+**At the top registers**                                    **550**  **550**  825 (estimate)
+Limit                                                       590      710
+============================ ============================== ======== ======== =====================
+
+The crossing pairs need ck_mem and the divided clocks within 80 ps of each
+other at both ends of every pair. Inside a partition both clocks come from
+matched feeds and the partition delays the earlier tree at its root, so a
+pair sees the mismatch of the root (20 ps at FF, where the flop and the
+buffers scale apart), of the feeds (10 ps) and the spread of the two leaf
+groups (40 ps): 70 ps. At the top the register tree of each clock is
+balanced to the same target, with the same parts.
+
+Skew is held to 100 ps per domain across the hierarchy: the flops of one
+partition spread over 60 ps, the four partition pins over 15 ps, and the
+top's registers over 60 ps, all centred on the same target. The clock
+gates' branches count with the ungated ones. They are balanced against
+them on global-route parasitics at both corners, because on the placement
+estimate alone they came in up to 330 ps late at FF once routed
+(top-route-3).
+
+Three rules follow from the budget:
+
+- The ``div_sync`` register hangs on the ordinary ck_mem tree. At 550 ps it
+  reaches the counter at the root about 200 ps before setup at SS, and its
+  hold into the counter is a full insertion long.
+- The SRAM clock pins hang on the register tree, next to the registers that
+  feed them, and meet the SRAMs' 50 ps of hold with buffers on their inputs.
+- The clock nets keep their non-default rules through global and detailed
+  routing.
+
 Resets
 ------
 
@@ -264,9 +335,10 @@ host pin register ``mc_rd_data`` pin register                      7 or 8
 The first PHY word of a host word waits in a hold register while the second
 is solved. A PHY command leaves at a ck_half edge, so the parity of the PHY
 read latency sets the phase. An odd latency gives 7 cycles and an even one 8.
-The worst case leaves three ck_mem cycles of room under the limit, enough for
-a correct register of its own if the correction misses timing. The workload
-run must cover both parities, and prints the largest latency that it sees.
+The testbench counts one edge more, from the edge after which its PHY model
+drives a word to the edge at which its host model samples the pins, so it
+reads 8 or 9. The workload run covers both parities and measured 9 cycles,
+which leaves two ck_mem cycles of room under the limit.
 
 Floorplan
 ---------
@@ -275,94 +347,45 @@ Outline
 ~~~~~~~
 
 The outline is a strip with the PHY ports on the south edge and the memory
-controller ports on the north. From west to east:
+controller ports on the north. From west to east it holds a 5 um west band
+for the RAS sideband's port logic, ``u_channel0``, a plain channel,
+``u_channel1``, the center slot, ``u_channel2`` and ``u_channel3`` (both
+mirrored, with a plain channel between them) and a 5 um east band. The
+partitions stand between thin north and south bands for the top's port
+buffers and their hold buffers.
 
-================= ============ =================================================
-Region            Width (um)   Contents
-================= ============ =================================================
-west band         about 6      RAS sideband output register and port buffers
-``u_channel0``    102.8
-channel           10           top repeaters for ``u_channel0``'s center-side
-                               signals
-``u_channel1``    102.8
-center slot       268.8        SRAMs, retiming registers, shared units
-``u_channel2``    102.8        mirrored
-channel           10           top repeaters for ``u_channel3``'s center-side
-                               signals
-``u_channel3``    102.8        mirrored
-east band         about 6      die edge margin, matching the west
-total             711.8
-================= ============ =================================================
-
-The first cut of the plan, from the first area estimates, was 618 x 140 um
-with 72 um partitions. The widths above come from the first synthesis
-(top-place-1). The outline is 711.8 x 169.8 um, 4.19:1. Each partition is
-162 um tall, between thin north and south bands for the top's port buffers.
-
-Areas are sized for a starting utilization of 52%. The partition's figure is
-its cell area over its core. The top's figure is its cell area plus the SRAM
-area over the center slot, and the floorplan check reads that region.
-
-====================================== =============================== ===========
-Quantity                               Formula                         Value
-====================================== =============================== ===========
-partition cell area, A_p               first synthesis, scan flops     8,362 um2
-top cell area, A_t                     first placement                 4,474 um2
-SRAM area, A_s                         from the LEF sizes below        18,960 um2
-partition core                         A_p / 0.52                      16,080 um2
-partition die                          162 um tall, width from core    102.8 x
-                                                                       162.0 um
-center slot                            (A_t + A_s) / 0.52              45,070 um2
-center slot at the top's height        slot / 167.7                    268.8 um
-outline                                sum of the widths, height of    711.8 x
-                                       the partitions and bands        169.8 um
-utilization, partition                 A_p / core                      52.0%
-utilization, center slot               (A_t + A_s) / slot, placed      51.7%
-====================================== =============================== ===========
-
-The partition height of 162 um was chosen for a 4.5:1 strip from the
-synthesized partition area and a first guess of the top's area. The top
-placed with more area in its center slot than that guess, so the strip came
-out at 4.19:1. The 10 um channels stay fixed, and sizes are snapped to the
-placement site (0.054 x 0.270 um) last.
-
-Outline at the RTL freeze
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The die is derived again from the frozen RTL's areas: the partition's cell
-area with scan flops from its floorplan log (8,384.0 um2), the top's cell
-area (4,474.2 um2) and the SRAM area (18,960.5 um2), all at 52%. The fixed
-parts are kept from the built floorplan: a 1.08 um core margin on each side
-of the partition and of the top, 5.67 um of north and south bands, and
-31.9 um of west and east bands and channels across the strip.
+Every size is derived from the synthesized areas at a starting utilization
+of 52%. The partition's figure is its cell area over its core. The top's
+figure is its cell area plus the SRAM area over the center slot, and the
+floorplan check reads that region. The partition's floorplan solves the
+strip's shape: it reads its own cell area and the top's synthesized netlist,
+and finds the partition height at which the whole strip comes out at 4.5:1.
+The fixed parts are a 1.08 um core margin on each side of both levels, the
+north and south bands (3.24 and 4.86 um), the 5 um end bands and the two
+plain channels (9.856 um, so that a mirrored copy moved by a pin grid step
+stays within 10 um).
 
 ====================================== ===================================== ==============
 Quantity                               Formula                               Value
 ====================================== ===================================== ==============
-partition die width, w_p               A_p / 0.52 / (h - 2.16) + 2.16
-top die height, H                      h + 7.83
+partition cell area, A_p               synthesis, flops at scan size         8,347.9 um2
+top cell area, A_t                     synthesis, flops at scan size         4,482.0 um2
+SRAM area, A_s                         from the LEF sizes                    18,960.5 um2
+partition die width, w_p               A_p / 0.52 / (h - 2.16) + 2.16,       107.8 um
+                                       snapped to sites
+top die height, H                      h + 3.24 + 4.86 + 2.16, snapped       164.4 um
+                                       to rows
 center slot width, w_s                 (A_t + A_s) / 0.52 / (H - 2.16)
-die width, W                           31.9 + 4 w_p + w_s
-partition height at 4.5:1, h           W / H = 4.5, solved numerically       156.1 um
-die at 4.5:1                           W x H                                 737.9 x 164.0 um
-die area at 4.5:1                      W H                                   121,000 um2
-partition at 4.5:1                     w_p x h                               106.9 x 156.1 um
-center slot at 4.5:1                   w_s                                   278.5 um
-die as built, h = 162 um               W x H                                 712.8 x 169.8 um
+die width, W                           31.87 + 4 w_p + w_s                   740.8 um
+partition height, h                    W / H = 4.5, solved by bisection,     154.2 um
+                                       snapped to rows
 ====================================== ===================================== ==============
 
-The built layout keeps the 162 um partition, so it is a 4.20:1 strip of
-about the same area (121,050 um2 against 121,000 um2 at 4.5:1). Reaching
-4.5:1 means floorplanning, placing and routing both levels again with a
-156.1 um partition, and is left open. The wider 106.9 um partition edge
-would give the north edge's 1,080 pins more room than the built 103.0 um.
-
-Since top-place-4 the port bands also hold two hold buffers behind each
-input (south 3.24 um, north 4.86 um, against 2.43 and 3.24 um before), so
-the bands and margins take 10.26 um of the height instead of 7.83 um. The
-die as built is then 709.2 x 172.3 um, 4.12:1 and 122,164 um2. Solved again
-with these bands, 4.5:1 needs a 154.5 um partition (108.0 um wide) and a
-741.2 x 164.7 um die of 122,100 um2, with a 277.2 um center slot.
+The top's floorplan then sizes its slot from the top's own netlist. On the
+netlists of top-cts-6 the die came out at 743.4 x 164.2 um (4.53:1, 122,041
+um2) with a 107.6 x 154.4 um partition abstract. The first cut of the plan,
+from the first area estimates, was a 4.4:1 strip with 72 um partitions; the
+first synthesis gave 103 x 162 um partitions and a 4.12:1 strip (top-route-3).
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -406,8 +429,8 @@ total               977
 =================== ====
 
 These pins are on M4 (pitch 0.048 um), the highest horizontal layer of the
-partition. They need at least 977 x 0.048 / 0.6 = 78.2 um of the 130 um edge,
-and fill 36% of it. The ``pw_*`` pins take the north part of the edge and the
+partition. They need at least 977 x 0.048 / 0.6 = 78.2 um of the 154 um edge,
+and fill half of it. The ``pw_*`` pins take the north part of the edge and the
 ``park_*`` pins the south part, level with the SRAM rows that they feed.
 
 The south edge carries 610 PHY pins and 41 clock, reset, phase and test pins,
@@ -552,6 +575,168 @@ Macro               Power per SRAM Count Total power  Current
 256x34              1.0 mW         4     4.0 mW       5.7 mA
 total                              16    34.0 mW      48.6 mA
 =================== ============== ===== ============ =============
+
+Power grid
+----------
+
+The top's grid carries the block's current from bumps on M9 down to the
+partitions' M5 pins, the SRAMs' M4 pins and the rails of the top's own
+cells. The grid is sized from the workload of top-signoff-1, which draws
+183.6 mW, or 262 mA on each net at 0.70 V. The SRAMs' share in that run is
+the specification's fixed power plus what their Liberty views give, so every
+figure in this section is an estimate.
+
+============== ======== ========= =================================== ==============
+Load           Power    Current   Where                               Density
+============== ======== ========= =================================== ==============
+partitions     74.2 mW  105.9 mA  four of 107.6 x 154.4 um            1.6 uA/um2
+SRAMs          89.0 mW  127.2 mA  center slot, 281.0 x 162.0 um       at most
+top cells      20.4 mW  29.2 mA   center slot and port bands          3.4 uA/um2
+total          183.6 mW 262.3 mA  die of 743.4 x 164.2 um             2.1 uA/um2
+============== ======== ========= =================================== ==============
+
+Budget
+~~~~~~
+
+The top's share of the static drop is 2.25%, or 15.75 mV. It is spent as
+follows:
+
+======================================== ======== ======== ==================
+Part                                     Budget   Measured Measured with
+======================================== ======== ======== ==================
+partition pins and the V5 vias onto them 7.8 mV   7.8 mV   M6 and up ideal
+M6, M7, V6 and V7                        3.0 mV   3.0 mV   M8 and up ideal
+M8, M9, V8 and the spread from the bumps 3.5 mV   2.1 mV   the whole grid
+margin                                   1.45 mV  2.85 mV
+======================================== ======== ======== ==================
+
+The measured column comes from the worst point of VSS on the routed layout
+of top-route-3 with this grid, by making the named layers and vias ideal in
+turn. The first part is not the top's metal. The analysis draws each
+partition's current from its M5 pins where they cross the partition's
+horizontal center line, so 26.5 mA per net runs along up to 2.7 um of each
+0.12 um pin and through two-cut V5 vias before it reaches the top's M6. The
+partition's own run holds its grid to 0.75% with ideal supplies at those
+pins, so this part is counted in the top's figure alone. It is largest when
+the center line falls midway between two M6 straps of a net, as it does on
+top-route-3.
+
+Mesh
+~~~~
+
+M8 and M9 carry nothing but power, so both take the widest strap that the
+deck allows, 2 um (rules M8.W.5 and M9.W.5). Straps of the two nets
+alternate 4 um apart, which leaves 2 um between them where the deck asks 1 um
+of wide metal. Each net then has a strap every 8 um on each layer, 25% of
+the layer, and a sheet resistance of 0.401 x 8 / 2 = 1.6 ohm/sq. The first
+grid had 1.6 um straps every 50 um on M9 and every 25 um on M8, 12.5 and
+6.3 ohm/sq. Below the mesh, M1, M2, M5 and M6 keep the platform's straps and
+M7 has a 0.544 um strap of each net every 10.8 um.
+
+Bumps
+~~~~~
+
+The bumps stand on a checkerboard of pitch P, VDD and VSS alternating along
+every row and every column, so both nets have bumps close to every edge. A
+bump of one net feeds an area of 2 P^2. Spreading from a pad of radius
+r = 8 um into a sheet of R = 1.6 ohm/sq per net, out to a circle of the same
+area around the bump, costs about::
+
+  dV = I R / (2 pi) x (ln(a / r) - 1/2)
+  I  = 2 P^2 x 3.4 uA/um2   (center slot)
+  a  = P x sqrt(2 / pi)
+
+A bump in an edge row feeds about half a plane, which doubles the figure
+there.
+
+======= ============ ========= =========
+Pitch   Bump current Interior  Edge row
+======= ============ ========= =========
+36 um   8.8 mA       1.7 mV    3.5 mV
+40 um   10.9 mA      2.4 mV    4.9 mV
+44 um   13.2 mA      3.3 mV    6.6 mV
+======= ============ ========= =========
+
+The 3.5 mV share allows 36 um. This is a multiple of half the mesh period,
+so every pad center lies midway between a VDD and a VSS strap on both
+layers. A 16 um pad then covers two straps of its own net on each layer, at
+2 um on one side of its center and 6 um on the other, and the other net's
+straps are their mirror image. VDD and VSS are therefore symmetric about
+every bump row and column. Each bump feeds the grid at the four crossings
+of its own net's M9 and M8 straps under its pad, and sign-off takes those
+four points as its sources.
+
+The array is centered on the core, with as many rows and columns as fit
+with every pad inside the core. On the 741.3 x 162.0 um core of the 4.5:1
+floorplan that is 5 rows of 21 bumps, 53 for VDD and 52 for VSS, about
+5 mA each on average and 8.8 mA in the slot by the estimate above. The
+middle row runs 0.8 um from the partitions' center lines.
+
+Via arrays
+~~~~~~~~~~
+
+The vias are sized from the current at their worst crossing, which lies
+on the partitions' center lines, so that no via layer above M6 costs more
+than about 0.5 mV. About ten M7 straps of each net cross a partition, with
+a crossing on each side of the center line, so a V6 array carries about
+26.5 / 20 = 1.3 mA. The currents below are the largest that the analysis of
+top-route-3 found.
+
+============== ============= ======== ======== ============== ======== ========
+Via            Crossing (um) Pitch    Cuts     Resistance     Current  Drop
+============== ============= ======== ======== ============== ======== ========
+V8, M8 to M9   2.0 x 2.0     0.114    306      0.021 ohm      3.2 mA   0.07 mV
+V7, M7 to M8   0.544 x 2.0   0.078    182      0.045 ohm      2.2 mA   0.10 mV
+V6, M6 to M7   0.544 x 0.288 0.078    28       0.29 ohm       1.5 mA   0.43 mV
+V5, M5 to M6   0.12 x 0.288  platform 2        5.9 ohm        0.75 mA  4.4 mV
+============== ============= ======== ======== ============== ======== ========
+
+V6 takes the closest pitch that the deck's 45 nm cut spacing allows. At the
+0.34 by 0.08 um pitch of the first grid it held 6 cuts (1.37 ohm), which
+would cost 2.0 mV at the same current. V8 keeps the 0.114 um pitch at which
+the GDS holds every via of the database. The V5 vias land on the
+partition's pins and keep the platform's rule.
+
+Bump file
+~~~~~~~~~
+
+The bump positions are kept in one file, ``flow/lamprey_ecc/bumps.toml``.
+Each of its lines is one bump, given by the four feed points of its pad.
+The sign-off configuration includes the file as its power sources, and the
+grid script lines its M8 and M9 straps up with the file's first VDD feed
+point. The grid script also lays the array out again from the core that it
+reads from the floorplan. It stops when the file holds other bumps, when a
+line of the file is not a bump, or when a feed point misses the M9 straps of
+its net. After a change of the floorplan you run the grid stage once with
+``TOP_BUMPS_WRITE=1``, which writes the file from the new core, and commit
+the file with the floorplan. ``TOP_PDN_IN``, ``TOP_PDN_OUT`` and
+``TOP_BUMPS`` give the stage another input, output or bump file.
+
+Results
+~~~~~~~
+
+Both layouts below had their grid removed and built again by the grid
+script, and were analysed as sign-off does: the same layer and via
+resistances, the instance powers of top-signoff-1, and the bumps' feed
+points as the only sources.
+
+================================== ============ ============ ============ ============
+Layout                             First grid   First grid   This grid    This grid
+                                   VDD          VSS          VDD          VSS
+================================== ============ ============ ============ ============
+top-route-3, 709.1 x 172.3 um      2.83%        4.82%        1.78%        1.84%
+4.5:1 placement, 743.4 x 164.2 um  3.60%        4.69%        1.55%        1.61%
+================================== ============ ============ ============ ============
+
+Sign-off's own ir check, run on top-route-3 with this grid and the bump
+file of that core, gave the same figures (VDD 1.78%, VSS 1.84%, both
+passing). The first grid's worst point was the south edge of the slot, 33 um from the
+nearest bump row, where VSS had no M8 strap within 21 um. With this grid
+the worst point of both nets lies on a partition's center line, and on
+top-route-3 the drop elsewhere stays under 1.05%. The 4.5:1 placement has no clock tree or
+repair cells yet, and its powers are matched by instance name (170 of
+183.6 mW, the partitions and SRAMs in full), so its figures are lower than
+a routed layout will give.
 
 Scan and clock gating
 ---------------------

@@ -106,11 +106,13 @@ set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
 set partition_clocks {ck_mem ck_half}
 set delay_cell BUFx4_ASAP7_75t_L
 
-# Name the net that each clock's tree starts from
-set root_pins [dict create \
+# Name the root mux of each clock, and the driver that each clock's tree
+# starts from
+set root_muxes [dict create \
   ck_mem u_clock_root.u_mem_match.u_mux.u_gate \
   ck_half u_clock_root.u_half_mux.u_gate \
   ck_qtr u_clock_root.u_qtr_mux.u_gate]
+set root_pins $root_muxes
 proc root_net {clock} {
   global block root_pins
   return [[[$block findInst [dict get $root_pins $clock]] findITerm Y] getNet]
@@ -166,15 +168,15 @@ proc pin_arrival {name clock corner} {
   return [sta::time_sta_ui [dict get $times $clock $corner]]
 }
 
-# Arrivals at the top's registers, in ps, SRAMs, partitions and the
-# divider's own flops left out
-set divider_net [[[$block findInst u_clock_root.u_mem_mux.u_gate] findITerm Y] getNet]
+# Arrivals at the top's registers, in ps, SRAMs, partitions, lockup
+# latches and the divider's own flops left out
 proc register_arrivals {clock corner} {
   global divider_net
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   set times {}
   dict for {pin corners} [dict get $latencies $clock] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet] ne $divider_net} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst findITerm CLK] getNet] ne $divider_net && ![string match lockup_* [$inst getName]]} {
       lappend times [sta::time_sta_ui [dict get $corners $corner]]
     }
   }
@@ -253,6 +255,94 @@ proc reaches_partition {iterm} {
   return 0
 }
 
+# Drive each tree from a BUFx24 beside its root mux, in the clock root's
+# fence. The AO22x2 muxes are the kit's strongest, and driving the tree
+# roots and feeds 78 um away they cost about 240 ps at SS (top-route-3).
+set fence [$block findGroup clock_root]
+dict for {clock mux} $root_muxes {
+  set net [[[$block findInst $mux] findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins $loads -location [center [$block findInst $mux]] \
+    -buffer_name ${clock}_root_driver -net_name ${clock}_root
+  set driver [[lindex [lsearch -all -inline -not [[[[$block findInst $mux] findITerm Y] getNet] getITerms] \
+    [[$block findInst $mux] findITerm Y]] 0] getInst]
+  $fence addInst $driver
+  dict set root_pins $clock [$driver getName]
+}
+
+# Size the divider. Its SDFHx1 flops took 96 ps from clock to output at SS
+# and drove the muxes through an INVx1 outside the fence (top-route-3).
+# Stronger SLVT flops and inverters, kept in the fence, take the divided
+# branches from the ck_mem mux to their root drivers in about 100 ps.
+set divider_net [[[$block findInst u_clock_root.u_mem_mux.u_gate] findITerm Y] getNet]
+set flop_master [[ord::get_db] findMaster SDFHx4_ASAP7_75t_SL]
+set inverter_master [[ord::get_db] findMaster INVx4_ASAP7_75t_SL]
+set divider_cells 0
+foreach iterm [$divider_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm getIoType] ne "INPUT" || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  $inst swapMaster $flop_master
+  incr divider_cells
+  foreach load [[[$inst findITerm QN] getNet] getITerms] {
+    set gate [$load getInst]
+    if {[$load getIoType] eq "INPUT" && [string match INV* [[$gate getMaster] getName]]} {
+      set fed [[$gate findITerm Y] getNet]
+      foreach next [$fed getITerms] {
+        if {[[$next getInst] getName] in [dict values $root_muxes]} {
+          $gate swapMaster $inverter_master
+          if {[$gate getGroup] eq "NULL"} {
+            $fence addInst $gate
+          }
+          incr divider_cells
+        }
+      }
+    }
+  }
+}
+puts $report "divider cells sized: $divider_cells"
+
+# Match the ck_mem branch to the divided ones at SS. The matched delay's
+# buffer takes the size that brings the ck_mem root driver's input closest
+# to the divided roots' mean, judged with the root drivers in place.
+set match [$block findInst u_clock_root.u_mem_match.u_buffer]
+detailed_placement
+set ::clock_tree_built 1
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
+set best ""
+foreach candidate {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
+  HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL} {
+  $match swapMaster [[ord::get_db] findMaster $candidate]
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  foreach corner {slow fast} {
+    foreach clock {ck_mem ck_half ck_qtr} {
+      dict set arrivals $corner $clock [pin_arrival [dict get $root_pins $clock]/A $clock $corner]
+    }
+  }
+  set gaps [lmap corner {slow fast} {expr {[dict get $arrivals $corner ck_mem] \
+    - ([dict get $arrivals $corner ck_half] + [dict get $arrivals $corner ck_qtr]) / 2}}]
+  puts $report [format "  matched delay %-22s ck_mem minus divided %6.1f ps slow, %6.1f ps fast, ck_half root at %6.1f ps slow" \
+    $candidate {*}$gaps [dict get $arrivals slow ck_half]]
+  if {$best eq "" || abs([lindex $gaps 0]) < abs([lindex $best 1])} {
+    set best [list $candidate [lindex $gaps 0]]
+  }
+}
+$match swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+estimate_parasitics -placement
+unset ::clock_tree_built
+unset_propagated_clock [all_clocks]
+puts $report "matched delay buffer: [lindex $best 0]"
+flush $report
+
 # Take the SRAM and partition clock pins off the clock nets. The tree
 # builder would put them on one tree with the clock gates, ahead of the
 # registers that feed them, and reach the partitions only at the end of
@@ -269,6 +359,13 @@ foreach inst [$block getInsts] {
 foreach partition $partitions {
   foreach clock $partition_clocks {
     [[$block findInst $partition] findITerm $clock] disconnect
+  }
+}
+set lockups {}
+foreach inst [$block getInsts] {
+  if {[string match lockup_* [$inst getName]]} {
+    lappend lockups $inst
+    [$inst findITerm CLK] disconnect
   }
 }
 puts $report "SRAM clock pins taken off the tree: [llength $srams]"
@@ -308,22 +405,6 @@ puts $report "clock gates moved to their registers: [llength $gated_nets]"
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Build the trees of the three root nets and the gated nets only, without
-# the tree builder's latency balancing. Left to itself, it also buffers the
-# short nets of the divider and the matched delay, and delays the register
-# tree to the latency of the clock gates' branches. The trees are balanced
-# below instead.
-set tree_nets [concat [lmap clock {ck_mem ck_half ck_qtr} {[root_net $clock] getName}] $gated_nets]
-clock_tree_synthesis \
-  -clk_nets [join $tree_nets " "] \
-  -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 20 \
-  -delay_buffer_derate 0 \
-  -repair_clock_nets
-
 # Feed each partition clock pin from its root net through BUFx24 stations
 # on free ground: the entry channel at the slot's south corner on the
 # partition's side, and for an outer partition the channel between it and
@@ -351,7 +432,7 @@ foreach clock $partition_clocks {
   }
   estimate_parasitics -placement
   lassign [center [$block findInst [dict get $root_pins $clock]]] root_x root_y
-  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [lmap partition $partitions {string cat $partition/$clock}] \
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [lmap partition $partitions {string cat $partition/$clock}] \
     -location [list $root_x $root_y] -buffer_name ${clock}_feed_root -net_name ${clock}_fed
   # Keep it in the clock root's fence: legalized among the spine's logic,
   # it went 78 um north, and the root mux then drove that wire, which cost
@@ -362,7 +443,7 @@ foreach clock $partition_clocks {
     set step 0
     foreach x [dict get $stations $partition] {
       incr step
-      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [list $partition/$clock] -location [list $x $station_y] \
+      insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [list $partition/$clock] -location [list $x $station_y] \
         -buffer_name ${partition}_${clock}_feed_$step -net_name ${partition}_${clock}_fed_$step
       incr repeaters
     }
@@ -370,6 +451,24 @@ foreach clock $partition_clocks {
 }
 puts $report "partition feed buffers: $repeaters"
 detailed_placement
+
+detailed_placement
+
+# Build the trees of the three root nets and the gated nets only, without
+# the tree builder's latency balancing. Left to itself, it also buffers the
+# short nets of the divider and the matched delay, and delays the register
+# tree to the latency of the clock gates' branches. The trees are balanced
+# below instead.
+set tree_nets [concat [lmap clock {ck_mem ck_half ck_qtr} {[root_net $clock] getName}] $gated_nets]
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
+  -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -sink_clustering_enable \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 20 \
+  -delay_buffer_derate 0 \
+  -repair_clock_nets
 
 # Propagate the clocks through the new trees
 set ::clock_tree_built 1
@@ -379,6 +478,7 @@ foreach clock [all_clocks] {
 }
 
 report_clocks "after clock_tree_synthesis"
+
 
 # Delay registers that arrive early. Gated branches and sinks left on trunk
 # nets arrive ahead of the rest. Registers more than 50 ps ahead of their
@@ -498,6 +598,17 @@ for {set pass 0} {$pass < 8} {incr pass} {
   }
 }
 puts $report "balance buffers added: $added"
+
+# Clock each lockup latch from the ck_mem pin of the partition ahead of it.
+# The latch then closes before that partition's flops launch, by their
+# own tree's latency, and opens half a cycle later for the next level.
+foreach latch $lockups {
+  if {![regexp {^lockup_(u_channel\d)_} [$latch getName] -> partition]} {
+    error "cts: lockup latch [$latch getName] names no partition"
+  }
+  [$latch findITerm CLK] connect [[[$block findInst $partition] findITerm ck_mem] getNet]
+}
+puts $report "lockup latches clocked from their partitions' ck_mem feeds: [llength $lockups]"
 detailed_placement
 estimate_parasitics -placement
 
@@ -614,16 +725,10 @@ detailed_placement
 estimate_parasitics -placement
 report_clocks "after balancing, SRAMs on the register tree"
 
-# Hang the div_sync register on a branch of its own from the ck_mem root.
-# Its input's budget counts from the registers' mean arrival, and its
-# output loads the divider's flops at the root in the next cycle, so at the
-# register tree's 815 ps (slow) it missed setup into the divider by 157 ps.
-# The window lies between the mean less 473 ps (the port's 300 ps budget,
-# its buffer, setup and uncertainty, less a period) and 711 ps (a period
-# after the divider's 41 ps, less clock-to-output, the load mux, setup and
-# uncertainty). The branch is delayed to the middle of it at the slow corner.
-# Its paths into the ck_mem registers of the next cycle then need hold
-# buffers, which the hold session adds.
+# Report the div_sync register, which hangs on the ordinary ck_mem tree.
+# Its port budget counts from the registers' mean arrival, and it loads the
+# divider's flops at the root in the next cycle, which the clock budget
+# leaves about 200 ps of setup at SS.
 set sync_flop ""
 foreach inst [$block getInsts] {
   if {[string match {u_clock_root.div_sync_seen*} [$inst getName]]} {
@@ -633,26 +738,9 @@ foreach inst [$block getInsts] {
 if {$sync_flop eq ""} {
   error "cts: no div_sync register in u_clock_root"
 }
-set sync_clock [$sync_flop findITerm CLK]
-$sync_clock disconnect
-$sync_clock connect [root_net ck_mem]
-estimate_parasitics -placement
-set sync_target [expr {([mean [register_arrivals ck_mem slow]] + 238.0) / 2}]
 set sync_pin "[$sync_flop getName]/CLK"
-set sync_delays 0
-while {[pin_arrival $sync_pin ck_mem slow] < $sync_target - 12.0} {
-  if {$sync_delays >= 40} {
-    error "cts: 40 delay buffers leave the div_sync register short of $sync_target ps"
-  }
-  insert_buffer -buffer_cell $delay_cell -load_pins [list $sync_pin] -location [center $sync_flop] \
-    -buffer_name div_sync_delay_$sync_delays -net_name div_sync_delayed_$sync_delays
-  incr sync_delays
-  estimate_parasitics -placement
-}
-detailed_placement
-estimate_parasitics -placement
-puts $report [format "div_sync register: %d delay buffers, clock at %.1f ps slow (target %.1f), %.1f ps fast" \
-  $sync_delays [pin_arrival $sync_pin ck_mem slow] $sync_target [pin_arrival $sync_pin ck_mem fast]]
+puts $report [format "div_sync register: clock at %.1f ps slow, %.1f ps fast" \
+  [pin_arrival $sync_pin ck_mem slow] [pin_arrival $sync_pin ck_mem fast]]
 flush $report
 
 # Report each SRAM's lead over its input registers at the fast corner
@@ -690,6 +778,8 @@ proc chain_segments {index} {
       set buffer [expr {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]}]
       if {$pin eq "SI"} {
         set next [list flop $iterm]
+      } elseif {$pin eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
+        set next [list latch $iterm]
       } elseif {$pin eq "scan_in\[$index\]" && [$inst getName] in $partitions} {
         set next [list partition $iterm]
       } elseif {$buffer && [[$inst findITerm Y] getNet] eq $port_net} {
@@ -711,6 +801,10 @@ proc chain_segments {index} {
     }
     if {$kind eq "buffer"} {
       set net [[[$iterm getInst] findITerm Y] getNet]
+      continue
+    }
+    if {$kind eq "latch"} {
+      set net [[[$iterm getInst] findITerm Q] getNet]
       continue
     }
     if {$kind ni {partition port}} {
@@ -797,13 +891,13 @@ for {set index 0} {$index < 16} {incr index} {
 # Describe the reordered chains
 set chain_file [open $build/chains.txt w]
 puts $chain_file "# Scan chains of lamprey_ecc, the top's own flops only"
-puts $chain_file "# Each chain runs scan_in, the west segment, u_channel0 to u_channel1, the slot"
-puts $chain_file "# segment, u_channel2 to u_channel3, the east segment, scan_out, passing through"
-puts $chain_file "# the partition chain of the same index. Shift with scan_en at 1. Each link runs"
-puts $chain_file "# from QN to the next SI, so a segment of odd length inverts. The domain is the"
-puts $chain_file "# functional one, ck_half chains also carry the ck_qtr flops, and in shift mode"
-puts $chain_file "# every flop is on ck_shift. Flops are listed from scan_in to scan_out by their"
-puts $chain_file "# netlist names, unescaped."
+puts $chain_file "# Each chain runs scan_in, u_channel0 to u_channel3, then the top's segment"
+puts $chain_file "# and scan_out, passing through the partition chain of the same index. A"
+puts $chain_file "# lockup latch follows each partition's scan_out. Shift with scan_en at 1."
+puts $chain_file "# Each link runs from QN to the next SI, so a segment of odd length inverts."
+puts $chain_file "# The domain is the functional one, ck_half chains also carry the ck_qtr"
+puts $chain_file "# flops, and in shift mode every flop is on ck_shift. Flops are listed from"
+puts $chain_file "# the segment's start to scan_out by their netlist names, unescaped."
 dict for {index order} $chain_orders {
   puts $chain_file [format "chain %d domain %s length %d scan_in\[%d\] scan_out\[%d\] inverts %s" \
     $index [dict get $chain_header $index] [llength $order] $index $index [expr {[llength $order] % 2 ? "yes" : "no"}]]

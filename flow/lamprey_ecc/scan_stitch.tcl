@@ -148,12 +148,11 @@ proc keep_first_stage_inside {names} {
 }
 
 # Cut each group into vertical strips, one a chain of its domain, west to
-# east. Each chain takes its flops in three segments: those west of the
-# center slot between scan_in and u_channel0, those in the slot between
-# u_channel1 and u_channel2, and those east of it between u_channel3 and
-# scan_out. The slot segment runs north up the west half of its strip and
-# back south down the east half, so that both of its ends lie near the
-# partitions' scan pins on the south edge.
+# east. Each chain takes its strip's flops in one segment, after the four
+# partitions and before scan_out, so that every partition scan pin keeps
+# the connection that synthesis made. The segment starts east of the slot,
+# near u_channel3's scan pins, crosses the slot north up its east half and
+# south down its west half, and ends west of it.
 set segments [dict create]
 foreach group {ck_mem ck_half} {
   set indices [lsort -integer [dict keys [dict filter $channel_domains value $group]]]
@@ -179,14 +178,12 @@ foreach group {ck_mem ck_half} {
         lappend slot $flop
       }
     }
+    set slot [lsort -real -decreasing -index 1 $slot]
     set middle [expr {[llength $slot] / 2}]
     set slot_order [concat [serpentine [lrange $slot 0 [expr {$middle - 1}]] 1] \
       [serpentine [lrange $slot $middle end] 0]]
-    dict set segments $index west [keep_first_stage_inside \
-      [lmap flop [lsort -real -decreasing -index 1 $west] {lindex $flop 0}]]
-    dict set segments $index slot [keep_first_stage_inside [lmap flop $slot_order {lindex $flop 0}]]
-    dict set segments $index east [keep_first_stage_inside \
-      [lmap flop [lsort -real -decreasing -index 1 $east] {lindex $flop 0}]]
+    set order [concat [lsort -real -decreasing -index 1 $east] $slot_order [lsort -real -decreasing -index 1 $west]]
+    dict set segments $index [keep_first_stage_inside [lmap flop $order {lindex $flop 0}]]
   }
 }
 
@@ -221,15 +218,49 @@ proc scan_out_buffer {index} {
 
 # Stitch every chain
 for {set index 0} {$index < $chain_count} {incr index} {
-  thread_segment [[$block findInst u_channel0] findITerm "scan_in\[$index\]"] [dict get $segments $index west]
-  thread_segment [[$block findInst u_channel2] findITerm "scan_in\[$index\]"] [dict get $segments $index slot]
-  thread_segment [[scan_out_buffer $index] findITerm A] [dict get $segments $index east]
+  thread_segment [[scan_out_buffer $index] findITerm A] [dict get $segments $index]
 }
+
+# Put a lockup latch at each junction between the levels: behind each
+# partition's scan_out, ahead of the next partition or the top's segment.
+# The levels' trees differ by more than a flop's clock-to-output in shift
+# mode, and a latch open while its clock is low holds the data for half a
+# cycle. Its clock pin stays on the ck_mem root net here, and the clock
+# tree stage moves it to the feed of the partition ahead of it, which the
+# partition's flops follow by their own tree's latency.
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+set mem_root [[[$block findInst u_clock_root.u_mem_match.u_mux.u_gate] findITerm Y] getNet]
+set lockups 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  foreach partition $partitions {
+    set out [[$block findInst $partition] findITerm "scan_out\[$index\]"]
+    set net [$out getNet]
+    set name lockup_${partition}_$index
+    set latch [odb::dbInst_create $block $lockup_master $name]
+    set box [$out getBBox]
+    $latch setLocation [$box xMin] [expr {[$box yMin] - round(1.5 * $dbu)}]
+    $latch setPlacementStatus PLACED
+    set latched [odb::dbNet_create $block ${name}_q]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        $iterm disconnect
+        $iterm connect $latched
+      }
+    }
+    [$latch findITerm D] connect $net
+    [$latch findITerm Q] connect $latched
+    [$latch findITerm CLK] connect $mem_root
+    incr lockups
+  }
+}
+puts "scan_stitch: $lockups lockup latches"
+detailed_placement
+check_placement -verbose
 
 # Check every chain by walking it from its pins through the top's flops,
 # each partition in turn and the buffers that placement put on the links
 for {set index 0} {$index < $chain_count} {incr index} {
-  set planned [concat [dict get $segments $index west] [dict get $segments $index slot] [dict get $segments $index east]]
+  set planned [dict get $segments $index]
   set port_net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set net ""
   foreach iterm [$port_net getITerms] {
@@ -242,6 +273,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   set walked {}
   set crossed {}
+  set latched {}
   set end_buffer [scan_out_buffer $index]
   while {1} {
     set next ""
@@ -250,6 +282,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         set next [list flop $inst]
+      } elseif {$pin eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
+        set next [list latch $inst]
       } elseif {$pin eq "scan_in\[$index\]" && [$inst getName] in $partitions} {
         set next [list partition $inst]
       } elseif {$inst eq $end_buffer && $pin eq "A"} {
@@ -265,6 +299,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
       set net [[$inst findITerm QN] getNet]
     } elseif {$kind eq "buffer"} {
       set net [[$inst findITerm Y] getNet]
+    } elseif {$kind eq "latch"} {
+      lappend latched [$inst getName]
+      set net [[$inst findITerm Q] getNet]
     } elseif {$kind eq "partition"} {
       lappend crossed [$inst getName]
       set net [[$inst findITerm "scan_out\[$index\]"] getNet]
@@ -272,33 +309,31 @@ for {set index 0} {$index < $chain_count} {incr index} {
       break
     }
   }
-  if {$kind ne "port" || $walked ne $planned || $crossed ne $partitions} {
+  if {$kind ne "port" || $walked ne $planned || $crossed ne $partitions || [llength $latched] != [llength $partitions]} {
     set loads [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
     error "scan_stitch: chain $index walks [llength $walked] of [llength $planned] top flops through\
-      '$crossed' and [expr {$kind eq {port} ? {} : {does not }}]reach scan_out\[$index\] (last net [$net getName]: $loads)"
+      '$crossed' with [llength $latched] lockup latches and [expr {$kind eq {port} ? {} : {does not }}]reach scan_out\[$index\] (last net [$net getName]: $loads)"
   }
 }
 
 # Write the chain description
 set report [open $build/chains.txt w]
 puts $report "# Scan chains of lamprey_ecc, the top's own flops only"
-puts $report "# Each chain runs scan_in, the west segment, u_channel0 to u_channel1, the slot"
-puts $report "# segment, u_channel2 to u_channel3, the east segment, scan_out, passing through"
-puts $report "# the partition chain of the same index. Shift with scan_en at 1. Each link runs"
-puts $report "# from QN to the next SI, so a segment of odd length inverts. The domain is the"
-puts $report "# functional one, ck_half chains also carry the ck_qtr flops, and in shift mode"
-puts $report "# every flop is on ck_shift. Flops are listed from scan_in to scan_out by their"
-puts $report "# netlist names, unescaped."
+puts $report "# Each chain runs scan_in, u_channel0 to u_channel3, then the top's segment"
+puts $report "# and scan_out, passing through the partition chain of the same index. A"
+puts $report "# lockup latch follows each partition's scan_out. Shift with scan_en at 1."
+puts $report "# Each link runs from QN to the next SI, so a segment of odd length inverts."
+puts $report "# The domain is the functional one, ck_half chains also carry the ck_qtr"
+puts $report "# flops, and in shift mode every flop is on ck_shift. Flops are listed from"
+puts $report "# the segment's start to scan_out by their netlist names, unescaped."
 for {set index 0} {$index < $chain_count} {incr index} {
-  set names [concat [dict get $segments $index west] [dict get $segments $index slot] [dict get $segments $index east]]
+  set names [dict get $segments $index]
   puts $report [format "chain %d domain %s length %d scan_in\[%d\] scan_out\[%d\] inverts %s" \
     $index [dict get $channel_domains $index] [llength $names] $index $index [expr {[llength $names] % 2 ? "yes" : "no"}]]
   foreach name $names {
     puts $report "  [string map {\\ {}} $name]"
   }
-  puts [format "scan_stitch: chain %2d %-7s %4d top flops (west %d, slot %d, east %d)" $index \
-    [dict get $channel_domains $index] [llength $names] [llength [dict get $segments $index west]] \
-    [llength [dict get $segments $index slot]] [llength [dict get $segments $index east]]]
+  puts [format "scan_stitch: chain %2d %-7s %4d top flops" $index [dict get $channel_domains $index] [llength $names]]
 }
 close $report
 
