@@ -62,7 +62,7 @@ $(CI_FLOORPLAN): ci-floorplan-%: build/%/placed.odb
 # the level that its name begins with.
 check-cases: build/lamprey_channel/placed.odb build/lamprey_ecc/placed.odb
 	mkdir -p $(CI_BUILD)/cases
-	@for file in $(sort $(wildcard tests/cases/check_flow/*.tcl tests/cases/check_floorplan/*.py)); do \
+	@for file in $(sort $(wildcard tests/cases/check_flow/*.tcl tests/cases/check_floorplan/*.py tests/cases/top_pdn/*.toml)); do \
 	  name=$$(basename $$(dirname $$file))/$$(basename $$file); \
 	  log=$(CI_BUILD)/cases/$$(echo $$name | tr / .).log; \
 	  expect=$$(sed -n 's/^# Expect: //p' $$file); \
@@ -73,6 +73,8 @@ check-cases: build/lamprey_channel/placed.odb build/lamprey_ecc/placed.odb
 	      $(CI_PYTHON) scripts/check_floorplan.py" ;; \
 	    check_floorplan/channel_*) command="env LEVEL=lamprey_channel DATABASE=build/lamprey_channel/placed.odb \
 	      $(CI_PYTHON) scripts/check_floorplan.py" ;; \
+	    top_pdn/*) command="env TOP_BUMPS=$$file TOP_PDN_OUT=$(CI_BUILD)/cases/pdn.odb \
+	      $(CI_OPENROAD) flow/lamprey_ecc/pdn.tcl" ;; \
 	    *) echo "check-cases: $$name names no level"; exit 1 ;; \
 	  esac; \
 	  echo "check-cases: $$name"; \

@@ -49,8 +49,14 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/lamprey_chan
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/floorplan.log flow/lamprey_ecc/floorplan.tcl
 
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/lamprey_ecc/pdn.tcl flow/lamprey_ecc/setup.tcl
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/lamprey_ecc/pdn.tcl flow/lamprey_ecc/setup.tcl \
+  flow/lamprey_ecc/bumps.toml
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/pdn.log flow/lamprey_ecc/pdn.tcl
+
+# Write the bump file from the current floorplan's core
+.PHONY: top-bumps
+top-bumps: $(TOP_BUILD)/floorplan.odb
+	TOP_BUMPS_WRITE=1 TOP_PDN_OUT=$(TOP_BUILD)/bumps.odb $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/bumps.log flow/lamprey_ecc/pdn.tcl
 
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pdn.odb flow/lamprey_ecc/scan_swap.tcl flow/lamprey_ecc/setup.tcl
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/scan_swap.log flow/lamprey_ecc/scan_swap.tcl

@@ -44,6 +44,14 @@ with open(f"signoff/{level}.limits.toml", "rb") as file:
 with open(f"signoff/{level}.toml", "rb") as file:
     configuration = tomllib.load(file)
 
+# Take the power sources from the included files too, as sign-off does.
+# The top's come from the grid script's bump file.
+included = configuration.get("include", [])
+for name in [included] if isinstance(included, str) else included:
+    with open(name, "rb") as file:
+        sources = tomllib.load(file).get("power", {}).get("sources", {})
+    configuration.setdefault("power", {}).setdefault("sources", {}).update(sources)
+
 # Plant a test case's fault
 if case:
     print(f"check_floorplan: planting {case}")
@@ -347,6 +355,9 @@ for bterm in block.getBTerms():
                     break
 if level == "lamprey_ecc":
     sources = configuration.get("power", {}).get("sources", {})
+    for net_name in ("VDD", "VSS"):
+        if not sources.get(net_name):
+            findings.append(f"the sign-off configuration gives no power sources for {net_name}")
     for net_name, points in sources.items():
         net = block.findNet(net_name)
         boxes = [box for swire in net.getSWires() for box in swire.getWires() if not box.isVia()]

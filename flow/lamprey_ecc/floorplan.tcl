@@ -278,7 +278,10 @@ if {$north_bottom - $south_top < 2 * $halo} {
 }
 
 # Cut the rows around every macro and insert taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# Use the partition's tap master. The top's well check takes as taps only
+# the masters that the top itself places, so with another master every
+# n-well inside the partitions reads as untied.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
 # Place each PHY and memory-controller pin straight across from the

@@ -1,7 +1,10 @@
 # Top power grid
 
 source flow/lamprey_ecc/setup.tcl
-read_db $build/floorplan.odb
+set grid_in [expr {[info exists ::env(TOP_PDN_IN)] ? $::env(TOP_PDN_IN) : "$build/floorplan.odb"}]
+set grid_out [expr {[info exists ::env(TOP_PDN_OUT)] ? $::env(TOP_PDN_OUT) : "$build/pdn.odb"}]
+set bump_file [expr {[info exists ::env(TOP_BUMPS)] ? $::env(TOP_BUMPS) : "flow/lamprey_ecc/bumps.toml"}]
+read_db $grid_in
 set block [ord::get_db_block]
 
 # Connect every supply pin
@@ -10,18 +13,154 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Line the mesh up with the bumps
-# The sign-off configuration puts the VDD bumps over x = 12.5 + 50k um and
-# the VSS bumps over x = 37.5 + 50k um, in rows at y = 35, 85 and 135 um, so
-# each net's M9 straps run under its bump columns. M8 alternates the nets
-# every 12.5 um, with VDD straps on the bump rows. Offsets count from the
-# core's corner to the first strap's center.
+# Set the mesh and bump sizes
+# M8 and M9 carry only power. Each net has a 2 um strap every 8 um on both
+# layers, the widest strap that the deck allows, and the two nets alternate
+# 4 um apart, so that a 16 um pad covers two straps of its own net on each
+# layer. The bump pitch is a multiple of half the mesh period.
+set mesh_width 2.0
+set mesh_period 8.0
+set bump_pitch 36.0
+set pad_size 16.0
+
+# Lay out the bumps over the core
+# The array is centered on the core, with as many rows and columns as fit
+# with every pad inside it. The nets alternate along both axes, so both
+# nets have bumps near every edge. Each bump feeds the grid where its pad
+# covers a crossing of its own net's M9 and M8 straps. The straps of the two
+# nets are mirror images about every bump row and column.
 set core [$block getCoreArea]
-set core_x0 [um [$core xMin]]
-set core_y0 [um [$core yMin]]
-set mesh_width 1.6
-set m9_offset [expr {12.5 - $core_x0}]
-set m8_offset [expr {10.0 - $core_y0}]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set columns [expr {int(floor(($core_width - $pad_size) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($core_height - $pad_size) / $bump_pitch)) + 1}]
+set x0 [expr {[um [$core xMin]] + ($core_width - ($columns - 1) * $bump_pitch) / 2}]
+set y0 [expr {[um [$core yMin]] + ($core_height - ($rows - 1) * $bump_pitch) / 2}]
+
+# Find the strap centers of a net under a pad, along one axis
+proc straps_under {center first net} {
+  global mesh_period mesh_width pad_size
+  set phase [expr {$first + ($net eq "VDD" ? 0.25 : 0.75) * $mesh_period}]
+  set reach [expr {($pad_size - $mesh_width) / 2}]
+  set k [expr {int(ceil(($center - $reach - $phase) / $mesh_period - 1e-9))}]
+  set found {}
+  for {set strap [expr {$phase + $k * $mesh_period}]} {$strap <= $center + $reach + 1e-9} \
+    {set strap [expr {$strap + $mesh_period}]} {
+    lappend found [format %.3f $strap]
+  }
+  return $found
+}
+
+set planned [dict create VDD {} VSS {}]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set net [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
+    set x [expr {$x0 + $column * $bump_pitch}]
+    set y [expr {$y0 + $row * $bump_pitch}]
+    set points {}
+    foreach strap_x [straps_under $x $x0 $net] {
+      foreach strap_y [straps_under $y $y0 $net] {
+        lappend points [list M9 $strap_x $strap_y]
+      }
+    }
+    dict lappend planned $net $points
+  }
+}
+puts "pdn: core [format {%.3f x %.3f} $core_width $core_height] um, $rows rows and $columns columns of bumps\
+  at $bump_pitch um"
+
+# Write the bump file on request
+# The sign-off configuration includes this file, so its feed points are the
+# ones that the grid below is built through.
+if {[info exists ::env(TOP_BUMPS_WRITE)] && $::env(TOP_BUMPS_WRITE)} {
+  set channel [open $bump_file w]
+  puts $channel "# Top bumps"
+  puts $channel "# Written by flow/lamprey_ecc/pdn.tcl with TOP_BUMPS_WRITE=1 from the core of the top"
+  puts $channel "# floorplan. Each line is one bump, with the points where its pad covers"
+  puts $channel "# the crossings of its own net's M9 and M8 straps."
+  puts $channel [format "# Core %.3f x %.3f um, %d rows and %d columns at %.1f um" $core_width $core_height \
+    $rows $columns $bump_pitch]
+  puts $channel "\[power\]"
+  foreach net {VDD VSS} {
+    puts $channel "sources.$net = \["
+    foreach points [dict get $planned $net] {
+      puts $channel "  [join [lmap point $points {format {["M9", %s, %s]} {*}[lrange $point 1 2]}] {, }],"
+    }
+    puts $channel "\]"
+  }
+  close $channel
+  puts "pdn: wrote $bump_file"
+}
+
+# Read the bump file
+# Every line must be a comment, a table or list delimiter, or one bump, so
+# that nothing in it goes unread.
+set bumps [dict create VDD {} VSS {}]
+set net ""
+set channel [open $bump_file]
+set number 0
+while {[gets $channel line] >= 0} {
+  incr number
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#" || $line eq "\[power\]"} {
+    continue
+  }
+  if {[regexp {^sources\.(VDD|VSS) = \[$} $line -> net]} {
+    continue
+  }
+  if {$line eq "\]" && $net ne ""} {
+    set net ""
+    continue
+  }
+  set pattern {^(\["M9", (-?[0-9.]+), (-?[0-9.]+)\](, |,$))+$}
+  if {$net eq "" || ![regexp $pattern $line]} {
+    close $channel
+    error "pdn: $bump_file line $number is not a bump: $line"
+  }
+  set points {}
+  foreach {-> x y} [regexp -all -inline {\["M9", (-?[0-9.]+), (-?[0-9.]+)\]} $line] {
+    lappend points [list M9 [format %.3f $x] [format %.3f $y]]
+  }
+  dict lappend bumps $net $points
+}
+close $channel
+
+# Require the file to hold the bumps of this core
+foreach net {VDD VSS} {
+  set read [lsort [dict get $bumps $net]]
+  set wanted [lsort [dict get $planned $net]]
+  if {$read ne $wanted} {
+    set missing 0
+    foreach bump $wanted {
+      if {$bump ni $read} {
+        incr missing
+      }
+    }
+    error "pdn: $bump_file does not match this core: $missing of its [llength $wanted] $net bumps are missing\
+      and the file has [llength $read]. Write it again with TOP_BUMPS_WRITE=1."
+  }
+}
+puts "pdn: $bump_file holds the [llength [dict get $bumps VDD]] VDD and [llength [dict get $bumps VSS]] VSS bumps\
+  of this core"
+
+# Line the mesh up with the bumps
+# The first VDD feed point of the file fixes where the VDD straps run on
+# both layers, and the VSS straps lie half a period away. Offsets count
+# from the core's corner to the first strap's center, whichever net that
+# strap belongs to.
+proc mesh_start {vdd_strap corner} {
+  global mesh_period mesh_width
+  set vdd [expr {fmod($vdd_strap - $corner, $mesh_period)}]
+  set vss [expr {fmod($vdd + 0.5 * $mesh_period, $mesh_period)}]
+  set offset [expr {min($vdd, $vss)}]
+  if {$offset < $mesh_width / 2} {
+    set offset [expr {max($vdd, $vss)}]
+  }
+  return [list $offset [expr {$offset == $vdd ? "POWER" : "GROUND"}]]
+}
+lassign [lindex [dict get $bumps VDD] 0 0] layer first_x first_y
+lassign [mesh_start $first_x [um [$core xMin]]] m9_offset m9_first
+lassign [mesh_start $first_y [um [$core yMin]]] m8_offset m8_first
 
 # Draw the rails and core straps
 # M5 stops at the partitions, whose own M5 carries their supply pins, so
@@ -32,18 +171,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {5.4 - 0.544}] -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {12.5 - $mesh_width}] -pitch 25.0 \
-  -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {25.0 - $mesh_width}] -pitch 50.0 \
-  -offset $m9_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_period / 2 - $mesh_width}] \
+  -pitch $mesh_period -offset $m8_offset -starts_with $m8_first
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_period / 2 - $mesh_width}] \
+  -pitch $mesh_period -offset $m9_offset -starts_with $m9_first
 
 # Connect the core layers
 # The cut pitches keep pdngen's via arrays inside the deck's V6 and V8
-# spacing rules, which the flow's own checks don't see.
+# spacing rules, which the flow's own checks don't see. At 0.078 um, the
+# closest that the V6 spacing allows, an M6 to M7 crossing holds 28 cuts,
+# because these vias carry each partition's current up into M7.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -60,7 +201,36 @@ pdngen
 
 # Require every supply pin on a connected grid
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $build/pdn_$net.rpt
+  check_power_grid -net $net -error_file [file rootname $grid_out]_$net.rpt
 }
 
-write_db $build/pdn.odb
+# Require every feed point on an M9 strap of its own net
+foreach net {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
+    }
+  }
+  foreach points [dict get $bumps $net] {
+    foreach point $points {
+      lassign $point layer x y
+      set on 0
+      foreach strap $straps {
+        lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
+        if {$x > $strap_x0 && $x < $strap_x1 && $y > $strap_y0 && $y < $strap_y1} {
+          set on 1
+          break
+        }
+      }
+      if {!$on} {
+        error "pdn: the $net feed point ($x, $y) lies on no M9 strap of $net"
+      }
+    }
+  }
+}
+puts "pdn: every feed point lies on an M9 strap of its net"
+
+write_db $grid_out
