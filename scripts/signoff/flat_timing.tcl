@@ -126,25 +126,44 @@ foreach line [split [exec cat $channel_sdc] "\n"] {
     continue
   }
   if {[regexp {^\s*(set_multicycle_path|set_false_path|set_max_delay|set_min_delay|set_disable_timing)\M} $command]} {
-    if {[string match *get_ports* $command]} {
+    # A false path from or to a partition port runs through the copy's pin
+    # in the flat top. Any other use of a port can't be carried over.
+    set ports [regexp -all {get_ports} $command]
+    if {$ports && (![regexp {^\s*set_false_path\M} $command]
+                   || [regsub -all {\-(from|to) \[get_ports } $command {-through [get_ports } command] != $ports)} {
       stop "the partition exception '[string trim $command]' names a port, which the flat top does not have"
     }
     lappend exceptions [string trim $command]
   }
   set command ""
 }
-foreach query {get_cells get_pins get_nets} {
+foreach query {get_cells get_pins get_nets get_ports} {
   rename ::$query ::unscoped_$query
 }
 foreach copy $copies {
+  # Take each pattern inside the copy. A filter or object list passes as
+  # it is, and a hierarchical search of every pin becomes a search of the
+  # copy's cells, since the partition's netlist is flat.
   foreach query {get_cells get_pins get_nets} {
     proc ::$query {args} [string map [list QUERY $query COPY $copy] {
       set words {}
-      foreach word $args {
-        if {[string match -* $word]} {
+      set hierarchical 0
+      for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word in {-filter -of_objects}} {
+          lappend words $word [lindex $args [incr index]]
+        } elseif {$word eq "-hierarchical"} {
+          set hierarchical 1
+        } elseif {[string match -* $word]} {
           lappend words $word
         } else {
-          set patterns [lmap pattern $word {string cat COPY/ $pattern}]
+          set patterns {}
+          foreach pattern $word {
+            if {$hierarchical && ("QUERY" ne "get_pins" || $pattern ne "*")} {
+              error "QUERY -hierarchical $pattern is not mapped into a partition copy"
+            }
+            lappend patterns [expr {$hierarchical ? "COPY/*/*" : "COPY/$pattern"}]
+          }
           foreach pattern $patterns {
             if {![llength [::unscoped_QUERY -quiet $pattern]]} {
               error "QUERY $pattern matches nothing"
@@ -153,14 +172,36 @@ foreach copy $copies {
           lappend words $patterns
         }
       }
-      return [::unscoped_QUERY {*}$words]
+      set found [::unscoped_QUERY {*}$words]
+      if {![llength $found]} {
+        error "QUERY $args matches nothing in COPY"
+      }
+      return $found
     }]
   }
+
+  # A partition port is the copy's pin of that name
+  proc ::get_ports {args} [string map [list COPY $copy] {
+    set pins {}
+    foreach word $args {
+      if {[string match -* $word]} {
+        error "get_ports $word is not mapped into a partition copy"
+      }
+      foreach pattern $word {
+        set found [::unscoped_get_pins -quiet COPY/$pattern]
+        if {![llength $found]} {
+          error "get_ports $pattern matches no pin of COPY"
+        }
+        lappend pins {*}$found
+      }
+    }
+    return $pins
+  }]
   foreach exception $exceptions {
     eval $exception
   }
 }
-foreach query {get_cells get_pins get_nets} {
+foreach query {get_cells get_pins get_nets get_ports} {
   rename ::$query {}
   rename ::unscoped_$query ::$query
 }
