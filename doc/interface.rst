@@ -416,11 +416,12 @@ all three  the above, plus lane maps, scrub intervals and   64 ck_mem
 While ``half_in_reset`` is high, ``mc_rd_valid`` stays low and the read data
 of reads in flight is dropped. Their events are still reported.
 
-``rst_mem_n`` frees every park slot. An UNCORR record still in the queue then
-reports its stripe as not parked. The two records whose words the sideband
-framer has already formed keep the slot they name, which a later stripe may
-reuse, so after ``rst_mem_n`` you must not dump a slot named by a record that
-was in flight across the reset.
+``rst_mem_n`` frees every park slot except those named by UNCORR records
+whose words the sideband framer has already formed, from the oldest record in
+the queue up to the one in the framer. Those records leave unchanged, and
+their slots stay busy until you release them, as after any other park. Every
+later UNCORR record in the queue reports its stripe as not parked. When
+``rst_qtr_n`` is asserted as well, the queue is emptied and no slot is kept.
 
 Partition interface
 -------------------

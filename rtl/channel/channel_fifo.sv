@@ -74,8 +74,18 @@ module channel_fifo #(
 
   assign head_data = entries[head_index];
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the first reset, since the registers
+  // start in any state before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // Check for overflow and underflow
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && count == (INDEX_BITS + 1)'(DEPTH)));
-  fifo_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && count == (INDEX_BITS + 1)'(DEPTH)));
+  fifo_no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && count == '0));
+`endif
 
 endmodule

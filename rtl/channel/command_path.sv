@@ -420,11 +420,21 @@ module command_path
     else mc_cmd_ready <= ready_next;
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the first reset, since the registers
+  // start in any state before it
+  logic half_reset_seen = 1'b0;
+
+  always_ff @(posedge ck_half) begin
+    if (!rst_half_n) half_reset_seen <= 1'b1;
+  end
+
   // Check the tables
-  record_no_overflow: assert property (@(posedge ck_half) disable iff (!rst_half_n)
+  record_no_overflow: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen)
     {1'b0, record_count} + {1'b0, reads_reserved} <= 6'(RECORD_DEPTH));
-  one_issue_per_slot: assert property (@(posedge ck_half) disable iff (!rst_half_n) !(slot_busy && slot_used));
-  write_data_in_order: assert property (@(posedge ck_half) disable iff (!rst_half_n)
+  one_issue_per_slot: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen) !(slot_busy && slot_used));
+  write_data_in_order: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen)
     !head_write_go || consume_available >= 4'd2);
+`endif
 
 endmodule

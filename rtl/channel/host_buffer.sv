@@ -103,7 +103,7 @@ module host_buffer
   logic [3:0] copy_pointer;
   logic [3:0] consume_pointer;
   logic [3:0] release_pointer;
-  logic [1:0] release_delay [3];
+  logic [2:0][1:0] release_delay;
   logic [3:0] copy_distance;
   logic [3:0] release_distance;
   logic [3:0] occupancy;
@@ -188,12 +188,22 @@ module host_buffer
     else mc_wr_ready <= !in_reset && ({1'b0, occupancy} + {4'b0000, pin_valid} <= 5'(ENTRIES - 2));
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the first reset, since the registers
+  // start in any state before it
+  logic half_reset_seen = 1'b0;
+
+  always_ff @(posedge ck_half) begin
+    if (!rst_half_n) half_reset_seen <= 1'b1;
+  end
+
   // Check the buffer
-  buffer_no_overflow: assert property (@(posedge ck_half) disable iff (!rst_half_n) !(pin_valid && occupancy == 4'(ENTRIES)));
-  word_has_owner: assert property (@(posedge ck_half) disable iff (!rst_half_n) !(pin_valid && owner_bypass && !owner_push));
-  write_words_present: assert property (@(posedge ck_half) disable iff (!rst_half_n)
+  buffer_no_overflow: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen) !(pin_valid && occupancy == 4'(ENTRIES)));
+  word_has_owner: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen) !(pin_valid && owner_bypass && !owner_push));
+  write_words_present: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen)
     !consume_write || (consume_available >= 4'd2 && !entry_config[consume_pointer[2:0]] && !entry_second[consume_pointer[2:0]]));
-  config_word_present: assert property (@(posedge ck_half) disable iff (!rst_half_n)
+  config_word_present: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen)
     !consume_config || (consume_available >= 4'd1 && entry_config[consume_pointer[2:0]]));
+`endif
 
 endmodule

@@ -232,9 +232,26 @@ module pending_port
   // Check the crossing loads
   port_stable: assert property (@(posedge ck_mem) !(half_phase && (port_load || copy_load)));
   forward_rows_stable: assert property (@(posedge ck_mem) !(half_phase && (buffer_slot || |row_load)));
-  forward_rows_in_order: assert property (@(posedge ck_mem) disable iff (!rst_mem_n)
+
+`ifndef SYNTHESIS
+  // Hold the checks off until the first reset of each domain, since the
+  // registers start in any state before it
+  logic mem_reset_seen = 1'b0;
+  logic half_reset_seen = 1'b0;
+
+  always_ff @(posedge ck_mem) begin
+    if (!rst_mem_n) mem_reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge ck_half) begin
+    if (!rst_half_n) half_reset_seen <= 1'b1;
+  end
+
+  // Check the forward reads
+  forward_rows_in_order: assert property (@(posedge ck_mem) disable iff (!rst_mem_n || !mem_reset_seen)
     !(forward_first_request && (read_valid || hold_valid)));
-  forward_one_at_a_time: assert property (@(posedge ck_half) disable iff (!rst_half_n)
+  forward_one_at_a_time: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen || !mem_reset_seen)
     !(forward_start && forward_second));
+`endif
 
 endmodule

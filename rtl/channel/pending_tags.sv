@@ -28,7 +28,7 @@ module pending_tags
   logic [TAGS-1:0] valid;
   logic [TAGS-1:0] newest;
   logic [TAGS-1:0] issued;
-  logic [ADDR_BITS-1:0] addr [TAGS];
+  logic [TAGS-1:0][ADDR_BITS-1:0] addr;
   logic [TAGS-1:0] match;
   logic [TAGS-1:0] newest_match;
   logic [TAGS-1:0] release_tag;
@@ -98,11 +98,21 @@ module pending_tags
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the first reset, since the registers
+  // start in any state before it
+  logic half_reset_seen = 1'b0;
+
+  always_ff @(posedge ck_half) begin
+    if (!rst_half_n) half_reset_seen <= 1'b1;
+  end
+
   // Check the table
-  allocate_free: assert property (@(posedge ck_half) disable iff (!rst_half_n) !(allocate && free_count == '0));
-  issue_complete: assert property (@(posedge ck_half) disable iff (!rst_half_n)
+  allocate_free: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen) !(allocate && free_count == '0));
+  issue_complete: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen)
     !issue_valid || (valid[issue_tag] && &arrived[issue_tag] && !issued[issue_tag]));
-  copy_once: assert property (@(posedge ck_half) disable iff (!rst_half_n)
+  copy_once: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen)
     !copy_valid || (valid[copy_tag] && !copied[copy_tag][copy_word]));
+`endif
 
 endmodule

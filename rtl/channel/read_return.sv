@@ -211,19 +211,27 @@ module read_return
     ras_ev_corr <= corr_count;
   end
 
-  // Check the return order
-  host_word_has_record: assert property (@(posedge ck_half) disable iff (!rst_half_n) !(cross_valid && record_count == 5'd0));
-  forward_in_gap: assert property (@(posedge ck_half) disable iff (!rst_half_n) !(cross_valid && (forward_first || forward_second)));
-
-  // Next-cycle checks, which the synthesis front end does not parse
 `ifndef SYNTHESIS
-  forward_not_interleaved: assert property (@(posedge ck_half) disable iff (!rst_half_n)
+  // Hold the checks off until the first reset, since the registers
+  // start in any state before it
+  logic half_reset_seen = 1'b0;
+
+  always_ff @(posedge ck_half) begin
+    if (!rst_half_n) half_reset_seen <= 1'b1;
+  end
+
+  // Check the return order
+  host_word_has_record: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen) !(cross_valid && record_count == 5'd0));
+  forward_in_gap: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen) !(cross_valid && (forward_first || forward_second)));
+
+  // Check the words that follow
+  forward_not_interleaved: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen)
     (mc_rd_valid && !mc_rd_last && mc_rd_status == STATUS_FORWARDED)
     |=> (half_in_reset || (mc_rd_valid && mc_rd_last && mc_rd_status == STATUS_FORWARDED)));
-  read_not_interleaved: assert property (@(posedge ck_half) disable iff (!rst_half_n)
+  read_not_interleaved: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen)
     (mc_rd_valid && !mc_rd_last && mc_rd_status != STATUS_FORWARDED)
     |=> (half_in_reset || (mc_rd_valid && mc_rd_last && mc_rd_status != STATUS_FORWARDED)));
-  host_words_paired: assert property (@(posedge ck_half) disable iff (!rst_half_n)
+  host_words_paired: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen)
     (cross_valid && !cross_last) |=> (cross_valid && cross_last));
 `endif
 

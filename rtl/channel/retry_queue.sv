@@ -59,8 +59,18 @@ module retry_queue #(
     else count <= count + {2'b00, push} - {2'b00, remove};
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the first reset, since the registers
+  // start in any state before it
+  logic half_reset_seen = 1'b0;
+
+  always_ff @(posedge ck_half) begin
+    if (!rst_half_n) half_reset_seen <= 1'b1;
+  end
+
   // Check the queue
-  retry_no_overflow: assert property (@(posedge ck_half) disable iff (!rst_half_n) !(push && count == 3'(DEPTH)));
-  retry_remove_valid: assert property (@(posedge ck_half) disable iff (!rst_half_n) !(remove && !occupied[remove_index]));
+  retry_no_overflow: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen) !(push && count == 3'(DEPTH)));
+  retry_remove_valid: assert property (@(posedge ck_half) disable iff (!rst_half_n || !half_reset_seen) !(remove && !occupied[remove_index]));
+`endif
 
 endmodule

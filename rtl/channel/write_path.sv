@@ -33,7 +33,7 @@ module write_path
   localparam int LAST_OUT = WRITE_DATA_DELAY + 3;
 
   logic [LAST_OUT-1:2] stage_valid;
-  logic [2:0] stage_index [FIRST_OUT:2];
+  logic [FIRST_OUT:2][2:0] stage_index;
 
   always_ff @(posedge ck_mem) begin
     if (!rst_mem_n) stage_valid <= '0;
@@ -114,6 +114,17 @@ module write_path
 
   // Check the crossing loads
   launch_stable: assert property (@(posedge ck_mem) !(half_phase && launch_load));
-  write_word_stable: assert property (@(posedge ck_mem) !(half_phase && word_load));
+
+`ifndef SYNTHESIS
+  // Hold the checks off until the first reset, since the registers
+  // start in any state before it
+  logic mem_reset_seen = 1'b0;
+
+  always_ff @(posedge ck_mem) begin
+    if (!rst_mem_n) mem_reset_seen <= 1'b1;
+  end
+
+  write_word_stable: assert property (@(posedge ck_mem) disable iff (!mem_reset_seen) !(half_phase && word_load));
+`endif
 
 endmodule

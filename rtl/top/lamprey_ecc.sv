@@ -151,6 +151,8 @@ module lamprey_ecc (
   logic [3:0][5:0]     drop_free_slot;
   logic [3:0]          empty_free_valid;
   logic [5:0]          empty_free_slot;
+  logic [3:0][3:0]     keep_valid;
+  logic [3:0][5:0]     keep_slot;
   logic [3:0]          release_free_valid;
   logic [3:0][5:0]     release_free_slot;
 
@@ -310,6 +312,8 @@ module lamprey_ecc (
     .drop_free_slot(drop_free_slot[0]),
     .empty_free_valid(empty_free_valid[0]),
     .empty_free_slot(empty_free_slot),
+    .keep_valid(keep_valid[0]),
+    .keep_slot(keep_slot),
     .fetch_req(fetch_req[0]),
     .fetch_slot(fetch_slot),
     .fetch_row(fetch_row),
@@ -406,6 +410,8 @@ module lamprey_ecc (
     .drop_free_slot(drop_free_slot[1]),
     .empty_free_valid(empty_free_valid[1]),
     .empty_free_slot(empty_free_slot),
+    .keep_valid(keep_valid[1]),
+    .keep_slot(keep_slot),
     .fetch_req(fetch_req[1]),
     .fetch_slot(fetch_slot),
     .fetch_row(fetch_row),
@@ -502,6 +508,8 @@ module lamprey_ecc (
     .drop_free_slot(drop_free_slot[2]),
     .empty_free_valid(empty_free_valid[2]),
     .empty_free_slot(empty_free_slot),
+    .keep_valid(keep_valid[2]),
+    .keep_slot(keep_slot),
     .fetch_req(fetch_req[2]),
     .fetch_slot(fetch_slot),
     .fetch_row(fetch_row),
@@ -598,6 +606,8 @@ module lamprey_ecc (
     .drop_free_slot(drop_free_slot[3]),
     .empty_free_valid(empty_free_valid[3]),
     .empty_free_slot(empty_free_slot),
+    .keep_valid(keep_valid[3]),
+    .keep_slot(keep_slot),
     .fetch_req(fetch_req[3]),
     .fetch_slot(fetch_slot),
     .fetch_row(fetch_row),
@@ -670,6 +680,8 @@ module lamprey_ecc (
     .drop_free_slot(drop_free_slot),
     .empty_free_valid(empty_free_valid),
     .empty_free_slot(empty_free_slot),
+    .keep_valid(keep_valid),
+    .keep_slot(keep_slot),
     .release_free_valid(release_free_valid),
     .release_free_slot(release_free_slot),
     .ras_valid(ras_valid),

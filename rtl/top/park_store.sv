@@ -14,6 +14,8 @@ module park_store (
   input  logic [5:0]   drop_free_slot,
   input  logic         empty_free_valid,
   input  logic [5:0]   empty_free_slot,
+  input  logic [3:0]   keep_valid,
+  input  logic [3:0][5:0] keep_slot,
   input  logic         fetch_req,
   input  logic [5:0]   fetch_slot,
   input  logic [1:0]   fetch_row,
@@ -62,6 +64,9 @@ module park_store (
   logic         fetch_seen;
   logic [5:0]   fetch_seen_slot;
   logic [1:0]   fetch_seen_row;
+  logic [3:0]   keep_seen;
+  logic [3:0][5:0] keep_seen_slot;
+  logic [63:0]  keep_mask;
   logic         dump_issue;
   logic         read_back;
   logic         hold_valid;
@@ -119,6 +124,8 @@ module park_store (
       fetch_seen <= fetch_req;
       fetch_seen_slot <= fetch_slot;
       fetch_seen_row <= fetch_row;
+      keep_seen <= keep_valid;
+      keep_seen_slot <= keep_slot;
     end
   end
 
@@ -206,8 +213,14 @@ module park_store (
                    | slot_decode(empty_seen, empty_seen_slot);
   assign busy_next = (busy & ~free_mask) | slot_decode(park_now, staging_slot);
 
+  // Clear every slot but those that formed sideband records still name
+  always_comb begin
+    keep_mask = 64'd0;
+    for (int keep = 0; keep < 4; keep++) keep_mask = keep_mask | slot_decode(keep_seen[keep], keep_seen_slot[keep]);
+  end
+
   always_ff @(posedge clk) begin
-    if (!clear_n) busy <= 64'd0;
+    if (!clear_n) busy <= keep_mask;
     else busy <= busy_next;
   end
 
@@ -241,11 +254,12 @@ module park_store (
   // spare is three cycles old, so a freed slot counts as free from the fourth
   // cycle on. Parks are at least four cycles apart, because a stripe takes
   // four rows, so every spare that is used was found after the last move of
-  // staging. The search needs no clear, since it refills from the cleared
-  // busy bits before a stripe can end.
+  // staging. The clear leaves staging empty, because a kept slot may be
+  // slot 0, and the first cycle after it takes the spare. The search needs
+  // no clear, since it refills from the busy bits of the clear.
   always_ff @(posedge clk) begin
     if (!clear_n) begin
-      staging_ok <= 1'b1;
+      staging_ok <= 1'b0;
       staging_slot <= 6'd0;
     end else if (park_now || !staging_ok) begin
       staging_ok <= spare_ok;
@@ -277,12 +291,23 @@ module park_store (
     end
   end
 
-  // Check the crossing loads and that every spare in use is current
+  // Check the crossing loads
   assert property (@(posedge clk) !(mem_phase && cross_load));
 
-  assert property (@(posedge clk) disable iff (!clear_n)
+`ifndef SYNTHESIS
+  // Hold the checks off until the first reset, since the registers start in
+  // any state before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!clear_n) reset_seen <= 1'b1;
+  end
+
+  // Check that every spare in use is current and the dump read timing
+  assert property (@(posedge clk) disable iff (!clear_n || !reset_seen)
     !(park_now && spare_ok && (spare_slot == staging_slot || busy[spare_slot])));
 
-  assert property (@(posedge clk) !(mem_phase && read_back));
+  assert property (@(posedge clk) disable iff (!reset_seen) !(mem_phase && read_back));
+`endif
 
 endmodule

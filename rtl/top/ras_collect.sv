@@ -38,10 +38,13 @@ module ras_collect
   output logic [3:0]       empty_free_valid,
   output logic [5:0]       empty_free_slot,
   output logic [3:0]       release_free_valid,
-  output logic [3:0][5:0]  release_free_slot
+  output logic [3:0][5:0]  release_free_slot,
+  output logic [3:0][3:0]  keep_valid,
+  output logic [3:0][5:0]  keep_slot
 );
 
   localparam int QUEUE_DEPTH = 8;
+  localparam int KEEPS = 4;
   localparam logic [1:0] TYPE_UNCORR = RAS_UNCORR[1:0];
   localparam logic [1:0] TYPE_CORR = RAS_CORR[1:0];
   localparam logic [1:0] TYPE_DUMP = RAS_DUMP[1:0];
@@ -122,6 +125,15 @@ module ras_collect
   logic [1:0]        front_channel;
   logic              front_flag;
   logic [5:0]        front_slot;
+
+  // Slots kept across a park store clear
+  logic              park_cleared_last;
+  logic              clear_start;
+  logic [3:0]        window_limit;
+  logic [3:0]        window_count;
+  logic [QUEUE_DEPTH-1:0] in_window;
+  logic [KEEPS-1:0]  keep_held;
+  logic [KEEPS-1:0][1:0] keep_channel;
 
   // Arbitration
   logic [1:0]        turn;
@@ -446,9 +458,42 @@ module ras_collect
 
     assign queue_slot[index] = queue_payload[index][35:30];
 
+    assign in_window[index] = {1'b0, 3'(index) - taken_pointer[2:0]} < window_count;
+
     always_ff @(posedge clk) begin
       if (insert && write_pointer[2:0] == 3'(index)) queue_flag[index] <= insert_flag;
-      else if (park_cleared && queue_type[index] == TYPE_UNCORR) queue_flag[index] <= 1'b0;
+      else if (clear_start && !in_window[index] && queue_type[index] == TYPE_UNCORR) queue_flag[index] <= 1'b0;
+    end
+  end
+
+  // Keep the slots of the records that the framer has formed when the park
+  // store is cleared. Their words can't change any more, so their slots stay
+  // busy instead, and only the later records lose theirs. The window runs
+  // from the oldest record to the one that the framer holds.
+  assign clear_start = park_cleared && !park_cleared_last;
+  assign window_limit = formed_pointer - taken_pointer + 4'(record_done) + 4'd1;
+  assign window_count = window_limit > queue_count ? queue_count : window_limit;
+
+  always_ff @(posedge clk) begin
+    park_cleared_last <= park_cleared;
+  end
+
+  for (genvar keep = 0; keep < KEEPS; keep++) begin : gen_keep
+    always_ff @(posedge clk) begin
+      if (!park_cleared) begin
+        keep_held[keep] <= 1'b0;
+      end else if (clear_start) begin
+        keep_held[keep] <= 4'(keep) < window_count
+                           && queue_type[taken_pointer[2:0] + 3'(keep)] == TYPE_UNCORR
+                           && queue_flag[taken_pointer[2:0] + 3'(keep)];
+        keep_channel[keep] <= queue_channel[taken_pointer[2:0] + 3'(keep)];
+        keep_slot[keep] <= queue_slot[taken_pointer[2:0] + 3'(keep)];
+      end
+    end
+
+    // Drop the kept slots while the queue itself is emptied by rst_qtr_n
+    for (genvar channel = 0; channel < 4; channel++) begin : gen_keep_channel
+      assign keep_valid[channel][keep] = keep_held[keep] && !emptying && keep_channel[keep] == 2'(channel);
     end
   end
 
@@ -520,15 +565,36 @@ module ras_collect
     if (cross_load) head_valid <= !queue_in_reset && unformed_count > 4'(record_done);
   end
 
-  // Check the crossing loads and the pairing depth
+  // Check the crossing loads
   assert property (@(posedge clk) !(qtr_phase && cross_load));
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the first reset, since the registers start in
+  // any state before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!clear_n) reset_seen <= 1'b1;
+  end
+
+  // Check the pairing depth
   for (genvar channel = 0; channel < 4; channel++) begin : gen_check
-    assert property (@(posedge clk) disable iff (!clear_n)
+    assert property (@(posedge clk) disable iff (!clear_n || !reset_seen)
       !(event_push[channel] && pending_full[channel] && !pair_pop[channel]));
 
-    assert property (@(posedge clk) disable iff (!clear_n)
+    assert property (@(posedge clk) disable iff (!clear_n || !reset_seen)
       !(result_push[channel] && result_full[channel] && !pair_pop[channel]));
   end
+
+  // Check that every formed record with a parked slot keeps it
+  logic [QUEUE_DEPTH-1:0] keep_missed;
+
+  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : gen_keep_check
+    assign keep_missed[index] = in_window[index] && 3'(index) - taken_pointer[2:0] >= 3'(KEEPS)
+                                && queue_type[index] == TYPE_UNCORR && queue_flag[index];
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen) !(clear_start && |keep_missed));
+`endif
 
 endmodule

@@ -32,6 +32,8 @@ module ras_out (
   output logic [5:0]        empty_free_slot,
   output logic [3:0]        release_free_valid,
   output logic [3:0][5:0]   release_free_slot,
+  output logic [3:0][3:0]   keep_valid,
+  output logic [3:0][5:0]   keep_slot,
   output logic              ras_valid,
   output logic [31:0]       ras_data,
   input  logic              ras_ready
@@ -91,7 +93,9 @@ module ras_out (
     .empty_free_valid(empty_free_valid),
     .empty_free_slot(empty_free_slot),
     .release_free_valid(release_free_valid),
-    .release_free_slot(release_free_slot)
+    .release_free_slot(release_free_slot),
+    .keep_valid(keep_valid),
+    .keep_slot(keep_slot)
   );
 
   // Frame the records into sideband words on ck_qtr
