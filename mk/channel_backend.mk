@@ -5,11 +5,12 @@ CHANNEL_BACKEND_THREADS := 8
 CHANNEL_BACKEND_OPENROAD = FLOW_THREADS=$(CHANNEL_BACKEND_THREADS) openroad -no_init -exit -threads $(CHANNEL_BACKEND_THREADS)
 CHANNEL_VIEWS := $(foreach corner,slow typical fast,$(CHANNEL_BACKEND_BUILD)/lamprey_channel_$(corner).lib)
 
-.PHONY: channel-stitch channel-cts channel-route channel-finish channel-views channel-backend
+.PHONY: channel-stitch channel-cts channel-route channel-eco channel-finish channel-views channel-backend
 
 channel-stitch: $(CHANNEL_BACKEND_BUILD)/stitched.odb
 channel-cts: $(CHANNEL_BACKEND_BUILD)/cts.odb
 channel-route: $(CHANNEL_BACKEND_BUILD)/routed.odb
+channel-eco: $(CHANNEL_BACKEND_BUILD)/eco.odb
 channel-finish: $(CHANNEL_BACKEND_BUILD)/final.gds
 channel-views: $(CHANNEL_VIEWS) $(CHANNEL_BACKEND_BUILD)/lamprey_channel.lef
 channel-backend: channel-views
@@ -24,7 +25,12 @@ $(CHANNEL_BACKEND_BUILD)/cts.odb: $(CHANNEL_BACKEND_BUILD)/stitched.odb flow/lam
 $(CHANNEL_BACKEND_BUILD)/routed.odb: $(CHANNEL_BACKEND_BUILD)/cts.odb flow/lamprey_channel/route.tcl
 	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/route.log flow/lamprey_channel/route.tcl
 
-$(CHANNEL_BACKEND_BUILD)/final.odb $(CHANNEL_BACKEND_BUILD)/final.gds &: $(CHANNEL_BACKEND_BUILD)/routed.odb flow/lamprey_channel/finish.tcl
+# Repair the last setup, hold and slew misses on the routed database
+$(CHANNEL_BACKEND_BUILD)/eco.odb: $(CHANNEL_BACKEND_BUILD)/routed.odb flow/lamprey_channel/eco.tcl \
+  constraints/lamprey_channel.func.sdc
+	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco.log flow/lamprey_channel/eco.tcl
+
+$(CHANNEL_BACKEND_BUILD)/final.odb $(CHANNEL_BACKEND_BUILD)/final.gds &: $(CHANNEL_BACKEND_BUILD)/eco.odb flow/lamprey_channel/finish.tcl
 	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/finish.log flow/lamprey_channel/finish.tcl
 
 # Each corner's timing view is written in a session of its own, because a
@@ -33,14 +39,3 @@ $(CHANNEL_BACKEND_BUILD)/lamprey_channel_%.lib: $(CHANNEL_BACKEND_BUILD)/final.o
 	VIEW_CORNER=$* $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/views_$*.log flow/lamprey_channel/views.tcl
 
 $(CHANNEL_BACKEND_BUILD)/lamprey_channel.lef: $(CHANNEL_BACKEND_BUILD)/lamprey_channel_typical.lib
-
-# A timing ECO on the routed partition (runs/channel-eco-1). Its detailed
-# routing stops at DRT-1231 on a scan enable pin of a cell that it did not
-# touch, so it is not yet part of the chain: finish still reads routed.odb.
-.PHONY: channel-eco
-channel-eco: $(CHANNEL_BACKEND_BUILD)/eco.odb
-
-$(CHANNEL_BACKEND_BUILD)/eco.odb: $(CHANNEL_BACKEND_BUILD)/routed.odb flow/lamprey_channel/eco.tcl \
-  constraints/lamprey_channel.func.sdc
-	ECO_LOG=$(CHANNEL_BACKEND_BUILD)/logs/eco.log $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco.log \
-	  flow/lamprey_channel/eco.tcl

@@ -26,3 +26,8 @@ channel-eco-1,lamprey_channel,eco,,,,,,,,repairs estimated at +5.0 ps setup; det
 top-route-3,lamprey_ecc,route,-80.8,-709.6,-150.2,591,0,43075,,0 markers after 6 passes; hold not repaired after routing (tns -275467 ps at FF)
 top-signoff-1,lamprey_ecc,signoff,-80.8,,-190.5,,,43075,,SIGNOFF FAIL: 19 passed; crossings and levels fixed after, the rest in signoff/pending
 top-signoff-2,lamprey_ecc,signoff,-80.8,,-190.5,,,43075,,SIGNOFF OPEN: 20 passed; every miss in signoff/pending
+top-place-5,lamprey_ecc,place,0.1,,,,,36557,,4.5:1 outline 743.4 x 164.2 um on the partition's placement abstract; ck_half +304.1 ck_qtr +249.7; slot 52.7%
+top-cts-6,lamprey_ecc,cts,-187.5,-1044.5,4.8,,,48942,,sized clock root 112 ps at SS; lockup latches; div_sync on the ordinary tree; insertion about 780 ps after 4205 trim buffers
+top-cts-7,lamprey_ecc,cts,,,,,,,,clock gates tapped earlier in their parent trees: root and feeds slower; rejected
+top-cts-8,lamprey_ecc,cts,,,,,,,,registers outside the slot on the partition feeds: feeds 150 ps slower; stopped and rejected
+channel-eco-2,lamprey_channel,eco,,,,,,,,scan enable nets kept; detailed routing stopped at DRT-1231 on the same untouched scan enable pin

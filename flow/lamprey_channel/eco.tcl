@@ -1,10 +1,4 @@
 # Channel timing ECO on the routed database
-#
-# The routed partition missed sign-off by -66 ps of setup (pw_rd_data into
-# u_pending_port.read_data, behind hold buffers), -13 to -14 ps of hold and
-# data slew on 76 pins at SS (channel-signoff-1). This stage repairs them on
-# the routed database from its extracted parasitics, moves only new and
-# resized cells, and reroutes only the nets whose pins changed.
 
 source flow/common/setup.tcl
 set build build/lamprey_channel
@@ -13,6 +7,8 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints constraints/lamprey_channel.func.sdc $build/reports/eco_check_setup.txt
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# Load both corners in one session. Both clocks enter the partition at its
+# pins, so no divider mixes the slow corner's latency into the fast one.
 read_spef -corner slow $build/routed.spef
 read_spef -corner fast $build/routed.spef
 
@@ -41,21 +37,38 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Keep the scan enable tree as routed. Hold repair with the scan controls
+# free rebuffered it, and an untouched flop's scan enable pin then found no
+# access point beside its neighbours' wires (DRT-1231, channel-eco-1).
+set enable_nets {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend enable_nets [[$iterm getNet] getName]
+  }
+}
+set enable_nets [lsort -unique $enable_nets]
+set_dont_touch [get_nets $enable_nets]
+puts $report "scan enable nets kept as routed: [llength $enable_nets]"
+flush $report
+
 global_route -start_incremental
 
-# Repair slew and capacitance, then setup, then hold with a margin for the
-# top, where hold inside a block reads 4 to 6 ps worse in flat timing. The
-# scan controls are freed for the hold repair so that it covers the chains.
+# Repair slew and capacitance, then setup, then functional hold with a
+# margin for the top, where hold inside a block reads 4 to 6 ps worse in
+# flat timing
 repair_design -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 8 -verbose
+
+# Repair hold along the chains with the scan controls free. Every chain
+# stays in one clock domain, so this covers the shift mode's paths.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 8 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Legalize the new and resized cells among the others, locked meanwhile.
-# The new and resized cells keep a site clear on each side: abutting an
-# untouched flop, one left its scan enable pin without an access point, and
-# detailed routing stopped there (DRT-1231).
+# Legalize the new and resized cells among the others, locked meanwhile,
+# each with a site clear on either side
 set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -106,42 +119,32 @@ puts $report "cells added or changed: $moved, nets rerouted: [dict size $nets] (
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
-# Route the changed nets in detail. The router can stop on a pin that the
-# new cells left without an access point (DRT-1231), on a net that was not
-# touched; that net's wires are destroyed too and the routing run again.
-set attempts 0
-while {[catch {
+# Route the changed nets in detail. The router can stop on a pin of an
+# untouched cell that it finds without an access point (DRT-1231, on a scan
+# enable pin in channel-eco-1 and -2, with that net kept as routed). Every
+# signal net is then routed again from the kept global route.
+if {[catch {
   detailed_route \
     -output_drc $build/reports/eco_drc.rpt \
     -drc_report_iter_step 10 \
     -verbose 1
 } message]} {
-  incr attempts
-  # The error names only its code; the pin is in the session's log
-  set log_text ""
-  if {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
-    set channel [open $::env(ECO_LOG)]
-    set log_text [read $channel]
-    close $channel
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log_text]
-  if {$attempts > 8 || $message ne "DRT-1231" || ![llength $pins]} {
+  if {![string match *DRT-1231* $message]} {
     error "eco: detailed routing stopped: $message"
   }
-  set pin_name [lindex $pins end]
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
-  if {$inst eq "NULL"} {
-    error "eco: detailed routing stopped on $pin_name, which names no instance: $message"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts $report "detailed routing stopped on $pin_name (DRT-1231); net [$net getName] rerouted"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  puts $report "incremental detailed routing stopped at DRT-1231; wires of all $destroyed signal nets destroyed and routed again"
+  flush $report
+  detailed_route \
+    -output_drc $build/reports/eco_drc.rpt \
+    -drc_report_iter_step 10 \
+    -verbose 1
 }
 set markers 0
 if {[file exists $build/reports/eco_drc.rpt]} {
