@@ -72,16 +72,15 @@ set_input_delay {*}$half_edge -max 1216 [get_ports {rst_half_n half_in_reset}]
 set_input_delay {*}$half_edge -min 0 [get_ports {rst_half_n half_in_reset}]
 
 # Scan ports and scan inputs
-# The ports keep the ck_mem budget of the center ports, but the chains carry
-# nothing in this mode. With scan_en held at 0 every scan flop takes its D
-# input, so no scan input reaches a functional register, and the functional
-# equivalence check is run with scan_en at 0. The shift mode times the
-# chains.
+# The ports keep the ck_mem budget of the center ports. The scan inputs
+# carry nothing in this mode: with scan_en held at 0 every scan flop takes
+# its D input, so no scan input reaches a functional register, and the
+# functional equivalence check is run with scan_en at 0. The shift mode
+# times the chains.
 set_input_delay {*}$mem_edge -max 608 [get_ports {scan_in[*]}]
 set_input_delay {*}$mem_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$mem_edge -max 608 [get_ports {scan_out[*]}]
 set_output_delay {*}$mem_edge -min 0 [get_ports {scan_out[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
 # The synthesized netlist has no scan flops yet, so the query may find none
 set_false_path -to [get_pins -quiet -hierarchical -filter "name == SI" *]
 

@@ -78,24 +78,17 @@ set_output_delay {*}$qtr_edge -max 1800 [get_ports {ras_valid ras_data[*]}]
 set_output_delay {*}$qtr_edge -min 0 [get_ports {ras_valid ras_data[*]}]
 
 # Scan ports and scan inputs
-# The ports keep the PHY's budget, but the chains carry nothing in this
-# mode. With scan_en held at 0 every scan flop takes its D input, so no
-# scan input reaches a functional register, and the functional
-# equivalence check is run with scan_en at 0. The shift mode times the
-# chains.
+# The ports keep the PHY's budget. The scan inputs carry nothing in this
+# mode: with scan_en held at 0 every scan flop takes its D input, so no scan
+# input reaches a functional register, and the functional equivalence
+# check is run with scan_en at 0. The shift mode times the chains.
 set_input_delay {*}$mem_edge -max 300 [get_ports {scan_in[*]}]
 set_input_delay {*}$mem_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$mem_edge -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$mem_edge -min 0 [get_ports {scan_out[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
 # The synthesized netlist has no scan flops yet, so the query may find none
 set_false_path -to [get_pins -quiet -hierarchical -filter "name == SI" *]
 
-# The lockup latches at the chains' junctions between the levels carry
-# nothing but the chains, so they are false here as the scan inputs are.
-# They are added when the chains are stitched, so the queries may find none.
-set_false_path -to [get_pins -quiet lockup_*/D]
-set_false_path -through [get_pins -quiet lockup_*/Q]
 
 # Reset ports
 # The resets are asynchronous and each enters a two-flop synchronizer, so

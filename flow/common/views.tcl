@@ -68,13 +68,13 @@ if {$dropped == 0} {
 }
 # Keep the scan paths, which the functional mode declares false, so that
 # the model carries the arcs that the next level times in shift mode
-set freed [regsub -all -line {^set_false_path -to \[get_(pins|ports) [^\n]*(SI|scan_out)[^\n]*$} $text {} text]
-if {$freed != 2} {
-  error "views: expected two scan false paths in $source_sdc, found $freed"
+set freed [regsub -all -line {^set_false_path -to \[get_pins [^\n]*SI[^\n]*$} $text {} text]
+if {$freed != 1} {
+  error "views: expected one scan false path in $source_sdc, found $freed"
 }
 set derived $::env(VIEW_DERIVED_SDC)
 set channel [open $derived w]
-puts $channel "# Derived from $source_sdc without set_driving_cell or the scan false paths"
+puts $channel "# Derived from $source_sdc without set_driving_cell or the scan false path"
 puts -nonewline $channel $text
 close $channel
 set ::clock_tree_built 1
