@@ -31,3 +31,6 @@ top-cts-6,lamprey_ecc,cts,-187.5,-1044.5,4.8,,,48942,,sized clock root 112 ps at
 top-cts-7,lamprey_ecc,cts,,,,,,,,clock gates tapped earlier in their parent trees: root and feeds slower; rejected
 top-cts-8,lamprey_ecc,cts,,,,,,,,registers outside the slot on the partition feeds: feeds 150 ps slower; stopped and rejected
 channel-eco-2,lamprey_channel,eco,,,,,,,,scan enable nets kept; detailed routing stopped at DRT-1231 on the same untouched scan enable pin
+top-cts-9,lamprey_ecc,cts,-202.7,-8136.3,,,,52986,,rebuilt partition's views; insertion about 830 ps; balance chain of 270 ps at each partition pin waits for the top's register tree
+top-place-5b,lamprey_ecc,place,-2.4,,,,,36657,,partition abstract 107.73 um wide; die 743.85 x 164.16 um 4.53:1; new grid and bump file
+channel-place-6,lamprey_channel,place,21.5,0,,,,53478,8645.3,4.5:1 outline 107.73 x 154.44 um; SLVT clock trees 286.2 and 292.6 ps
