@@ -19,7 +19,7 @@ channel-place-5,lamprey_channel,place,20.1,0,,,,53622,8666.6,frozen RTL; read_da
 top-place-3,lamprey_ecc,place,-24.3,,,,,35536,,CI at db3ce56; ck_half +294.7 ck_qtr +171.3; slot 51.8%
 top-route-1,lamprey_ecc,grt,,,,,,38153,,50 extra iterations allowed; stopped after 13 in global routing
 top-route-2,lamprey_ecc,grt,,,,,,38153,,10 extra iterations allowed; still in global routing after 45 minutes and stopped
-top-place-4,lamprey_ecc,place,-69.6,,,4603,,34491,,logic kept in the slot; ck_mem -38.7 ck_qtr +252.6; slot 52.6%; overflow from a two-pass global routing trial
+top-place-4,lamprey_ecc,place,-69.6,,,,,34491,,logic kept in the slot; ck_mem -38.7 ck_qtr +252.6; slot 52.6%
 top-cts-4,lamprey_ecc,cts,-157.0,,2.3,,,42912,,feeds on free ground; 6648 hold buffers at the fast corner alone; div_sync register at the tree's end misses into the divider
 top-cts-5,lamprey_ecc,cts,-19.3,-19.3,2.3,,,42810,,div_sync register on its own branch at 527.6 ps slow; insertion about 825 ps
 channel-eco-1,lamprey_channel,eco,,,,,,,,repairs estimated at +5.0 ps setup; detailed routing stopped at DRT-1231 on an untouched scan enable pin

@@ -45,8 +45,7 @@ Changes
 Figures
 -------
 
-From ``build/lamprey_ecc/place.rpt`` and a two-pass global routing trial
-on the placed database (the route stage's layer settings)::
+From ``build/lamprey_ecc/place.rpt``::
 
   placed cells           34491 (and 13161 taps)
   cells in slot          26197
@@ -55,11 +54,7 @@ on the placed database (the route stage's layer settings)::
   setup WNS ck_half      -69.6 ps
   setup WNS ck_qtr       252.6 ps
 
-  M2 910   M4 708   M6 2985   total overflow 4,603 (was 51,309)
-
-The remaining overflow is horizontal, over the inner partitions between
-y = 50 and 120 um, where the outer partitions' nets converge on the logic
-between the SRAM rows. Setup at placement is worse than top-place-3
+Setup at placement is worse than top-place-3
 (ck_half -69.6 ps against +294.7 ps), because the stores that served the
 outer partitions now sit in the slot, about 115 um further from their
 pins; the clock tree stage's repair is left to recover it.
