@@ -34,3 +34,4 @@ channel-eco-2,lamprey_channel,eco,,,,,,,,scan enable nets kept; detailed routing
 top-cts-9,lamprey_ecc,cts,-202.7,-8136.3,,,,52986,,rebuilt partition's views; insertion about 830 ps; balance chain of 270 ps at each partition pin waits for the top's register tree
 top-place-5b,lamprey_ecc,place,-2.4,,,,,36657,,partition abstract 107.73 um wide; die 743.85 x 164.16 um 4.53:1; new grid and bump file
 channel-place-6,lamprey_channel,place,21.5,0,,,,53478,8645.3,4.5:1 outline 107.73 x 154.44 um; SLVT clock trees 286.2 and 292.6 ps
+ci-16f9a5b,both,ci,,,,,,,,passed on a clean clone in about 28 minutes; 4.5:1 outline
