@@ -36,3 +36,4 @@ top-place-5b,lamprey_ecc,place,-2.4,,,,,36657,,partition abstract 107.73 um wide
 channel-place-6,lamprey_channel,place,21.5,0,,,,53478,8645.3,4.5:1 outline 107.73 x 154.44 um; SLVT clock trees 286.2 and 292.6 ps
 ci-16f9a5b,both,ci,,,,,,,,passed on a clean clone in about 28 minutes; 4.5:1 outline
 channel-route-4,lamprey_channel,route,-49.0,-681.9,-23.0,52,0,,,4.5:1 outline; 0 markers after 7 passes in 77 minutes on 8 threads
+top-grid-1,lamprey_ecc,ir,,,,,,,,new M8/M9 mesh and bump checkerboard on top-route-3: signoff ir VDD 1.78% VSS 1.84% against 2.25%
