@@ -748,12 +748,17 @@ too in the top). The chains are shared among the domains in proportion to
 their flip-flop counts, at least one each, and are balanced within a domain
 to one flip-flop. The split is set from the first synthesis.
 
-Chain k of the block enters at ``scan_in[k]``, passes the top's chain k and
-then chain k of ``u_channel0`` to ``u_channel3``, and leaves at
-``scan_out[k]``. A lockup latch in the top sits at each junction between two
-levels, because their trees can differ by more than a scan flop's
-clock-to-output in shift mode. No chain ends on the first stage of a
-synchronizer, to keep that stage's output loaded by the second stage alone.
+Chain k of the block enters at ``scan_in[k]``, passes chain k of
+``u_channel0`` to ``u_channel3`` and then the top's own segment of chain k,
+and leaves at ``scan_out[k]``. Each partition scan pin so keeps the
+connection that synthesis made, and the equivalence of the two levels
+holds at every partition input. A lockup latch in the top follows each
+partition's ``scan_out``, because the levels' trees can differ by more than
+a scan flop's clock-to-output in shift mode. It is open while its clock is
+low and is clocked from the ck_mem feed of the partition ahead of it, which
+reaches it before that partition's flops launch. No chain ends on the
+first stage of a synchronizer, to keep that stage's output loaded by the
+second stage alone.
 
 Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper. Each
 register bank wider than 32 bits that has a load enable is gated, with
