@@ -37,19 +37,28 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Keep the scan enable tree as routed. Hold repair with the scan controls
-# free rebuffered it, and an untouched flop's scan enable pin then found no
-# access point beside its neighbours' wires (DRT-1231, channel-eco-1).
+# Keep the scan flops and the scan enable tree as routed. A resized scan
+# flop's scan enable net is routed again, and an untouched flop's scan
+# enable pin on it then found no access point among the fixed wires around
+# it (DRT-1231, channel-eco-1 to -3).
 set enable_nets {}
+set kept_flops {}
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SE]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    lappend kept_flops $inst
+  }
+  if {[$iterm getNet] ne "NULL"} {
     lappend enable_nets [[$iterm getNet] getName]
   }
 }
 set enable_nets [lsort -unique $enable_nets]
 set_dont_touch [get_nets $enable_nets]
-puts $report "scan enable nets kept as routed: [llength $enable_nets]"
+puts $report "scan flops kept: [llength $kept_flops], scan enable nets kept as routed: [llength $enable_nets]"
 flush $report
 
 global_route -start_incremental
@@ -119,32 +128,14 @@ puts $report "cells added or changed: $moved, nets rerouted: [dict size $nets] (
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
-# Route the changed nets in detail. The router can stop on a pin of an
-# untouched cell that it finds without an access point (DRT-1231, on a scan
-# enable pin in channel-eco-1 and -2, with that net kept as routed). Every
-# signal net is then routed again from the kept global route.
-if {[catch {
-  detailed_route \
-    -output_drc $build/reports/eco_drc.rpt \
-    -drc_report_iter_step 10 \
-    -verbose 1
-} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error "eco: detailed routing stopped: $message"
-  }
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts $report "incremental detailed routing stopped at DRT-1231; wires of all $destroyed signal nets destroyed and routed again"
-  flush $report
-  detailed_route \
-    -output_drc $build/reports/eco_drc.rpt \
-    -drc_report_iter_step 10 \
-    -verbose 1
+# Route the changed nets in detail
+detailed_route \
+  -output_drc $build/reports/eco_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+foreach inst $kept_flops {
+  $inst setDoNotTouch 0
 }
 set markers 0
 if {[file exists $build/reports/eco_drc.rpt]} {
