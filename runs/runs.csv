@@ -38,3 +38,4 @@ ci-16f9a5b,both,ci,,,,,,,,passed on a clean clone in about 28 minutes; 4.5:1 out
 channel-route-4,lamprey_channel,route,-49.0,-681.9,-23.0,52,0,,,4.5:1 outline; 0 markers after 7 passes in 77 minutes on 8 threads
 top-grid-1,lamprey_ecc,ir,,,,,,,,new M8/M9 mesh and bump checkerboard on top-route-3: signoff ir VDD 1.78% VSS 1.84% against 2.25%
 channel-eco-3,lamprey_channel,eco,-125.8,-2059.4,-13.9,,1253,,,incremental route stopped at DRT-1231; full reroute without global routes left 1253 markers; rejected
+channel-eco-4,lamprey_channel,eco,,,,,,,,every scan flop dont-touch; same repairs; DRT-1231 on the same pin; stage fails

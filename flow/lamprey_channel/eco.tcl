@@ -37,28 +37,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Keep the scan flops and the scan enable tree as routed. A resized scan
-# flop's scan enable net is routed again, and an untouched flop's scan
-# enable pin on it then found no access point among the fixed wires around
-# it (DRT-1231, channel-eco-1 to -3).
+# Keep the scan enable tree out of the repairs, so that functional hold
+# repair never buffers it. Chain hold is repaired in a pass of its own.
 set enable_nets {}
-set kept_flops {}
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL"} {
-    continue
-  }
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-    lappend kept_flops $inst
-  }
-  if {[$iterm getNet] ne "NULL"} {
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
     lappend enable_nets [[$iterm getNet] getName]
   }
 }
 set enable_nets [lsort -unique $enable_nets]
 set_dont_touch [get_nets $enable_nets]
-puts $report "scan flops kept: [llength $kept_flops], scan enable nets kept as routed: [llength $enable_nets]"
+puts $report "scan enable nets kept as routed: [llength $enable_nets]"
 flush $report
 
 global_route -start_incremental
@@ -128,15 +118,15 @@ puts $report "cells added or changed: $moved, nets rerouted: [dict size $nets] (
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
-# Route the changed nets in detail
+# Route the changed nets in detail. On the partition's routed databases this
+# has stopped at DRT-1231 on an untouched flop's scan enable pin every time
+# (channel-eco-1 to -4), with the scan enable nets and every scan flop
+# untouched; the stage then fails.
 detailed_route \
   -output_drc $build/reports/eco_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
 
-foreach inst $kept_flops {
-  $inst setDoNotTouch 0
-}
 set markers 0
 if {[file exists $build/reports/eco_drc.rpt]} {
   set channel [open $build/reports/eco_drc.rpt]
