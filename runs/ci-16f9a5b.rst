@@ -25,3 +25,7 @@ The case ``tests/cases/top_pdn/bump_moved.toml`` failed as it must in this
 run, but because the whole file predated the core (all 53 VDD bumps
 missing) rather than for the one moved bump; it was written again from
 the current bump file after this run, and now fails on one missing bump.
+
+CI ran again on a clean clone of commit 2dd9b80 (the plan's chain order,
+the records and the rewritten bump-file cases on top of 16f9a5b) and
+passed in about 20 minutes.

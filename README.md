@@ -13,138 +13,140 @@ once and placed four times (the east copies mirrored), and the top
 `lamprey_ecc` with 16 SRAMs, the clock root and dividers, reset sequencing,
 scrubbing, configuration and the RAS sideband in a center slot.
 
-![Partition routed (channel-route-3)](runs/channel-route-3.png)
+![The top on the 4.5:1 outline, placed (top-place-5)](runs/top-place-5.png)
+
+The design is not signed off. Both levels end their last `signoff run` with
+SIGNOFF OPEN and every miss listed in `signoff/pending`; what is closed and
+what is open is listed below.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
 | `doc/interface.rst` | Interface specification: ports, formats, code, ordering rules, configuration, RAS records, resets |
-| `doc/plan.rst` | Design plan: levels, sizes, clocks, crossings, resets, floorplan, power, scan |
-| `doc/design_review.rst` | Review table of the plan's faults and the cases of its second review, with the tests that cover them |
+| `doc/plan.rst` | Design plan: levels, sizes, clocks and the clock budget, crossings, resets, floorplan, power grid, scan |
+| `doc/design_review.rst` | Review tables of the plan (DR-1 to DR-21) and of its clock distribution (CR-1 to CR-12), with the tests or runs that cover them |
+| `doc/integration.rst` | Integration guide for the chip team: hand-off, clocking, resets, power, pins, budgets, scan, known misses |
 | `doc/protocol_models.rst` | Murphi models of the pending-write and retry ordering, what they check and found |
+| `doc/pins/` | Pin orders along the PHY, memory-controller and RAS edges, generated from the final top layout |
 | `runs/` | Run table (`runs.csv`), cell counts (`size.rst`) and a record of each run that decided something |
 
 ## Targets and measured figures
 
-Figures come from the runs named in the last column, with the run records
-in `runs/`. The bench, coverage and mutants figures are from the RTL of
-commit 34fe3a5 (the frozen RTL with the `div_sync` register). Placement
-figures of both levels are from CI at 47f35fb (runs/ci-47f35fb.rst), which
-passed on a clean clone in about 22 minutes; the top's back end continues
-from an 8-thread placement of the same commit (top-place-4), which differs
-from CI's 4-thread one. Timing at placement uses ideal clocks and
-placement-estimated wires, and every figure that rests on the SRAMs'
-typical-only models is an estimate.
+The table lists the specification's targets. Each figure names the run
+that made it, with its record in `runs/`. Two layouts stand behind the
+figures. The routed and signed-off layouts (channel-route-3, top-route-3,
+top-signoff-1 and -2) were built at commit 8bbdc5e on a 4.12:1 strip. The
+committed flow now builds the 4.5:1 strip: its partition has been routed
+again (channel-route-4) and its top placed and run through the clock stage
+(top-place-5, top-cts-9), but not yet routed. Figures that rest on the
+SRAMs' typical-only models, on placement parasitics or on the partition's
+views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per channel | at least 307 Gb/s | 307.3 Gb/s | bench `test=workload` |
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
-| Bench runs | all pass | 12 of 12 pass | `signoff --only lock,design,bench` |
-| Line and branch coverage | 90% | top 99.8% lines, 99.4% branches; partition 99.8%, 99.2% | `signoff --only coverage` |
-| Mutants caught, top draw | 26 of 30, 14 of 20 control | passes, 4 survivors (1, 90, 91, 108) | top-signoff-1 |
-| Mutants caught, partition draw | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | channel-signoff-1 |
-| Protocol models | no error, no deadlock | pass, 19 fault variants each caught | `make model` |
-| Partition setup WNS, slow corner | within about 5% of the period | placement +20.1 ps; routed and extracted -64.2 ps (sign-off -66.0 ps) | channel-place-5, channel-route-3 |
-| Partition hold, fast corner | met | -14.0 ps routed (sign-off -12.8 ps func, -14.4 ps shift) | channel-route-3 |
-| Partition detailed routing | no marker | 0 markers after 12 passes | channel-route-3 |
-| Partition DRC, LVS, grid, IR, power | as the limits give | pass (DRC on the windows that the deck drew; IR with ideal supplies at its M5 pins), 18.5 mW | channel-signoff-1 |
-| Top setup WNS at placement, slow corner | within about 5% of the period | ck_mem +1.8 ps, ck_half +296.5 ps, ck_qtr +288.7 ps (CI, 4 threads); -38.7, -69.6, +252.6 ps (8 threads) | CI at 47f35fb, top-place-4 |
-| Top clock trees | insertion at most 590 ps (ck_mem), 710 ps divided | about 825 ps slow in the estimate, 1,000 ps latest on the routed layout; hold repaired in the estimate (+2.3 ps, 6,648 buffers) | top-cts-5, top-signoff-1 |
-| Top detailed routing | no marker | 0 markers after 6 passes, 591 global overflows | top-route-3 |
-| Top routed, extracted | met | setup -80.8 ps slow (scan outputs); hold -150.2 ps fast, tns -275,467 ps, not repaired | top-route-3 |
-| Flat timing, both levels | met | func SS setup -128.5 ps, func FF hold -137.9 ps, shift SS hold -246.1 ps | own `flat_timing` (top-signoff-1) |
-| Top IR drop, bumps on M9 | 2.25% | VDD 2.84%, VSS 4.82% | top-signoff-1 |
-| Starting utilization | 52% | partition 52.0%, center slot 52.6% placed | channel-place-5, CI at 47f35fb |
-| Outline | strip of about 4.5:1 | 709.2 x 172.3 um, 4.12:1 (4.5:1 needs 154.5 um partitions, see the plan) | top-place-4 |
-| Placed cells | about 116,000 | 4 x 53,622 + 34,559 = 249,047 placed; top 43,075 routed | channel-place-5, CI at 47f35fb, top-route-3 |
-| Vt mix | SLVT at most 25% | 5.0% partition, 3.4% top | own `vt_mix` on the final layouts (top-signoff-1) |
-| Four-state reset simulation | no control output unknown | 33 of 33 known | own `fourstate` |
-| Scan shift | every chain flushes | 16 partition chains and 16 top chains (up to 4,050 flops) pass | own `scan_shift` on the final netlists (top-signoff-1) |
-| Crossing skew, ck_mem and divided clocks | at most 80 ps a pair | up to 126.7 ps between ck_mem and ck_half at SS; ck_qtr pairs within 74.9 ps | own `crossing_skew` (top-signoff-1) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 20 passed, every miss listed in `signoff/pending` (first run FAIL on two entries since fixed) | top-signoff-1, -2 |
+| Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
+| Setup at SS, 1.2 GHz, 5% OCV | met | partition -53.5 ps, scan outputs -72.8 ps (4.5:1, no ECO); top -80.8 ps routed (4.12:1) | channel-signoff-3, top-route-3 |
+| Hold at FF (and SS) | met | partition -20.9 ps (no ECO); top -150.2 ps routed, not repaired | channel-signoff-3, top-route-3 |
+| Flat timing across both levels | met | func SS setup -128.5 ps, func FF hold -137.9 ps, shift hold -246.1 ps | own `flat_timing` (top-signoff-1) |
+| Insertion delay at SS | ck_mem 590 ps, divided 710 ps | 1,000 / 1,115 / 888 ps routed (4.12:1); about 830 ps in the clock stage's estimate on the 4.5:1 outline | top-signoff-1, top-cts-9 |
+| Skew per domain across the hierarchy | at most 100 ps | ck_mem 955 ps (divider flops counted), ck_half 256 ps; 312 and 152 ps in the estimate on the 4.5:1 outline | own `clock_skew` (top-signoff-1), top-cts-9 |
+| ck_mem to divided-clock arrival at crossing pairs | at most 80 ps a pair | up to 126.7 ps, 23,414 of 129,514 pair-corners over | own `crossing_skew`, `make handoff` report (top-route-3 layouts) |
+| Static IR drop | 3% per rail (partition 0.75%, top 2.25%) | partition passes (channel-signoff-3); top VDD 2.84%, VSS 4.82% on the old grid, VDD 1.78%, VSS 1.84% with the new grid on the same routed top | channel-signoff-3, top-signoff-1, top-grid-1 |
+| Starting utilization | 52% | partition 52.0% core, 53.8% placed; center slot 52.7% placed | channel-place-6, top-place-5 |
+| Outline | strip of about 4.5:1 | 743.85 x 164.16 um, 4.53:1; partition 107.73 x 154.44 um | top-place-5, channel-place-6 |
+| Plain channels between partitions | at most 10 um | 9.856 um | top-place-5 (floorplan check) |
+| Vt mix | SLVT at most 25% of cells | 5.0% partition, 3.4% top | own `vt_mix` (top-signoff-1) |
+| Placed cells | about 116,000 | 4 x 53,478 + 36,657 = 250,569 placed | channel-place-6, top-place-5 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL on the 4.5:1 layout (20 passed, every miss listed); top SIGNOFF OPEN on the 4.12:1 layout | channel-signoff-3, top-signoff-2 |
 
 ## What is closed and what is open
 
-The RTL was frozen at commit e748008. One change followed, with its reason
-from a report: commit 34fe3a5 registers `div_sync` on the ck_mem tree
-before it loads the divider, because the divider's flops at the clock root
-could not meet a budget counted from the registers' mean arrival
-(top-cts-3). A later RTL change needs a reason from a report, a review or
-a failing test, given in its commit.
+The figures and lists here are from commit 85274ce and the records that follow it. The RTL was frozen at
+commit e748008. Two changes followed, each with its reason from a report
+or a failing check: commit 34fe3a5 registers `div_sync` on the ck_mem tree
+(top-cts-3), and commit 014f7fc qualifies the RTL's checks by a first reset
+(the gate-level runs failed at time 0), keeps parked slots named by
+sideband records across `rst_mem_n` (a listed weakness), and packs three
+arrays so that the rtl check pairs every register.
 
 Closed:
 
-- The specification, the protocol models, the reference model, the RTL of both
-  levels and the testbench. The bench passes all twelve runs, and coverage
-  and both mutants draws pass their bars.
-- The partition from synthesis to GDS (`make channel-views`): scan chains,
-  clock trees, routing with no detailed-route marker, fill, GDS and timing
-  views written one corner per session. Its full `signoff run` ends SIGNOFF
-  OPEN (channel-signoff-1, run again as channel-signoff-2 after the `div_sync` change), with its misses listed in `signoff/pending`.
-- The top from synthesis to GDS on the routed partition (`make top-finish
-  TOP_PARTITION_DB=build/lamprey_channel/final.odb`): placement with the
-  logic in the center slot, scan chains, clock trees with the partition
-  feeds and a branch of its own for the `div_sync` register, hold repaired
-  in the clock stage's estimate, global routing that converges, detailed
-  routing with no marker, fill and the GDS merged with the partition's
-  layout (top-route-3). Its full `signoff run` in both modes is recorded
-  as top-signoff-1 and -2 (SIGNOFF OPEN), with its misses listed in `signoff/pending`.
-- The project's own sign-off scripts, run by `make own-checks` on both
-  final layouts: flat timing, crossing skew, skew and insertion,
-  utilization, Vt mix, clock slew, the four-state simulation and scan
-  shift. Their results are listed under Open where they miss.
-- CI (`make ci`, run by `.ci/run`): the function checks at both levels with
-  coverage, both flows through placement with the flow checks, signoff's
-  early runs and the floorplan check.
+- The specification, the protocol models, the reference model, the RTL of
+  both levels and the testbench. CI passed on clean clones of 16f9a5b
+  and 2dd9b80 (ci-16f9a5b): every bench run, coverage and both mutants draws, both
+  levels placed on the 4.5:1 outline with the flow checks, signoff's early
+  runs and the floorplan check.
+- The outline: the partition's floorplan solves its height for a 4.5:1
+  strip, and both levels are placed on it (743.85 x 164.16 um, 4.53:1,
+  partition 107.73 x 154.44 um; top-place-5, channel-place-6). The
+  floorplan check holds the strip to 4.4 to 4.6 and fails on a bad input.
+- The partition routed on that outline with no marker (channel-route-4).
+- The clock root: a BUFx24 drives each tree beside its mux, the divider's
+  cells are sized in the fence and the matched delay is chosen by
+  measurement, 112 ps from the pin to the divided roots at SS against 239
+  ps before (top-cts-6). The plan has a clock budget and its review rows.
+- The top's power grid: an M8/M9 mesh under a checkerboard of both nets'
+  bumps, with the bump positions in one file that the grid script and the
+  sign-off configuration both read; on the routed top it reads VDD 1.78%,
+  VSS 1.84% against 2.25% (top-grid-1).
+- The scan structure in the scripts: every top chain runs after
+  `u_channel3`, with a lockup latch behind each partition's `scan_out`;
+  functional mode declares only the scan inputs false.
+- Hand-off: `make handoff` builds both levels' views with a manifest, the
+  pin orders in `doc/pins/` are generated and checked against the final
+  DEF, the crossing-skew report lists every pair, and `doc/integration.rst`
+  is the integration guide.
 
-Neither level is signed off.
+Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
-Open:
-
-- Partition sign-off misses, each in `signoff/pending` with its figure:
-  setup -66 ps and hold -13 to -14 ps at sign-off, data slew over 320 ps on
-  76 pins at SS and clock slew 0.6 ps over its limit on two pins,
-  gate-level simulation (RTL assertions fire at the first edge, before any
-  reset) and the rtl check's register pairing in the tag address array. A
-  scripted ECO (`make channel-eco`, channel-eco-1) repairs setup and hold in
-  its estimate, but its detailed routing stops at DRT-1231 on a scan enable
-  pin that it did not touch, so it is not in the chain yet.
-- Top sign-off misses, each in `signoff/pending` with its figure
-  (top-signoff-1). The largest are hold at the fast corner (-150 ps,
-  unrepaired after routing: the gated branches of the top's trees come in
-  far later on routed wires than in the clock stage's estimate), the clock
-  insertion delay (about 825 ps against 590 ps: the partition's own 300 ps
-  plus 410 to 480 ps of feeds to its pins), static IR drop with the M9
-  bumps (VDD 2.84%, VSS 4.82% against 2.25%), n-wells without a tap, and
-  equivalence at 18 partition scan inputs that the top's scan segments
-  drive.
-- Own-check misses on the final layouts: flat timing (func SS setup
-  -128.5 ps; hold -148.4 ps SS, -137.9 ps FF; shift hold -246.1 ps),
-  crossing skew (up to 126.7 ps of 80 between ck_mem and ck_half inside
-  the partitions as the top clocks them), skew (ck_mem 955 ps including the
-  divider's own flops at the root, ck_half 256 ps) and insertion (ck_mem
-  1000 ps, ck_half 1115 ps, ck_qtr 888 ps at SS).
-- Size. The block places about 250,000 cells, against the 116,000 first
-  planned. `PENDING_ENTRIES` is at 16, the setting nearest the plan, and the
-  corrected planned size with its reason is in the plan's "Levels and sizes".
-- Outline. The strip is 4.12:1 against about 4.5:1; the plan's "Outline at
-  the RTL freeze" derives the 4.5:1 die.
-- After `rst_mem_n`, the two sideband records already formed keep a park
-  slot number that a later stripe may reuse (interface specification,
-  "Resets"). The bench's `test=ras` checks that no more than those two do.
-- Six mutants of the partition's draw and four of the top's survive. Each
-  was read against the specification: partition mutants 5, 92 and 97 and
-  top mutant 108 change nothing reachable (a counter already at zero at
-  every clear, a register reloaded every cycle, a record entry that is
-  only used when full, which the traffic never reaches); mutants 26, 96 and
-  101 and top mutants 1, 90 and 91 change only partition pins or cycles
-  that the specification leaves free, so only a bench of the partition on
-  its own could see 26 and 96.
-- `make signoff` runs every stage and check from a clean checkout; it has
-  not been run end to end in one go, and ends with a failure while the
-  misses above stand.
+- Neither level is signed off. The last full runs are channel-signoff-2
+  and top-signoff-2 (SIGNOFF OPEN, on the 4.12:1 layouts). The rebuilt partition's
+  run without its ECO, channel-signoff-3, ends SIGNOFF FAIL: 20 checks
+  pass (DRC, LVS, IR, the die-area goal, and now gatesim and rtl), and the
+  constrained check (nine scan links between ck_mem and ck_half lose their
+  bound under the SI false path) and the record check (new figures without
+  `--record`) fail, both listed in `signoff/pending`.
+- The top has not been routed on the 4.5:1 outline, so the grid, the tap
+  master, the restitched chains, the lockup latches and the `ck_shift`
+  port buffer are in its scripts but in no routed top yet; the pin orders
+  and the hand-off views still come from top-route-3.
+- Clock insertion and skew: about 830 ps at SS in the clock stage's
+  estimate on the 4.5:1 outline against 590 ps (top-cts-9). The root meets
+  its budget; the top's own register tree spreads from 295 to 803 ps
+  before balancing, and everything is balanced to it. Two experiments that
+  made it worse are recorded (top-cts-7, -8). The `div_sync` path into the
+  counter misses setup by about 200 ps at this insertion, as the clock
+  review's CR-6 expects.
+- Crossing skew (up to 126.7 ps of 80) and flat timing (func SS setup
+  -128.5 ps, FF hold -137.9 ps, shift hold -246.1 ps) on the top-signoff-1
+  layouts.
+- The partition's timing ECO is in the chain (`finish` reads its
+  database) but its incremental detailed routing stops at DRT-1231 on an
+  untouched flop's scan enable pin every time, with the scan enable nets
+  and the scan flops kept as they were (channel-eco-1 to -4), so
+  `make channel-views` and `make signoff` stop there. Setup and hold of
+  the partition are therefore the routed ones: SS setup -77.3 ps (the
+  scan outputs now timed in the functional mode), FF hold -23.0 ps.
+- Top hold after routing (-150.2 ps on top-route-3, unrepaired), clock-pin
+  slew on a gated branch, data slew at SS on both levels.
+- The partition's port budgets are not yet derived from the top's routed
+  arrivals; their minimum input delays stay at zero.
+- Size: about 250,000 placed cells against the 116,000 first planned; the
+  corrected plan and its reason are in the plan's "Levels and sizes".
+- The partition's height is solved from the current netlists, so a later
+  change of the top's RTL moves the partition's outline too.
+- Six mutants of the partition's draw and four of the top's survive; the
+  draws pass their bars in CI. Partition mutants 5, 92 and 97 and top
+  mutant 108 change nothing reachable; mutants 26, 96 and 101 and top
+  mutants 1, 90 and 91 change only partition pins or cycles that the
+  specification leaves free, which a bench of the partition at its own
+  pins would see. That bench, the random-start reset runs, the phase
+  assertions behind the hold multicycles and the other testbench gaps
+  listed for the closure are not landed.
+- `make signoff` has not been run end to end in one go.
 
 ## Building
 
@@ -156,12 +158,15 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: signoff's lock, design, bench, coverage and mutants checks at both levels, both levels through placement with the flow checks, signoff's early runs and the floorplan check, and each check's bad inputs |
+| `make ci` | The test command: signoff's lock, design, bench, coverage and mutants checks at both levels, both levels through placement with the flow checks, signoff's early runs, the floorplan check, and each check's bad inputs |
 | `make model` | Both protocol models, outside CI (`make model-faults` shows each fault variant failing) |
-| `make channel-place`, `make top-place` | Each level from synthesis through placement |
-| `make channel-views` | The partition to GDS and its timing views (channel-stitch, -cts, -route, -finish on the way) |
-| `make top-finish TOP_PARTITION_DB=build/lamprey_channel/final.odb` | The top on the routed partition, to GDS (top-stitch, -cts, -route on the way) |
+| `make channel-place`, `make top-place` | Each level from synthesis through placement (4 and 6 threads, as in CI) |
+| `make channel-views` | The partition to GDS and its timing views: stitch, clock trees, routing, the timing ECO, fill (8 threads) |
+| `make top-finish TOP_PARTITION_DB=build/lamprey_channel/final.odb` | The top on the routed partition, to GDS (8 threads) |
+| `make top-bumps` | Writes `flow/lamprey_ecc/bumps.toml` for the current top core, after a floorplan change |
 | `make signoff` | Both levels to GDS, the full `signoff run` of each level in both modes with `--record`, then the own scripts |
 | `make own-checks` | The project's own sign-off scripts (`make own-checks-selftest` shows each failing on its bad input) |
+| `make handoff` | The hand-off views of both levels with a manifest, the pin-order check and the crossing-skew report |
+| `make pin-orders`, `make pin-order-cases` | Writes the pin orders into `doc/pins/` from the final layout, and shows the check failing on its bad inputs |
 
 `build/` holds every generated file and is not committed.
