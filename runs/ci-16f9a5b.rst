@@ -29,3 +29,7 @@ the current bump file after this run, and now fails on one missing bump.
 CI ran again on a clean clone of commit 2dd9b80 (the plan's chain order,
 the records and the rewritten bump-file cases on top of 16f9a5b) and
 passed in about 20 minutes.
+
+CI ran a third time on a clean clone of commit 165bd57 (the README and the
+records of the partition's ECO and sign-off runs on top of 2dd9b80) and
+passed in about 23 minutes.

@@ -41,3 +41,4 @@ channel-eco-3,lamprey_channel,eco,-125.8,-2059.4,-13.9,,1253,,,incremental route
 channel-eco-4,lamprey_channel,eco,,,,,,,,every scan flop dont-touch; same repairs; DRT-1231 on the same pin; stage fails
 channel-signoff-3,lamprey_channel,signoff,-72.8,,-46.8,,,,9361.9,SIGNOFF FAIL: 20 passed; gatesim and rtl rows removed; constrained and record failed; routed database without ECO
 ci-2dd9b80,both,ci,,,,,,,,passed on a clean clone in about 20 minutes
+ci-165bd57,both,ci,,,,,,,,passed on a clean clone in about 23 minutes

@@ -75,8 +75,8 @@ arrays so that the rtl check pairs every register.
 Closed:
 
 - The specification, the protocol models, the reference model, the RTL of
-  both levels and the testbench. CI passed on clean clones of 16f9a5b
-  and 2dd9b80 (ci-16f9a5b): every bench run, coverage and both mutants draws, both
+  both levels and the testbench. CI passed on clean clones of 16f9a5b,
+  2dd9b80 and 165bd57 (ci-16f9a5b): every bench run, coverage and both mutants draws, both
   levels placed on the 4.5:1 outline with the flow checks, signoff's early
   runs and the floorplan check.
 - The outline: the partition's floorplan solves its height for a 4.5:1
