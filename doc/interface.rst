@@ -129,7 +129,10 @@ nothing and may come at any time. Ports on ck_half and ck_qtr
 are timed to those clocks as seen at the block's edge.
 
 ``half_phase`` is a partition input. At the output of its pin register it is
-1 exactly when the next ck_mem rising edge is also a ck_half rising edge.
+1 exactly when the next ck_mem rising edge is also a ck_half rising edge. A
+``div_sync`` pulse that moves the phase leaves ``half_phase`` and the top's own
+phase flags wrong for up to six ck_mem edges after the common rise, which is
+the reason for holding the resets around it.
 
 Crossings between ck_mem and ck_half are synchronous. Every ck_mem register
 that captures from ck_half, or that feeds a ck_half register, loads only at a
@@ -229,21 +232,29 @@ and RETRY carry no data. The memory controller must keep these rules:
 * it reserves room for the read data of a READ or RETRY before it sends the
   command, because ``mc_rd`` has no ready.
 
-``mc_cmd_ready`` is high only while every one of these has at least two free
-entries beyond a command held in the pin register:
+``mc_cmd_ready`` is a register. It is high after a ck_half edge exactly when,
+before that edge, every one of these structures had at least two free entries
+beyond a command held in the pin register, and neither in-reset flag of the
+channel was high:
 
-============================= ====================== =======
+============================= ====================== ===========================
 Structure                     Entry taken by         Depth
-============================= ====================== =======
+============================= ====================== ===========================
 command queue                 READ, WRITE, CONFIG    16
-pending-write tag table       WRITE                  PENDING_ENTRIES / 2
+pending-write tag table       WRITE                  PENDING_ENTRIES / 2, so 8
 retry queue                   RETRY                  4
 read record                   READ, RETRY, patrol    16
-============================= ====================== =======
+============================= ====================== ===========================
 
-``mc_wr_ready`` is high only while the host word buffer (eight host words)
-has at least two free entries beyond a word held in the pin register. Both
-readies are low while either in-reset flag of the channel is high.
+``mc_wr_ready`` follows the same rule for the host word buffer (eight host
+words) and a word held in the pin register. While a patrol read is overdue,
+one more read record entry is held back (see "Partition interface").
+
+The two entries of slack are taken by the commands already on their way when
+ready falls, so a stream of commands into a structure that nothing empties
+stops exactly when it is full. For example, WRITEs sent back to back with no
+data are accepted until the tag table holds 8, and a WRITE without data
+followed by READs fills the command queue with exactly 16 commands.
 
 Ordering
 ~~~~~~~~
@@ -385,10 +396,20 @@ The event queue holds eight records. A CORR record enters only when at least
 three entries are free and at most once every 64 ck_qtr cycles per channel.
 When an UNCORR record finds the queue full it is dropped, counted, and its
 park slot freed. A dump requested while another dump is in progress is
-answered with a refused DUMP record. Nothing behind the sideband ever stops a
-channel or a CONFIG packet. ``rst_qtr_n`` alone empties the queue into the
-dropped counts, frees the park slots of the records it empties, and restarts
-record framing.
+answered with a refused DUMP record. A release of a slot whose dump is in
+progress takes effect once that DUMP record has left or been dropped, so the
+dump returns the stripe that was parked there, and a stripe that fails in the
+meantime is parked in another slot. Nothing behind the sideband ever stops a
+channel or a CONFIG packet.
+
+``rst_qtr_n`` alone empties the queue into the dropped counts, frees the park
+slots of the records it empties, and restarts record framing. Each record
+that it empties adds one to its channel's dropped count, whatever its type,
+so a CORR record that is emptied loses the corrected beats that it carried
+and counts one. A record whose last word has been transferred has left the
+queue, so it is neither emptied nor counted, and its park slot stays busy.
+The dropped count in a first word counts as reported once that word has been
+transferred, even if the rest of its record is then emptied.
 
 Resets
 ------
@@ -407,14 +428,74 @@ Reset      Clears                                           Minimum length
 rst_mem_n  read and write pipelines, SRAM port logic,       64 ck_mem
            park slot state
 rst_half_n command queue, tags, retry queue, read record,   32 ck_half
-           host word buffer, forward buffer, event pairing
+           host word buffer, forward buffer, event pairing,
+           corrected-beat and dropped counts not yet sent
 rst_qtr_n  sideband queue and framing                       8 ck_qtr
 all three  the above, plus lane maps, scrub intervals and   64 ck_mem
            patrol addresses
 ========== ================================================ ==============
 
+When the resets are asserted together, each port must stay low for its own
+minimum length, and all three together for 64 ck_mem cycles.
+
+Reset timing
+~~~~~~~~~~~~
+
+The table counts edges of each domain's own clock. Edge 1 is the first rising
+edge at or after the port changes, and the partitions see the same edges. A
+reset held at its minimum length and asserted at any point of a transfer
+obeys it exactly.
+
+=================================================== ============= ============== =============
+Event                                               ``rst_mem_n`` ``rst_half_n`` ``rst_qtr_n``
+                                                    (ck_mem)      (ck_half)      (ck_qtr)
+=================================================== ============= ============== =============
+port falls: last edge that can start a PHY command  6             6
+port falls: last edge that can accept a command or  8             7
+write word
+port falls: last host word on ``mc_rd``                           launched at 6
+port falls: last sideband word transferred                                       6
+port rises: first edge that can start a PHY command first ck_half 8
+                                                    edge from 8
+port rises: readies high, first acceptance          first ck_half 9
+                                                    edge from 10
+port rises: first sideband word transferred                                      8 at the
+                                                                                 earliest
+=================================================== ============= ============== =============
+
+The readies rise at the edge in the table whenever the structures have room
+by the rule in "Commands". After ``rst_half_n`` they always have, since it
+empties them, so a command offered during the reset is accepted at the ninth
+ck_half edge after the port rises. The in-reset flag at the partition falls
+one edge before the readies rise, so no transfer is accepted from the flag's
+rise to one cycle after its fall.
+
 While ``half_in_reset`` is high, ``mc_rd_valid`` stays low and the read data
 of reads in flight is dropped. Their events are still reported.
+
+What each reset leaves
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_half_n`` loses every command that the channel accepted before it took
+effect and had not finished, including the commands accepted between the port
+falling and the last acceptance in the table. A WRITE that was accepted but
+whose PHY write command was not issued is lost. It never reaches the DRAM, and
+the stripe keeps the data of the last WRITE to it whose PHY write command was
+issued. A WRITE whose PHY write command was issued is written whole, with its
+four data words six edges after the command as always. Do not send write data
+for a lost WRITE after the reset. A RETRY that reaches the channel after the
+reset finds no pending WRITE. The records already in the sideband queue are
+kept, but the corrected beats and the dropped events that a CORR record or a
+first word had not yet carried are discarded.
+
+``rst_mem_n`` alone leaves the ck_half side of every channel in place, so
+queued commands, pending WRITEs, their tags and their host words survive it.
+READs and WRITEs issued before the flag took effect complete as without the
+reset, and their data is returned and written. A copy into the pending-write
+SRAM that has started finishes during the drain. Copies not yet started wait
+while the flag is high and then continue, and a pending WRITE issues once its
+data is complete, as before. The SRAM keeps its contents, so a RETRY that
+hits a pending WRITE after the reset is answered with that WRITE's data.
 
 ``rst_mem_n`` frees every park slot except those named by UNCORR records
 whose words the sideband framer has already formed, from the oldest record in
@@ -465,11 +546,55 @@ Port                          Dir   Clock    Meaning
 ``cfg_lane_map[17:0]``        in    ck_half  the channel's lane map
 ============================= ===== ======== ===================================
 
+The partition's reset pins carry the top's synchronized clears and in-reset
+flags, with the timing of "Reset timing". Each flag rises at least the drain
+ahead of its clear (48 ck_mem cycles for ``rst_mem_n`` and 27 ck_half cycles
+for ``rst_half_n``), the clear stays low while the port is low, and the flag
+falls one cycle after the clear ends.
+
+Pending-write SRAM port
+~~~~~~~~~~~~~~~~~~~~~~~
+
 The pending-write SRAM (64 rows of 256 bits) serves one request per ck_mem
 cycle in request order, so a forward read issued after a copy write sees its
-data. A forward read's row returns on ``pw_rd_*`` a fixed number of ck_mem
-cycles after the request. Park rows of one stripe arrive in four consecutive
-ck_mem cycles. ``cfg_done`` is asserted no earlier than the cycle in which
+data. Each host word is copied as two rows on consecutive ck_mem edges, half 0
+launched at a ck_half edge and half 1 at the ck_mem edge after it. A forward
+read requests the four rows of its tag in the order host word 0 half 0, half
+1, host word 1 half 0, half 1, on four consecutive ck_mem edges.
+
+A forward read's row returns on ``pw_rd_*`` a fixed number of ck_mem edges L
+after its request: ``pw_rd_valid`` is launched at the Lth ck_mem edge after the
+edge that launched ``pw_req_valid``. The top's ``pw_store`` gives L = 3. The
+partition takes any fixed L from 1 to 8, with the rows arriving on either
+phase of ck_half, because it holds each row for a second cycle before its
+forward buffer loads it between ck_half edges.
+
+The tag in ``pw_req_addr`` follows these rules, so that you can check the
+reuse of an entry at the pins:
+
+========================= ==================================================
+Rule                      Edges
+========================= ==================================================
+allocation                a WRITE accepted at ck_half edge A takes the lowest
+                          free tag at edge A + 1 (ck_half), as it leaves the
+                          pin register
+copy of a host word       starts two ck_mem edges before the row of half 0
+forward                   starts two ck_mem edges before its first row
+tag free                  two ck_mem edges after the last of: the PHY write
+                          command, the start of each host word's copy, and one
+                          ck_half cycle after the start of the last forward.
+                          Every RETRY that hit the tag must have started its
+                          forward.
+========================= ==================================================
+
+A tag that becomes free at the edge at which a WRITE is allocated is not yet
+free for it. ``rst_half_n`` frees every tag.
+
+Other center-side ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Park rows of one stripe arrive in four consecutive ck_mem cycles, in PHY word
+order, for every stripe read from the DRAM. ``cfg_done`` is asserted no earlier than the cycle in which
 ``cfg_lane_map`` carries the new map at the partition's pins. After each
 ``scrub_ack`` the partition ignores ``scrub_req`` and ``scrub_force`` for six
 ck_half cycles, which covers the round trip through the top's registers. While

@@ -233,9 +233,11 @@ What the models leave out
 
 * Patrol reads, parking, RAS events, resets and the decoder itself. A lane
   map is represented only by its identity (0 or 1).
-* Table sizes are far below the design's (16 queue entries, 16 tags, four
-  retries, 16 reads, eight host words). The sizes above are small ones at
-  which the faults below appear.
+* Table sizes are far below the design's (16 queue entries, eight tags, four
+  retries, 16 reads, eight host words). The design has ``PENDING_ENTRIES /
+  2`` tags, eight with its 16 pending-write entries, because each tag holds
+  a stripe of two entries. The sizes above are small ones at which the
+  faults below appear.
 * The message model has no timing, no issue pace, no SRAM port limit, no
   ``mc_rd`` port and no ready rule. A stripe's write data is one message.
 * The pipeline model writes the DRAM when the WRITE command issues, and
@@ -299,7 +301,11 @@ from the first cycle with ``mc_cmd_ready`` high, and w0 and w1 are the two
 host words of a WRITE's data, sent in command order. Each case says what
 the correct design must do. Several of them depend on cycle spacing, so the
 testbench should also run each one with the data or the later commands
-moved by one to four cycles.
+moved by one to four cycles. The testbench's retry run replays "Tag freed
+before its copies" and "Miss held behind a waiting hit" with the later
+commands moved by zero to four cycles, and sends the RETRY of "Forward
+released by the last data word" one to four ck_half cycles after the last
+data word.
 
 Tag freed before its copies (rule 4, message model)
   WRITE B (value 1) and its data are accepted, and it issues before its

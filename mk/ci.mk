@@ -14,9 +14,9 @@ CI_PYTHON = openroad -python -no_init -exit -threads $(CI_THREADS)
 # read the partition's timing model too.
 CI_LIBS_lamprey_ecc := build/lamprey_ecc/lamprey_channel.lib
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan check-cases
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan check-cases bench-cases
 
-ci: ci-function ci-flow ci-early ci-floorplan check-cases
+ci: ci-function ci-flow ci-early ci-floorplan check-cases bench-cases
 	@echo "ci: every check passed"
 
 # signoff's function checks, each level in its own folder
@@ -85,4 +85,25 @@ check-cases: build/lamprey_channel/placed.odb build/lamprey_ecc/placed.odb
 	    echo "check-cases: $$name failed without printing '$$expect' (see $$log)"; exit 1; \
 	  fi; \
 	  echo "check-cases: $$name fails as it must: $$(grep -F -m1 -- "$$expect" $$log | sed 's/^ *//')"; \
+	done
+
+# Show the benches' phase checks failing on a planted fault. Each case runs
+# the bench that it names, with its plusargs, through signoff's bench or
+# coverage check, and passes when that run fails and a log holds the case's
+# Expect text.
+bench-cases:
+	@cases="$(sort $(wildcard tests/cases/bench/*.txt))"; \
+	if [ -z "$$cases" ]; then echo "bench-cases: tests/cases/bench holds no case"; exit 1; fi; \
+	for file in $$cases; do \
+	  name=$$(basename $$file .txt); \
+	  dir=$(CI_BUILD)/bench_cases/$$name; \
+	  python3 scripts/bench_case.py $$file $$dir || exit 1; \
+	  if signoff run $$dir/case.toml --only $$(cat $$dir/check.txt) -j $(CI_THREADS) --out $$dir/run > $$dir/run.log 2>&1; then \
+	    echo "bench-cases: $$name passed the bench, but must fail it (see $$dir/run.log)"; exit 1; \
+	  fi; \
+	  expect=$$(cat $$dir/expect.txt); \
+	  if ! grep -rqF -- "$$expect" $$dir/run $$dir/run.log; then \
+	    echo "bench-cases: $$name failed without printing '$$expect' (see $$dir/run.log)"; exit 1; \
+	  fi; \
+	  echo "bench-cases: $$name fails as it must: $$(grep -rhF -m1 -- "$$expect" $$dir/run $$dir/run.log | head -1 | cut -c1-160)"; \
 	done

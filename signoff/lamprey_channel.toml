@@ -29,6 +29,71 @@ sdc = ["constraints/lamprey_channel.func.sdc"]
 name = "shift"
 sdc = ["constraints/lamprey_channel.shift.sdc"]
 
+# The partition's own bench at its pins, with the top's clock root, reset synchronizers, configuration registers and
+# patrol scheduler in front of it. It runs the pending-write SRAM at the top's latency of three ck_mem cycles and at
+# the other parities that the interface specification allows, with ck_half from the bench early and late against
+# ck_mem, and once from a random start.
+[[extra_bench]]
+top = "lamprey_channel_tb"
+files = [
+  "rtl/top/clock_mux.sv",
+  "rtl/top/clock_delay.sv",
+  "rtl/top/clock_root.sv",
+  "rtl/top/reset_sync.sv",
+  "rtl/top/cfg_regs.sv",
+  "rtl/top/scrub_sched.sv",
+  "tb/lamprey_ref_pkg.sv",
+  "tb/lamprey_tb_pkg.sv",
+  "tb/lamprey_phy_model.sv",
+  "tb/lamprey_mc_model.sv",
+  "tb/lamprey_phase_check.sv",
+  "tb/lamprey_channel_tb.sv",
+]
+plusargs = [
+  "+test=pins +pw_latency=3",
+  "+test=pins +pw_latency=2",
+  "+test=pins +pw_latency=4 +skew_ps=-200",
+  "+test=pins +pw_latency=3 +skew_ps=200",
+  "+test=pins +pw_latency=3 +verilator+rand+reset+2 +verilator+seed+7",
+]
+
+# The top's reset runs again from random register and memory contents, as Verilator's reset randomization sets
+# them before the power-up reset
+[[extra_bench]]
+top = "lamprey_tb"
+files = [
+  "rtl/top/cfg_regs.sv",
+  "rtl/top/clock_delay.sv",
+  "rtl/top/clock_mux.sv",
+  "rtl/top/clock_root.sv",
+  "rtl/top/lamprey_ecc.sv",
+  "rtl/top/park_store.sv",
+  "rtl/top/pw_store.sv",
+  "rtl/top/ras_collect.sv",
+  "rtl/top/ras_fifo.sv",
+  "rtl/top/ras_framer.sv",
+  "rtl/top/ras_out.sv",
+  "rtl/top/ras_port.sv",
+  "rtl/top/reset_bridge.sv",
+  "rtl/top/reset_sync.sv",
+  "rtl/top/scrub_sched.sv",
+  "rtl/top/sram_park_check_256x34.sv",
+  "rtl/top/sram_park_data_256x128.sv",
+  "rtl/top/sram_pw_64x256.sv",
+  "tb/lamprey_ref_pkg.sv",
+  "tb/lamprey_tb_pkg.sv",
+  "tb/lamprey_phy_model.sv",
+  "tb/lamprey_mc_model.sv",
+  "tb/lamprey_ras_model.sv",
+  "tb/lamprey_tb.sv",
+]
+plusargs = [
+  "+test=reset_mem +verilator+rand+reset+2 +verilator+seed+11",
+  "+test=reset_half +verilator+rand+reset+2 +verilator+seed+12",
+  "+test=reset_qtr +verilator+rand+reset+2 +verilator+seed+13",
+  "+test=reset_all +verilator+rand+reset+2 +verilator+seed+14",
+]
+
 # Port budgets, derived from the top's as the Lamprey-ECC design plan sets out under Port budgets
 [[timing.port]]
 name = "phy_rd_*"

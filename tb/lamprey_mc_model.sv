@@ -64,10 +64,17 @@ module lamprey_mc_model #(
     seen_once = 1;
   endtask
 
-  // Offer the next command
+  // Offer the next command. A first access set during a reset replaces the command on offer, which goes back to
+  // the head of the queue. This is safe because no command can be taken while the readies are held low.
   task automatic choose_command(channel_env env, int edge_index);
     command item;
-    if (presented != null || env.pause || env.to_send.size() == 0) return;
+    if (env.first_access != null && env.take_tag(edge_index, env.first_access.tag)) begin
+      if (presented != null) env.to_send.push_front(presented);
+      presented = env.first_access;
+      env.first_access = null;
+      return;
+    end
+    if (presented != null || env.to_send.size() == 0) return;
     if (idle_cycle) begin
       idle_cycle = 0;
       return;
@@ -85,7 +92,7 @@ module lamprey_mc_model #(
   // Offer the next host word of write data
   task automatic choose_data(channel_env env, int edge_index);
     command item;
-    if (data_presented != null || env.pause || env.data_owners.size() == 0) return;
+    if (data_presented != null || env.data_owners.size() == 0) return;
     item = env.data_owners[0];
     if (item.hold_data || edge_index < item.accept_edge + 2 * item.data_delay) return;
     if (data_word == 1 && word_wait < item.word_gap) begin
@@ -108,17 +115,17 @@ module lamprey_mc_model #(
       if (mc_rd_valid === 1'b1 && outputs_defined) env.note_read_word(mc_rd_tag, mc_rd_data, mc_rd_status, mc_rd_last, edge_index - 2);
       else if (mc_rd_valid !== 1'b0 && outputs_defined)
         fail($sformatf("channel %0d mc_rd_valid is unknown", CHANNEL));
-      if (env.half_guard && env.in_guard(edge_index) && mc_rd_valid === 1'b1)
+      if (env.no_read(edge_index) && mc_rd_valid === 1'b1)
         fail($sformatf("channel %0d mc_rd_valid high during reset", CHANNEL));
-      if (env.in_guard(edge_index) && (mc_cmd_ready === 1'b1 || mc_wr_ready === 1'b1))
+      if (env.no_accept(edge_index) && (mc_cmd_ready === 1'b1 || mc_wr_ready === 1'b1))
         fail($sformatf("channel %0d ready high during reset", CHANNEL));
 
-      // Drop everything that a reset of the ck_half domain lost
-      if (env.pause) begin
-        presented = null;
+      // Drop the write data that a reset of the ck_half domain lost
+      if (env.data_lost) begin
         data_presented = null;
         data_word = 0;
         word_wait = 0;
+        env.data_lost = 0;
       end
 
       // Command port
@@ -146,6 +153,7 @@ module lamprey_mc_model #(
         mc_wr_data = data_presented.data[512 * data_word +: 512];
         if (mc_wr_ready === 1'b1) begin
           data_presented.words_sent++;
+          if (data_presented.words_sent == 1) data_presented.first_data_edge = edge_index;
           if (data_presented.words_sent == 2) data_presented.data_edge = edge_index;
           if (env.in_window(edge_index) && data_presented.op == REF_WRITE) env.write_window_words++;
           data_word++;

@@ -50,6 +50,10 @@ module lamprey_ras_model (
       record.delete();
       record_length = length_of(word);
     end
+    if (word[31]) begin
+      envs[int'(word[27:26])].note_first_word(word);
+      sideband_starts.push_back(cycle + 1);
+    end
     record.push_back(word);
     if (record.size() == record_length) begin
       int channel;
@@ -66,7 +70,7 @@ module lamprey_ras_model (
       check_phase();
 
       // Framing restarts once the reset has taken hold, and words sent before that may still finish a record
-      if (qtr_guard_start >= 0 && edge_index >= qtr_guard_start && edge_index <= qtr_guard_end) record.delete();
+      if (between(edge_index, qtr_stop, qtr_resume)) record.delete();
 
       if (qtr_edge(edge_index)) begin
         case (ras_ready_mode)
@@ -75,7 +79,7 @@ module lamprey_ras_model (
           2: ras_ready = chance(ras_ready_percent);
           default: ras_ready = ras_words_seen < ras_words_allowed;
         endcase
-        if (qtr_guard_start >= 0 && edge_index >= qtr_guard_start && edge_index <= qtr_guard_end && ras_valid === 1'b1)
+        if (between(edge_index, qtr_stop, qtr_resume) && ras_valid === 1'b1)
           fail("ras_valid high during the sideband's reset");
         if (ras_valid === 1'b1 && ras_ready && outputs_defined) take_word(ras_data);
         else if (ras_valid !== 1'b0 && ras_valid !== 1'b1 && outputs_defined) fail("ras_valid is unknown");

@@ -15,12 +15,14 @@ module lamprey_tb;
   localparam int QTR_RESET_CYCLES = 32;
   localparam int ALL_RESET_CYCLES = 64;
 
-  localparam int RESET_MEM = 1;
-  localparam int RESET_HALF = 2;
-  localparam int RESET_QTR = 4;
-  localparam int RESET_ALL = 7;
+  // ck_mem edges from rst_mem_n falling until the park store has been cleared: synchronizer, drain and fan-out
+  localparam int MEM_CLEAR_DONE = 56;
+
 
   localparam int WINDOW_CYCLES = 1024;
+
+  // Pending-write tags, PENDING_ENTRIES / 2 with the design's 16 entries
+  localparam int TAG_ENTRIES = 8;
 
   // ck_mem cycles that a forced patrol read may take beyond its interval: the acknowledge, the top's counter
   // and request registers, the partition's pin register and one issue slot
@@ -198,6 +200,10 @@ module lamprey_tb;
     .ras_ready(ras_ready)
   );
 
+  // A phase fault puts the bench's model of the divided clocks one ck_mem edge late, as a planted fault for the
+  // checks that outputs change only at ck_half and ck_qtr edges
+  int phase_fault = 0;
+
   // ck_mem from +period_ns, whole picoseconds
   real period_ns = 0.833;
   real high_ns = 0.416;
@@ -297,7 +303,8 @@ module lamprey_tb;
     end
   endtask
 
-  // Power-up: divider load, then all three resets
+  // Power-up: divider load, then all three resets. The state before div_sync is unknown, so the divided clocks'
+  // phase is checked only from the edge after it.
   task automatic power_up();
     int load_edge;
     rst_mem_n = 1'b0;
@@ -307,14 +314,16 @@ module lamprey_tb;
     edges(4);
     load_edge = cycle + 1;
     div_sync = 1'b1;
+    phase_load_edge = load_edge;
+    earlier_common_edge = load_edge;
+    common_edge = load_edge + DIV_SYNC_EDGES + phase_fault;
+    phase_hold_until = load_edge + 1;
     edges(1);
     div_sync = 1'b0;
-    common_edge = load_edge + DIV_SYNC_EDGES;
     edges(ALL_RESET_CYCLES + 8);
     rst_mem_n = 1'b1;
     rst_half_n = 1'b1;
     rst_qtr_n = 1'b1;
-    phase_hold_until = cycle + 1;
     outputs_defined = 1;
     for (int waited = 0; waited < 400; waited++) begin
       if (mc_cmd_ready[0] === 1'b1 && mc_cmd_ready[1] === 1'b1 && mc_cmd_ready[2] === 1'b1 && mc_cmd_ready[3] === 1'b1) break;
@@ -325,55 +334,124 @@ module lamprey_tb;
     $display("power-up done at ck_mem edge %0d", cycle);
   endtask
 
-  // Assert resets for a number of ck_mem cycles, as the specification's minimum allows
-  task automatic apply_reset(int which, int length);
-    int asserted;
-    asserted = cycle + 1;
-    if (trace) $display("trace %0d: reset %0d asserted for %0d ck_mem cycles", asserted, which, length);
+  // A command of one kind for the first cycle after a reset
+  function automatic command first_command(int kind, int channel);
+    command item;
+    logic [29:0] address;
+    address = 30'h3000 + 30'(random_below(64));
+    case (kind)
+      0: item = new(REF_READ, address);
+      1: begin
+        item = new(REF_WRITE, address);
+        item.data = random_stripe();
+      end
+      2: item = new(REF_RETRY, address);
+      default: begin
+        item = new(REF_CONFIG, '0);
+        item.packet = {32'd0, 28'd0, 4'd0};
+        item.data = {960'd0, item.packet};
+      end
+    endcase
+    return item;
+  endfunction
+
+  // Whether a channel's tables surely keep room for a command after a reset of the ck_mem domain alone, so that its
+  // readies must rise as soon as the flag allows. The bench can't see when CONFIGs leave the command queue or when
+  // tags are freed, so it counts every command not yet finished, and recent WRITEs too.
+  function automatic bit light_load(int channel, int fall);
+    channel_env env;
+    int recent;
+    int unserved;
+    env = envs[channel];
+    recent = 0;
+    unserved = 0;
+    foreach (env.writes_issued[index]) if (env.writes_issued[index].issue_edge >= fall - 24) recent++;
+    foreach (env.retries_open[index]) if (env.retries_open[index].served == null) unserved++;
+    return env.by_tag.size() + env.writes_waiting.size() + env.data_owners.size() <= 10 &&
+           env.writes_waiting.size() + env.data_owners.size() + recent <= 5 && unserved <= 2;
+  endfunction
+
+  // Assert resets at their minimum lengths, each from the same ck_mem cycle, with a first access of a chosen kind
+  // on offer at every channel while the readies are low. The windows in which nothing may be accepted or started
+  // follow the specification's reset timing.
+  command first_accesses [CHANNELS];
+  bit first_exact [CHANNELS];
+  bit first_data_exact [CHANNELS];
+
+  task automatic apply_reset(int which, int first_kind = -1);
+    int fall;
+    int half_fall;
+    int mem_length;
+    int qtr_length;
+    int accept_stop;
+    bit lost_marked;
+    fall = cycle + 1;
+    half_fall = next_half_edge(fall);
+    mem_length = which == RESET_ALL ? ALL_RESET_CYCLES : (which & RESET_MEM) ? MEM_RESET_CYCLES : HALF_RESET_CYCLES;
+    qtr_length = which == RESET_ALL ? ALL_RESET_CYCLES : QTR_RESET_CYCLES;
+    if (which == RESET_QTR) mem_length = qtr_length;
+    $display("reset %s%s%s falls before ck_mem edge %0d", (which & RESET_MEM) ? "rst_mem_n " : "",
+             (which & RESET_HALF) ? "rst_half_n " : "", (which & RESET_QTR) ? "rst_qtr_n " : "", fall);
     if (which & RESET_MEM) rst_mem_n = 1'b0;
     if (which & RESET_HALF) rst_half_n = 1'b0;
     if (which & RESET_QTR) rst_qtr_n = 1'b0;
+
+    start_reset_windows(which, fall);
+    accept_stop = envs[0].accept_stop;
     foreach (envs[channel]) begin
-      if (which & (RESET_MEM | RESET_HALF)) begin
-        envs[channel].guard_start = asserted + RESET_ALLOWANCE;
-        envs[channel].guard_end = asserted + length;
-        envs[channel].half_guard = (which & RESET_HALF) != 0;
-      end
-      if (which & RESET_HALF) begin
-        envs[channel].mark_lost(asserted + RESET_ALLOWANCE);
-        envs[channel].pause = 1;
-      end
-    end
-    if (which & RESET_QTR) begin
-      qtr_guard_start = asserted + QTR_RESET_ALLOWANCE;
-      foreach (envs[channel]) envs[channel].sideband_reset = 1;
-      qtr_guard_end = asserted + length;
+      first_accesses[channel] = null;
+      first_exact[channel] = 0;
+      first_data_exact[channel] = (which & RESET_HALF) != 0;
     end
 
-    // Offer a command during the reset, so that it is taken in the first cycle ready is high
-    edges(RESET_ALLOWANCE + 4);
-    foreach (envs[channel]) begin
-      if (which & RESET_HALF) begin
-        envs[channel].purge(cycle);
-        envs[channel].pause = 0;
+    // Hold each port low for its own minimum length. Once nothing can be accepted or started any more, the
+    // commands that a ck_half clear loses are marked, and the first accesses go on offer.
+    lost_marked = 0;
+    while (cycle + 1 < fall + mem_length) begin
+      edges(1);
+      if (cycle + 1 == fall + qtr_length && (which & RESET_QTR)) rst_qtr_n = 1'b1;
+      if (!lost_marked && (which & (RESET_MEM | RESET_HALF)) && cycle > accept_stop) begin
+        lost_marked = 1;
+        foreach (envs[channel]) begin
+          if (which & RESET_HALF) envs[channel].mark_lost(half_fall + 2 * (HALF_LAST_ACCEPT - 2));
+          if (first_kind >= 0) begin
+            first_accesses[channel] = first_command((first_kind + channel) % 4, channel);
+            envs[channel].first_access = first_accesses[channel];
+            first_exact[channel] = (which & RESET_HALF) != 0;
+          end
+        end
       end
-      if (envs[channel].to_send.size() == 0) void'(envs[channel].read(30'h3000 + 30'(random_below(64))));
+      if ((which & RESET_MEM) && cycle == fall + MEM_CLEAR_DONE) foreach (envs[channel]) envs[channel].clear_slots();
     end
-
-    while (cycle + 1 < asserted + length) edges(1);
-    if (which & RESET_HALF) foreach (envs[channel]) envs[channel].take_memory(dram[channel]);
-    if (which & RESET_MEM) foreach (envs[channel]) envs[channel].clear_slots();
-    if (which == RESET_ALL) begin
-      foreach (envs[channel]) begin
-        envs[channel].lane_map_now = '0;
-        envs[channel].scrub_interval_now = '0;
-        envs[channel].patrol_next = '0;
-        envs[channel].last_patrol_edge = -1;
-      end
-    end
+    if (which & (RESET_MEM | RESET_HALF))
+      foreach (envs[channel]) if (!first_exact[channel]) first_exact[channel] = light_load(channel, fall);
     rst_mem_n = 1'b1;
     rst_half_n = 1'b1;
     rst_qtr_n = 1'b1;
+
+    end_reset_windows(which, fall, mem_length, qtr_length);
+  endtask
+
+  // Check that each first access was taken as soon as the readies allowed it
+  task automatic check_first_accesses();
+    foreach (envs[channel]) begin
+      command item;
+      int resume;
+      item = first_accesses[channel];
+      resume = envs[channel].accept_resume;
+      if (item == null) continue;
+      for (int waited = 0; waited < 200 && item.accept_edge < 0; waited++) edges(1);
+      if (item.accept_edge < 0) begin
+        fail($sformatf("channel %0d never accepted its first %s after the reset", channel, op_name(item.op)));
+      end else if (first_exact[channel] && item.accept_edge != resume) begin
+        fail($sformatf("channel %0d accepted its first %s at ck_mem edge %0d, expected %0d", channel, op_name(item.op),
+                       item.accept_edge, resume));
+      end else if (first_data_exact[channel] && item.op == REF_WRITE && item.first_data_edge != resume) begin
+        fail($sformatf("channel %0d took the first write word at ck_mem edge %0d, expected %0d", channel,
+                       item.first_data_edge, resume));
+      end
+      first_accesses[channel] = null;
+    end
   endtask
 
   // Error patterns on one stored stripe. Pattern 6 puts one value on two symbols of a beat, so S0 is 0 and S1 is
@@ -536,7 +614,7 @@ module lamprey_tb;
     foreach (envs[channel]) random_commands(channel, 300, 30'h20000, 64, 10, 5);
     drain("mixed traffic");
     settle_sideband();
-    foreach (envs[channel]) envs[channel].check_sideband(0, 1);
+    foreach (envs[channel]) envs[channel].check_sideband(1, 1);
 
     lowest = 1.0e9;
     latency = 0;
@@ -617,16 +695,18 @@ module lamprey_tb;
     drain("decode clean-up");
     settle_sideband();
     foreach (envs[channel]) begin
-      envs[channel].check_sideband(0, 1);
+      envs[channel].check_sideband(1, 1);
       expect_statuses(channel, 1, 1, 1, 0);
     end
   endtask
 
-  // Check that a channel took no more commands than a structure holds
-  task automatic check_depth(int channel, int first_id, int most, string what);
+  // Check that a stream of commands into a structure that nothing drains stopped exactly when the structure was
+  // full. The ready rule keeps two entries free beyond the pin register's command, and the ready register is
+  // loaded from the fill before each edge, so the last two commands on their way fill it.
+  task automatic check_depth(int channel, int first_id, int depth, string what);
     int taken;
     taken = envs[channel].next_id - first_id;
-    if (taken > most) fail($sformatf("channel %0d took %0d commands into the %s of %0d entries", channel, taken, what, most));
+    if (taken != depth) fail($sformatf("channel %0d took %0d commands into the %s of %0d entries", channel, taken, what, depth));
     else $display("channel %0d stalled after %0d commands into the %s", channel, taken, what);
   endtask
 
@@ -669,7 +749,7 @@ module lamprey_tb;
       for (int index = 0; index < 24; index++) void'(envs[channel].write(30'h5100 + 30'(index), random_stripe(), 0, 1));
     end
     foreach (envs[channel]) wait_stalled(channel);
-    foreach (envs[channel]) check_depth(channel, first_id[channel], 16, "tag table");
+    foreach (envs[channel]) check_depth(channel, first_id[channel], TAG_ENTRIES, "tag table");
     release_all();
     drain("full tag table");
 
@@ -796,6 +876,76 @@ module lamprey_tb;
         drain("forward after the last host word");
       end
     end
+
+    // The RETRY comes one to four ck_half cycles after the last host word, while its rows may still be on their
+    // way into the SRAM. Each channel takes the offsets in a different order.
+    $display("retry: RETRY 1 to 4 ck_half cycles after the last host word");
+    begin
+      bit offset_done [4][5];
+      command written [4];
+      command retried [4];
+      foreach (offset_done[channel, offset]) offset_done[channel][offset] = 0;
+      for (int turn = 0; turn < 8; turn++) begin
+        foreach (envs[channel]) begin
+          written[channel] = envs[channel].write(30'h5F40 + 30'(turn), random_stripe());
+          retried[channel] = envs[channel].retry(30'h5F40 + 30'(turn));
+          retried[channel].delay_before = 1 + (turn + channel) % 4;
+        end
+        drain("RETRY after the last host word");
+        foreach (envs[channel]) begin
+          int offset;
+          offset = (retried[channel].accept_edge - written[channel].data_edge) / 2;
+          if (offset >= 1 && offset <= 4) offset_done[channel][offset] = 1;
+          if (trace) $display("trace %0d: channel %0d RETRY %0d ck_half cycles after the last host word", cycle, channel, offset);
+        end
+      end
+      foreach (envs[channel])
+        for (int offset = 1; offset <= 4; offset++)
+          if (!offset_done[channel][offset])
+            fail($sformatf("channel %0d never had its RETRY %0d ck_half cycles after the last host word", channel, offset));
+    end
+
+    // Counterexample of the message model, tag freed before its copies: WRITE B issues before its rows are copied,
+    // since a forward of C holds the SRAM port, and WRITE A and RETRY A follow before A's data. RETRY A must wait for
+    // A's own copies. B's data and the later commands are moved by up to four cycles.
+    $display("retry: tag freed before its copies");
+    for (int spacing = 0; spacing < 5; spacing++) begin
+      foreach (envs[channel]) begin
+        command item;
+        logic [29:0] base;
+        base = 30'h5F80 + 30'(4 * spacing);
+        void'(envs[channel].write(base, random_stripe()));
+        void'(envs[channel].retry(base));
+        item = envs[channel].write(base + 30'd1, random_stripe(), spacing % 3);
+        item.word_gap = spacing / 3;
+        item = envs[channel].write(base + 30'd2, random_stripe(), 0, 1);
+        item.delay_before = spacing;
+        void'(envs[channel].retry(base + 30'd2));
+      end
+      half_cycles(12);
+      release_all();
+      drain("tag freed before its copies");
+    end
+
+    // Counterexample of the message model, miss held behind a waiting hit: RETRY A is a miss behind RETRY B, a
+    // hit whose data is late, and WRITE A follows both. RETRY A must return what A held before WRITE A.
+    $display("retry: miss held behind a waiting hit");
+    for (int spacing = 0; spacing < 5; spacing++) begin
+      foreach (envs[channel]) begin
+        command item;
+        logic [29:0] base;
+        base = 30'h5FC0 + 30'(4 * spacing);
+        void'(envs[channel].write(base, random_stripe(), 0, 1));
+        void'(envs[channel].retry(base));
+        void'(envs[channel].retry(base + 30'd1));
+        item = envs[channel].write(base + 30'd1, random_stripe());
+        item.delay_before = spacing;
+      end
+      half_cycles(4 + spacing);
+      release_all();
+      drain("miss held behind a waiting hit");
+    end
+
     foreach (envs[channel]) expect_statuses(channel, 1, 0, 0, 1);
     settle_sideband();
     foreach (envs[channel]) envs[channel].check_sideband(1, 1);
@@ -904,19 +1054,22 @@ module lamprey_tb;
     drain("config with reads in flight");
 
     $display("config: single-domain resets keep the maps");
-    apply_reset(RESET_HALF, HALF_RESET_CYCLES);
+    apply_reset(RESET_HALF, 0);
+    check_first_accesses();
     foreach (envs[channel]) for (int index = 0; index < 4; index++) void'(envs[channel].read(30'h7000 + 30'(index)));
     drain("reads after rst_half_n");
-    apply_reset(RESET_MEM, MEM_RESET_CYCLES);
+    apply_reset(RESET_MEM, 1);
+    check_first_accesses();
     foreach (envs[channel]) for (int index = 0; index < 4; index++) void'(envs[channel].read(30'h7000 + 30'(index)));
     drain("reads after rst_mem_n");
-    apply_reset(RESET_QTR, QTR_RESET_CYCLES);
+    apply_reset(RESET_QTR);
     foreach (envs[channel]) for (int index = 0; index < 4; index++) void'(envs[channel].read(30'h7000 + 30'(index)));
     drain("reads after rst_qtr_n");
     foreach (envs[channel]) expect_statuses(channel, 0, 1, 1, 0);
 
     $display("config: all three resets clear the maps");
-    apply_reset(RESET_ALL, ALL_RESET_CYCLES);
+    apply_reset(RESET_ALL, 2);
+    check_first_accesses();
     foreach (envs[channel]) for (int index = 0; index < 4; index++) void'(envs[channel].read(30'h7000 + 30'(index)));
     drain("reads after all resets");
 
@@ -983,7 +1136,7 @@ module lamprey_tb;
     void'(envs[0].configure(4'd2, 32'd0));
     drain("patrol stop");
     settle_sideband();
-    foreach (envs[channel]) envs[channel].check_sideband(0, 0);
+    foreach (envs[channel]) envs[channel].check_sideband(1, 1);
     if (envs[2].uncorrectable_records == 0) fail("the failing patrol stripe gave no UNCORR record");
   endtask
 
@@ -1093,6 +1246,33 @@ module lamprey_tb;
     if (envs[2].dumps_done != 2 || envs[2].dumps_refused != 1)
       fail($sformatf("channel 2 gave %0d dumps and %0d refusals, expected 2 and 1", envs[2].dumps_done, envs[2].dumps_refused));
 
+    // The release waits for the DUMP record, so a failure right after it parks elsewhere and the dump still
+    // returns the slot's own stripe
+    $display("ras: a slot released while its dump runs");
+    ras_exact_slots = 0;
+    release_slots(1, 1);
+    drain("release channel 1");
+    envs[1].clear_sideband();
+    failing_reads(1, 30'h8470, 2, 0);
+    drain("failures for a dump");
+    settle_sideband();
+
+    // Two parked stripes leave the lowest slot busy, and it would be the next one chosen once freed
+    for (int slot = 0; slot < 64; slot++) begin
+      if (envs[1].slot_known[slot]) begin
+        void'(envs[1].configure(4'd3, 32'(slot)));
+        void'(envs[1].configure(4'd4, 32'(slot)));
+        failing_reads(1, 30'h8472, 3, 0);
+        break;
+      end
+    end
+    drain("failures while a dump runs");
+    settle_sideband();
+    if (envs[1].dumps_done != 1) fail("channel 1 gave no DUMP record for the slot released under its dump");
+    envs[1].check_sideband(1, 1);
+    release_slots(1, 1);
+    drain("release channel 1");
+
     $display("ras: released slots are reused");
     void'(envs[2].configure(4'd4, 32'd10));
     failing_reads(2, 30'h8480, 1, 0);
@@ -1105,7 +1285,7 @@ module lamprey_tb;
     envs[2].check_sideband(1, 1);
 
     $display("ras: rst_mem_n frees every park slot");
-    apply_reset(RESET_MEM, MEM_RESET_CYCLES);
+    apply_reset(RESET_MEM);
     drain("after rst_mem_n");
     failing_reads(2, 30'h8490, 2, 0);
     drain("failures after rst_mem_n");
@@ -1121,7 +1301,7 @@ module lamprey_tb;
     if (envs[2].failures.size() - envs[2].failures_next != 6)
       fail($sformatf("channel 2 reported %0d of 6 failures with the sideband stalled", 6 - envs[2].failures.size() + envs[2].failures_next));
     envs[2].parked_across_reset = 0;
-    apply_reset(RESET_MEM, MEM_RESET_CYCLES);
+    apply_reset(RESET_MEM);
     drain("after rst_mem_n with queued records");
     settle_sideband();
     envs[2].check_sideband(1, 1);
@@ -1216,7 +1396,7 @@ module lamprey_tb;
     ras_ready_mode = 3;
     edges(40);
     ras_ready_mode = 1;
-    apply_reset(RESET_QTR, QTR_RESET_CYCLES);
+    apply_reset(RESET_QTR);
     edges(20);
     settle_sideband();
     release_slots(3, 0);
@@ -1227,85 +1407,211 @@ module lamprey_tb;
     settle_sideband();
     if (envs[3].not_parked != not_parked) fail($sformatf("channel 3 could park only %0d of 64 stripes after rst_qtr_n",
                                                          64 - envs[3].not_parked + not_parked));
-    foreach (envs[channel]) envs[channel].check_sideband(0, 0);
+    foreach (envs[channel]) envs[channel].check_sideband(1, 1);
   endtask
 
-  // Each reset alone and all together, swept over the cycles of a transfer
+  // Transfers between clocks that a reset can cut, and the ck_mem edges that each spans from its start: a PHY read
+  // to its last host word on mc_rd, a PHY write command to its last data word, a RETRY hit to its forwarded stripe,
+  // and a sideband record's first word through the ck_half side taking back the record. The sideband's handshake
+  // is one for the block, so its offsets are counted once, under channel 0.
+  localparam int TRANSFER_KINDS = 4;
+  localparam int READ_TAIL = 14;
+  localparam int WRITE_SPAN = 11;
+  localparam int FORWARD_SPAN = 16;
+  localparam int SIDEBAND_SPAN = 12;
+  localparam int MOST_SPAN = 40;
+  localparam int MOST_RESETS = 400;
+
+  bit offset_seen [CHANNELS][TRANSFER_KINDS][MOST_SPAN];
+  int offset_tries [CHANNELS][TRANSFER_KINDS][MOST_SPAN];
+  localparam int MOST_TRIES = 8;
+
+  function automatic string transfer_name(int kind);
+    case (kind)
+      0: return "PHY read";
+      1: return "PHY write";
+      2: return "forward";
+      default: return "sideband record";
+    endcase
+  endfunction
+
+  function automatic int transfer_span(int channel, int kind);
+    case (kind)
+      0: return envs[channel].phy_latency + READ_TAIL;
+      1: return WRITE_SPAN;
+      2: return FORWARD_SPAN;
+      default: return channel == 0 ? SIDEBAND_SPAN : 0;
+    endcase
+  endfunction
+
+  function automatic void transfer_starts(int channel, int kind, ref int starts [$]);
+    case (kind)
+      0: starts = envs[channel].read_starts;
+      1: starts = envs[channel].write_starts;
+      2: starts = envs[channel].forward_starts;
+      default: starts = sideband_starts;
+    endcase
+  endfunction
+
+  // Mark the offsets at which a reset falling before edge fall found each transfer in flight
+  function automatic void note_offsets(int fall, int first_kind);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int kind = first_kind; kind < TRANSFER_KINDS; kind++) begin
+        int starts [$];
+        transfer_starts(channel, kind, starts);
+        foreach (starts[index]) begin
+          int offset;
+          offset = fall - starts[index];
+          if (offset >= 0 && offset < transfer_span(channel, kind)) offset_seen[channel][kind][offset] = 1;
+        end
+      end
+      envs[channel].forget_starts(fall - MOST_SPAN);
+    end
+    while (sideband_starts.size() > 0 && sideband_starts[0] < fall - MOST_SPAN) void'(sideband_starts.pop_front());
+  endfunction
+
+  // The next offset that no reset has hit yet and that has not been aimed at too often, or -1. Offset 0 comes
+  // last, since it is aimed at the transfer after the one seen.
+  function automatic int missing_offset(int first_kind, output int channel, output int kind);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int turn = 0; turn < CHANNELS * TRANSFER_KINDS; turn++) begin
+        channel = turn % CHANNELS;
+        kind = first_kind + turn / CHANNELS;
+        if (kind >= TRANSFER_KINDS) continue;
+        for (int offset = 1 - pass; offset < (pass == 0 ? transfer_span(channel, kind) : 1) && offset < transfer_span(channel, kind);
+             offset++) begin
+          if (!offset_seen[channel][kind][offset] && offset_tries[channel][kind][offset] < MOST_TRIES) begin
+            offset_tries[channel][kind][offset]++;
+            return offset;
+          end
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic report_offsets(string what, int first_kind);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int kind = first_kind; kind < TRANSFER_KINDS; kind++) begin
+        int hit;
+        string missing;
+        if (transfer_span(channel, kind) == 0) continue;
+        hit = 0;
+        missing = "";
+        for (int offset = 0; offset < transfer_span(channel, kind); offset++) begin
+          if (offset_seen[channel][kind][offset]) hit++;
+          else missing = {missing, $sformatf(" %0d", offset)};
+        end
+        $display("%s: channel %0d %s offsets hit %0d of %0d", what, channel, transfer_name(kind), hit,
+                 transfer_span(channel, kind));
+        if (missing != "") fail($sformatf("%s: no reset hit channel %0d's %s at offsets%s", what, channel,
+                                          transfer_name(kind), missing));
+      end
+    end
+    foreach (offset_seen[channel, kind, offset]) begin
+      offset_seen[channel][kind][offset] = 0;
+      offset_tries[channel][kind][offset] = 0;
+    end
+  endtask
+
+  // Traffic for one channel ahead of a reset, dense in the kind of transfer that the reset is aimed at
+  function automatic void reset_traffic(int channel, int kind, bit aimed);
+    channel_env env;
+    logic [29:0] base;
+    env = envs[channel];
+    base = 30'h9000 + 30'(64 * channel);
+    random_commands(channel, 16, base, 12, 20, 10);
+    if (!aimed) return;
+    case (kind)
+      0: for (int index = 0; index < 10; index++) void'(env.read(base + 30'(20 + index)));
+      1: for (int index = 0; index < 10; index++) void'(env.write(base + 30'(20 + index), random_stripe()));
+      2: begin
+        for (int index = 0; index < 3; index++) void'(env.write(base + 30'(40 + index), random_stripe(), 3));
+        for (int index = 0; index < 3; index++) void'(env.retry(base + 30'(40 + index)));
+      end
+      default: failing_reads(channel, base + 30'(48), 6, 0);
+    endcase
+  endfunction
+
+  // Each reset at its minimum length from a random start, aimed in turn at every ck_mem offset of every transfer
+  // between clocks on every channel, with an access of each kind on offer for the first cycle after it
+  task automatic reset_sweep(int which, string what);
+    int first_kind;
+    int resets;
+    first_kind = which == RESET_QTR ? 3 : 0;
+    resets = 0;
+    for (int iteration = 0; iteration < MOST_RESETS; iteration++) begin
+      int channel;
+      int kind;
+      int offset;
+      int target;
+      int waited;
+      int known;
+      int starts [$];
+      offset = missing_offset(first_kind, channel, kind);
+      if (offset < 0) break;
+
+      // Start the traffic, wait for a fresh transfer of the aimed kind, and place the port's fall on the offset.
+      // An offset of 0 is aimed at the next transfer of a back-to-back stream: the next issue slot, the next ck_half
+      // cycle for a RETRY, or the next record of two words.
+      foreach (envs[index]) reset_traffic(index, kind, index == channel);
+      transfer_starts(channel, kind, starts);
+      known = starts.size() > 0 ? starts[$] : -1;
+      target = -1;
+      for (waited = 0; waited < 1500 && target < 0; waited++) begin
+        edges(1);
+        transfer_starts(channel, kind, starts);
+        if (starts.size() > 0 && starts[$] != known) target = starts[$] + (offset > 0 ? offset : kind == 2 ? 2 : kind == 3 ? 8 : 4);
+      end
+      if (target < 0) begin
+        fail($sformatf("%s: no %s on channel %0d to aim a reset at", what, transfer_name(kind), channel));
+        break;
+      end
+      while (cycle + 1 < target) edges(1);
+      if (trace) $display("trace %0d: %s aimed at channel %0d %s offset %0d", cycle + 1, what, channel, transfer_name(kind), offset);
+      apply_reset(which, which == RESET_QTR ? -1 : iteration % 4);
+      note_offsets(target, first_kind);
+      check_first_accesses();
+      resets++;
+      if (which == RESET_ALL) begin
+        void'(envs[1].configure(4'd1, {14'd0, envs[1].dead_lanes}));
+        void'(envs[0].configure(4'd2, 32'd48));
+      end
+      if (iteration % 4 == 3) drain($sformatf("%s traffic", what), 4000);
+    end
+    drain($sformatf("%s traffic", what), 4000);
+    $display("%s: %0d resets", what, resets);
+    report_offsets(what, first_kind);
+  endtask
+
+  // Each reset alone, and together. Channel 1 runs with two dead lanes, corrected only while its map holds,
+  // channel 0 patrols, and every channel has stripes that fail.
   task automatic test_reset(int which);
-    int length;
-    int sweeps;
-    string trigger;
     case (which)
-      RESET_MEM: begin
-        set_latencies(13, 8, 21, 16);
-        length = MEM_RESET_CYCLES;
-      end
-      RESET_HALF: begin
-        set_latencies(9, 14, 24, 11);
-        length = HALF_RESET_CYCLES;
-      end
-      RESET_QTR: begin
-        set_latencies(12, 17, 8, 23);
-        length = QTR_RESET_CYCLES;
-      end
-      default: begin
-        set_latencies(15, 10, 19, 24);
-        length = ALL_RESET_CYCLES;
-      end
+      RESET_MEM: set_latencies(13, 8, 21, 16);
+      RESET_HALF: set_latencies(9, 14, 24, 11);
+      RESET_QTR: set_latencies(12, 17, 8, 23);
+      default: set_latencies(15, 10, 19, 24);
     endcase
     power_up();
-    ras_slot_check = 0;
-
-    // Channel 1 runs with two dead lanes, corrected only while its map holds, and channel 0 patrols
     envs[1].dead_lanes = lanes(1, 12);
     void'(envs[1].configure(4'd1, {14'd0, lanes(1, 12)}));
     void'(envs[0].configure(4'd2, 32'd48));
-    foreach (envs[channel]) for (int index = 0; index < 32; index++) void'(envs[channel].write(30'h9000 + 30'(index), random_stripe()));
     drain("reset set-up");
 
-    sweeps = which == RESET_QTR ? 16 : 42;
-    for (int iteration = 0; iteration < sweeps; iteration++) begin
-      int channel;
-      int offset;
-      int start;
-      int waited;
-      bit seen;
-      channel = iteration % 4;
-      if (which == RESET_QTR) begin
-        trigger = "sideband word";
-        offset = iteration % 12;
-      end else if (iteration < 30) begin
-        trigger = "PHY read command";
-        offset = iteration;
-      end else begin
-        trigger = "PHY write command";
-        offset = iteration - 30;
+    case (which)
+      RESET_MEM: reset_sweep(RESET_MEM, "rst_mem_n");
+      RESET_HALF: reset_sweep(RESET_HALF, "rst_half_n");
+      RESET_QTR: reset_sweep(RESET_QTR, "rst_qtr_n");
+      default: begin
+        reset_sweep(RESET_ALL, "all three resets");
+        reset_sweep(RESET_MEM | RESET_HALF, "rst_mem_n with rst_half_n");
       end
-      foreach (envs[index]) random_commands(index, 24, 30'h9000, 12, 25, which == RESET_QTR && index == 3 ? 60 : 0);
-      start = cycle;
-      seen = 0;
-      for (waited = 0; waited < 1000 && !seen; waited++) begin
-        edges(1);
-        case (trigger)
-          "PHY read command": seen = envs[channel].last_read_edge > start;
-          "PHY write command": seen = envs[channel].last_write_edge > start;
-          default: seen = ras_last_word_edge > start;
-        endcase
-      end
-      if (!seen) fail($sformatf("no %s on channel %0d to place the reset against", trigger, channel));
-      edges(offset);
-      $display("reset %0d: %0d ck_mem cycles after a %s on channel %0d", iteration, offset, trigger, channel);
-      apply_reset(which, length);
-      if (which == RESET_ALL) begin
-        void'(envs[1].configure(4'd1, {14'd0, lanes(1, 12)}));
-        void'(envs[0].configure(4'd2, 32'd48));
-      end
-      drain("traffic after the reset");
-    end
+    endcase
     void'(envs[0].configure(4'd2, 32'd0));
     drain("patrol stop");
     settle_sideband();
-    foreach (envs[channel]) envs[channel].check_sideband(0, 0);
+    foreach (envs[channel]) envs[channel].check_sideband(1, 1);
   endtask
 
   // div_sync from every divider state, both phases of PHY arrival
@@ -1314,18 +1620,43 @@ module lamprey_tb;
     power_up();
     for (int state = 0; state < 4; state++) begin
       int load_edge;
+      int fall;
+      bit moves;
       drain("clocks idle");
       settle_sideband(200);
+
+      // A pulse at divider state 2 finds the counter in step. Any other moves the phase, so it comes while all
+      // three resets are asserted.
+      moves = state != 2;
+      fall = cycle + 1;
+      if (moves) begin
+        rst_mem_n = 1'b0;
+        rst_half_n = 1'b0;
+        rst_qtr_n = 1'b0;
+        start_reset_windows(RESET_ALL, fall);
+        edges(8);
+      end
       load_edge = cycle + 3;
       while (((load_edge - common_edge) % 4 + 4) % 4 != state) load_edge++;
       while (cycle + 1 < load_edge) edges(1);
       div_sync = 1'b1;
+      earlier_common_edge = common_edge;
+      phase_load_edge = load_edge;
+      common_edge = load_edge + DIV_SYNC_EDGES;
       edges(1);
       div_sync = 1'b0;
-      phase_hold_until = load_edge + 8;
-      common_edge = load_edge + DIV_SYNC_EDGES;
+      if (moves) begin
+        while (cycle + 1 < fall + ALL_RESET_CYCLES) edges(1);
+        foreach (envs[channel]) envs[channel].clear_slots();
+        rst_mem_n = 1'b1;
+        rst_half_n = 1'b1;
+        rst_qtr_n = 1'b1;
+        end_reset_windows(RESET_ALL, fall, ALL_RESET_CYCLES, ALL_RESET_CYCLES);
+        edges(40);
+      end
       edges(12);
-      $display("clocks: div_sync from divider state %0d at ck_mem edge %0d", state, load_edge);
+      $display("clocks: div_sync from divider state %0d at ck_mem edge %0d%s", state, load_edge,
+               moves ? ", within all three resets" : "");
       foreach (envs[channel]) begin
         envs[channel].measure_latency = 1;
         for (int index = 0; index < 24; index++) void'(envs[channel].read(30'hA100 + 30'(index)));
@@ -1336,7 +1667,7 @@ module lamprey_tb;
     end
     settle_sideband();
     foreach (envs[channel]) begin
-      envs[channel].check_sideband(0, 1);
+      envs[channel].check_sideband(1, 1);
       $display("channel %0d, PHY latency %0d: read latency %0d ck_mem on even edges, %0d on odd edges", channel,
                envs[channel].phy_latency, envs[channel].latency_by_phase[0], envs[channel].latency_by_phase[1]);
     end
@@ -1392,6 +1723,9 @@ module lamprey_tb;
     end
     drain("random traffic", 8000);
     settle_sideband();
+
+    // A dump requested while the channel's last answer is still waiting is counted as dropped, so unanswered
+    // dumps are allowed here
     foreach (envs[channel]) envs[channel].check_sideband(0, 1);
   endtask
 
@@ -1408,6 +1742,7 @@ module lamprey_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    phase_fault = $test$plusargs("phase_fault");
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
     void'(random32());
 

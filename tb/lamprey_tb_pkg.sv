@@ -8,15 +8,17 @@ package lamprey_tb_pkg;
   localparam int WRITE_DATA_EDGES = 6;
   localparam int MOST_ERRORS = 20;
 
-  // Edges from a reset port falling until no transfer may be accepted: the specification bounds neither the
-  // synchronizer's fan-out nor the registers at the partition pins, so eight ck_half cycles are allowed
-  localparam int RESET_ALLOWANCE = 16;
-
-  // The same for the sideband, six ck_qtr cycles
-  localparam int QTR_RESET_ALLOWANCE = 24;
-
-  // ck_mem cycles after a reset ends in which a read of before the reset may still return
-  localparam int LOST_GRACE = 8;
+  // Reset timing from the interface specification. Each figure counts edges of the domain's own clock, the first
+  // being the first edge at or after the port's change.
+  localparam int HALF_LAST_ISSUE = 6;
+  localparam int HALF_LAST_ACCEPT = 7;
+  localparam int HALF_FIRST_ACCEPT = 9;
+  localparam int MEM_LAST_ISSUE = 6;
+  localparam int MEM_LAST_ACCEPT = 8;
+  localparam int MEM_FIRST_ISSUE = 8;
+  localparam int MEM_FIRST_ACCEPT = 10;
+  localparam int QTR_LAST_WORD = 6;
+  localparam int QTR_FIRST_WORD = 8;
 
   typedef logic [1151:0] stripe_t;
   typedef logic [1023:0] stripe_data_t;
@@ -24,6 +26,8 @@ package lamprey_tb_pkg;
   // Run state
   int cycle = 0;
   int common_edge = 0;
+  int earlier_common_edge = 0;
+  int phase_load_edge = -1;
   int phase_hold_until = 0;
   int errors = 0;
   bit finished = 0;
@@ -39,15 +43,40 @@ package lamprey_tb_pkg;
   int ras_last_word_edge = 0;
   bit ras_exact_slots = 0;
   bit ras_slot_check = 1;
-  int qtr_guard_start = -1;
-  int qtr_guard_end = -1;
+  int qtr_stop = -1;
+  int qtr_resume = -1;
+  int sideband_starts [$];
+
+  // Rising edges of the divided clocks. A div_sync pulse sampled at edge N leaves the old phase through edge N, no
+  // rise at N + 1, and the new phase from N + 2.
+  function automatic bit phase_edge(int edge_index, int period);
+    int base;
+    if (edge_index == phase_load_edge + 1) return 0;
+    base = edge_index <= phase_load_edge ? earlier_common_edge : common_edge;
+    return ((edge_index - base) % period + period) % period == 0;
+  endfunction
 
   function automatic bit half_edge(int edge_index);
-    return ((edge_index - common_edge) % 2 + 2) % 2 == 0;
+    return phase_edge(edge_index, 2);
   endfunction
 
   function automatic bit qtr_edge(int edge_index);
-    return ((edge_index - common_edge) % 4 + 4) % 4 == 0;
+    return phase_edge(edge_index, 4);
+  endfunction
+
+  // The first ck_half or ck_qtr edge at or after a ck_mem edge
+  function automatic int next_half_edge(int edge_index);
+    while (!half_edge(edge_index)) edge_index++;
+    return edge_index;
+  endfunction
+
+  function automatic int next_qtr_edge(int edge_index);
+    while (!qtr_edge(edge_index)) edge_index++;
+    return edge_index;
+  endfunction
+
+  function automatic bit between(int edge_index, int first, int last);
+    return first >= 0 && edge_index >= first && edge_index < last;
   endfunction
 
   function automatic void fail(string message);
@@ -168,6 +197,7 @@ package lamprey_tb_pkg;
     int issue_edge;
     bit written;
     int words_sent;
+    int first_data_edge;
     int data_edge;
 
     function new(logic [1:0] op, logic [29:0] address);
@@ -193,6 +223,7 @@ package lamprey_tb_pkg;
       this.issue_edge = -1;
       this.written = 0;
       this.words_sent = 0;
+      this.first_data_edge = -1;
       this.data_edge = -1;
     endfunction
   endclass
@@ -260,7 +291,8 @@ package lamprey_tb_pkg;
     command to_send [$];
     command data_owners [$];
     command held [$];
-    bit pause;
+    command first_access;
+    bit data_lost;
     int gap_percent;
     int data_gap_percent;
     int next_tag;
@@ -271,9 +303,11 @@ package lamprey_tb_pkg;
     logic [17:0] dead_lanes;
     stripe_t error_mask [logic [29:0]];
 
-    // Expected state
+    // Expected state. memory holds the last WRITE accepted to each stripe, and issued_memory the last one whose
+    // PHY write command was issued, which is what the DRAM holds once the WRITEs still pending are lost.
     int next_id;
     stripe_data_t memory [logic [29:0]];
+    stripe_data_t issued_memory [logic [29:0]];
     command newest_write [logic [29:0]];
     logic [17:0] lane_map_now;
     logic [31:0] scrub_interval_now;
@@ -291,14 +325,26 @@ package lamprey_tb_pkg;
     command retries_open [$];
     phy_read dram_reads [$];
     phy_read by_launch [int];
+    bit keep_returns;
+    phy_read returns [$];
+    command configs [$];
+    command retries_log [$];
     int open_tag;
     int open_edge;
 
-    // Resets
-    int guard_start;
-    int guard_end;
-    bit half_guard;
-    int accepted_in_guard;
+    // Windows of the last reset, in ck_mem edges: no command or write word accepted, no PHY command started, and no
+    // host word on mc_rd
+    int accept_stop;
+    int accept_resume;
+    int issue_stop;
+    int issue_resume;
+    int read_stop;
+    int read_resume;
+
+    // Transfers between clocks, by the edge at which each started
+    int read_starts [$];
+    int write_starts [$];
+    int forward_starts [$];
 
     // Sideband expectations
     failure failures [$];
@@ -313,6 +359,7 @@ package lamprey_tb_pkg;
     logic [7:0] slot_flags [64];
     bit slot_known [64];
     bit predicted_busy [64];
+    bit release_after_dump [64];
     int release_edge [64];
     int staging_slot;
     int dump_requests [$];
@@ -320,6 +367,8 @@ package lamprey_tb_pkg;
     int dumps_refused;
     int dumps_lost;
     bit sideband_reset;
+    int drop_slack;
+    longint corrected_slack;
     int uncorrectable_records;
     int not_parked;
     int parked_across_reset;
@@ -339,7 +388,8 @@ package lamprey_tb_pkg;
 
     function new(int channel);
       this.channel = channel;
-      this.pause = 0;
+      this.first_access = null;
+      this.data_lost = 0;
       this.gap_percent = 0;
       this.data_gap_percent = 0;
       this.next_tag = 0;
@@ -354,12 +404,15 @@ package lamprey_tb_pkg;
       this.patrol_count = 0;
       this.longest_patrol_gap = 0;
       this.scrub_stop_edge = -1000;
+      this.keep_returns = 0;
       this.open_tag = -1;
       this.open_edge = 0;
-      this.guard_start = -1;
-      this.guard_end = -1;
-      this.half_guard = 0;
-      this.accepted_in_guard = 0;
+      this.accept_stop = -1;
+      this.accept_resume = -1;
+      this.issue_stop = -1;
+      this.issue_resume = -1;
+      this.read_stop = -1;
+      this.read_resume = -1;
       this.failures_next = 0;
       this.failures_skipped = 0;
       this.dropped_reported = 0;
@@ -372,6 +425,7 @@ package lamprey_tb_pkg;
         this.slot_flags[slot] = '0;
         this.slot_known[slot] = 0;
         this.predicted_busy[slot] = 0;
+        this.release_after_dump[slot] = 0;
         this.release_edge[slot] = -1;
       end
       this.staging_slot = 0;
@@ -379,6 +433,8 @@ package lamprey_tb_pkg;
       this.dumps_refused = 0;
       this.dumps_lost = 0;
       this.sideband_reset = 0;
+      this.drop_slack = 0;
+      this.corrected_slack = 0;
       this.uncorrectable_records = 0;
       this.not_parked = 0;
       this.parked_across_reset = 0;
@@ -472,8 +528,16 @@ package lamprey_tb_pkg;
       return edge_index >= window_start && edge_index < window_end;
     endfunction
 
-    function bit in_guard(int edge_index);
-      return guard_start >= 0 && edge_index >= guard_start && edge_index <= guard_end;
+    function bit no_accept(int edge_index);
+      return between(edge_index, accept_stop, accept_resume);
+    endfunction
+
+    function bit no_issue(int edge_index);
+      return between(edge_index, issue_stop, issue_resume);
+    endfunction
+
+    function bit no_read(int edge_index);
+      return between(edge_index, read_stop, read_resume);
     endfunction
 
     // Command taken at a ck_half edge
@@ -481,7 +545,7 @@ package lamprey_tb_pkg;
       item.id = next_id++;
       item.accept_edge = edge_index;
       if (trace) $display("trace %0d: %s accepted %s %h tag %0d", edge_index, name(), op_name(item.op), item.address, item.tag);
-      if (in_guard(edge_index)) fail($sformatf("%s accepted %s %h during reset", name(), op_name(item.op), item.address));
+      if (no_accept(edge_index)) fail($sformatf("%s accepted %s %h during reset", name(), op_name(item.op), item.address));
       case (item.op)
         REF_READ: begin
           item.expected = expected_memory(item.address);
@@ -493,6 +557,10 @@ package lamprey_tb_pkg;
           item.expected = expected_memory(item.address);
           item.lane_map = lane_map_now;
           if (newest_write.exists(item.address)) item.newest_write = newest_write[item.address];
+          if (keep_returns) retries_log.push_back(item);
+          if (item.newest_write != null) begin
+            if (item.newest_write.issue_edge < 0) forward_starts.push_back(edge_index);
+          end
           by_tag[item.tag] = item;
           retries_open.push_back(item);
         end
@@ -504,6 +572,7 @@ package lamprey_tb_pkg;
         end
         default: begin
           data_owners.push_back(item);
+          if (keep_returns) configs.push_back(item);
           apply_config(item.packet, edge_index);
         end
       endcase
@@ -523,11 +592,18 @@ package lamprey_tb_pkg;
         4'd3: dump_requests.push_back(slot);
         4'd4: begin
           if (trace) $display("trace %0d: %s release of slot %0d", edge_index, name(), slot);
-          release_edge[slot] = edge_index;
-          slot_busy[slot] = 0;
-          slot_known[slot] = 0;
-          predicted_busy[slot] = 0;
-          if (staging_slot < 0) staging_slot = lowest_free();
+
+          // A release of a slot with a dump still to come waits for the DUMP record, so the dump returns what
+          // was parked
+          if (slot_known[slot] && slot inside {dump_requests}) begin
+            release_after_dump[slot] = 1;
+          end else begin
+            release_edge[slot] = edge_index;
+            slot_busy[slot] = 0;
+            slot_known[slot] = 0;
+            predicted_busy[slot] = 0;
+            if (staging_slot < 0) staging_slot = lowest_free();
+          end
         end
         default: ;
       endcase
@@ -542,7 +618,6 @@ package lamprey_tb_pkg;
     function int was_pending(command item);
       command write_item = item.newest_write;
       if (write_item == null) return 0;
-      if (write_item.lost && write_item.issue_edge < 0) return -1;
       if (write_item.issue_edge < 0) return 1;
       if (write_item.issue_edge == item.accept_edge) return -1;
       return write_item.issue_edge > item.accept_edge ? 1 : 0;
@@ -553,10 +628,15 @@ package lamprey_tb_pkg;
       phy_read request;
       bit ambiguous_pair;
       ambiguous_pair = 0;
-      if (in_guard(edge_index)) fail($sformatf("%s started a PHY %s command during reset", name(), is_write ? "write" : "read"));
+      if (no_issue(edge_index)) fail($sformatf("%s started a PHY %s command during reset", name(), is_write ? "write" : "read"));
       if (trace) $display("trace %0d: %s PHY %s %h", edge_index, name(), is_write ? "write" : "read", address);
-      if (is_write) last_write_edge = edge_index;
-      else last_read_edge = edge_index;
+      if (is_write) begin
+        last_write_edge = edge_index;
+        write_starts.push_back(edge_index);
+      end else begin
+        last_read_edge = edge_index;
+        read_starts.push_back(edge_index);
+      end
       if (is_write) begin
         command item;
         if (writes_waiting.size() == 0) begin
@@ -570,9 +650,10 @@ package lamprey_tb_pkg;
         end
         if (reads_waiting.size() > 0 && reads_waiting[0].accept_edge < item.accept_edge && !twin_served(reads_waiting[0]))
           fail($sformatf("%s issued WRITE %h ahead of READ %h accepted before it", name(), address, reads_waiting[0].address));
-        if (item.words_sent < 2 && !item.lost)
+        if (item.words_sent < 2)
           fail($sformatf("%s issued WRITE %h before both host words arrived", name(), address));
         item.issue_edge = edge_index;
+        issued_memory[address] = item.data;
         void'(writes_waiting.pop_front());
         writes_issued.push_back(item);
         return;
@@ -599,7 +680,7 @@ package lamprey_tb_pkg;
       end
       if (request == null && reads_waiting.size() > 0 && reads_waiting[0].address == address) begin
         command item = reads_waiting.pop_front();
-        if (writes_waiting.size() > 0 && writes_waiting[0].accept_edge < item.accept_edge && !writes_waiting[0].lost)
+        if (writes_waiting.size() > 0 && writes_waiting[0].accept_edge < item.accept_edge)
           fail($sformatf("%s issued READ %h ahead of WRITE %h accepted before it", name(), address, writes_waiting[0].address));
         request = new(edge_index, address, 0, item, item.lane_map);
         request.ambiguous = ambiguous_pair || twin_served(item);
@@ -623,7 +704,7 @@ package lamprey_tb_pkg;
         string waiting;
         waiting = reads_waiting.size() > 0 ? $sformatf("oldest READ %h", reads_waiting[0].address) : "no READ waiting";
         foreach (retries_open[index]) waiting = {waiting, $sformatf(", RETRY %h accepted at %0d", retries_open[index].address, retries_open[index].accept_edge)};
-        if (guard_start >= 0) waiting = {waiting, $sformatf(", last reset %0d to %0d", guard_start - RESET_ALLOWANCE, guard_end)};
+        if (issue_stop >= 0) waiting = {waiting, $sformatf(", last reset %0d to %0d", issue_stop, issue_resume)};
         fail($sformatf("%s issued an unexpected PHY read of %h (%s, patrol next %h)", name(), address, waiting, patrol_next));
         request = new(edge_index, address, 3, null, lane_map_now);
       end
@@ -700,6 +781,7 @@ package lamprey_tb_pkg;
       corrected_expected += corrected;
 
       request.clean = clean;
+      if (keep_returns) returns.push_back(request);
 
       if (beats != 0) begin
         failure event_item = new(request.kind, request.address, beats, raw, edge_index);
@@ -726,7 +808,7 @@ package lamprey_tb_pkg;
       for (int word = 0; word < 4; word++) begin
         if (!is_codeword(words[288 * word +: 288]))
           fail($sformatf("%s PHY write %h word %0d is not a codeword", name(), address, word));
-        if (data_of(words[288 * word +: 288]) != item.data[256 * word +: 256] && !item.lost)
+        if (data_of(words[288 * word +: 288]) != item.data[256 * word +: 256])
           fail($sformatf("%s PHY write %h word %0d carries %h, expected %h", name(), address, word,
                          data_of(words[288 * word +: 288]), item.data[256 * word +: 256]));
       end
@@ -786,7 +868,7 @@ package lamprey_tb_pkg;
           expected_status = REF_CLEAN;
         end else begin
           // Stored data must be the last write accepted ahead of the read
-          if (word == 0 && !item.lost && stripe_data(request.clean) != item.expected)
+          if (word == 0 && stripe_data(request.clean) != item.expected)
             fail($sformatf("%s %s %h tag %0d read stale data from the DRAM", name(), op_name(item.op), item.address, tag));
           expected_data = {request.results[2 * word + 1].data, request.results[2 * word].data};
           expected_status = host_status(request.results[2 * word], request.results[2 * word + 1]);
@@ -841,7 +923,8 @@ package lamprey_tb_pkg;
       end
     endfunction
 
-    // A reset of the ck_half domain loses every command in flight
+    // A reset of the ck_half domain loses every command in flight. Call it once no command can be accepted or
+    // issued any more.
     function void mark_lost(int until_edge);
       foreach (by_tag[tag]) begin
         by_tag[tag].lost = 1;
@@ -852,6 +935,7 @@ package lamprey_tb_pkg;
         writes_waiting[index].lost_edge = until_edge;
       end
       data_owners.delete();
+      data_lost = 1;
     endfunction
 
     // Forget the lost commands once the reset has taken hold
@@ -869,21 +953,32 @@ package lamprey_tb_pkg;
       open_tag = -1;
     endfunction
 
-    // Expected contents follow the DRAM after commands were lost
-    function void take_memory(stripe_t dram [logic [29:0]]);
-      memory.delete();
+    // Forget transfers that started before an edge
+    function void forget_starts(int first_kept);
+      while (read_starts.size() > 0 && read_starts[0] < first_kept) void'(read_starts.pop_front());
+      while (write_starts.size() > 0 && write_starts[0] < first_kept) void'(write_starts.pop_front());
+      while (forward_starts.size() > 0 && forward_starts[0] < first_kept) void'(forward_starts.pop_front());
+    endfunction
+
+    // WRITEs lost before their PHY command leave each stripe with the last WRITE that was issued
+    function void drop_pending_writes();
+      memory = issued_memory;
       newest_write.delete();
-      foreach (dram[address]) memory[address] = stripe_data(dram[address]);
+    endfunction
+
+    // First word of a record of this channel. Its dropped count counts once the word has been transferred, even
+    // if rst_qtr_n then empties the rest of the record.
+    function void note_first_word(logic [31:0] word);
+      int dropped;
+      dropped = int'(word[25:22]);
+      dropped_reported += dropped;
+      if (dropped == 15) dropped_saturated = 1;
     endfunction
 
     // Sideband record of this channel
     function void note_record(logic [31:0] words [$]);
       logic [2:0] kind;
-      int dropped;
       kind = words[0][30:28];
-      dropped = int'(words[0][25:22]);
-      dropped_reported += dropped;
-      if (dropped == 15) dropped_saturated = 1;
       case (kind)
         3'd0: note_failure_record(words);
         3'd1: corrected_reported += longint'(words[1][30:0]);
@@ -922,11 +1017,21 @@ package lamprey_tb_pkg;
       failures_next = found + 1;
       event_item = failures[found];
 
-      // A record queued across rst_mem_n names a slot that the reset has freed
+      // A record queued across rst_mem_n either keeps its slot busy or reports its stripe as not parked
       if (event_item.park_reset) begin
-        if (parked) parked_across_reset++;
-        else not_parked++;
         if (trace) $display("trace %0d: %s UNCORR %h across rst_mem_n parked %0d slot %0d", cycle, name(), address, parked, slot);
+        if (!parked) begin
+          not_parked++;
+          return;
+        end
+        parked_across_reset++;
+        if (ras_slot_check && slot_busy[slot])
+          fail($sformatf("%s kept slot %0d for %h across rst_mem_n, which already holds %h", name(), slot, address,
+                         stripe_data(slot_raw[slot])));
+        slot_busy[slot] = 1;
+        slot_known[slot] = 1;
+        slot_raw[slot] = event_item.raw;
+        slot_flags[slot] = event_item.flags;
         return;
       end
       if (ras_exact_slots && (parked != (event_item.predicted_slot >= 0) || (parked && slot != event_item.predicted_slot)))
@@ -948,6 +1053,17 @@ package lamprey_tb_pkg;
       end
     endfunction
 
+    // Free a slot whose release waited for its DUMP record
+    function void finish_release(int slot);
+      if (!release_after_dump[slot]) return;
+      release_after_dump[slot] = 0;
+      release_edge[slot] = cycle;
+      slot_busy[slot] = 0;
+      slot_known[slot] = 0;
+      predicted_busy[slot] = 0;
+      if (staging_slot < 0) staging_slot = lowest_free();
+    endfunction
+
     function void note_dump_record(logic [31:0] words [$]);
       bit refused;
       int slot;
@@ -956,7 +1072,7 @@ package lamprey_tb_pkg;
       // A request whose record found the queue full leaves no record, only a count
       while (dump_requests.size() > 0 && dump_requests[0] != slot) begin
         dumps_lost++;
-        void'(dump_requests.pop_front());
+        finish_release(dump_requests.pop_front());
       end
       if (dump_requests.size() == 0) begin
         fail($sformatf("%s DUMP record for slot %0d with no dump requested", name(), slot));
@@ -965,6 +1081,7 @@ package lamprey_tb_pkg;
       void'(dump_requests.pop_front());
       if (refused) begin
         dumps_refused++;
+        finish_release(slot);
         return;
       end
       dumps_done++;
@@ -985,24 +1102,42 @@ package lamprey_tb_pkg;
         if (slot_known[slot] && bits != expected_bits)
           fail($sformatf("%s DUMP slot %0d row %0d is %h, expected %h", name(), slot, row, bits, expected_bits));
       end
+      finish_release(slot);
     endfunction
 
-    // Sideband accounts once everything has drained
+    // Sideband accounts once everything has drained. Every UNCORR or DUMP record that never left must be counted
+    // as dropped. rst_qtr_n also counts each CORR record that it empties, and every such record held at least one
+    // corrected beat. A ck_half clear may discard counts and corrected beats not yet sent, up to the slacks.
     function void check_sideband(bit exact_drops, bit exact_corrected);
       int unseen;
+      int unexplained;
+      longint beats_lost;
       unseen = failures.size() - failures_next + dumps_lost + dump_requests.size();
+      unexplained = dropped_reported - failures_skipped - unseen;
+      beats_lost = corrected_expected - corrected_reported - corrected_slack;
       if (exact_drops && (dumps_lost > 0 || dump_requests.size() > 0))
         fail($sformatf("%s %0d dump requests were not answered", name(), dumps_lost + dump_requests.size()));
-      if (exact_drops && !dropped_saturated && dropped_reported != failures_skipped + unseen)
+      if (exact_drops && !dropped_saturated && unexplained + drop_slack < 0)
         fail($sformatf("%s sideband reported %0d events dropped, %0d were not seen", name(), dropped_reported, failures_skipped + unseen));
-
-      // A sideband reset counts every record that it empties, corrections too
-      if (dropped_reported > failures_skipped + unseen && !sideband_reset)
+      if (!dropped_saturated && unexplained > 0 && !sideband_reset)
         fail($sformatf("%s sideband reported %0d events dropped, only %0d were not seen", name(), dropped_reported, failures_skipped + unseen));
-      if (exact_corrected && corrected_reported != corrected_expected)
+      if (exact_drops && !dropped_saturated && sideband_reset && unexplained > 0 && unexplained > beats_lost)
+        fail($sformatf("%s sideband counted %0d emptied CORR records, which can hold at most %0d lost corrected beats", name(),
+                       unexplained, beats_lost));
+      if (exact_drops && !dropped_saturated && sideband_reset && beats_lost > 0 && unexplained + drop_slack < 1)
+        fail($sformatf("%s lost %0d corrected beats to rst_qtr_n with no CORR record counted as dropped", name(), beats_lost));
+      if (exact_corrected && !sideband_reset && beats_lost > 0)
         fail($sformatf("%s CORR records count %0d corrected beats, expected %0d", name(), corrected_reported, corrected_expected));
       if (corrected_reported > corrected_expected)
         fail($sformatf("%s CORR records count %0d corrected beats, only %0d were corrected", name(), corrected_reported, corrected_expected));
+      $display("%s sideband: %0d UNCORR records, %0d dropped reported, %0d not seen, %0d of %0d corrected beats reported",
+               name(), uncorrectable_records, dropped_reported, failures_skipped + unseen, corrected_reported, corrected_expected);
+    endfunction
+
+    // A ck_half clear discards the dropped count and the corrected beats not yet sent
+    function void note_half_clear();
+      drop_slack += failures.size() - failures_next + dump_requests.size();
+      corrected_slack = corrected_expected - corrected_reported;
     endfunction
 
     // Restart the sideband accounts
@@ -1017,6 +1152,8 @@ package lamprey_tb_pkg;
       dump_requests.delete();
       dumps_lost = 0;
       sideband_reset = 0;
+      drop_slack = 0;
+      corrected_slack = 0;
     endfunction
 
     // Park slots freed by a reset of the ck_mem domain
@@ -1051,6 +1188,83 @@ package lamprey_tb_pkg;
   endclass
 
   channel_env envs [CHANNELS];
+
+  // Reset ports, as bits of a mask
+  localparam int RESET_MEM = 1;
+  localparam int RESET_HALF = 2;
+  localparam int RESET_QTR = 4;
+  localparam int RESET_ALL = 7;
+
+  // Start the windows of a reset whose ports fell before ck_mem edge fall
+  function automatic void start_reset_windows(int which, int fall);
+    int half_fall;
+    int accept_stop;
+    int issue_stop;
+    half_fall = next_half_edge(fall);
+    accept_stop = 1 << 30;
+    issue_stop = 1 << 30;
+    if (which & RESET_MEM) begin
+      accept_stop = fall + MEM_LAST_ACCEPT;
+      issue_stop = fall + MEM_LAST_ISSUE;
+    end
+    if ((which & RESET_HALF) && half_fall + 2 * HALF_LAST_ACCEPT < accept_stop) accept_stop = half_fall + 2 * HALF_LAST_ACCEPT;
+    if ((which & RESET_HALF) && half_fall + 2 * HALF_LAST_ISSUE < issue_stop) issue_stop = half_fall + 2 * HALF_LAST_ISSUE;
+    foreach (envs[channel]) begin
+      if (envs[channel] == null) continue;
+      if (which & (RESET_MEM | RESET_HALF)) begin
+        envs[channel].accept_stop = accept_stop;
+        envs[channel].accept_resume = 1 << 30;
+        envs[channel].issue_stop = issue_stop;
+        envs[channel].issue_resume = 1 << 30;
+      end
+      if (which & RESET_HALF) begin
+        envs[channel].read_stop = half_fall + 2 * HALF_LAST_ACCEPT;
+        envs[channel].read_resume = 1 << 30;
+      end
+      if (which & RESET_QTR) envs[channel].sideband_reset = 1;
+    end
+    if (which & RESET_QTR) begin
+      qtr_stop = next_qtr_edge(fall) + 4 * QTR_LAST_WORD;
+      qtr_resume = 1 << 30;
+    end
+  endfunction
+
+  // End them once the ports have risen, rst_mem_n and rst_half_n after mem_length ck_mem cycles and rst_qtr_n
+  // after qtr_length, and settle what a ck_half clear lost
+  function automatic void end_reset_windows(int which, int fall, int mem_length, int qtr_length);
+    int half_rise;
+    half_rise = next_half_edge(fall + mem_length);
+    if (which & RESET_QTR) qtr_resume = next_qtr_edge(fall + qtr_length) + 4 * (QTR_FIRST_WORD - 1);
+    foreach (envs[channel]) begin
+      channel_env env;
+      env = envs[channel];
+      if (env == null) continue;
+      if (which & (RESET_MEM | RESET_HALF)) begin
+        env.accept_resume = 0;
+        env.issue_resume = 0;
+        if (which & RESET_MEM) begin
+          env.accept_resume = next_half_edge(fall + mem_length + MEM_FIRST_ACCEPT - 1);
+          env.issue_resume = next_half_edge(fall + mem_length + MEM_FIRST_ISSUE - 1);
+        end
+        if ((which & RESET_HALF) && half_rise + 2 * (HALF_FIRST_ACCEPT - 1) > env.accept_resume)
+          env.accept_resume = half_rise + 2 * (HALF_FIRST_ACCEPT - 1);
+        if ((which & RESET_HALF) && half_rise + 2 * (HALF_FIRST_ACCEPT - 2) > env.issue_resume)
+          env.issue_resume = half_rise + 2 * (HALF_FIRST_ACCEPT - 2);
+      end
+      if (which & RESET_HALF) begin
+        env.read_resume = half_rise + 2 * (HALF_FIRST_ACCEPT - 1);
+        env.purge(cycle);
+        env.drop_pending_writes();
+        env.note_half_clear();
+      end
+      if (which == RESET_ALL) begin
+        env.lane_map_now = '0;
+        env.scrub_interval_now = '0;
+        env.patrol_next = '0;
+        env.last_patrol_edge = -1;
+      end
+    end
+  endfunction
 
   // The DRAM of every channel, kept by the PHY models
   stripe_t dram [CHANNELS][logic [29:0]];

@@ -296,18 +296,26 @@ module park_store (
 
 `ifndef SYNTHESIS
   // Hold the checks off until the first reset, since the registers start in
-  // any state before it
+  // any state before it. A div_sync that moves the phase holds them off
+  // again until the next reset, as the reset is held around such a pulse. A
+  // random start can pulse clear_n before the divider is synchronized.
   logic reset_seen = 1'b0;
+  logic mem_phase_last;
+  logic phase_slip;
+
+  assign phase_slip = mem_phase == mem_phase_last;
 
   always_ff @(posedge clk) begin
+    mem_phase_last <= mem_phase;
     if (!clear_n) reset_seen <= 1'b1;
+    else if (phase_slip) reset_seen <= 1'b0;
   end
 
   // Check that every spare in use is current and the dump read timing
   assert property (@(posedge clk) disable iff (!clear_n || !reset_seen)
     !(park_now && spare_ok && (spare_slot == staging_slot || busy[spare_slot])));
 
-  assert property (@(posedge clk) disable iff (!reset_seen) !(mem_phase && read_back));
+  assert property (@(posedge clk) disable iff (!reset_seen || phase_slip) !(mem_phase && read_back));
 `endif
 
 endmodule

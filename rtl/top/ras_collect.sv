@@ -115,6 +115,7 @@ module ras_collect
   logic              blocked;
   logic              formed_seen;
   logic              taken_seen;
+  logic              reset_flag_seen;
   logic              emptying;
   logic              queue_clearing;
   logic              pop_formed;
@@ -533,12 +534,16 @@ module ras_collect
     empty_free_slot <= front_slot;
   end
 
-  // Sample the framer, the port and the ck_qtr reset between ck_qtr edges
+  // Sample the framer, the port and the ck_qtr reset between ck_qtr edges.
+  // Start emptying one ck_qtr cycle after the reset flag rises, because the
+  // port still transfers the word that it offers in that cycle, and a record
+  // whose last word goes then must leave as taken, not as emptied.
   always_ff @(posedge clk) begin
     if (cross_load) begin
       formed_seen <= record_done;
       taken_seen <= taken_last;
-      emptying <= queue_in_reset;
+      reset_flag_seen <= queue_in_reset;
+      emptying <= queue_in_reset && reset_flag_seen;
       queue_clearing <= !queue_clear_n;
     end
   end
@@ -595,6 +600,9 @@ module ras_collect
   end
 
   assert property (@(posedge clk) disable iff (!reset_seen) !(clear_start && |keep_missed));
+
+  // Check that no record leaves an empty queue
+  assert property (@(posedge clk) disable iff (!clear_n || !reset_seen) !(queue_pop && queue_count == 4'd0));
 `endif
 
 endmodule
