@@ -358,8 +358,11 @@ Every size is derived from the synthesized areas at a starting utilization
 of 52%. The partition's figure is its cell area over its core. The top's
 figure is its cell area plus the SRAM area over the center slot, and the
 floorplan check reads that region. The partition's floorplan solves the
-strip's shape: it reads its own cell area and the top's synthesized netlist,
-and finds the partition height at which the whole strip comes out at 4.5:1.
+strip's shape: it reads its own cell area and takes the top's cell and SRAM
+areas as fixed figures, those of the top synthesis that the outline was first
+built on (4,712.1 and 18,960.5 um2). It finds the partition height at which
+the whole strip comes out at 4.5:1. A later change of the top's RTL then
+leaves the partition alone and shows only in the top's utilization.
 The fixed parts are a 1.08 um core margin on each side of both levels, the
 north and south bands (3.24 and 4.86 um), the 5 um end bands and the two
 plain channels (9.856 um, so that a mirrored copy moved by a pin grid step
@@ -368,20 +371,20 @@ stays within 10 um).
 ====================================== ===================================== ==============
 Quantity                               Formula                               Value
 ====================================== ===================================== ==============
-partition cell area, A_p               synthesis, flops at scan size         8,347.9 um2
-top cell area, A_t                     synthesis, flops at scan size         4,482.0 um2
+partition cell area, A_p               synthesis, flops at scan size         8,359.3 um2
+top cell area, A_t                     fixed, flops at scan size             4,712.1 um2
 SRAM area, A_s                         from the LEF sizes                    18,960.5 um2
-partition die width, w_p               A_p / 0.52 / (h - 2.16) + 2.16,       107.8 um
+partition die width, w_p               A_p / 0.52 / (h - 2.16) + 2.16,       107.7 um
                                        snapped to sites
-top die height, H                      h + 3.24 + 4.86 + 2.16, snapped       164.4 um
+top die height, H                      h + 3.24 + 4.86 + 2.16, snapped       164.7 um
                                        to rows
 center slot width, w_s                 (A_t + A_s) / 0.52 / (H - 2.16)
-die width, W                           31.87 + 4 w_p + w_s                   740.8 um
-partition height, h                    W / H = 4.5, solved by bisection,     154.2 um
+die width, W                           31.87 + 4 w_p + w_s                   742.9 um
+partition height, h                    W / H = 4.5, solved by bisection,     154.4 um
                                        snapped to rows
 ====================================== ===================================== ==============
 
-The top's floorplan then sizes its slot from the top's own netlist. On the
+The top's floorplan sizes its slot from the same fixed figures. On the
 netlists of top-cts-6 the die came out at 743.4 x 164.2 um (4.53:1, 122,041
 um2) with a 107.6 x 154.4 um partition abstract. The first cut of the plan,
 from the first area estimates, was a 4.4:1 strip with 72 um partitions; the

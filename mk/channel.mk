@@ -23,9 +23,9 @@ $(CHANNEL_RESULTS)/1_2_yosys.v: $(CHANNEL_RTL) flow/lamprey_channel/config.mk co
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lamprey_channel/config.mk \
 	  CORNER=WC NUM_CORES=$(CHANNEL_THREADS) DONT_USE_CELLS='$(CHANNEL_DONT_USE)' synth
 
-# The partition's height is solved for the whole strip, so its floorplan
-# reads the top's synthesized netlist too
-$(CHANNEL_BUILD)/floorplan.odb: $(CHANNEL_RESULTS)/1_2_yosys.v build/lamprey_ecc/orfs/results/asap7/lamprey_ecc/base/1_2_yosys.v \
+# The partition's height is solved for the whole strip, from its own cells
+# and the top's fixed areas in the floorplan script
+$(CHANNEL_BUILD)/floorplan.odb: $(CHANNEL_RESULTS)/1_2_yosys.v flow/common/outline.tcl \
   flow/lamprey_channel/floorplan.tcl flow/common/setup.tcl constraints/lamprey_channel.func.sdc
 	mkdir -p $(CHANNEL_BUILD)/logs $(CHANNEL_BUILD)/reports
 	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/floorplan.log flow/lamprey_channel/floorplan.tcl

@@ -44,7 +44,7 @@ $(TOP_BUILD)/lamprey_channel.lef $(TOP_BUILD)/lamprey_channel.lib &: $(TOP_PARTI
 	mkdir -p $(TOP_BUILD)/logs
 	PARTITION_DB=$(TOP_PARTITION_DB) PARTITION_LEF=$(TOP_PARTITION_LEF) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/abstract.log flow/lamprey_ecc/abstract.tcl
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/lamprey_channel.lef flow/lamprey_ecc/floorplan.tcl \
+$(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/lamprey_channel.lef flow/lamprey_ecc/floorplan.tcl flow/common/outline.tcl \
   flow/lamprey_ecc/setup.tcl
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/floorplan.log flow/lamprey_ecc/floorplan.tcl

@@ -30,39 +30,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d cells, %d flops, %.1f um2 with scan flops" [llength [$block getInsts]] $flops $cell_area]
 
-# Sum the top's cells and SRAMs from its synthesized netlist, every flop
-# at its scan twin's size, for the strip's outline
-set top_netlist build/lamprey_ecc/orfs/results/asap7/lamprey_ecc/base/1_2_yosys.v
-proc lef_area {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
-    error "floorplan: no SIZE in $path"
-  }
-  return [expr {$width * $height}]
-}
-set top_cell_area 0.0
-set sram_area 0.0
-set file [open $top_netlist]
-while {[gets $file line] >= 0} {
-  if {![regexp {^\s+(\S+)\s+\S+\s+\($} $line -> name]} {
-    continue
-  }
-  if {[regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} $name -> edge drive suffix]} {
-    set name SDF${edge}x${drive}_$suffix
-  }
-  set master [$db findMaster $name]
-  if {$master ne "NULL"} {
-    set top_cell_area [expr {$top_cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  } elseif {[string match fakeram* $name]} {
-    set sram_area [expr {$sram_area + [lef_area $platform/lef/$name.lef]}]
-  }
-}
-close $file
-if {$sram_area == 0.0} {
-  error "floorplan: no SRAM found in $top_netlist"
-}
+# Take the top's areas from the outline figures
+source flow/common/outline.tcl
+set top_cell_area $outline_top_cell_area
+set sram_area $outline_sram_area
 puts [format "floorplan: top cells %.1f um2 with scan flops, SRAMs %.1f um2" $top_cell_area $sram_area]
 
 # Solve the strip for 4.5:1

@@ -95,9 +95,11 @@ foreach channel {0 1 2 3} {
 set south_band [expr {[snap_up [expr {$south_area / $utilization / $partition_width}] $row_height] + $halo}]
 set north_band [expr {[snap_up [expr {$north_area / $utilization / $partition_width}] $row_height] + $halo}]
 
-# Size the center slot for 52% of the top's cells and SRAMs
+# Size the center slot for 52% of the top's cells and SRAMs, from the
+# outline figures rather than this netlist
+source flow/common/outline.tcl
 set core_height [snap_up [expr {$south_band + $partition_height + $north_band}] $row_height]
-set slot_width [snap_up [expr {($cell_area + $sram_area) / $utilization / $core_height}] $site_width]
+set slot_width [snap_up [expr {($outline_top_cell_area + $outline_sram_area) / $utilization / $core_height}] $site_width]
 
 # Lay out the strip from west to east
 set core_x0 $margin

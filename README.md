@@ -136,8 +136,6 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   arrivals; their minimum input delays stay at zero.
 - Size: about 250,000 placed cells against the 116,000 first planned; the
   corrected plan and its reason are in the plan's "Levels and sizes".
-- The partition's height is solved from the current netlists, so a later
-  change of the top's RTL moves the partition's outline too.
 - Six mutants of the partition's draw and four of the top's survive; the
   draws pass their bars in CI. Partition mutants 5, 92 and 97 and top
   mutant 108 change nothing reachable; mutants 26, 96 and 101 and top
