@@ -86,8 +86,13 @@ set_input_delay {*}$mem_edge -max 300 [get_ports {scan_in[*]}]
 set_input_delay {*}$mem_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$mem_edge -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$mem_edge -min 0 [get_ports {scan_out[*]}]
-# The synthesized netlist has no scan flops yet, so the query may find none
-set_false_path -to [get_pins -quiet -hierarchical -filter "name == SI" *]
+# Free each scan input only from its own flop's clock. A link from a flop
+# of one clock into a flop of the other stays timed, so that every crossing
+# between the clocks keeps its bound. The synthesized netlist has no scan
+# flops yet, so a query may find none.
+set_false_path -from [get_clocks ck_mem] -to [get_pins -quiet -of_objects [all_registers -clock ck_mem] -filter "name == SI"]
+set_false_path -from [get_clocks ck_half] -to [get_pins -quiet -of_objects [all_registers -clock ck_half] -filter "name == SI"]
+set_false_path -from [get_clocks ck_qtr] -to [get_pins -quiet -of_objects [all_registers -clock ck_qtr] -filter "name == SI"]
 
 
 # Reset ports
