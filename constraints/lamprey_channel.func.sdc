@@ -51,8 +51,11 @@ set_output_delay {*}$half_edge -min 0 $mc_outputs
 # The partition keeps 200 ps of a ck_mem cycle and 400 ps of a ck_half cycle
 # for its pin register and buffer. The rest, after the setup uncertainty,
 # carries the outer partitions' signals over the inner one to the center.
-set_input_delay {*}$mem_edge -max 608 [get_ports {pw_rd_valid pw_rd_data[*]}]
-set_input_delay {*}$mem_edge -min 0 [get_ports {pw_rd_valid pw_rd_data[*]}]
+# The pending-write read data comes from the top's SRAM, whose clock-to-output
+# alone is 218 ps, so it takes its budget from the top's routed arrivals as
+# the design plan derives it under Port budgets.
+set_input_delay {*}$mem_edge -max 450 [get_ports {pw_rd_valid pw_rd_data[*]}]
+set_input_delay {*}$mem_edge -min 100 [get_ports {pw_rd_valid pw_rd_data[*]}]
 set mem_center [get_ports {pw_req_valid pw_req_write pw_req_addr[*] pw_req_data[*] park_valid park_row[*] park_data[*] park_flags[*]}]
 set_output_delay {*}$mem_edge -max 608 $mem_center
 set_output_delay {*}$mem_edge -min 0 $mem_center
@@ -79,7 +82,9 @@ set_input_delay {*}$half_edge -min 0 [get_ports {rst_half_n half_in_reset}]
 # times the chains.
 set_input_delay {*}$mem_edge -max 608 [get_ports {scan_in[*]}]
 set_input_delay {*}$mem_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$mem_edge -max 608 [get_ports {scan_out[*]}]
+# A scan output ends at the top's lockup latch beside the pin, so it takes
+# the top's own scan port budget
+set_output_delay {*}$mem_edge -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$mem_edge -min 0 [get_ports {scan_out[*]}]
 # Free each scan input only from its own flop's clock. A link from a flop
 # of one clock into a flop of the other stays timed, so that every crossing

@@ -473,6 +473,33 @@ inner partition on M6 and M7, repeated in the 10 um channels, to a retiming
 register at the center. That wire with its drivers is about 100 ps
 (estimate).
 
+Two center-side inputs take budgets derived from the routed top instead.
+The pending-write read data (``pw_rd_data``, ``pw_rd_valid``) leaves the
+top's SRAM 218 ps after its clock at every corner, since the SRAM's model
+has one corner, and has no retiming register on the way. On the routed top
+of top-route-3 it reached the partition pins at most 346 ps after the
+partition registers' mean clock arrival at SS (``u_channel0``, the farthest;
+188 to 241 ps for the others). The budget adds the specification's skew
+limit of 100 ps to that. Its minimum is the SRAM's clock-to-output less the
+same 100 ps, with nothing counted for the wire.
+
+================= ======== =============== =============== ================
+Input             Clock    Routed arrival  Partition's     Left for the pin
+                           at SS (worst)   delay, max/min  register
+================= ======== =============== =============== ================
+``pw_rd_data``,   ck_mem   346 ps          450 / 100 ps    358 ps
+``pw_rd_valid``
+================= ======== =============== =============== ================
+
+The minimum holds only once the SRAMs' clock pins hang on the register tree
+and the skew limit is met. On top-route-3 they did not, and the read data
+reached the pins up to 108 ps before the partition registers' mean clock
+arrival at FF. Both figures are to be measured again on the top routed on
+the 4.5:1 outline.
+
+A scan output ends at the top's lockup latch beside the pin, so in the
+functional mode it takes the top's own scan port budget of 300 ps.
+
 SRAM placement
 ~~~~~~~~~~~~~~
 

@@ -127,10 +127,17 @@ load_ff = 4
 # Center-side ports, resets, flags and scan: the partition keeps 200 ps of
 # ck_mem and 400 ps of ck_half
 [[timing.port]]
-name = "pw_*"
+name = "pw_req_*"
 modes = ["func"]
-input_ns = [0.0, 0.608]
 output_ns = [0.0, 0.608]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# The pending-write read data, from the top's SRAM, as the plan derives it
+[[timing.port]]
+name = "pw_rd_*"
+modes = ["func"]
+input_ns = [0.100, 0.450]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
@@ -200,10 +207,17 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.608]
-output_ns = [0.0, 0.608]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# A scan output ends at the top's lockup latch beside the pin
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
