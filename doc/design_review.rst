@@ -10,6 +10,10 @@ interface specification or of the design plan.
 The last column names the testbench run (by its ``test=`` plusarg), the
 protocol models (``make model``, the message model and the pipeline model),
 or the run that shows the fix. A run marked planned has not been made yet.
+Every bench run named in the plan review's table passes at both levels on
+the RTL of commit 1d5ff52 (runs/mutants-2, 16 of 16 bench items at each
+level), and each is part of every CI run. The protocol models' results are
+given in the Lamprey-ECC protocol models.
 
 Plan review
 -----------

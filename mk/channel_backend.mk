@@ -1,7 +1,7 @@
 # Channel partition: scan stitching through hand-off views
 
 CHANNEL_BACKEND_BUILD := build/lamprey_channel
-CHANNEL_BACKEND_THREADS := 8
+CHANNEL_BACKEND_THREADS := 6
 CHANNEL_BACKEND_OPENROAD = FLOW_THREADS=$(CHANNEL_BACKEND_THREADS) openroad -no_init -exit -threads $(CHANNEL_BACKEND_THREADS)
 CHANNEL_VIEWS := $(foreach corner,slow typical fast,$(CHANNEL_BACKEND_BUILD)/lamprey_channel_$(corner).lib)
 
@@ -25,10 +25,15 @@ $(CHANNEL_BACKEND_BUILD)/cts.odb: $(CHANNEL_BACKEND_BUILD)/stitched.odb flow/lam
 $(CHANNEL_BACKEND_BUILD)/routed.odb: $(CHANNEL_BACKEND_BUILD)/cts.odb flow/lamprey_channel/route.tcl
 	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/route.log flow/lamprey_channel/route.tcl
 
-# Repair the last setup, hold and slew misses on the routed database
-$(CHANNEL_BACKEND_BUILD)/eco.odb: $(CHANNEL_BACKEND_BUILD)/routed.odb flow/lamprey_channel/eco.tcl \
+# Repair the last slew and setup misses at the slow corner on the routed
+# database, then hold at the fast corner, each step in a session of its own
+$(CHANNEL_BACKEND_BUILD)/eco_setup.odb: $(CHANNEL_BACKEND_BUILD)/routed.odb flow/lamprey_channel/eco.tcl \
   constraints/lamprey_channel.func.sdc
-	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco.log flow/lamprey_channel/eco.tcl
+	FLOW_CORNERS=slow ECO_STEP=setup $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco_setup.log flow/lamprey_channel/eco.tcl
+
+$(CHANNEL_BACKEND_BUILD)/eco.odb: $(CHANNEL_BACKEND_BUILD)/eco_setup.odb flow/lamprey_channel/eco.tcl \
+  constraints/lamprey_channel.func.sdc
+	FLOW_CORNERS=fast ECO_STEP=hold $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco.log flow/lamprey_channel/eco.tcl
 
 $(CHANNEL_BACKEND_BUILD)/final.odb $(CHANNEL_BACKEND_BUILD)/final.gds &: $(CHANNEL_BACKEND_BUILD)/eco.odb flow/lamprey_channel/finish.tcl
 	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/finish.log flow/lamprey_channel/finish.tcl

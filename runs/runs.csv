@@ -42,3 +42,5 @@ channel-eco-4,lamprey_channel,eco,,,,,,,,every scan flop dont-touch; same repair
 channel-signoff-3,lamprey_channel,signoff,-72.8,,-46.8,,,,9361.9,SIGNOFF FAIL: 20 passed; gatesim and rtl rows removed; constrained and record failed; routed database without ECO
 ci-2dd9b80,both,ci,,,,,,,,passed on a clean clone in about 20 minutes
 ci-165bd57,both,ci,,,,,,,,passed on a clean clone in about 23 minutes
+gatesim-top-1,lamprey_ecc,gatesim,,,,,,,,synthesized netlist of 1d5ff52 passes 22 items; old top-route-3 final netlist fails reset_mem and reset_qtr on faults fixed since
+channel-eco-5,lamprey_channel,eco,-154.2,-1903.0,,,1078,,,per-corner setup step; DRT-1231 on the named SE net passed by destroying its wires; reroute stuck at 1078 markers (clock nets vs rails on M1/M2); rejected

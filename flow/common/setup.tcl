@@ -31,9 +31,12 @@ proc gate_fixed_view {path} {
 }
 
 # Read slow and fast views of every Vt that synthesis may use, at the
-# releases that the platform names
-define_corners slow fast
-foreach corner {slow fast} process {SS FF} {
+# releases that the platform names. An ECO step loads only the corner that
+# it repairs, given in FLOW_CORNERS.
+set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+  set process [dict get {slow SS fast FF} $corner]
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} release {211120.lib.gz 220122.lib.gz 211120.lib.gz 211120.lib.gz} {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release

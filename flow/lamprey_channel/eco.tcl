@@ -1,35 +1,41 @@
 # Channel timing ECO on the routed database
 
+# The setup step repairs slew and setup at the slow corner, the hold step
+# repairs hold at the fast corner on the setup step's routed result. Each
+# session loads its own corner alone (FLOW_CORNERS).
 source flow/common/setup.tcl
 set build build/lamprey_channel
-read_db $build/routed.odb
+set step $::env(ECO_STEP)
+set corner [dict get {setup slow hold fast} $step]
+set input [dict get {setup routed hold eco_setup} $step]
+set output [dict get {setup eco_setup hold eco} $step]
+read_db $build/$input.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
-read_constraints constraints/lamprey_channel.func.sdc $build/reports/eco_check_setup.txt
+read_constraints constraints/lamprey_channel.func.sdc $build/reports/${output}_check_setup.txt
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-# Load both corners in one session. Both clocks enter the partition at its
-# pins, so no divider mixes the slow corner's latency into the fast one.
-read_spef -corner slow $build/routed.spef
-read_spef -corner fast $build/routed.spef
+read_spef $build/$input.spef
+
+# Route within the layers and with the adjustment of the routing stage
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
 
 set block [ord::get_db_block]
-set report [open $build/reports/eco.txt w]
+set report [open $build/reports/$output.txt w]
 
-# Report the worst setup and hold slack at each corner
+# Report the worst setup and hold slack of this corner
 proc report_slack {title} {
-  global report
-  puts $report $title
-  foreach corner {slow fast} {
-    foreach {side word} {max setup min hold} {
-      set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
-      set slack [expr {[llength $paths] ? [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]] : "none"}]
-      puts $report [format "  %-4s %-5s worst slack %s ps, tns %.1f ps" $corner $word $slack \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]]
-    }
+  global report corner
+  puts $report "$title, $corner corner"
+  foreach {side word} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $side -group_path_count 1]
+    set slack [expr {[llength $paths] ? [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]] : "none"}]
+    puts $report [format "  %-5s worst slack %s ps, tns %.1f ps" $word $slack \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]]
   }
   flush $report
 }
-report_slack "before the ECO, extracted"
+report_slack "before the $step step, extracted"
 
 # Record every cell's master and place
 set before [dict create]
@@ -53,18 +59,24 @@ flush $report
 
 global_route -start_incremental
 
-# Repair slew and capacitance, then setup, then functional hold with a
-# margin for the top, where hold inside a block reads 4 to 6 ps worse in
-# flat timing
-repair_design -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 8 -verbose
+# Repair slew and capacitance, then setup, at the slow corner
+if {$step eq "setup"} {
+  repair_design -verbose
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+}
 
-# Repair hold along the chains with the scan controls free. Every chain
-# stays in one clock domain, so this covers the shift mode's paths.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 8 -verbose
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Repair functional hold with a margin for the top, where hold inside a
+# block reads 4 to 6 ps worse in flat timing. Then repair hold along the
+# chains with the scan controls free. Every chain stays in one clock
+# domain, so this covers the shift mode's paths.
+if {$step eq "hold"} {
+  repair_timing -hold -hold_margin 8 -verbose
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin 8 -verbose
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+unset_dont_touch [get_nets $enable_nets]
 
 # Legalize the new and resized cells among the others, locked meanwhile,
 # each with a site clear on either side
@@ -90,6 +102,17 @@ foreach inst [$block getInsts] {
 }
 
 # Destroy the wires of every net whose pins changed or moved
+proc destroy_wires {nets} {
+  set destroyed 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
 set moved 0
 set nets [dict create]
 foreach inst [$block getInsts] {
@@ -106,43 +129,93 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set destroyed 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+# Write the input again when the repairs changed nothing
+if {$moved == 0} {
+  puts $report "cells added or changed: 0, nothing to route"
+  close $report
+  exec cp $build/$input.odb $build/$output.odb
+  file copy -force $build/$input.spef $build/$output.spef
+  puts [exec cat $build/reports/$output.txt]
+  exit
+}
+set destroyed [destroy_wires [dict values $nets]]
+puts $report "cells added or changed: $moved, nets rerouted: [dict size $nets] ($destroyed had wires)"
+flush $report
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_$output.rpt
+
+# Route the changed nets in detail. The router can stop at DRT-1231 on a
+# pin of a net that was not touched. Destroy the wires of the nets that it
+# names and route once more.
+proc route_changes {} {
+  global build output
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $build/reports/${output}_drc.rpt \
+      -drc_report_iter_step 10 \
+      -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set pins [lmap {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+  if {![llength $pins]} {
+    error "eco: DRT-1231 without a pin named in the router's output"
+  }
+  return $pins
+}
+set pins [route_changes]
+if {[llength $pins]} {
+  set named [dict create]
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which has no net"
+    }
+    dict set named [[$iterm getNet] getName] [$iterm getNet]
+  }
+  puts $report "DRT-1231 on [dict keys $named]: wires destroyed [destroy_wires [dict values $named]], routing again"
+  flush $report
+  if {[llength [route_changes]]} {
+    error "eco: DRT-1231 again after the named nets were destroyed"
   }
 }
-puts $report "cells added or changed: $moved, nets rerouted: [dict size $nets] ($destroyed had wires)"
-global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
-
-# Route the changed nets in detail. On the partition's routed databases this
-# has stopped at DRT-1231 on an untouched flop's scan enable pin every time
-# (channel-eco-1 to -4), with the scan enable nets and every scan flop
-# untouched; the stage then fails.
-detailed_route \
-  -output_drc $build/reports/eco_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
 
 set markers 0
-if {[file exists $build/reports/eco_drc.rpt]} {
-  set channel [open $build/reports/eco_drc.rpt]
+if {[file exists $build/reports/${output}_drc.rpt]} {
+  set channel [open $build/reports/${output}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }
 puts $report "detailed route markers: $markers"
-global_connect
-write_db $build/eco.odb
 
-# Extract again and time both corners
+# Keep the routed input where the incremental route leaves markers. On the
+# partition it stuck at 1,078 markers, clock nets against the rails on M1
+# and M2 (channel-eco-5), which no later pass removed.
+if {$markers > 0} {
+  puts $report "the $step step is rejected: the input database is kept"
+  close $report
+  exec cp $build/$input.odb $build/$output.odb
+  file copy -force $build/$input.spef $build/$output.spef
+  puts [exec cat $build/reports/$output.txt]
+  exit
+}
+global_connect
+write_db $build/$output.odb
+
+# Extract again and time this corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-read_spef -corner slow $build/eco.spef
-read_spef -corner fast $build/eco.spef
-report_slack "after the ECO, extracted"
+write_spef $build/$output.spef
+read_spef $build/$output.spef
+report_slack "after the $step step, extracted"
 close $report
-puts [exec cat $build/reports/eco.txt]
+puts [exec cat $build/reports/$output.txt]
+report_checks -path_delay [dict get {setup max hold min} $step] -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1 > $build/reports/${output}_paths.txt

@@ -47,8 +47,10 @@ global_route -allow_congestion -congestion_iterations 50 -congestion_report_file
 estimate_parasitics -global_routing
 report_slack "after global route"
 
-# Repair from global route parasitics, then reroute what moved
-repair_design
+# Repair from global route parasitics, then reroute what moved. Slew is
+# repaired with a margin, because extracted slews came out up to 10% above
+# the global route's estimate and 40 pins over the limit (channel-signoff-3).
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
