@@ -86,12 +86,10 @@ set_input_delay {*}$mem_edge -min 0 [get_ports {scan_in[*]}]
 # the top's own scan port budget
 set_output_delay {*}$mem_edge -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$mem_edge -min 0 [get_ports {scan_out[*]}]
-# Free each scan input only from its own flop's clock. A link from a flop
-# of one clock into a flop of the other stays timed, so that every crossing
-# between the clocks keeps its bound. The synthesized netlist has no scan
-# flops yet, so a query may find none.
-set_false_path -from [get_clocks ck_mem] -to [get_pins -quiet -of_objects [all_registers -clock ck_mem] -filter "name == SI"]
-set_false_path -from [get_clocks ck_half] -to [get_pins -quiet -of_objects [all_registers -clock ck_half] -filter "name == SI"]
+# Free the scan inputs of each clock's own chain links. The synthesized
+# netlist has no scan flops yet, so the procedure may find none.
+source constraints/scan_links.tcl
+free_scan_links {ck_mem ck_half} ck_mem
 
 # Crossings between ck_mem and ck_half
 # Setup stays single-cycle at ck_mem. Each ck_mem register bank below loads

@@ -26,7 +26,7 @@ $(CHANNEL_RESULTS)/1_2_yosys.v: $(CHANNEL_RTL) flow/lamprey_channel/config.mk co
 # The partition's height is solved for the whole strip, from its own cells
 # and the top's fixed areas in the floorplan script
 $(CHANNEL_BUILD)/floorplan.odb: $(CHANNEL_RESULTS)/1_2_yosys.v flow/common/outline.tcl \
-  flow/lamprey_channel/floorplan.tcl flow/common/setup.tcl constraints/lamprey_channel.func.sdc
+  flow/lamprey_channel/floorplan.tcl flow/common/setup.tcl constraints/lamprey_channel.func.sdc constraints/scan_links.tcl
 	mkdir -p $(CHANNEL_BUILD)/logs $(CHANNEL_BUILD)/reports
 	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/floorplan.log flow/lamprey_channel/floorplan.tcl
 
@@ -36,7 +36,7 @@ $(CHANNEL_BUILD)/pdn.odb: $(CHANNEL_BUILD)/floorplan.odb flow/lamprey_channel/pd
 $(CHANNEL_BUILD)/scan.odb: $(CHANNEL_BUILD)/pdn.odb flow/lamprey_channel/scan_swap.tcl
 	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/scan_swap.log flow/lamprey_channel/scan_swap.tcl
 
-$(CHANNEL_BUILD)/placed.odb: $(CHANNEL_BUILD)/scan.odb flow/lamprey_channel/place.tcl constraints/lamprey_channel.func.sdc
+$(CHANNEL_BUILD)/placed.odb: $(CHANNEL_BUILD)/scan.odb flow/lamprey_channel/place.tcl constraints/lamprey_channel.func.sdc constraints/scan_links.tcl
 	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/place.log flow/lamprey_channel/place.tcl
 	klayout -zz -rd def_file=$(CHANNEL_BUILD)/placed.def -rd image=$(CHANNEL_BUILD)/placed.png \
 	  -r flow/common/layout_image.py

@@ -19,7 +19,7 @@ $(CHANNEL_BACKEND_BUILD)/stitched.odb: $(CHANNEL_BACKEND_BUILD)/placed.odb flow/
 	mkdir -p $(CHANNEL_BACKEND_BUILD)/logs $(CHANNEL_BACKEND_BUILD)/reports
 	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/scan_stitch.log flow/lamprey_channel/scan_stitch.tcl
 
-$(CHANNEL_BACKEND_BUILD)/cts.odb: $(CHANNEL_BACKEND_BUILD)/stitched.odb flow/lamprey_channel/cts.tcl constraints/lamprey_channel.func.sdc
+$(CHANNEL_BACKEND_BUILD)/cts.odb: $(CHANNEL_BACKEND_BUILD)/stitched.odb flow/lamprey_channel/cts.tcl constraints/lamprey_channel.func.sdc constraints/scan_links.tcl
 	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/cts.log flow/lamprey_channel/cts.tcl
 
 $(CHANNEL_BACKEND_BUILD)/routed.odb: $(CHANNEL_BACKEND_BUILD)/cts.odb flow/lamprey_channel/route.tcl
@@ -28,11 +28,11 @@ $(CHANNEL_BACKEND_BUILD)/routed.odb: $(CHANNEL_BACKEND_BUILD)/cts.odb flow/lampr
 # Repair the last slew and setup misses at the slow corner on the routed
 # database, then hold at the fast corner, each step in a session of its own
 $(CHANNEL_BACKEND_BUILD)/eco_setup.odb: $(CHANNEL_BACKEND_BUILD)/routed.odb flow/lamprey_channel/eco.tcl \
-  constraints/lamprey_channel.func.sdc
+  constraints/lamprey_channel.func.sdc constraints/scan_links.tcl
 	FLOW_CORNERS=slow ECO_STEP=setup $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco_setup.log flow/lamprey_channel/eco.tcl
 
 $(CHANNEL_BACKEND_BUILD)/eco.odb: $(CHANNEL_BACKEND_BUILD)/eco_setup.odb flow/lamprey_channel/eco.tcl \
-  constraints/lamprey_channel.func.sdc
+  constraints/lamprey_channel.func.sdc constraints/scan_links.tcl
 	FLOW_CORNERS=fast ECO_STEP=hold $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco.log flow/lamprey_channel/eco.tcl
 
 $(CHANNEL_BACKEND_BUILD)/final.odb $(CHANNEL_BACKEND_BUILD)/final.gds &: $(CHANNEL_BACKEND_BUILD)/eco.odb flow/lamprey_channel/finish.tcl
@@ -40,7 +40,7 @@ $(CHANNEL_BACKEND_BUILD)/final.odb $(CHANNEL_BACKEND_BUILD)/final.gds &: $(CHANN
 
 # Each corner's timing view is written in a session of its own, because a
 # session with several corners gives every view the slow clock-to-output
-$(CHANNEL_BACKEND_BUILD)/lamprey_channel_%.lib: $(CHANNEL_BACKEND_BUILD)/final.odb flow/lamprey_channel/views.tcl constraints/lamprey_channel.func.sdc
+$(CHANNEL_BACKEND_BUILD)/lamprey_channel_%.lib: $(CHANNEL_BACKEND_BUILD)/final.odb flow/lamprey_channel/views.tcl constraints/lamprey_channel.func.sdc constraints/scan_links.tcl
 	VIEW_CORNER=$* $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/views_$*.log flow/lamprey_channel/views.tcl
 
 $(CHANNEL_BACKEND_BUILD)/lamprey_channel.lef: $(CHANNEL_BACKEND_BUILD)/lamprey_channel_typical.lib

@@ -108,7 +108,7 @@ $(HANDOFF_DIR)/lamprey_channel_%.spef: $(HANDOFF_CHANNEL_VIEWS_PATH)/views/lampr
 HANDOFF_CHANNEL_CHECK := $(HANDOFF_WORK)/lamprey_channel_typical
 $(HANDOFF_DIR)/lamprey_channel.v $(HANDOFF_DIR)/lamprey_channel.physical.v &: $(HANDOFF_CHANNEL_DB_PATH) \
   $(addprefix $(HANDOFF_CHANNEL_VIEWS_PATH)/,lamprey_channel.lef lamprey_channel_typical.lib views/lamprey_channel.v \
-  views/lamprey_channel.views.sdc) flow/common/views.tcl constraints/lamprey_channel.func.sdc
+  views/lamprey_channel.views.sdc) flow/common/views.tcl constraints/lamprey_channel.func.sdc constraints/scan_links.tcl
 	$(call handoff_views,lamprey_channel,typical,$(HANDOFF_CHANNEL_DB_PATH),)
 	@for file in lamprey_channel.lef views/lamprey_channel.v; do \
 	  if ! cmp -s $(HANDOFF_CHANNEL_CHECK)/$$(basename $$file) $(HANDOFF_CHANNEL_VIEWS_PATH)/$$file; then \
@@ -131,7 +131,7 @@ $(HANDOFF_DIR)/lamprey_channel.v $(HANDOFF_DIR)/lamprey_channel.physical.v &: $(
 # The top's views, each corner in a session of its own with the
 # partition's view of that corner. The typical session also writes the
 # abstract and the netlists.
-HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_DB_PATH) flow/common/views.tcl constraints/lamprey_ecc.func.sdc
+HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_DB_PATH) flow/common/views.tcl constraints/lamprey_ecc.func.sdc constraints/scan_links.tcl
 
 # Move a top session's files in, the timing view last: $(call handoff_top_move,CORNER,FILES)
 define handoff_top_move
@@ -156,7 +156,7 @@ $(HANDOFF_DIR)/lamprey_ecc_typical.lib $(HANDOFF_DIR)/lamprey_ecc_typical.spef \
 # Constraints as the integrator reads them: each mode's SDC with the
 # reference pin of every port budget taken on the final layout at SS and
 # FF, and without the sign-off helper that chose it
-$(HANDOFF_DIR)/lamprey_channel.%.sdc: constraints/lamprey_channel.%.sdc scripts/handoff_sdc.tcl scripts/signoff/cell_views.tcl \
+$(HANDOFF_DIR)/lamprey_channel.%.sdc: constraints/lamprey_channel.%.sdc constraints/scan_links.tcl scripts/handoff_sdc.tcl scripts/signoff/cell_views.tcl \
   $(HANDOFF_CHANNEL_DB_PATH) $(HANDOFF_DIR)/lamprey_channel_slow.spef $(HANDOFF_DIR)/lamprey_channel_fast.spef
 	$(call handoff_begin,lamprey_channel $* constraints)
 	@mkdir -p $(HANDOFF_WORK)/lamprey_channel_$*
@@ -166,7 +166,7 @@ $(HANDOFF_DIR)/lamprey_channel.%.sdc: constraints/lamprey_channel.%.sdc scripts/
 	  $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/lamprey_channel_$*/sdc.log scripts/handoff_sdc.tcl | grep '^handoff_sdc\|^FAIL'
 	$(call handoff_end,lamprey_channel $* constraints)
 
-$(HANDOFF_DIR)/lamprey_ecc.%.sdc: constraints/lamprey_ecc.%.sdc scripts/handoff_sdc.tcl scripts/signoff/cell_views.tcl \
+$(HANDOFF_DIR)/lamprey_ecc.%.sdc: constraints/lamprey_ecc.%.sdc constraints/scan_links.tcl scripts/handoff_sdc.tcl scripts/signoff/cell_views.tcl \
   $(HANDOFF_TOP_DB_PATH) $(HANDOFF_DIR)/lamprey_ecc_slow.spef $(HANDOFF_DIR)/lamprey_ecc_fast.spef \
   $(HANDOFF_DIR)/lamprey_channel_slow.lib $(HANDOFF_DIR)/lamprey_channel_fast.lib
 	$(call handoff_begin,lamprey_ecc $* constraints)
@@ -223,7 +223,7 @@ pin-order-cases:
 # so; a session that fails or a line that can't be read fails it.
 HANDOFF_FLAT := $(HANDOFF_WORK)/flat
 HANDOFF_FLAT_INPUTS := scripts/signoff/flat_timing.tcl scripts/signoff/cell_views.tcl constraints/lamprey_ecc.func.sdc \
-  constraints/lamprey_channel.func.sdc $(abspath $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_CHANNEL_SIGNOFF)/layout/final.v)
+  constraints/lamprey_channel.func.sdc constraints/scan_links.tcl $(abspath $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_CHANNEL_SIGNOFF)/layout/final.v)
 
 $(HANDOFF_FLAT)/func_%/summary.txt: OWN_TOP_NETLIST = $(HANDOFF_TOP_SIGNOFF)/layout/final.v
 $(HANDOFF_FLAT)/func_%/summary.txt: OWN_CHANNEL_NETLIST = $(HANDOFF_CHANNEL_SIGNOFF)/layout/final.v

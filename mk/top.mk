@@ -40,7 +40,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) flow/lamprey_ecc/config.mk constraints/la
 	  CORNER=WC NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(CURDIR)/$@
 
 $(TOP_BUILD)/lamprey_channel.lef $(TOP_BUILD)/lamprey_channel.lib &: $(TOP_PARTITION_DB) flow/lamprey_ecc/abstract.tcl \
-  constraints/lamprey_channel.func.sdc $(TOP_PARTITION_LEF)
+  constraints/lamprey_channel.func.sdc constraints/scan_links.tcl $(TOP_PARTITION_LEF)
 	mkdir -p $(TOP_BUILD)/logs
 	PARTITION_DB=$(TOP_PARTITION_DB) PARTITION_LEF=$(TOP_PARTITION_LEF) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/abstract.log flow/lamprey_ecc/abstract.tcl
 
@@ -62,7 +62,7 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pdn.odb flow/lamprey_ecc/scan_swap.tcl flow/
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/scan_swap.log flow/lamprey_ecc/scan_swap.tcl
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/scan.odb flow/lamprey_ecc/place.tcl flow/lamprey_ecc/setup.tcl \
-  constraints/lamprey_ecc.func.sdc
+  constraints/lamprey_ecc.func.sdc constraints/scan_links.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/place.log flow/lamprey_ecc/place.tcl
 
 # Top back end from the placed database to GDS
@@ -88,7 +88,7 @@ $(TOP_BUILD)/stitched.odb $(TOP_BUILD)/chains.txt &: $(TOP_BUILD)/placed.odb flo
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/scan_stitch.log flow/lamprey_ecc/scan_stitch.tcl
 
 # Hold is repaired in a second session with the fast corner alone
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stitched.odb flow/lamprey_ecc/cts.tcl constraints/lamprey_ecc.func.sdc $(TOP_CHANNEL_TIMING)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stitched.odb flow/lamprey_ecc/cts.tcl constraints/lamprey_ecc.func.sdc constraints/scan_links.tcl $(TOP_CHANNEL_TIMING)
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/lamprey_ecc/cts.tcl
 	TOP_HOLD_CORNER=fast $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/cts_hold.log flow/lamprey_ecc/cts.tcl
 

@@ -73,6 +73,13 @@ foreach line $lines {
   if {[regexp {^source\s+\S*/sdc\.tcl\s*$} $line]} {
     continue
   }
+  # Copy the project's own sourced procedures in place
+  if {[regexp {^source\s+(constraints/\S+\.tcl)\s*$} $line -> included]} {
+    set channel [open $included]
+    lappend written "# From $included" {*}[split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    continue
+  }
   if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
     if {![dict exists $reference $clock]} {
       stop "at_mean_arrival found no register of $clock on this layout"

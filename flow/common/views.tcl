@@ -68,9 +68,9 @@ if {$dropped == 0} {
 }
 # Keep the scan paths, which the functional mode declares false, so that
 # the model carries the arcs that the next level times in shift mode
-set freed [regsub -all -line {^set_false_path -from \[get_clocks \w+\] -to \[get_pins [^\n]*SI[^\n]*$} $text {} text]
-if {$freed == 0} {
-  error "views: no scan false path found in $source_sdc"
+set freed [regsub -all -line {^free_scan_links .*$} $text {} text]
+if {$freed != 1} {
+  error "views: expected one free_scan_links line in $source_sdc, found $freed"
 }
 set derived $::env(VIEW_DERIVED_SDC)
 set channel [open $derived w]

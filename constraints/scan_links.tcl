@@ -1,0 +1,54 @@
+# Functional-mode scan link exceptions
+
+# Walk back from a scan input through buffers and inverters to the cell
+# that launches its data, one of the registers given. Returns that cell's
+# name, or "port" for a chain head fed from a port.
+proc scan_link_source {pin registers} {
+  for {set step 0} {$step < 16} {incr step} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return ""
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $drivers]} {
+      return port
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    set name [get_full_name $cell]
+    if {[llength $inputs] != 1 || [dict exists $registers $name]} {
+      return $name
+    }
+    set pin [lindex $inputs 0]
+  }
+  return ""
+}
+
+# Free the scan inputs whose chain link starts at a flop of the same clock,
+# or, at the head of a chain, at a scan input port timed to that clock. A
+# link between clock domains stays timed, so that every crossing keeps its
+# bound. The exception names only its endpoints, because one that starts
+# at a clock slows every timing update along that clock's paths.
+proc free_scan_links {clocks port_clock} {
+  set every [dict create]
+  foreach cell [all_registers] {
+    dict set every [get_full_name $cell] 1
+  }
+  foreach clock $clocks {
+    set registers [all_registers -clock $clock]
+    set own [dict create port [expr {$clock eq $port_clock}]]
+    foreach cell $registers {
+      dict set own [get_full_name $cell] 1
+    }
+    set freed {}
+    foreach pin [get_pins -quiet -of_objects $registers -filter "name == SI"] {
+      set source [scan_link_source $pin $every]
+      if {[dict exists $own $source] && [dict get $own $source]} {
+        lappend freed $pin
+      }
+    }
+    if {[llength $freed]} {
+      set_false_path -to $freed
+    }
+  }
+}
