@@ -44,3 +44,4 @@ ci-2dd9b80,both,ci,,,,,,,,passed on a clean clone in about 20 minutes
 ci-165bd57,both,ci,,,,,,,,passed on a clean clone in about 23 minutes
 gatesim-top-1,lamprey_ecc,gatesim,,,,,,,,synthesized netlist of 1d5ff52 passes 22 items; old top-route-3 final netlist fails reset_mem and reset_qtr on faults fixed since
 channel-eco-5,lamprey_channel,eco,-154.2,-1903.0,,,1078,,,per-corner setup step; DRT-1231 on the named SE net passed by destroying its wires; reroute stuck at 1078 markers (clock nets vs rails on M1/M2); rejected
+top-cts-10,lamprey_ecc,cts,-68.6,-252.6,-19.7,,,48495,,root nets were skipped by the tree builder (CTS-0105); heads marked as netlist cells and balancing by branch; ck_mem 593 ps top / 610-621 ps partition flops at SS (estimate); GR skew 97-117 ps; clock-pin slew ~200 ps on outer ck_mem pins and lockups

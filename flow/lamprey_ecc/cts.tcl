@@ -7,7 +7,7 @@
 # slow corner, and ran hold repair out of buffers (RSZ-0060).
 if {[info exists ::env(TOP_HOLD_CORNER)]} {
   set platform $::env(FLOW_HOME)/platforms/asap7
-  set build build/lamprey_ecc
+  set build [expr {[info exists ::env(TOP_CTS_BUILD)] ? $::env(TOP_CTS_BUILD) : "build/lamprey_ecc"}]
   set corner $::env(TOP_HOLD_CORNER)
   set process [dict get {slow SS fast FF} $corner]
   set_thread_count $::env(FLOW_THREADS)
@@ -83,7 +83,12 @@ if {[info exists ::env(TOP_HOLD_CORNER)]} {
 }
 
 source flow/common/setup.tcl
-set build build/lamprey_ecc
+
+# Read the stitched top from its own folder, and write this stage's
+# database and reports to TOP_CTS_BUILD when it is given
+set stitched build/lamprey_ecc
+set build [expr {[info exists ::env(TOP_CTS_BUILD)] ? $::env(TOP_CTS_BUILD) : $stitched}]
+file mkdir $build/reports
 
 # Read the SRAM and partition views at both corners
 foreach corner {slow fast} {
@@ -93,7 +98,7 @@ foreach corner {slow fast} {
 }
 read_liberty -corner slow $::env(TOP_CHANNEL_LIB_SLOW)
 read_liberty -corner fast $::env(TOP_CHANNEL_LIB_FAST)
-read_db $build/stitched.odb
+read_db $stitched/stitched.odb
 source $platform/setRC.tcl
 read_constraints constraints/lamprey_ecc.func.sdc $build/reports/cts_check_setup.txt
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
@@ -211,6 +216,17 @@ proc report_clocks {title} {
           $clock $corner [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] \
           [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
       }
+    }
+  }
+
+  # Compare ck_mem and ck_half at each partition, at the pins and at the
+  # flops through the views
+  foreach corner {slow fast} {
+    foreach partition $partitions {
+      set pins [lmap clock $partition_clocks {pin_arrival $partition/$clock $clock $corner}]
+      set gap [expr {[lindex $pins 0] - [lindex $pins 1]}]
+      set flop_gap [expr {$gap + [dict get $view_latencies $corner ck_mem] - [dict get $view_latencies $corner ck_half]}]
+      puts $report [format "  ck_mem minus ck_half %-4s %-10s pins %6.1f ps, flops %6.1f ps" $corner $partition $gap $flop_gap]
     }
   }
   flush $report
@@ -432,13 +448,18 @@ foreach clock $partition_clocks {
   }
   estimate_parasitics -placement
   lassign [center [$block findInst [dict get $root_pins $clock]]] root_x root_y
-  insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [lmap partition $partitions {string cat $partition/$clock}] \
-    -location [list $root_x $root_y] -buffer_name ${clock}_feed_root -net_name ${clock}_fed
-  # Keep it in the clock root's fence: legalized among the spine's logic,
-  # it went 78 um north, and the root mux then drove that wire, which cost
-  # about 260 ps at the slow corner before the first station
-  set feed_root [[[[$block findInst u_channel0] findITerm $clock] getNet] getFirstOutput]
-  [$block findGroup clock_root] addInst [$feed_root getInst]
+
+  # Give each side its own feed root, so that each drives one wire to its
+  # slot corner. One root for both sides drove 272 um of wire and four
+  # stations (top-cts-9). Keep them in the clock root's fence: legalized
+  # among the spine's logic, one went 78 um north, and the root mux then
+  # drove that wire, which cost about 260 ps at the slow corner.
+  foreach side {west east} pair [list [lrange $partitions 0 1] [lrange $partitions 2 3]] {
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [lmap partition $pair {string cat $partition/$clock}] \
+      -location [list $root_x $root_y] -buffer_name ${clock}_feed_$side -net_name ${clock}_fed_$side
+    set feed_root [[[[$block findInst [lindex $pair 0]] findITerm $clock] getNet] getFirstOutput]
+    [$block findGroup clock_root] addInst [$feed_root getInst]
+  }
   foreach partition $partitions {
     set step 0
     foreach x [dict get $stations $partition] {
@@ -454,12 +475,104 @@ detailed_placement
 
 detailed_placement
 
-# Build the trees of the three root nets and the gated nets only, without
-# the tree builder's latency balancing. Left to itself, it also buffers the
-# short nets of the divider and the matched delay, and delays the register
-# tree to the latency of the clock gates' branches. The trees are balanced
-# below instead.
-set tree_nets [concat [lmap clock {ck_mem ck_half ck_qtr} {[root_net $clock] getName}] $gated_nets]
+# Give each clock a head for the tree of its ungated registers in the
+# slot, one for each band's registers and one for the tree of its clock
+# gates, so that each branch can be delayed alone. Hung on the root net
+# itself, as before, the registers got no tree at all. The tree builder
+# skips a net that a buffer of its own list inserted by the resizer drives
+# or loads (CTS-0105), and the root net was left to the long-wire repair,
+# which strung up to five repeaters across the slot, so that the registers
+# arrived from 295 to 803 ps at the slow corner by their place along the
+# chain (top-cts-9). The heads are marked as netlist cells so that their
+# nets are built.
+set heads [dict create]
+foreach clock {ck_mem ck_half ck_qtr} {
+  set registers {}
+  set west {}
+  set east {}
+  set gates {}
+  foreach iterm [[root_net $clock] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    set x [lindex [center [$iterm getInst]] 0]
+    if {[string match SDFH* $master] && $x < $slot_x0} {
+      lappend west $iterm
+    } elseif {[string match SDFH* $master] && $x > $slot_x1} {
+      lappend east $iterm
+    } elseif {[string match SDFH* $master]} {
+      lappend registers $iterm
+    } elseif {[string match ICG* $master]} {
+      lappend gates $iterm
+    } elseif {![reaches_partition $iterm]} {
+      error "cts: [[$iterm getInst] getName] on the $clock root net is neither a register, a gate nor a partition feed"
+    }
+  }
+  set root_location [center [$block findInst [dict get $root_pins $clock]]]
+  foreach kind {registers west east gates} {
+    set iterms [set $kind]
+    if {![llength $iterms]} {
+      continue
+    }
+    set loads [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+
+    # Feed a band's registers from the slot-corner station of the inner
+    # partition on its side. Hung on the root net, the band heads' wire of
+    # 200 um got two repeaters from the long-wire repair and the heads came
+    # out at 317 ps, against 168 ps for the slot's head (top-cts-10, d).
+    set station ""
+    if {$kind in {west east} && $clock in $partition_clocks} {
+      set inner [dict get {west u_channel1 east u_channel2} $kind]
+      set station [[[[$block findInst $inner] findITerm $clock] getNet] getFirstOutput]
+      set location [center [$station getInst]]
+    } else {
+      set location $root_location
+    }
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins $loads -location $location \
+      -buffer_name ${clock}_${kind}_head -net_name ${clock}_${kind}
+    set head [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+    $head setSourceType NETLIST
+    if {$station ne ""} {
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect [$station getNet]
+    } else {
+      $fence addInst $head
+    }
+    dict set heads $clock $kind [$head getName]
+    puts $report "$clock $kind head [$head getName]: [llength $loads] loads"
+  }
+}
+detailed_placement
+
+# Find the net that a head drives, below any delay buffers at its output
+proc head_net {clock kind} {
+  global block heads
+  set net [[[$block findInst [dict get $heads $clock $kind]] findITerm Y] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [string match "${clock}_${kind}_delay_*" [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $net
+    }
+    set net [[$next findITerm Y] getNet]
+  }
+}
+
+# Build the trees below the heads and the gates, without the tree builder's
+# latency balancing, which is done below by branch
+set tree_nets $gated_nets
+set head_kinds [dict create]
+dict for {clock kinds} $heads {
+  dict for {kind name} $kinds {
+    lappend tree_nets [[[[$block findInst $name] findITerm Y] getNet] getName]
+    dict set head_kinds $name $kind
+  }
+}
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
   -root_buf BUFx24_ASAP7_75t_SL \
@@ -477,127 +590,247 @@ foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
 
-report_clocks "after clock_tree_synthesis"
-
-
-# Delay registers that arrive early. Gated branches and sinks left on trunk
-# nets arrive ahead of the rest. Registers more than 50 ps ahead of their
-# clock's 90th percentile at the slow corner are brought up to it, the
-# early registers of one leaf net sharing a chain of buffers placed at their
-# center. The divider's flops on the root net stay where they are, since
-# the divided clocks start from them.
-set trimmed 0
-for {set pass 0} {$pass < 3} {incr pass} {
+# Group the top's registers by branch: the ungated tree of each clock, and
+# each clock gate
+proc branch_arrivals {corner} {
+  global block divider_net head_kinds
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  set early_pins [dict create]
-  set targets [dict create]
-  foreach clock {ck_mem ck_half ck_qtr} {
-    set times [lsort -real [register_arrivals $clock slow]]
-    set target [lindex $times [expr {int(0.9 * [llength $times])}]]
-    dict set targets $clock $target
-    dict for {pin corners} [dict get $latencies $clock] {
-      set time [sta::time_sta_ui [dict get $corners slow]]
+  set branches [dict create]
+  dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$time < $target - 50.0 && [[$inst findITerm CLK] getNet] ne $divider_net} {
-        dict lappend early_pins [[[$inst findITerm CLK] getNet] getName] [list $pin $time $target]
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq $divider_net || [string match lockup_* [$inst getName]]} {
+        continue
       }
+      set gate ""
+      while {$gate eq ""} {
+        if {[$net getFirstOutput] eq "NULL"} {
+          error "cts: clock net [$net getName] has no driver"
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+          set gate [$driver getName]
+        } elseif {[dict exists $head_kinds [$driver getName]]} {
+          set gate [dict get $head_kinds [$driver getName]]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          set net [[lindex [lsearch -all -inline -not [lmap it [$driver getITerms] {expr {[$it getIoType] eq "INPUT" ? $it : ""}}] {}] 0] getNet]
+        } else {
+          set gate registers
+        }
+      }
+      dict lappend branches [list $clock $gate] [sta::time_sta_ui [dict get $corners $corner]]
     }
   }
-  if {![dict size $early_pins]} {
-    break
-  }
-  dict for {net items} $early_pins {
-    set gap [expr {[lindex $items 0 2] - [mean [lmap item $items {lindex $item 1}]]}]
-    set count [expr {max(1, int($gap / 24.0))}]
-    set x 0.0
-    set y 0.0
-    foreach item $items {
-      lassign [center [sta::sta_to_db_inst [[lindex $item 0] instance]]] item_x item_y
-      set x [expr {$x + $item_x / [llength $items]}]
-      set y [expr {$y + $item_y / [llength $items]}]
-    }
-    set pins [lmap item $items {get_full_name [lindex $item 0]}]
-    for {set step 0} {$step < $count} {incr step} {
-      insert_buffer -buffer_cell $delay_cell -load_pins $pins -location [list $x $y] \
-        -buffer_name clock_trim_$trimmed -net_name clock_trim_net_$trimmed
-      incr trimmed
-    }
-  }
-  estimate_parasitics -placement
-  puts "cts: trim pass $pass, targets $targets, $trimmed buffers so far"
+  return $branches
 }
-puts $report "trim buffers added ahead of early registers: $trimmed"
-detailed_placement
-estimate_parasitics -placement
-report_clocks "after trimming early registers"
 
-# Delay each clock's register branches at the root, and each partition's
-# clock pin, until the top's registers of all three clocks and the
-# partitions' flops arrive together at the slow corner. One BUFx4 adds about
-# 24 ps there, so a gap of half that is left.
+proc report_branches {title} {
+  global report
+  puts $report $title
+  dict for {key times} [branch_arrivals slow] {
+    lassign $key clock gate
+    puts $report [format "  %-7s %-62s %4d registers, slow mean %6.1f ps, from %6.1f to %6.1f" $clock $gate [llength $times] \
+      [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  flush $report
+}
+
+# Stop here when only the tree is wanted, for reading its arrivals
+if {[info exists ::env(TOP_CTS_TREE_ONLY)]} {
+  close $report
+  write_db $build/cts_tree.odb
+  exit
+}
+
+report_clocks "after clock_tree_synthesis"
+report_branches "branches after clock_tree_synthesis"
+
+# Walk the clock path to an inner and an outer partition pin, driver by
+# driver, at the slow corner
+proc report_walk {pin clock} {
+  global block report
+  puts $report "$clock to $pin, slow corner"
+  set lines {}
+  set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] 1]]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    set inst [$driver getInst]
+    lassign [center $inst] x y
+    lappend lines [format "  %-40s %-22s %7.1f ps at %6.1f %6.1f um" [$inst getName] [[$inst getMaster] getName] \
+      [pin_arrival "[$inst getName]/[[$driver getMTerm] getName]" $clock slow] $x $y]
+    if {[$inst findITerm A] eq "NULL"} {
+      break
+    }
+    set iterm [$inst findITerm A]
+  }
+  puts $report [join [lreverse $lines] \n]
+  flush $report
+}
+foreach clock $partition_clocks {
+  report_walk u_channel0/$clock $clock
+  report_walk u_channel1/$clock $clock
+}
+
+
+# Balance by branch at the slow corner. Each gate's branch is delayed at
+# the gate's clock pin, each ungated tree at its head, and each partition's
+# clock pin beside the pin, until all of them arrive with the latest of
+# their domain, the partitions' flops counted through their views. One
+# BUFx4 adds about 24 ps there, so a gap of half that is left. Trimming
+# single registers up to a late percentile took 4,571 buffers and set the
+# insertion at about 830 ps (top-cts-9).
 set added 0
+set domains {ck_mem ck_mem ck_half ck_half ck_qtr ck_half}
 for {set pass 0} {$pass < 8} {incr pass} {
   set late [dict create]
-  foreach clock {ck_mem ck_half ck_qtr} {
-    dict set late register $clock [mean [register_arrivals $clock slow]]
+  dict for {key times} [branch_arrivals slow] {
+    dict set late $key [mean $times]
   }
   foreach clock $partition_clocks {
     foreach partition $partitions {
-      dict set late $partition $clock \
+      dict set late [list $clock $partition] \
         [expr {[pin_arrival $partition/$clock $clock slow] + [dict get $view_latencies slow $clock]}]
     }
   }
-  set target 0.0
-  dict for {where clocks} $late {
-    dict for {clock time} $clocks {
-      set target [expr {max($target, $time)}]
+
+  # Fix each domain's target in the first pass, ck_qtr going with ck_half,
+  # so that a branch that a pass takes past it does not raise the others
+  if {$pass == 0} {
+    set targets [dict create]
+    dict for {key time} $late {
+      set domain [dict get $domains [lindex $key 0]]
+      dict set targets $domain [expr {[dict exists $targets $domain] ? max([dict get $targets $domain], $time) : $time}]
+    }
+    puts $report "balance targets at the slow corner: $targets"
+  }
+
+  # Delay a clock's gates together first, by what its earliest-needing
+  # gate lacks, and then each gate alone
+  set gate_gaps [dict create]
+  dict for {key time} $late {
+    lassign $key clock where
+    set target [dict get $targets [dict get $domains $clock]]
+    if {$where ni {registers west east} && $where ni $partitions} {
+      dict lappend gate_gaps $clock [expr {$target - $time}]
     }
   }
+  dict for {clock gaps} $gate_gaps {
+    set gap [tcl::mathfunc::min {*}$gaps]
+    if {$gap > 12.0} {
+      set target [dict get $targets [dict get $domains $clock]]
+      dict set late [list $clock gates] [expr {$target - $gap}]
+      dict for {key time} $late {
+        if {[lindex $key 0] eq $clock && [lindex $key 1] ni [concat registers west east gates $partitions]} {
+          dict unset late $key
+        }
+      }
+    }
+  }
+
   set inserted 0
-  dict for {clock time} [dict get $late register] {
+  dict for {key time} $late {
+    lassign $key clock where
+    set target [dict get $targets [dict get $domains $clock]]
     if {$target - $time <= 12.0} {
       continue
     }
-    set net [root_net $clock]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && ![reaches_partition $iterm]} {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
+
+    # Close seven tenths of the gap a pass. A chain sized for the whole
+    # gap overshot it by up to 100 ps on the band heads.
+    set count [expr {max(1, int(0.7 * ($target - $time) / 24.0))}]
+    if {$where in {registers west east gates}} {
+      set net [head_net $clock $where]
+      set iterms [lsearch -all -inline -not [lmap it [$net getITerms] {expr {[$it getIoType] eq "INPUT" ? $it : ""}}] {}]
+      set loads [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+
+      # Place the delay at the far end of the head's wire. At the head, a
+      # BUFx4 drove the 200 um wire to a band and overshot by up to 165 ps.
+      set location [list [mean [lmap iterm $iterms {lindex [center [$iterm getInst]] 0}]] \
+        [mean [lmap iterm $iterms {lindex [center [$iterm getInst]] 1}]]]
+      set prefix ${clock}_${where}_delay
+    } elseif {$where in $partitions} {
+      set loads [list $where/$clock]
+      set box [[[$block findInst $where] findITerm $clock] getBBox]
+      set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {[um [$box yMin]] - 1.0}]]
+      set prefix ${where}_${clock}_delay
+    } else {
+      set loads [list $where/CLK]
+      set location [center [$block findInst $where]]
+      set prefix gate_delay
     }
-    if {![llength $loads]} {
-      error "cts: $clock has no register branch at its root to delay"
-    }
-    set location [center [$block findInst [dict get $root_pins $clock]]]
-    for {set step 0} {$step < max(1, int(($target - $time) / 24.0))} {incr step} {
+    for {set step 0} {$step < $count} {incr step} {
       insert_buffer -buffer_cell $delay_cell -load_pins $loads -location $location \
-        -buffer_name ${clock}_register_delay_$added -net_name ${clock}_register_delayed_$added
+        -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
       incr added
       incr inserted
     }
   }
-  foreach partition $partitions {
-    foreach clock $partition_clocks {
-      if {$target - [dict get $late $partition $clock] <= 12.0} {
-        continue
-      }
-      set pin [[$block findInst $partition] findITerm $clock]
-      set box [$pin getBBox]
-      set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {[um [$box yMin]] - 1.0}]]
-      for {set step 0} {$step < max(1, int(($target - [dict get $late $partition $clock]) / 24.0))} {incr step} {
-        insert_buffer -buffer_cell $delay_cell -load_pins [list $partition/$clock] -location $location \
-          -buffer_name ${partition}_${clock}_delay_$added -net_name ${partition}_${clock}_delayed_$added
-        incr added
-        incr inserted
-      }
-    }
-  }
   estimate_parasitics -placement
+  puts "cts: balance pass $pass, targets $targets, $added buffers so far"
   if {!$inserted} {
     break
   }
 }
 puts $report "balance buffers added: $added"
+
+# Delay the early leaves of the ungated trees. The tree builder's tree of
+# the slot spreads over about 110 ps by itself, more than the 60 ps that the
+# top's registers may take. A leaf more than 30 ps ahead of its domain's
+# target is delayed at its buffer's input.
+set leaf_delays 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set leaves [dict create]
+  dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq $divider_net || [string match lockup_* [$inst getName]]} {
+        continue
+      }
+      set leaf [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$leaf getMaster] getName]] || [dict exists $head_kinds [$leaf getName]]} {
+        continue
+      }
+      set upper [[$leaf findITerm A] getNet]
+      while {1} {
+        set driver [[$upper getFirstOutput] getInst]
+        if {[dict exists $head_kinds [$driver getName]] || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+          break
+        }
+        set upper [[$driver findITerm A] getNet]
+      }
+      if {[dict exists $head_kinds [$driver getName]] && [dict get $head_kinds [$driver getName]] ne "gates"} {
+        dict lappend leaves [list $clock [$leaf getName]] [sta::time_sta_ui [dict get $corners slow]]
+      }
+    }
+  }
+  set inserted 0
+  dict for {key times} $leaves {
+    lassign $key clock leaf
+    set gap [expr {[dict get $targets [dict get $domains $clock]] - [mean $times]}]
+    if {$gap <= 30.0} {
+      continue
+    }
+    for {set step 0} {$step < max(1, int(($gap - 12.0) / 24.0))} {incr step} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $leaf/A] -location [center [$block findInst $leaf]] \
+        -buffer_name leaf_delay_$leaf_delays -net_name leaf_delayed_$leaf_delays
+      incr leaf_delays
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: leaf pass $pass, $leaf_delays buffers so far"
+  if {!$inserted} {
+    break
+  }
+}
+puts $report "leaf delay buffers added: $leaf_delays"
+detailed_placement
+estimate_parasitics -placement
+report_branches "branches after balancing"
 
 # Clock each lockup latch from the ck_mem pin of the partition ahead of it.
 # The latch then closes before that partition's flops launch, by their
@@ -646,24 +879,10 @@ proc sram_lead {name latencies} {
   return [expr {[tcl::mathfunc::min {*}$arrivals] - [pin_arrival $name/clk ck_mem fast]}]
 }
 
-# Find the net below the register delays at a root
-proc register_root {clock} {
-  set net [root_net $clock]
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && ![reaches_partition $iterm]} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq "" || ![string match "${clock}_register_delay_*" [$next getName]]} {
-      return $net
-    }
-    set net [[$next findITerm Y] getNet]
-  }
-}
-
-set sram_root [register_root ck_mem]
+# Hang the SRAM feed on the ck_mem root net, ahead of the heads' delay.
+# Below the ungated head's delay it trailed the input registers at the
+# fast corner by 8 to 82 ps.
+set sram_root [root_net ck_mem]
 set sram_pins {}
 foreach item $srams {
   set inst [lindex $item 0]
@@ -739,9 +958,15 @@ if {$sync_flop eq ""} {
   error "cts: no div_sync register in u_clock_root"
 }
 set sync_pin "[$sync_flop getName]/CLK"
-puts $report [format "div_sync register: clock at %.1f ps slow, %.1f ps fast" \
-  [pin_arrival $sync_pin ck_mem slow] [pin_arrival $sync_pin ck_mem fast]]
-flush $report
+proc report_div_sync {} {
+  global report sync_pin
+  set paths [find_timing_paths -from [get_pins $sync_pin] -path_delay max -scenes slow -group_path_count 1]
+  set slack [expr {[llength $paths] ? [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]] : "none"}]
+  puts $report [format "div_sync register: clock at %.1f ps slow, %.1f ps fast, setup slack into the divider %s ps slow" \
+    [pin_arrival $sync_pin ck_mem slow] [pin_arrival $sync_pin ck_mem fast] $slack]
+  flush $report
+}
+report_div_sync
 
 # Report each SRAM's lead over its input registers at the fast corner
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -823,7 +1048,7 @@ proc chain_segments {index} {
   return $segments
 }
 
-set chain_file [open $build/chains.txt]
+set chain_file [open $stitched/chains.txt]
 set chain_header [dict create]
 foreach line [split [read $chain_file] "\n"] {
   if {[regexp {^chain (\d+) domain (\S+)} $line -> index domain]} {
@@ -933,9 +1158,11 @@ check_placement -verbose
 estimate_parasitics -placement
 global_connect
 
-# Report the trees and the slack in the functional mode
-report_clocks "after setup repair"
+# Report the slack in the functional mode, then the trees
 report_slack "after setup repair, functional mode"
+report_div_sync
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $build/reports/cts_setup_paths.txt
+report_clocks "after setup repair"
 set cell_count 0
 foreach inst [$block getInsts] {
   if {![string match TAPCELL* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
@@ -945,7 +1172,5 @@ foreach inst [$block getInsts] {
 puts $report "placed cells $cell_count"
 close $report
 puts [exec cat $build/reports/cts.txt]
-
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $build/reports/cts_setup_paths.txt
 
 write_db $build/cts_setup.odb
