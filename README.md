@@ -39,7 +39,7 @@ figures. The routed and signed-off layouts (channel-route-3, top-route-3,
 top-signoff-1 and -2) were built at commit 8bbdc5e on a 4.12:1 strip. The
 committed flow now builds the 4.5:1 strip: its partition has been routed
 again (channel-route-4) and its top placed and run through the clock stage
-(top-place-5, top-cts-9), but not yet routed. Figures that rest on the
+(top-place-5, top-cts-11), but not yet routed. Figures that rest on the
 SRAMs' typical-only models, on placement parasitics or on the partition's
 views are estimates.
 
@@ -51,8 +51,8 @@ views are estimates.
 | Setup at SS, 1.2 GHz, 5% OCV | met | partition -53.5 ps, scan outputs -72.8 ps (4.5:1, no ECO); top -80.8 ps routed (4.12:1) | channel-signoff-3, top-route-3 |
 | Hold at FF (and SS) | met | partition -20.9 ps (no ECO); top -150.2 ps routed, not repaired | channel-signoff-3, top-route-3 |
 | Flat timing across both levels | met | func SS setup -128.5 ps, func FF hold -137.9 ps, shift hold -246.1 ps | own `flat_timing` (top-signoff-1) |
-| Insertion delay at SS | ck_mem 590 ps, divided 710 ps | 1,000 / 1,115 / 888 ps routed (4.12:1); about 830 ps in the clock stage's estimate on the 4.5:1 outline | top-signoff-1, top-cts-9 |
-| Skew per domain across the hierarchy | at most 100 ps | ck_mem 955 ps (divider flops counted), ck_half 256 ps; 312 and 152 ps in the estimate on the 4.5:1 outline | own `clock_skew` (top-signoff-1), top-cts-9 |
+| Insertion delay at SS | ck_mem 590 ps, divided 710 ps | 1,000 / 1,115 / 888 ps routed (4.12:1); on the 4.5:1 outline in the clock stage's estimate, ck_mem 585 ps at the top's registers and up to 635 ps at the partition flops, ck_half and ck_qtr up to 619 ps | top-signoff-1, top-cts-11 |
+| Skew per domain across the hierarchy | at most 100 ps | ck_mem 955 ps (divider flops counted), ck_half 256 ps routed (4.12:1); 139 and 106 ps in the estimate on the 4.5:1 outline | own `clock_skew` (top-signoff-1), top-cts-11 |
 | ck_mem to divided-clock arrival at crossing pairs | at most 80 ps a pair | up to 126.7 ps, 23,414 of 129,514 pair-corners over | own `crossing_skew`, `make handoff` report (top-route-3 layouts) |
 | Static IR drop | 3% per rail (partition 0.75%, top 2.25%) | partition passes (channel-signoff-3); top VDD 2.84%, VSS 4.82% on the old grid, VDD 1.78%, VSS 1.84% with the new grid on the same routed top | channel-signoff-3, top-signoff-1, top-grid-1 |
 | Starting utilization | 52% | partition 52.0% core, 53.8% placed; center slot 52.7% placed | channel-place-6, top-place-5 |
@@ -64,25 +64,37 @@ views are estimates.
 
 ## What is closed and what is open
 
-The figures and lists here are from commit 85274ce and the records that follow it. The RTL was frozen at
-commit e748008. Two changes followed, each with its reason from a report
-or a failing check: commit 34fe3a5 registers `div_sync` on the ck_mem tree
-(top-cts-3), and commit 014f7fc qualifies the RTL's checks by a first reset
-(the gate-level runs failed at time 0), keeps parked slots named by
-sideband records across `rst_mem_n` (a listed weakness), and packs three
-arrays so that the rtl check pairs every register.
+The figures and lists here are from commit COMMIT_HERE and the records that
+follow it. The RTL was frozen at commit e748008. Three changes followed,
+each with its reason from a report or a failing check: commit 34fe3a5
+registers `div_sync` on the ck_mem tree (top-cts-3); commit 014f7fc
+qualifies the RTL's checks by a first reset (the gate-level runs failed at
+time 0), keeps parked slots named by sideband records across `rst_mem_n` (a
+listed weakness), and packs three arrays so that the rtl check pairs every
+register; commit 1d5ff52 starts the sideband queue's emptying one ck_qtr
+cycle after `rst_qtr_n`'s flag, because a record whose last word the port
+still transferred was emptied, its slot freed and the queue popped empty
+(`test=reset_qtr` failed at both levels), and holds the park store's dump
+timing check off after a phase slip (a random start failed it).
 
 Closed:
 
 - The specification, the protocol models, the reference model, the RTL of
-  both levels and the testbench. CI passed on clean clones of 16f9a5b,
-  2dd9b80 and 165bd57 (ci-16f9a5b): every bench run, coverage and both mutants draws, both
-  levels placed on the 4.5:1 outline with the flow checks, signoff's early
-  runs and the floorplan check.
+  both levels and the testbench. The bench runs every reset alone and
+  together at its minimum length from a random start and at every cycle
+  offset of every transfer between clocks, checks the exact tag depth and
+  the DR-18 retry offsets, and has a bench of the partition at its own pins
+  and phase checks against the real divided clock edges (mutants-1). Both
+  levels pass every bench run, coverage and their mutants draws (29 of 30,
+  and 16 and 18 of 20 control mutants; mutants-2). `make bench-cases`
+  shows the phase checks failing on two planted faults. CI passed on clean
+  clones of 16f9a5b, 2dd9b80 and 165bd57 (ci-16f9a5b) and CI_COMMIT_HERE.
 - The outline: the partition's floorplan solves its height for a 4.5:1
   strip, and both levels are placed on it (743.85 x 164.16 um, 4.53:1,
   partition 107.73 x 154.44 um; top-place-5, channel-place-6). The
   floorplan check holds the strip to 4.4 to 4.6 and fails on a bad input.
+  Both floorplans take the top's areas from fixed outline figures, so a
+  change of the top's RTL leaves the outline alone.
 - The partition routed on that outline with no marker (channel-route-4).
 - The clock root: a BUFx24 drives each tree beside its mux, the divider's
   cells are sized in the fence and the matched delay is chosen by
@@ -93,8 +105,13 @@ Closed:
   sign-off configuration both read; on the routed top it reads VDD 1.78%,
   VSS 1.84% against 2.25% (top-grid-1).
 - The scan structure in the scripts: every top chain runs after
-  `u_channel3`, with a lockup latch behind each partition's `scan_out`;
-  functional mode declares only the scan inputs false.
+  `u_channel3`, with a lockup latch behind each partition's `scan_out`.
+  The functional mode frees each scan input only from its own flop's
+  clock, so the scan links between clock domains keep a bound (signoff's
+  constrained check failed on nine such links before; both levels' early
+  runs pass it now).
+- Port budgets: the partition's pending-write read data and scan outputs
+  take budgets derived from the routed top (the plan's "Port budgets").
 - Hand-off: `make handoff` builds both levels' views with a manifest, the
   pin orders in `doc/pins/` are generated and checked against the final
   DEF, the crossing-skew report lists every pair, and `doc/integration.rst`
@@ -113,38 +130,50 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   master, the restitched chains, the lockup latches and the `ck_shift`
   port buffer are in its scripts but in no routed top yet; the pin orders
   and the hand-off views still come from top-route-3.
-- Clock insertion and skew: about 830 ps at SS in the clock stage's
-  estimate on the 4.5:1 outline against 590 ps (top-cts-9). The root meets
-  its budget; the top's own register tree spreads from 295 to 803 ps
-  before balancing, and everything is balanced to it. Two experiments that
-  made it worse are recorded (top-cts-7, -8). The `div_sync` path into the
-  counter misses setup by about 200 ps at this insertion, as the clock
-  review's CR-6 expects.
+- Clock insertion and skew. The tree builder had skipped the top's three
+  root nets, so the top's registers hung on repeater chains (295 to 803
+  ps) and everything was balanced to them; every head now gets a tree and
+  the top is balanced by branch (top-cts-10). In the clock stage's
+  estimate on the current netlist, ck_mem reaches 585 ps at the top's
+  registers and 618 to 635 ps at the partition flops at SS against 590 ps,
+  the divided clocks 612 to 619 ps against 710 ps, and the top's ungated
+  registers spread over 139 ps against a 100 ps skew limit (top-cts-11).
+  At global route in top-cts-10 the outer partitions' ck_mem pins and the
+  lockup latches on the same nets have about 200 ps of clock slew against
+  60 ps, and `u_channel2`'s ck_half pin trails its ck_mem pin by up to 51
+  ps.
 - Crossing skew (up to 126.7 ps of 80) and flat timing (func SS setup
   -128.5 ps, FF hold -137.9 ps, shift hold -246.1 ps) on the top-signoff-1
   layouts.
 - The partition's timing ECO is in the chain (`finish` reads its
-  database) but its incremental detailed routing stops at DRT-1231 on an
-  untouched flop's scan enable pin every time, with the scan enable nets
-  and the scan flops kept as they were (channel-eco-1 to -4), so
-  `make channel-views` and `make signoff` stop there. Setup and hold of
-  the partition are therefore the routed ones: SS setup -77.3 ps (the
-  scan outputs now timed in the functional mode), FF hold -23.0 ps.
+  database) and now repairs each corner in a session of its own. The
+  router's DRT-1231 on an untouched scan enable pin is passed by
+  destroying the named net's wires and routing again, but that route stuck
+  at 1,078 markers, clock nets against the rails on M1 and M2, in nets
+  that the ECO did not touch (channel-eco-5; cause not found). The ECO
+  therefore keeps its input when its route leaves markers, and skips
+  routing when its repairs change nothing; the partition's misses are taken
+  at their causes in the routing stage instead (port budgets, scan links
+  between domains, a slew margin).
 - Top hold after routing (-150.2 ps on top-route-3, unrepaired), clock-pin
   slew on a gated branch, data slew at SS on both levels.
-- The partition's port budgets are not yet derived from the top's routed
-  arrivals; their minimum input delays stay at zero.
+- The partition's derived port budgets rest on top-route-3's arrivals (the
+  4.12:1 layout); their minimum holds only once the top's SRAM clocks hang
+  on the register tree within the skew limit, and both are to be measured
+  on a top routed on the 4.5:1 outline.
 - Size: about 250,000 placed cells against the 116,000 first planned; the
   corrected plan and its reason are in the plan's "Levels and sizes".
-- Six mutants of the partition's draw and four of the top's survive; the
-  draws pass their bars in CI. Partition mutants 5, 92 and 97 and top
-  mutant 108 change nothing reachable; mutants 26, 96 and 101 and top
-  mutants 1, 90 and 91 change only partition pins or cycles that the
-  specification leaves free, which a bench of the partition at its own
-  pins would see. That bench, the random-start reset runs, the phase
-  assertions behind the hold multicycles and the other testbench gaps
-  listed for the closure are not landed.
+- Three mutants of the partition's draw (5, 96, 109) and five of the
+  top's (1, 90, 91, 93, 108) survive; the draws pass their bars. Each is
+  explained in mutants-1: they change nothing reachable, or only cycles or
+  pins that the specification leaves free. Top mutant 1 is caught by the
+  partition's own bench at other pending-write latencies, which counts only
+  for the partition's draw.
 - `make signoff` has not been run end to end in one go.
+- The partition's own bench and the clock-root phase checks run as extra
+  benches, which signoff runs on the RTL only, so the gate-level runs carry
+  only the top bench's phase checks at the ports. `test=random` counts
+  dropped sideband records with a tolerance rather than exactly.
 
 ## Building
 
@@ -156,10 +185,10 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: signoff's lock, design, bench, coverage and mutants checks at both levels, both levels through placement with the flow checks, signoff's early runs, the floorplan check, and each check's bad inputs |
+| `make ci` | The test command: signoff's lock, design, bench, coverage and mutants checks at both levels, both levels through placement with the flow checks, signoff's early runs, the floorplan check, and each check's bad inputs, the benches' phase checks among them |
 | `make model` | Both protocol models, outside CI (`make model-faults` shows each fault variant failing) |
 | `make channel-place`, `make top-place` | Each level from synthesis through placement (4 and 6 threads, as in CI) |
-| `make channel-views` | The partition to GDS and its timing views: stitch, clock trees, routing, the timing ECO, fill (8 threads) |
+| `make channel-views` | The partition to GDS and its timing views: stitch, clock trees, routing, the timing ECO, fill (6 threads) |
 | `make top-finish TOP_PARTITION_DB=build/lamprey_channel/final.odb` | The top on the routed partition, to GDS (8 threads) |
 | `make top-bumps` | Writes `flow/lamprey_ecc/bumps.toml` for the current top core, after a floorplan change |
 | `make signoff` | Both levels to GDS, the full `signoff run` of each level in both modes with `--record`, then the own scripts |
