@@ -282,7 +282,7 @@ shows the fix, or says that the row is open.
        excess (weak root cells, thin feed wires, LVT trees, balancing to a
        late register tree). Each stage's figure is recorded against its row,
        and the gated structure is taken if the root and feeds miss their rows.
-     - open
+     - open; with the top's tree rebuilt the balance stage is 176 buffers and ck_mem reaches 618 to 635 ps at the partition flops at SS in the estimate (top-cts-10, top-cts-11)
    * - CR-2
      - medium
      - The measured figures do not add up, and rows for the port buffer, the
@@ -304,14 +304,14 @@ shows the fix, or says that the row is open.
      - One target per domain, the partition flops' arrival, is used by the
        top's balancing, and the centring error is reported per domain at
        both corners.
-     - open
+     - top-cts-10: one target per domain, fixed in the first pass, with the error reported per branch; open at global route, where the skew across the hierarchy is 97 to 117 ps
    * - CR-5
      - medium
      - FF is not 0.6 times SS where wire is balanced against cells.
      - Balancing and skew are judged at both corners on global-route
        parasitics, and the delay elements of matched branches use one cell
        and Vt.
-     - open
+     - top-cts-10: both corners judged at global route, each in a session of its own; open
    * - CR-6
      - high
      - The ``div_sync`` path into the counter loses slack one for one with
@@ -319,7 +319,7 @@ shows the fix, or says that the row is open.
      - The register stays on the ordinary tree as the plan rules, and its
        slack is reported by the clock tree stage. A mid-tree tap is the
        fallback if the insertion stays over 700 ps.
-     - open
+     - top-cts-11: +68.1 ps at SS in the estimate; top-cts-10 at global route -14.1 ps at SS; open
    * - CR-7
      - medium
      - A ``half_phase`` register sampling the root counter would miss hold
@@ -351,7 +351,7 @@ shows the fix, or says that the row is open.
      - One rule is kept: the SRAM clock pins hang on the register tree and
        lead their input registers by 25 to 55 ps at FF, with hold buffers
        only where they can't.
-     - top-cts-5
+     - top-cts-5; top-cts-10: the SRAM clocks lead their input registers by 32 to 51 ps at FF
    * - CR-11
      - medium
      - Clock gates are missing from the budget, and a gate's enable path
@@ -359,11 +359,11 @@ shows the fix, or says that the row is open.
      - The gates are moved to their registers' centre before the tree is
        built, and the gated branches are balanced on global-route
        parasitics. Clock-gating setup is reported by sign-off.
-     - open
+     - open; top-cts-10 balances each gate at its clock pin, on the estimate and judged at global route
    * - CR-12
      - medium
      - No clock slew limit or station spacing is derived, and the feeds
        share M6 and M7 with the outer partitions' center-side signals.
      - The sign-off limit of 60 ps at TT bounds every clock pin. Station
        spacing and reserved feed tracks are open.
-     - open
+     - open; top-cts-10 measured about 200 ps of slew at the outer partitions' ck_mem pins and the lockup latches on the same nets

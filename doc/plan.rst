@@ -230,6 +230,15 @@ Top register tree            tree from the root drivers,    370      370      ab
 Limit                                                       590      710
 ============================ ============================== ======== ======== =====================
 
+The measured column is from the first routed layouts, whose top register
+tree had not been built: the tree builder skipped the root nets, because
+their drivers were buffers of its own list, and the top's registers hung on
+repeater chains (top-cts-10). With a tree under every head and balancing by
+branch, on the 4.5:1 outline at the placement estimate (top-cts-11, SS),
+ck_mem reaches 585 ps at the top's registers and 618 to 635 ps at the
+partition flops, and ck_half and ck_qtr 612 to 619 ps. The partition feeds
+of the outer partitions set the ck_mem figure, about 45 ps over the limit.
+
 The crossing pairs need ck_mem and the divided clocks within 80 ps of each
 other at both ends of every pair. Inside a partition both clocks come from
 matched feeds and the partition delays the earlier tree at its root, so a
