@@ -64,7 +64,7 @@ views are estimates.
 
 ## What is closed and what is open
 
-The figures and lists here are from commit COMMIT_HERE and the records that
+The figures and lists here are from commit 75ff0c8 and the records that
 follow it. The RTL was frozen at commit e748008. Three changes followed,
 each with its reason from a report or a failing check: commit 34fe3a5
 registers `div_sync` on the ck_mem tree (top-cts-3); commit 014f7fc
@@ -88,7 +88,7 @@ Closed:
   levels pass every bench run, coverage and their mutants draws (29 of 30,
   and 16 and 18 of 20 control mutants; mutants-2). `make bench-cases`
   shows the phase checks failing on two planted faults. CI passed on clean
-  clones of 16f9a5b, 2dd9b80 and 165bd57 (ci-16f9a5b) and CI_COMMIT_HERE.
+  clones of 16f9a5b, 2dd9b80 and 165bd57 (ci-16f9a5b).
 - The outline: the partition's floorplan solves its height for a 4.5:1
   strip, and both levels are placed on it (743.85 x 164.16 um, 4.53:1,
   partition 107.73 x 154.44 um; top-place-5, channel-place-6). The
