@@ -47,3 +47,5 @@ channel-eco-5,lamprey_channel,eco,-154.2,-1903.0,,,1078,,,per-corner setup step;
 top-cts-10,lamprey_ecc,cts,-68.6,-252.6,-19.7,,,48495,,root nets were skipped by the tree builder (CTS-0105); heads marked as netlist cells and balancing by branch; ck_mem 593 ps top / 610-621 ps partition flops at SS (estimate); GR skew 97-117 ps; clock-pin slew ~200 ps on outer ck_mem pins and lockups
 top-cts-11,lamprey_ecc,cts,-3.9,-3.9,-32.8,,,48684,,top-cts-10's tree on the 1d5ff52 netlist; ck_mem 585 ps top / 618-635 ps partition flops SS (estimate); skew 139 ps; div_sync +68 ps
 top-place-6,lamprey_ecc,place,-2.4,,,,,36562,,1d5ff52 netlist on the fixed outline figures; die 743.85 x 164.16 um unchanged; slot 52.7%
+channel-route-5,lamprey_channel,route,-14.7,-112.5,-13.7,0,0,,,derived pw_rd and scan_out budgets, scan links between domains timed, slew margin 20%; no GR overflow; 0 markers; 6 threads
+ci-5fda627,both,ci,,,,,,,,passed on a clean clone in 28.5 minutes with bench-cases

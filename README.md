@@ -38,8 +38,8 @@ that made it, with its record in `runs/`. Two layouts stand behind the
 figures. The routed and signed-off layouts (channel-route-3, top-route-3,
 top-signoff-1 and -2) were built at commit 8bbdc5e on a 4.12:1 strip. The
 committed flow now builds the 4.5:1 strip: its partition has been routed
-again (channel-route-4) and its top placed and run through the clock stage
-(top-place-5, top-cts-11), but not yet routed. Figures that rest on the
+again (channel-route-5) and its top placed and run through the clock stage
+(top-place-6, top-cts-11), but not yet routed. Figures that rest on the
 SRAMs' typical-only models, on placement parasitics or on the partition's
 views are estimates.
 
@@ -48,8 +48,8 @@ views are estimates.
 | Throughput per channel | at least 307 Gb/s | 307.3 Gb/s | bench `test=workload` |
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
-| Setup at SS, 1.2 GHz, 5% OCV | met | partition -53.5 ps, scan outputs -72.8 ps (4.5:1, no ECO); top -80.8 ps routed (4.12:1) | channel-signoff-3, top-route-3 |
-| Hold at FF (and SS) | met | partition -20.9 ps (no ECO); top -150.2 ps routed, not repaired | channel-signoff-3, top-route-3 |
+| Setup at SS, 1.2 GHz, 5% OCV | met | partition -14.7 ps routed, before its ECO (flow's timer); top -80.8 ps routed (4.12:1) | channel-route-5, top-route-3 |
+| Hold at FF (and SS) | met | partition -13.7 ps at FF, +1.1 ps at SS routed, before its ECO (flow's timer); top -150.2 ps routed, not repaired | channel-route-5, top-route-3 |
 | Flat timing across both levels | met | func SS setup -128.5 ps, func FF hold -137.9 ps, shift hold -246.1 ps | own `flat_timing` (top-signoff-1) |
 | Insertion delay at SS | ck_mem 590 ps, divided 710 ps | 1,000 / 1,115 / 888 ps routed (4.12:1); on the 4.5:1 outline in the clock stage's estimate, ck_mem 585 ps at the top's registers and up to 635 ps at the partition flops, ck_half and ck_qtr up to 619 ps | top-signoff-1, top-cts-11 |
 | Skew per domain across the hierarchy | at most 100 ps | ck_mem 955 ps (divider flops counted), ck_half 256 ps routed (4.12:1); 139 and 106 ps in the estimate on the 4.5:1 outline | own `clock_skew` (top-signoff-1), top-cts-11 |
@@ -64,7 +64,7 @@ views are estimates.
 
 ## What is closed and what is open
 
-The figures and lists here are from commit 75ff0c8 and the records that
+The figures and lists here are from commit 5fda627 and the records that
 follow it. The RTL was frozen at commit e748008. Three changes followed,
 each with its reason from a report or a failing check: commit 34fe3a5
 registers `div_sync` on the ck_mem tree (top-cts-3); commit 014f7fc
@@ -88,14 +88,19 @@ Closed:
   levels pass every bench run, coverage and their mutants draws (29 of 30,
   and 16 and 18 of 20 control mutants; mutants-2). `make bench-cases`
   shows the phase checks failing on two planted faults. CI passed on clean
-  clones of 16f9a5b, 2dd9b80 and 165bd57 (ci-16f9a5b).
+  clones of 16f9a5b, 2dd9b80 and 165bd57 (ci-16f9a5b) and of 5fda627
+  (ci-5fda627).
 - The outline: the partition's floorplan solves its height for a 4.5:1
   strip, and both levels are placed on it (743.85 x 164.16 um, 4.53:1,
   partition 107.73 x 154.44 um; top-place-5, channel-place-6). The
   floorplan check holds the strip to 4.4 to 4.6 and fails on a bad input.
   Both floorplans take the top's areas from fixed outline figures, so a
   change of the top's RTL leaves the outline alone.
-- The partition routed on that outline with no marker (channel-route-4).
+- The partition routed on that outline with no marker and no global-route
+  overflow (channel-route-5): SS setup -14.7 ps and FF hold -13.7 ps
+  extracted, before its ECO, against -49.0 and -23.0 ps in
+  channel-route-4, with the derived port budgets and the scan links
+  between domains timed.
 - The clock root: a BUFx24 drives each tree beside its mux, the divider's
   cells are sized in the fence and the matched delay is chosen by
   measurement, 112 ps from the pin to the divided roots at SS against 239
