@@ -60,9 +60,11 @@ flush $report
 global_route -start_incremental
 
 # Repair slew and capacitance, then setup, at the slow corner
+# Buffer removal is skipped: on channel-route-5 it crashed the resizer
+# (signal 11 in Resizer::stitchTrees from UnbufferMove).
 if {$step eq "setup"} {
   repair_design -verbose
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 }
 
 # Repair functional hold with a margin for the top, where hold inside a
