@@ -48,8 +48,8 @@ views are estimates.
 | Throughput per channel | at least 307 Gb/s | 307.3 Gb/s | bench `test=workload` |
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
-| Setup at SS, 1.2 GHz, 5% OCV | met | partition -14.7 ps routed, before its ECO (flow's timer); top -80.8 ps routed (4.12:1) | channel-route-5, top-route-3 |
-| Hold at FF (and SS) | met | partition -13.7 ps at FF, +1.1 ps at SS routed, before its ECO (flow's timer); top -150.2 ps routed, not repaired | channel-route-5, top-route-3 |
+| Setup at SS, 1.2 GHz, 5% OCV | met | partition -14.7 ps routed, without its ECO; top -80.8 ps routed (4.12:1) | channel-signoff-4, top-route-3 |
+| Hold at FF (and SS) | met | partition functional -11.0 ps at FF, shift -46.9 ps, without its ECO; top -150.2 ps routed, not repaired | channel-signoff-4, top-route-3 |
 | Flat timing across both levels | met | func SS setup -128.5 ps, func FF hold -137.9 ps, shift hold -246.1 ps | own `flat_timing` (top-signoff-1) |
 | Insertion delay at SS | ck_mem 590 ps, divided 710 ps | 1,000 / 1,115 / 888 ps routed (4.12:1); on the 4.5:1 outline in the clock stage's estimate, ck_mem 585 ps at the top's registers and up to 635 ps at the partition flops, ck_half and ck_qtr up to 619 ps | top-signoff-1, top-cts-11 |
 | Skew per domain across the hierarchy | at most 100 ps | ck_mem 955 ps (divider flops counted), ck_half 256 ps routed (4.12:1); 139 and 106 ps in the estimate on the 4.5:1 outline | own `clock_skew` (top-signoff-1), top-cts-11 |
@@ -60,11 +60,11 @@ views are estimates.
 | Plain channels between partitions | at most 10 um | 9.856 um | top-place-5 (floorplan check) |
 | Vt mix | SLVT at most 25% of cells | 5.0% partition, 3.4% top | own `vt_mix` (top-signoff-1) |
 | Placed cells | about 116,000 | 4 x 53,478 + 36,657 = 250,569 placed | channel-place-6, top-place-5 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL on the 4.5:1 layout (20 passed, every miss listed); top SIGNOFF OPEN on the 4.12:1 layout | channel-signoff-3, top-signoff-2 |
+| Sign-off | SIGNOFF PASS at both levels | partition 23 checks pass on the 4.5:1 layout, slack, electrical and record open (its two failures were stale pending rows, since removed); top SIGNOFF OPEN on the 4.12:1 layout | channel-signoff-4, top-signoff-2 |
 
 ## What is closed and what is open
 
-The figures and lists here are from commit 5fda627 and the records that
+The figures and lists here are from commit 7d7c35a and the records that
 follow it. The RTL was frozen at commit e748008. Three changes followed,
 each with its reason from a report or a failing check: commit 34fe3a5
 registers `div_sync` on the ck_mem tree (top-cts-3); commit 014f7fc
@@ -124,13 +124,15 @@ Closed:
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
-- Neither level is signed off. The last full runs are channel-signoff-2
-  and top-signoff-2 (SIGNOFF OPEN, on the 4.12:1 layouts). The rebuilt partition's
-  run without its ECO, channel-signoff-3, ends SIGNOFF FAIL: 20 checks
-  pass (DRC, LVS, IR, the die-area goal, and now gatesim and rtl), and the
-  constrained check (nine scan links between ck_mem and ck_half lose their
-  bound under the SI false path) and the record check (new figures without
-  `--record`) fail, both listed in `signoff/pending`.
+- Neither level is signed off. The partition of channel-route-5, without
+  its ECO, passes 23 checks (DRC, LVS, IR, equivalence, rtl, gatesim,
+  constrained, clocks among them) and leaves open: setup -14.7 ps at SS
+  (17 endpoints), functional hold -11.0 ps at FF on a scan link between
+  domains, shift-mode hold -46.9 ps on 841 endpoints (chain hold is
+  repaired under the functional constraints, where each clock's own scan
+  links are false), data slew on 19 scan enable pins at SS, and the record
+  (channel-signoff-4). The top's last full run is top-signoff-2 (SIGNOFF
+  OPEN, on the 4.12:1 layout).
 - The top has not been routed on the 4.5:1 outline, so the grid, the tap
   master, the restitched chains, the lockup latches and the `ck_shift`
   port buffer are in its scripts but in no routed top yet; the pin orders
@@ -159,7 +161,9 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   therefore keeps its input when its route leaves markers, and skips
   routing when its repairs change nothing; the partition's misses are taken
   at their causes in the routing stage instead (port budgets, scan links
-  between domains, a slew margin).
+  between domains, a slew margin). On channel-route-5 the ECO's setup step
+  crashed the resizer in its buffer-removal move; that move is now skipped,
+  and the ECO has not been run again.
 - Top hold after routing (-150.2 ps on top-route-3, unrepaired), clock-pin
   slew on a gated branch, data slew at SS on both levels.
 - The partition's derived port budgets rest on top-route-3's arrivals (the
