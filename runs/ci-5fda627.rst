@@ -16,3 +16,8 @@ they must::
   bench-cases: lamprey_tb_phase_fault fails as it must: ... BENCH FAIL: 8 errors, after: ERROR at ck_mem edge 93: channel 0 mc outputs changed ...
   ci: every check passed
   real	28m30.830s
+
+CI ran again on a clean clone of commit 35d9eb8 (the partition's sign-off
+record, the ECO's buffer-removal fix and the pending rows on top of
+5fda627) and passed in 29 minutes 34 seconds, with the top's detailed
+route running beside it.

@@ -50,3 +50,4 @@ top-place-6,lamprey_ecc,place,-2.4,,,,,36562,,1d5ff52 netlist on the fixed outli
 channel-route-5,lamprey_channel,route,-14.7,-112.5,-13.7,0,0,,,derived pw_rd and scan_out budgets, scan links between domains timed, slew margin 20%; no GR overflow; 0 markers; 6 threads
 ci-5fda627,both,ci,,,,,,,,passed on a clean clone in 28.5 minutes with bench-cases
 channel-signoff-4,lamprey_channel,signoff,-14.7,,-47.1,,,,9300.9,23 passed; constrained and clocks pass (stale rows removed); open slack (setup -14.7, shift hold -46.9), electrical (19 SE pins), record; routed database without ECO
+ci-35d9eb8,both,ci,,,,,,,,passed on a clean clone in 29.6 minutes
