@@ -51,3 +51,4 @@ channel-route-5,lamprey_channel,route,-14.7,-112.5,-13.7,0,0,,,derived pw_rd and
 ci-5fda627,both,ci,,,,,,,,passed on a clean clone in 28.5 minutes with bench-cases
 channel-signoff-4,lamprey_channel,signoff,-14.7,,-47.1,,,,9300.9,23 passed; constrained and clocks pass (stale rows removed); open slack (setup -14.7, shift hold -46.9), electrical (19 SE pins), record; routed database without ECO
 ci-35d9eb8,both,ci,,,,,,,,passed on a clean clone in 29.6 minutes
+top-route-4,lamprey_ecc,route,-450.0,-1224.2,-82.0,1174,,,,exploratory; GR overflow 1174 (M6 647) on the 4.5:1 outline; setup repair at GR worsened to -450 ps on a few endpoints; detailed route not finished

@@ -137,6 +137,10 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   master, the restitched chains, the lockup latches and the `ck_shift`
   port buffer are in its scripts but in no routed top yet; the pin orders
   and the hand-off views still come from top-route-3.
+  Its first global route there (top-route-4, exploratory) ended with 1,174
+  overflows, 647 of them on M6 over the inner partitions, where the outer
+  partitions' center-side buses cross; the pin bands of the plan's open
+  item are the fix in view. Its detailed route did not finish.
 - Clock insertion and skew. The tree builder had skipped the top's three
   root nets, so the top's registers hung on repeater chains (295 to 803
   ps) and everything was balanced to them; every head now gets a tree and
