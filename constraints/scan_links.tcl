@@ -47,7 +47,17 @@ proc free_scan_links {clocks port_clock} {
         lappend freed $pin
       }
     }
-    if {[llength $freed]} {
+    if {![llength $freed]} {
+      continue
+    }
+    if {[info exists ::flow_scan_link_hold] && $::flow_scan_link_hold} {
+      # Place-and-route only: the links keep their hold check, so that hold
+      # repair also covers the shift paths along each chain, since the
+      # flow loads one mode at a time and cannot read the shift constraints
+      # beside these
+      set_false_path -setup -to $freed
+    } else {
+      # The link carries nothing with scan_en held at 0 in this mode
       set_false_path -to $freed
     }
   }

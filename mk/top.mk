@@ -75,11 +75,12 @@ TOP_BACKEND_OPENROAD = TOP_CHANNEL_LEF=$(TOP_CHANNEL_LEF) TOP_CHANNEL_LIB_SLOW=$
   openroad -no_init -exit -threads $(TOP_BACKEND_THREADS)
 TOP_CHANNEL_TIMING := $(TOP_CHANNEL_LIB_SLOW) $(TOP_CHANNEL_LIB_FAST)
 
-.PHONY: top-stitch top-cts top-route top-finish
+.PHONY: top-stitch top-cts top-route top-eco top-finish
 
 top-stitch: $(TOP_BUILD)/stitched.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/routed.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-finish: $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/stitched.odb $(TOP_BUILD)/chains.txt &: $(TOP_BUILD)/placed.odb flow/lamprey_ecc/scan_stitch.tcl \
@@ -92,13 +93,23 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stitched.odb flow/lamprey_ecc/cts.tcl constra
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/lamprey_ecc/cts.tcl
 	TOP_HOLD_CORNER=fast $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/cts_hold.log flow/lamprey_ecc/cts.tcl
 
-# The routed top is timed again with each corner alone
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb flow/lamprey_ecc/route.tcl $(TOP_CHANNEL_TIMING)
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/lamprey_ecc/route.tcl
 	TOP_ROUTE_DETAIL=1 QT_QPA_PLATFORM=offscreen $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route_detail.log flow/lamprey_ecc/route.tcl
-	TOP_TIMING_CORNER=slow $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route_slow.log flow/lamprey_ecc/route.tcl
-	TOP_TIMING_CORNER=fast $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route_fast.log flow/lamprey_ecc/route.tcl
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/routed.odb flow/lamprey_ecc/finish.tcl $(TOP_CHANNEL_LEF) \
+# Repair slew and setup at the slow corner on the routed top, then hold at
+# the fast corner, each step in a session of its own. The result is timed
+# again with each corner alone.
+$(TOP_BUILD)/eco_setup.odb: $(TOP_BUILD)/routed.odb flow/common/eco.tcl flow/common/setup.tcl \
+  constraints/lamprey_ecc.func.sdc constraints/scan_links.tcl $(TOP_CHANNEL_TIMING)
+	ECO_LEVEL=lamprey_ecc FLOW_CORNERS=slow ECO_STEP=setup $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco_setup.log flow/common/eco.tcl
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_setup.odb flow/common/eco.tcl flow/common/setup.tcl \
+  constraints/lamprey_ecc.func.sdc constraints/scan_links.tcl $(TOP_CHANNEL_TIMING)
+	ECO_LEVEL=lamprey_ecc FLOW_CORNERS=fast ECO_STEP=hold $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/common/eco.tcl
+	TOP_TIMING_CORNER=slow $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco_slow.log flow/lamprey_ecc/route.tcl
+	TOP_TIMING_CORNER=fast $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco_fast.log flow/lamprey_ecc/route.tcl
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/eco.odb flow/lamprey_ecc/finish.tcl $(TOP_CHANNEL_LEF) \
   $(TOP_CHANNEL_GDS)
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/finish.log flow/lamprey_ecc/finish.tcl

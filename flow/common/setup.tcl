@@ -1,6 +1,11 @@
 # Shared stage setup for ASAP7
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Keep the hold check of every scan chain link in the functional
+# constraints (constraints/scan_links.tcl), so that each stage's hold
+# repair covers the shift paths too
+set ::flow_scan_link_hold 1
 set_thread_count $::env(FLOW_THREADS)
 source $platform/liberty_suppressions.tcl
 

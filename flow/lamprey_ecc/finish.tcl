@@ -13,7 +13,7 @@ foreach {what path} [list "partition GDS (TOP_CHANNEL_GDS)" $channel_gds "partit
   }
 }
 
-read_db $build/routed.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 
 # Fill every gap in the rows with fillers of each Vt, since a gap takes the

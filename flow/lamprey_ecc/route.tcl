@@ -1,7 +1,7 @@
 # Top routing
 
-# Time the routed top at one corner, in a session of its own, from the
-# extracted parasitics. With both corners loaded, the divided clocks take
+# Time the top after its ECO at one corner, in a session of its own, from
+# the extracted parasitics. With both corners loaded, the divided clocks take
 # the slow corner's latency up to the divider at the fast corner too, so
 # the figures that count are these.
 if {[info exists ::env(TOP_TIMING_CORNER)]} {
@@ -26,13 +26,13 @@ if {[info exists ::env(TOP_TIMING_CORNER)]} {
     read_liberty $platform/lib/NLDM/$sram.lib
   }
   read_liberty $::env(TOP_CHANNEL_LIB_[string toupper $corner])
-  read_db $build/routed.odb
-  read_spef $build/routed.spef
+  read_db $build/eco.odb
+  read_spef $build/eco.spef
   set ::clock_tree_built 1
   read_sdc constraints/lamprey_ecc.func.sdc
 
   set report [open $build/reports/route.txt a]
-  puts $report "after detailed route, extracted, $corner corner alone"
+  puts $report "after the ECO, extracted, $corner corner alone"
   foreach {side word} {max setup min hold} {
     set paths [find_timing_paths -path_delay $side -group_path_count 1]
     set slack [expr {[llength $paths] ? [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]] : "none"}]
@@ -42,7 +42,7 @@ if {[info exists ::env(TOP_TIMING_CORNER)]} {
   puts [exec cat $build/reports/route.txt]
   set side [dict get {slow max fast min} $corner]
   report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 \
-    > $build/reports/route_${corner}_paths.txt
+    > $build/reports/eco_${corner}_paths.txt
   exit
 }
 

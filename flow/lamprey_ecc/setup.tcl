@@ -1,6 +1,11 @@
 # Top stage setup
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Keep the hold check of every scan chain link in the functional
+# constraints (constraints/scan_links.tcl), so that each stage's hold
+# repair covers the shift paths too
+set ::flow_scan_link_hold 1
 set build build/lamprey_ecc
 set netlist $build/orfs/results/asap7/lamprey_ecc/base/1_2_yosys.v
 set_thread_count $::env(FLOW_THREADS)

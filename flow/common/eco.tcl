@@ -1,24 +1,40 @@
-# Channel timing ECO on the routed database
+# Timing ECO on a routed database
 
 # The setup step repairs slew and setup at the slow corner, the hold step
 # repairs hold at the fast corner on the setup step's routed result. Each
-# session loads its own corner alone (FLOW_CORNERS).
+# session loads its own corner alone (FLOW_CORNERS). ECO_LEVEL names the
+# level, whose routing layers and capacity are those of its routing stage.
 source flow/common/setup.tcl
-set build build/lamprey_channel
+set level $::env(ECO_LEVEL)
+set build build/$level
 set step $::env(ECO_STEP)
 set corner [dict get {setup slow hold fast} $step]
 set input [dict get {setup routed hold eco_setup} $step]
 set output [dict get {setup eco_setup hold eco} $step]
+
+# Read the top's SRAM and partition views of this corner
+if {$level eq "lamprey_ecc"} {
+  foreach sram {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
+    read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+  }
+  read_liberty -corner $corner $::env(TOP_CHANNEL_LIB_[string toupper $corner])
+}
 read_db $build/$input.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
-read_constraints constraints/lamprey_channel.func.sdc $build/reports/${output}_check_setup.txt
+read_constraints constraints/$level.func.sdc $build/reports/${output}_check_setup.txt
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 read_spef $build/$input.spef
 
 # Route within the layers and with the adjustment of the routing stage
-set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
+if {$level eq "lamprey_ecc"} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M5 0.25
+  set_global_routing_layer_adjustment M6-M7 0.0
+} else {
+  set_routing_layers -signal M2-M5 -clock M4-M5
+  set_global_routing_layer_adjustment M2-M5 0.25
+}
 
 set block [ord::get_db_block]
 set report [open $build/reports/$output.txt w]
@@ -43,8 +59,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Keep the scan enable tree out of the repairs, so that functional hold
-# repair never buffers it. Chain hold is repaired in a pass of its own.
+# Find the scan enable tree, which the timing repairs leave as routed, so
+# that hold repair never buffers it. Its slew is repaired with the rest.
 set enable_nets {}
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SE]
@@ -53,24 +69,35 @@ foreach inst [$block getInsts] {
   }
 }
 set enable_nets [lsort -unique $enable_nets]
-set_dont_touch [get_nets $enable_nets]
-puts $report "scan enable nets kept as routed: [llength $enable_nets]"
+puts $report "scan enable nets: [llength $enable_nets]"
 flush $report
 
 global_route -start_incremental
 
-# Repair slew and capacitance, then setup, at the slow corner
-# Buffer removal is skipped: on channel-route-5 it crashed the resizer
-# (signal 11 in Resizer::stitchTrees from UnbufferMove).
+# Repair slew and capacitance at the slow corner with the scan controls
+# free, since the resizer repairs no net held constant by case analysis:
+# the scan enable pins were the only ones over the slew limit after the
+# routing stage (channel-signoff-4). The margins are the routing stage's.
 if {$step eq "setup"} {
-  repair_design -verbose
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 10 -verbose
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+set_dont_touch [get_nets $enable_nets]
+
+# Repair setup at the slow corner. Buffer removal is skipped: on
+# channel-route-5 it crashed the resizer (signal 11 in
+# Resizer::stitchTrees from UnbufferMove).
+if {$step eq "setup"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 }
 
 # Repair functional hold with a margin for the top, where hold inside a
 # block reads 4 to 6 ps worse in flat timing. Then repair hold along the
-# chains with the scan controls free. Every chain stays in one clock
-# domain, so this covers the shift mode's paths.
+# chains with the scan controls free: the flow keeps each chain link's
+# hold check (flow_scan_link_hold in the shared setup), and the shift
+# mode puts one clock on both clock ports, whose trees are the same, so
+# this covers the shift mode's same-edge hold checks.
 if {$step eq "hold"} {
   repair_timing -hold -hold_margin 8 -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -198,8 +225,8 @@ if {[file exists $build/reports/${output}_drc.rpt]} {
 puts $report "detailed route markers: $markers"
 
 # Keep the routed input where the incremental route leaves markers. On the
-# partition it stuck at 1,078 markers, clock nets against the rails on M1
-# and M2 (channel-eco-5), which no later pass removed.
+# partition it once stuck at 1,078 markers, clock nets against the rails
+# on M1 and M2 (channel-eco-5), which no later pass removed.
 if {$markers > 0} {
   puts $report "the $step step is rejected: the input database is kept"
   close $report
