@@ -413,16 +413,16 @@ which puts 540 on each layer, and no layer may be filled beyond 60% of its
 tracks. The pitches come from the ASAP7 technology LEF:
 
 ======== ========== =================== ==================== ===============
-Layer    Pitch (um) Pins                Minimum edge (um)    Fill at 102.8 um
+Layer    Pitch (um) Pins                Minimum edge (um)    Fill at 105.6 um
 ======== ========== =================== ==================== ===============
-M3       0.036      540                 540 x 0.036 / 0.6    19%
+M3       0.036      540                 540 x 0.036 / 0.6    18%
                                         = 32.4
 M5       0.048      540                 540 x 0.048 / 0.6    25%
                                         = 43.2
 ======== ========== =================== ==================== ===============
 
-M5 sets the minimum north edge at 43.2 um, which the 102.8 um partition meets
-with margin. Had the pins been shared in proportion to the tracks of each
+M5 sets the minimum north edge at 43.2 um, which the partition's 105.6 um
+core meets with margin. Had the pins been shared in proportion to the tracks of each
 layer, the bound would be 37.0 um. If a later size makes an edge fuller than
 60%, the partition is made wider and shorter before anything else is tried.
 
@@ -441,9 +441,84 @@ total               977
 =================== ====
 
 These pins are on M4 (pitch 0.048 um), the highest horizontal layer of the
-partition. They need at least 977 x 0.048 / 0.6 = 78.2 um of the 154 um edge,
-and fill half of it. The ``pw_*`` pins take the north part of the edge and the
-``park_*`` pins the south part, level with the SRAM rows that they feed.
+partition, and by the 60% rule they need at least 977 x 0.048 / 0.6 = 78.2 um
+of the 154.4 um edge. The tighter limit lies at the top. The outer
+partitions' pins face the inner partitions, and their buses cross them on the
+top's M6, the only horizontal layer above the partition's M1 to M5. The M6
+tracks over an inner partition count as follows:
+
+========================================================= ========
+Item                                                      Count
+========================================================= ========
+M6 tracks over the partition's 154.44 um (pitch 0.064 um) 2,413
+less the top's M6 straps (29 pairs of 0.288 um every      380
+5.4 um, with the 0.072 um spacing of wide metal)
+free tracks, 13.2 per um                                  2,033
+less any routing adjustment (M6 has none)                 0
+tracks for signals                                        2,033
+========================================================= ========
+
+The buses of the outer partition cross it bus by bus:
+
+=================== ==== ================= ========================
+Bus                 Pins Nets routed at    Share of the free tracks
+                         the top
+=================== ==== ================= ========================
+``pw_req_*``        264  264               13%
+``pw_rd_*``         257  257               13%
+``park_*``          293  293               14%
+``ras_ev_*``        46   46                2%
+``scrub_*``         33   33                2%
+``cfg_*``           84   56                3%
+top's own nets                about 50          2%
+total                         about 1,000       49%
+=================== ==== ================= ========================
+
+The top decodes only 36 of the 64 ``cfg_data`` bits, so 28 of the pins have
+no net to route. The top's own nets over an inner partition are the scan
+chains, the resets, the phase signal and the clock feeds of the outer
+partition's south edge, and the scan links between the two partitions.
+
+The global router counts fewer tracks than this. Over a block it keeps only
+half the tracks of the layer just above the block's highest obstruction,
+which leaves 4 of the 8 or 9 M6 tracks of a 0.57 um gcell, about 870 across
+an inner partition. That is fewer than the outer partition's buses alone, so
+no placement of these pins lets the top's global route end without overflow
+over the inner partitions, and the router moves the excess into the port
+bands beside them, where M2 and M4 overflow as well (top-route-4). The
+detailed router has every free track. On top-route-3 it cleared the global
+route's 534 M6 overflows and left no marker.
+
+Each bus takes a band of the edge. A band holds at most 8 pins per um, about
+60% of the free M6 tracks beside it, so that the nets stay within the rows of
+their band. The bands are stacked from the north end of the core, in the
+order of the SRAM pins that they feed, and each lies level with those pins
+or next to them. The partition stands 4.08 um above the top's origin, which
+is a whole number of M4 pitches, so every pin stays on an M4 track of the
+top. A copy mirrored about the vertical axis keeps its heights, so the bands
+of ``u_channel2`` and ``u_channel3`` lie at the same heights as the others.
+
+============= ====================== ===== ============== ============== =======================================
+Band          Ports                  Pins  Partition edge At the top     SRAM pins or registers, at the top
+                                           (um)           (um)           (um)
+============= ====================== ===== ============== ============== =======================================
+pending-write ``pw_req_*``           264   120.4 to 153.4 124.4 to 157.4 64x256 write data (135.8 to 148.1),
+request                                                                  address and controls (155.3 to 162.9)
+pending-write ``pw_rd_*``            257   88.2 to 120.4  92.3 to 124.4  64x256 read data (116.4 to 128.6)
+read
+spine         ``scrub_*``,           163   67.9 to 88.2   71.9 to 92.3   ``scrub_sched``, ``ras_out`` and
+              ``ras_ev_*``,                                              ``cfg_regs`` in the spine
+              ``cfg_*``
+park          ``park_*``             293   31.2 to 67.9   35.3 to 71.9   256x128 write data (40.3 to 76.9), and
+                                                                         256x34 write data below it (19.2 to 36.6)
+============= ====================== ===== ============== ============== =======================================
+
+Within a band the pins run in bus order from south to north, with the
+pending-write address and controls at the north end, level with the 64x256
+address, and the park check symbols and flags at the south end, nearest the
+256x34. On M4 each band fills 38% of its tracks. The south 30 um of the edge
+carries no center-side pin, which leaves those M6 rows to the top's own nets
+for the outer partition's south edge.
 
 The south edge carries 610 PHY pins and 41 clock, reset, phase and test pins,
 alternating on M5 and M3 like the north edge, and needs 26.1 um.
@@ -524,53 +599,58 @@ total                                        16    18,960.5
 Every signal pin of these macros is on M4 at the west edge, and their
 obstructions stop at M4. The top can therefore route M5 to M7 across them. Mirrored
 pairs face a shared pin channel, which holds the retiming registers of both
-macros. A pin channel is as wide as those registers need at 52%::
+macros. A pin channel is as wide as its cells need at 52%, with a halo of
+1.08 um on each side::
 
-  channel width = registers x 0.3645 um2 / (0.52 x macro height)
+  channel width = (pins x 0.3645 um2 + 5 x inputs x 0.0729 um2) / (0.52 x macro height)
+                  + 2 x 1.08 um
 
-The register area is that of an SDFHx1 scan flop. Each macro has a register
-on each input and output pin. Where an SRAM clock pin can't lead its input
-registers (see below), the hold buffers on those inputs are placed in the same
-channel, which widens by their area at 52%.
+The first term is one retiming register, an SDFHx1 scan flop, on each signal
+pin of both macros. The second is five BUFx2 hold buffers on each input,
+because the fakeram needs 50 ps of hold at every corner. The taller macro of
+the pair sets the height.
 
-============================ ========== ========= ============= ==============
-Pair                         Registers  Height    Width needed  Width used
-============================ ========== ========= ============= ==============
-two 256x128                  532        84.0 um   4.4 um        6 um
-two 256x34                   156        42.0 um   2.6 um        4 um
-two 64x256                   1,040      46.8 um   15.6 um       16 um
-============================ ========== ========= ============= ==============
+=============================== =========== ====== ========= ==============
+Pair                            Signal pins Inputs Height    Width
+=============================== =========== ====== ========= ==============
+two 256x128                     534         278    84.0 um   8.9 um
+a 256x34 and a 256x128          346         184    84.0 um   6.6 um
+two 64x256                      1,042       530    46.8 um   25.7 um
+=============================== =========== ====== ========= ==============
 
 The park SRAMs stand in a row along the south side of the center slot,
-grouped by channel in west-to-east order. The west half is placed as follows,
-and the east half repeats the same sequence for channels 2 and 3:
+grouped by channel in west-to-east order, with neighbours alternating
+between MY and R0. The west half is placed as follows, and the east half
+repeats the same sequence for channels 2 and 3:
 
 =================== ======= =========== ============================ ==========
 Macro               Channel Orientation Contents                     Pins face
 =================== ======= =========== ============================ ==========
-``fakeram_256x128`` 0       MY          raw data bits 127:0          east
-``fakeram_256x128`` 0       R0          raw data bits 255:128        west
+``fakeram_256x128`` 0       MY          raw data bits 255:128        east
+``fakeram_256x128`` 0       R0          raw data bits 127:0          west
 ``fakeram7_256x34`` 0       MY          check symbols, beat flags    east
-``fakeram7_256x34`` 1       R0          check symbols, beat flags    west
-``fakeram_256x128`` 1       MY          raw data bits 127:0          east
 ``fakeram_256x128`` 1       R0          raw data bits 255:128        west
+``fakeram_256x128`` 1       MY          raw data bits 127:0          east
+``fakeram7_256x34`` 1       R0          check symbols, beat flags    west
 =================== ======= =========== ============================ ==========
 
-A 10 um band is kept free between each inner partition and the first macro,
-where the partition's center-side pins and the repeated signals of the outer
-partition come in. Each half of the row is 100.7 um wide, which leaves 78.5 um
-at the middle of the south side for the spine: ``clock_root``,
-``reset_sync``, ``cfg_regs``, ``scrub_sched`` and the ck_half side of
-``ras_out``, above the clock entry. The park SRAMs of channel 0 lie at the
-west end. Channel 0's signals, which have already crossed ``u_channel1``,
-land within 60 um of the slot's edge, and channel 1's within about 110 um.
-Above each 256x34, which is half as tall as the row, the space holds the slot
-allocation logic of ``park_store``.
+The first two macros share a pin channel, the third and fourth share the
+next, and the last two the third, so the middle pin channel holds registers
+of channels 0 and 1. A 10 um band is kept free between each inner partition and
+the first macro, where the partition's center-side pins and the repeated
+signals of the outer partition come in. Each half of the row is 111.1 um
+wide, which leaves 38.9 um at the middle of the south side for the spine:
+``clock_root``, ``reset_sync``, ``cfg_regs``, ``scrub_sched`` and the
+ck_half side of ``ras_out``, above the clock entry. The park SRAMs of
+channel 0 lie at the west end. Channel 0's signals, which have already
+crossed ``u_channel1``, land within 65 um of the slot's edge, and channel
+1's within about 120 um. Above each 256x34, which is half as tall as the
+row, the space holds the slot allocation logic of ``park_store``.
 
 The four pending-write SRAMs stand along the north side, two pairs facing a
-16 um pin channel each. Channels 0 (MY) and 1 (R0) take the west end and
-channels 2 (MY) and 3 (R0) the east end. Between the rows there is a 9.2 um
-horizontal routing gap (140 - 84 - 46.8).
+25.7 um pin channel each. Channels 0 (MY) and 1 (R0) take the west end and
+channels 2 (MY) and 3 (R0) the east end. Between the rows there is a 31.2 um
+horizontal gap (162.0 - 84.0 - 46.8).
 
 The fakeram views are typical only, and sign-off derates the paths through
 them by 10%. The retiming registers put the 240 ps access (derated) and the

@@ -217,14 +217,46 @@ set names [pins mc_cmd_valid mc_cmd_ready mc_cmd_op mc_cmd_addr mc_cmd_tag \
   mc_wr_valid mc_wr_ready mc_rd_valid mc_rd_tag mc_rd_status mc_rd_last]
 place_edge_pins $names north {*}[slot_span $control_slot] $vertical_layers
 
-# Place the center-side ports on the east edge, park data nearest the read
-# capture in the south and pending-write data nearest the host in the north
-set names [pins park_valid park_row park_flags park_data \
-  ras_ev_valid ras_ev_fail ras_ev_kind ras_ev_addr ras_ev_beats ras_ev_corr \
-  scrub_req scrub_force scrub_addr scrub_ack \
-  cfg_valid cfg_data cfg_done cfg_lane_map \
-  pw_rd_valid pw_rd_data pw_req_valid pw_req_write pw_req_addr pw_req_data]
-place_edge_pins $names east $margin [expr {$margin + $core_height}] {M4}
+# Place the center-side ports on the east edge in bands stacked from the
+# north end, each level with or next to the top's SRAM pins that it feeds.
+# The outer partitions' buses cross the inner partitions on the top's M6
+# alone, so a band holds at most 8 pins per um, about 60% of the M6 tracks
+# that the top's straps leave free, and the south end stays free for the
+# top's own nets to the outer partitions' south edge.
+set band_density 8.0
+
+# Put the park check symbols at the south end, nearest the 256x34
+set park_data_bits {}
+for {set bit 256} {$bit < 288} {incr bit} {
+  lappend park_data_bits "park_data\[$bit\]"
+}
+for {set bit 0} {$bit < 256} {incr bit} {
+  lappend park_data_bits "park_data\[$bit\]"
+}
+
+# Stack the bands: requests, read data, spine ports, then park data
+set center_bands [list \
+  pw_request [pins pw_req_data pw_req_valid pw_req_write pw_req_addr] \
+  pw_read [pins pw_rd_valid pw_rd_data] \
+  spine [pins scrub_req scrub_force scrub_addr scrub_ack \
+    ras_ev_valid ras_ev_fail ras_ev_kind ras_ev_addr ras_ev_beats ras_ev_corr \
+    cfg_valid cfg_data cfg_done cfg_lane_map] \
+  park [concat [pins park_flags] $park_data_bits [pins park_valid park_row]]]
+
+# Place each band right below the one before it
+set band_top [expr {$margin + $core_height}]
+set band_report {}
+foreach {band names} $center_bands {
+  set band_bottom [expr {$band_top - [llength $names] / $band_density}]
+  if {$band_bottom < $margin} {
+    error [format "floorplan: the %s band needs %.1f um below %.2f um, beyond the core" \
+      $band [expr {[llength $names] / $band_density}] $band_top]
+  }
+  set fill [place_edge_pins $names east $band_bottom $band_top {M4}]
+  lappend band_report [format "east band %-10s %4d pins from %7.2f to %7.2f um, M4 fill %.0f%%" \
+    $band [llength $names] $band_bottom $band_top [expr {100 * $fill}]]
+  set band_top $band_bottom
+}
 
 # Require a place for every port
 set unplaced {}
@@ -244,6 +276,7 @@ puts $report [format "cell area %.1f um2 with scan flops, utilization %.1f%%" $c
 foreach edge {north south east} {
   puts $report "$edge pins [llength [dict keys [dict filter $placed value $edge]]]"
 }
+puts $report [join $band_report \n]
 close $report
 puts [exec cat $build/reports/floorplan.txt]
 
