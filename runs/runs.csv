@@ -54,3 +54,4 @@ ci-35d9eb8,both,ci,,,,,,,,passed on a clean clone in 29.6 minutes
 top-route-4,lamprey_ecc,route,-450.0,-1224.2,-82.0,1174,,,,exploratory; GR overflow 1174 (M6 647) on the 4.5:1 outline; setup repair at GR worsened to -450 ps on a few endpoints; detailed route not finished
 channel-eco-6,lamprey_channel,eco,5.1,0.0,7.1,,0,,,setup step at SS (81 cells) then hold step at FF (1002 buffers) on channel-route-5; both routes 0 markers; about 45 min each
 channel-signoff-5,lamprey_channel,signoff,-50.5,,-42.6,,,,9377.0,25 passed; recorded; open slack (scan_in to ck_half SI setup -50.5 after hold buffers; shift hold on hw_data banks and pw_rd_data), electrical (19 SE pins on one net); record row stale
+top-route-5,lamprey_ecc,route,-220.3,-599.3,-106.4,1403,,,,exploratory; pin bands on a patched abstract; clock NDRs kept; GR counts half of M6 over a block (about 870 tracks against 949 nets); detailed route not run
