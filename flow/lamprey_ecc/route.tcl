@@ -193,22 +193,25 @@ proc report_slack {title} {
 # center-side nets each over the inner ones. M6 and M7 keep their whole
 # capacity; with a quarter held back there, M6 overflowed 25,373 times
 # over the inner partitions, and 7,434 without (on top-cts-3's placement).
+# The router still counts only half of M6 over a partition, 4 of the 8 or
+# 9 tracks of a gcell, because M5 below it is a block's obstruction, so it
+# reports overflow there that the detailed router, which has every track,
+# cleared on top-route-3.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 
-# Take the clock tree's non-default rules off. Where the outer partitions'
-# nets cross the inner ones, the router gave them up one net at a time,
-# each time after another ten extra iterations (GRT-0273), and had not
-# finished after 45 minutes (top-route-1, -2 and a trial on top-cts-4).
+# Count the clock nets that keep their non-default rules. The router gave
+# such nets up one at a time (GRT-0273) on top-route-1 and -2 and a trial
+# on top-cts-4. On the placement over the partitions' pin bands it routed
+# them in six minutes without that warning.
 set ndr_nets 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
     incr ndr_nets
   }
 }
-puts $report "clock nets taken off their non-default rule: $ndr_nets"
+puts $report "clock nets on a non-default rule: $ndr_nets"
 
 # Route globally. Overflow is reported, and left to the detailed router,
 # whose markers are counted below. Ten extra iterations are allowed, because
