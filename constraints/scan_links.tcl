@@ -26,9 +26,9 @@ proc scan_link_source {pin registers} {
 
 # Free the scan inputs whose chain link starts at a flop of the same clock,
 # or, at the head of a chain, at a scan input port timed to that clock. A
-# link between clock domains stays timed, so that every crossing keeps its
-# bound. The exception names only its endpoints, because one that starts
-# at a clock slows every timing update along that clock's paths.
+# link between clock domains keeps a bound, so that every crossing has one.
+# The exceptions name only their endpoints, because one that starts at a
+# clock slows every timing update along that clock's paths.
 proc free_scan_links {clocks port_clock} {
   set every [dict create]
   foreach cell [all_registers] {
@@ -41,11 +41,22 @@ proc free_scan_links {clocks port_clock} {
       dict set own [get_full_name $cell] 1
     }
     set freed {}
+    set crossed {}
     foreach pin [get_pins -quiet -of_objects $registers -filter "name == SI"] {
       set source [scan_link_source $pin $every]
       if {[dict exists $own $source] && [dict get $own $source]} {
         lappend freed $pin
+      } elseif {$source ne ""} {
+        lappend crossed $pin
       }
+    }
+
+    # Bound each link from another domain by one period of its capturing
+    # clock instead of the clocks' edge relation. It carries nothing with
+    # scan_en held at 0, and the crossing keeps a bound. Its hold check
+    # stays, as shift needs it.
+    if {[llength $crossed]} {
+      set_max_delay -ignore_clock_latency [get_property [get_clocks $clock] period] -to $crossed
     }
     if {![llength $freed]} {
       continue
@@ -60,5 +71,15 @@ proc free_scan_links {clocks port_clock} {
       # The link carries nothing with scan_en held at 0 in this mode
       set_false_path -to $freed
     }
+  }
+
+  # Bound the top's links into the partitions' chains by one ck_half
+  # period. A partition's timing view checks them at its scan inputs,
+  # against either clock. They carry nothing with scan_en held at 0, and
+  # keep their hold check, as shift needs it.
+  set partition_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == lamprey_channel"] \
+    -filter "direction == input && name =~ scan_in*"]
+  if {[llength $partition_inputs]} {
+    set_max_delay -ignore_clock_latency [get_property [get_clocks ck_half] period] -to $partition_inputs
   }
 }

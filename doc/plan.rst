@@ -879,6 +879,29 @@ reaches it before that partition's flops launch. No chain ends on the
 first stage of a synchronizer, to keep that stage's output loaded by the
 second stage alone.
 
+The chains carry data only in shift mode, where one clock, ck_shift, reaches
+every clock pin and every link is timed. With ``scan_en`` held at 0 in the
+functional mode, a link carries nothing, and the functional constraints
+treat the links as follows.
+
+======================================= =====================================
+Link                                    Functional constraint
+======================================= =====================================
+from a flop, or a scan port, of the     false path
+capturing flop's own clock
+from a flop of another clock            bound of one period of the capturing
+                                        clock, hold kept
+from the top into a partition's scan    bound of one ck_half period, hold
+input, at the top                       kept
+======================================= =====================================
+
+The bounds keep every crossing bounded, as sign-off's constrained check
+requires. In place and route the links of the first row also keep their
+hold check, so that each stage's hold repair covers the chains. The ECO's
+last step repairs hold under the shift constraints themselves, where the
+banks between ck_mem and ck_half, whose functional hold is a multicycle,
+get a same-edge check.
+
 Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper. Each
 register bank wider than 32 bits that has a load enable is gated, with
 ``scan_en`` on the gate's test enable to keep the clock running in shift

@@ -97,16 +97,20 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb flow/lamprey_ecc/route.tcl $(TOP_C
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/lamprey_ecc/route.tcl
 	TOP_ROUTE_DETAIL=1 QT_QPA_PLATFORM=offscreen $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route_detail.log flow/lamprey_ecc/route.tcl
 
-# Repair slew and setup at the slow corner on the routed top, then hold at
-# the fast corner, each step in a session of its own. The result is timed
-# again with each corner alone.
+# Repair slew and setup at the slow corner on the routed top, then
+# functional hold and shift hold at the fast corner, each step in a session
+# of its own. The result is timed again with each corner alone.
 $(TOP_BUILD)/eco_setup.odb: $(TOP_BUILD)/routed.odb flow/common/eco.tcl flow/common/setup.tcl \
   constraints/lamprey_ecc.func.sdc constraints/scan_links.tcl $(TOP_CHANNEL_TIMING)
 	ECO_LEVEL=lamprey_ecc FLOW_CORNERS=slow ECO_STEP=setup $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco_setup.log flow/common/eco.tcl
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_setup.odb flow/common/eco.tcl flow/common/setup.tcl \
+$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_setup.odb flow/common/eco.tcl flow/common/setup.tcl \
   constraints/lamprey_ecc.func.sdc constraints/scan_links.tcl $(TOP_CHANNEL_TIMING)
-	ECO_LEVEL=lamprey_ecc FLOW_CORNERS=fast ECO_STEP=hold $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/common/eco.tcl
+	ECO_LEVEL=lamprey_ecc FLOW_CORNERS=fast ECO_STEP=hold $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco_hold.log flow/common/eco.tcl
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_hold.odb flow/common/eco.tcl flow/common/setup.tcl \
+  constraints/lamprey_ecc.shift.sdc $(TOP_CHANNEL_TIMING)
+	ECO_LEVEL=lamprey_ecc FLOW_CORNERS=fast ECO_STEP=shift $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/common/eco.tcl
 	TOP_TIMING_CORNER=slow $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco_slow.log flow/lamprey_ecc/route.tcl
 	TOP_TIMING_CORNER=fast $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco_fast.log flow/lamprey_ecc/route.tcl
 

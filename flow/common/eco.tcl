@@ -1,16 +1,25 @@
 # Timing ECO on a routed database
 
 # The setup step repairs slew and setup at the slow corner, the hold step
-# repairs hold at the fast corner on the setup step's routed result. Each
-# session loads its own corner alone (FLOW_CORNERS). ECO_LEVEL names the
-# level, whose routing layers and capacity are those of its routing stage.
+# repairs functional hold at the fast corner on the setup step's routed
+# result, and the shift step repairs hold under the shift constraints on
+# the hold step's. Each session loads its own corner alone (FLOW_CORNERS).
+# ECO_LEVEL names the level, whose routing layers and capacity are those of
+# its routing stage. ECO_INPUT and ECO_OUTPUT can name other databases.
 source flow/common/setup.tcl
 set level $::env(ECO_LEVEL)
 set build build/$level
 set step $::env(ECO_STEP)
-set corner [dict get {setup slow hold fast} $step]
-set input [dict get {setup routed hold eco_setup} $step]
-set output [dict get {setup eco_setup hold eco} $step]
+set corner [dict get {setup slow hold fast shift fast} $step]
+set input [dict get {setup routed hold eco_setup shift eco_hold} $step]
+set output [dict get {setup eco_setup hold eco_hold shift eco} $step]
+if {[info exists ::env(ECO_INPUT)]} {
+  set input $::env(ECO_INPUT)
+}
+if {[info exists ::env(ECO_OUTPUT)]} {
+  set output $::env(ECO_OUTPUT)
+}
+set mode [expr {$step eq "shift" ? "shift" : "func"}]
 
 # Read the top's SRAM and partition views of this corner
 if {$level eq "lamprey_ecc"} {
@@ -22,7 +31,7 @@ if {$level eq "lamprey_ecc"} {
 read_db $build/$input.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
-read_constraints constraints/$level.func.sdc $build/reports/${output}_check_setup.txt
+read_constraints constraints/$level.$mode.sdc $build/reports/${output}_check_setup.txt
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 read_spef $build/$input.spef
 
@@ -61,14 +70,18 @@ foreach inst [$block getInsts] {
 
 # Find the scan enable tree, which the timing repairs leave as routed, so
 # that hold repair never buffers it. Its slew is repaired with the rest.
-set enable_nets {}
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    lappend enable_nets [[$iterm getNet] getName]
+proc find_enable_nets {} {
+  global block
+  set nets {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
   }
+  return [lsort -unique $nets]
 }
-set enable_nets [lsort -unique $enable_nets]
+set enable_nets [find_enable_nets]
 puts $report "scan enable nets: [llength $enable_nets]"
 flush $report
 
@@ -81,7 +94,54 @@ global_route -start_incremental
 if {$step eq "setup"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 20 -cap_margin 10 -verbose
+}
+
+# Split each scan enable net whose far pins come within 10% of the slew
+# limit into groups of nearby pins, each behind a buffer of its own. The
+# resizer counts these nets as clean: their driver's slew is low, and the
+# slew at the far pins comes from a long resistive wire to 60 to 80 pins
+# (330 ps at SS on channel-signoff-4, against 320 ps).
+proc split_enable_net {net_name group_size} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pin]
+  }
+  set loads [lsort -real -index 0 $loads]
+  set groups 0
+  for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
+    set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    incr ::split_buffers
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [lmap load $group {lindex $load 2}] \
+      -location [list $x $y] -buffer_name enable_split_$::split_buffers -net_name enable_split_net_$::split_buffers
+    incr groups
+  }
+  return $groups
+}
+# The specification's data slew limit is 320 ps
+if {$step eq "setup"} {
+  set slew_bound [expr {0.9 * 320}]
+  set split 0
+  set split_buffers 0
+  foreach net_name $enable_nets {
+    set worst 0
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $slew_bound} {
+      set groups [split_enable_net $net_name 20]
+      puts $report [format "scan enable net %s split into %d groups (worst slew %.0f ps)" $net_name $groups $worst]
+      incr split
+    }
+  }
+  puts $report "scan enable nets split: $split"
+  flush $report
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set enable_nets [find_enable_nets]
 }
 set_dont_touch [get_nets $enable_nets]
 
@@ -94,15 +154,21 @@ if {$step eq "setup"} {
 
 # Repair functional hold with a margin for the top, where hold inside a
 # block reads 4 to 6 ps worse in flat timing. Then repair hold along the
-# chains with the scan controls free: the flow keeps each chain link's
-# hold check (flow_scan_link_hold in the shared setup), and the shift
-# mode puts one clock on both clock ports, whose trees are the same, so
-# this covers the shift mode's same-edge hold checks.
+# chains with the scan controls free, since the flow keeps each chain
+# link's hold check (flow_scan_link_hold in the shared setup).
 if {$step eq "hold"} {
   repair_timing -hold -hold_margin 8 -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin 8 -verbose
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Repair hold under the shift constraints. One clock reaches both clock
+# ports there, so the banks between ck_mem and ck_half, whose functional
+# hold is a multicycle, get a same-edge check, and every input has a
+# minimum delay of zero (channel-signoff-5: 688 endpoints at FF).
+if {$step eq "shift"} {
+  repair_timing -hold -hold_margin 8 -verbose
 }
 
 unset_dont_touch [get_nets $enable_nets]
@@ -246,5 +312,5 @@ read_spef $build/$output.spef
 report_slack "after the $step step, extracted"
 close $report
 puts [exec cat $build/reports/$output.txt]
-report_checks -path_delay [dict get {setup max hold min} $step] -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay [dict get {setup max hold min shift min} $step] -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -digits 1 > $build/reports/${output}_paths.txt
