@@ -90,6 +90,7 @@ set_output_delay {*}$mem_edge -min 0 [get_ports {scan_out[*]}]
 # netlist has no scan flops yet, so the procedure may find none.
 source constraints/scan_links.tcl
 free_scan_links {ck_mem ck_half ck_qtr} ck_mem
+bound_partition_scan_links [get_pins {u_channel*/scan_in[*]}]
 
 # Reset ports
 # The resets are asynchronous and each enters a two-flop synchronizer, so

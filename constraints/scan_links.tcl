@@ -51,11 +51,11 @@ proc free_scan_links {clocks port_clock} {
       }
     }
 
-    # Bound each link from another domain by one period of its capturing
-    # clock instead of the clocks' edge relation. It carries nothing with
-    # scan_en held at 0, and the crossing keeps a bound. Its hold check
-    # stays, as shift needs it.
     if {[llength $crossed]} {
+      # Bound each link from another domain by one period of its capturing
+      # clock instead of the clocks' edge relation. It carries nothing with
+      # scan_en held at 0, and the crossing keeps a bound. Its hold check
+      # stays, as shift needs it.
       set_max_delay -ignore_clock_latency [get_property [get_clocks $clock] period] -to $crossed
     }
     if {![llength $freed]} {
@@ -72,14 +72,12 @@ proc free_scan_links {clocks port_clock} {
       set_false_path -to $freed
     }
   }
+}
 
-  # Bound the top's links into the partitions' chains by one ck_half
-  # period. A partition's timing view checks them at its scan inputs,
-  # against either clock. They carry nothing with scan_en held at 0, and
-  # keep their hold check, as shift needs it.
-  set partition_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == lamprey_channel"] \
-    -filter "direction == input && name =~ scan_in*"]
-  if {[llength $partition_inputs]} {
-    set_max_delay -ignore_clock_latency [get_property [get_clocks ck_half] period] -to $partition_inputs
-  }
+# Bound the top's links into the partitions' chains
+proc bound_partition_scan_links {pins} {
+  # Bound each by one ck_half period. A partition's timing view checks them
+  # at its scan inputs, against either clock. They carry nothing with
+  # scan_en held at 0, and keep their hold check, as shift needs it.
+  set_max_delay -ignore_clock_latency [get_property [get_clocks ck_half] period] -to $pins
 }
