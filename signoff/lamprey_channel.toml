@@ -227,6 +227,15 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# The pending-write read data in shift mode, from the SRAM on ck_shift, with
+# the functional mode's minimum
+[[timing.port]]
+name = "pw_rd_*"
+modes = ["shift"]
+input_ns = [0.100, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 # Shift mode: the tester's 3000 ps at the top plus 1000 ps for the top's chain wiring
 [[timing.port]]
 name = "*"
