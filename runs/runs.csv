@@ -55,3 +55,6 @@ top-route-4,lamprey_ecc,route,-450.0,-1224.2,-82.0,1174,,,,exploratory; GR overf
 channel-eco-6,lamprey_channel,eco,5.1,0.0,7.1,,0,,,setup step at SS (81 cells) then hold step at FF (1002 buffers) on channel-route-5; both routes 0 markers; about 45 min each
 channel-signoff-5,lamprey_channel,signoff,-50.5,,-42.6,,,,9377.0,25 passed; recorded; open slack (scan_in to ck_half SI setup -50.5 after hold buffers; shift hold on hw_data banks and pw_rd_data), electrical (19 SE pins on one net); record row stale
 top-route-5,lamprey_ecc,route,-220.3,-599.3,-106.4,1403,,,,exploratory; pin bands on a patched abstract; clock NDRs kept; GR counts half of M6 over a block (about 870 tracks against 949 nets); detailed route not run
+ci-26358c8,both,ci,,,,,,,,passed on a clean clone in 26.8 minutes; earlier runs of a034b67 (flow check: an empty partition-input query) and of 33900e6 (collision with an orphaned run in the same folder) failed
+channel-eco-7,lamprey_channel,eco,5.5,0.0,5.8,,0,,,setup step with the SE split (SS) then shift-hold step (FF) on channel-eco-6; a first shift step with a zero pw_rd minimum stalled at about 900 markers at the east edge and was stopped
+channel-signoff-6,lamprey_channel,signoff,5.4,,3.1,,,,9437.5,every check passes; slack and electrical fail only on stale pending rows (removed); recorded; old pin layout (no bands)
