@@ -346,8 +346,11 @@ specification, sections "Configuration packets" and "RAS sideband".
 Known misses and limits
 -----------------------
 
-Both levels end sign-off with SIGNOFF OPEN. Each miss stands in the
-sign-off pending list with its figure.
+Both levels of this hand-off end sign-off with SIGNOFF OPEN. Each miss
+stands in the sign-off pending list with its figure. The table describes
+the layouts handed off. The partition has since been routed and repaired
+again on the 4.5:1 outline, where it meets every sign-off check
+(channel-signoff-6), but that layout is not yet in a hand-off.
 
 ================================= ======================= =========================== =================
 Target                            Limit                   Measured                    Run

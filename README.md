@@ -15,9 +15,10 @@ scrubbing, configuration and the RAS sideband in a center slot.
 
 ![The top on the 4.5:1 outline, placed (top-place-5)](runs/top-place-5.png)
 
-The design is not signed off. Both levels end their last `signoff run` with
-SIGNOFF OPEN and every miss listed in `signoff/pending`; what is closed and
-what is open is listed below.
+The design is not signed off. The partition meets every sign-off check on
+its 4.5:1 layout; the top's last `signoff run` ends SIGNOFF OPEN with every
+miss listed in `signoff/pending`. What is closed and what is open is listed
+below.
 
 ## Documents
 
@@ -35,21 +36,23 @@ what is open is listed below.
 
 The table lists the specification's targets. Each figure names the run
 that made it, with its record in `runs/`. Two layouts stand behind the
-figures. The routed and signed-off layouts (channel-route-3, top-route-3,
+figures. The top's routed and signed-off layouts (top-route-3,
 top-signoff-1 and -2) were built at commit 8bbdc5e on a 4.12:1 strip. The
 committed flow now builds the 4.5:1 strip: its partition has been routed
-again (channel-route-5) and its top placed and run through the clock stage
-(top-place-6, top-cts-11), but not yet routed. Figures that rest on the
-SRAMs' typical-only models, on placement parasitics or on the partition's
-views are estimates.
+again (channel-route-5), repaired by its ECO and signed off (channel-eco-6,
+channel-signoff-5 and -6), and its top placed, run through the clock stage
+and globally routed (top-place-6, top-cts-11, top-route-4 and -5), but not
+routed in detail. The partition's pin bands are in the scripts but in none
+of these layouts. Figures that rest on the SRAMs' typical-only models, on
+placement parasitics or on the partition's views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per channel | at least 307 Gb/s | 307.3 Gb/s | bench `test=workload` |
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
-| Setup at SS, 1.2 GHz, 5% OCV | met | partition -14.7 ps routed, without its ECO; top -80.8 ps routed (4.12:1) | channel-signoff-4, top-route-3 |
-| Hold at FF (and SS) | met | partition functional -11.0 ps at FF, shift -46.9 ps, without its ECO; top -150.2 ps routed, not repaired | channel-signoff-4, top-route-3 |
+| Setup at SS, 1.2 GHz, 5% OCV | met | partition +5.4 ps; top -80.8 ps routed (4.12:1) | channel-signoff-6, top-route-3 |
+| Hold at FF (and SS) | met | partition +3.1 ps, both modes, every corner; top -150.2 ps routed, not repaired | channel-signoff-6, top-route-3 |
 | Flat timing across both levels | met | func SS setup -128.5 ps, func FF hold -137.9 ps, shift hold -246.1 ps | own `flat_timing` (top-signoff-1) |
 | Insertion delay at SS | ck_mem 590 ps, divided 710 ps | 1,000 / 1,115 / 888 ps routed (4.12:1); on the 4.5:1 outline in the clock stage's estimate, ck_mem 585 ps at the top's registers and up to 635 ps at the partition flops, ck_half and ck_qtr up to 619 ps | top-signoff-1, top-cts-11 |
 | Skew per domain across the hierarchy | at most 100 ps | ck_mem 955 ps (divider flops counted), ck_half 256 ps routed (4.12:1); 139 and 106 ps in the estimate on the 4.5:1 outline | own `clock_skew` (top-signoff-1), top-cts-11 |
@@ -60,11 +63,11 @@ views are estimates.
 | Plain channels between partitions | at most 10 um | 9.856 um | top-place-5 (floorplan check) |
 | Vt mix | SLVT at most 25% of cells | 5.0% partition, 3.4% top | own `vt_mix` (top-signoff-1) |
 | Placed cells | about 116,000 | 4 x 53,478 + 36,657 = 250,569 placed | channel-place-6, top-place-5 |
-| Sign-off | SIGNOFF PASS at both levels | partition 23 checks pass on the 4.5:1 layout, slack, electrical and record open (its two failures were stale pending rows, since removed); top SIGNOFF OPEN on the 4.12:1 layout | channel-signoff-4, top-signoff-2 |
+| Sign-off | SIGNOFF PASS at both levels | partition: every check met on the 4.5:1 layout (its two failures were stale pending rows, since removed); top SIGNOFF OPEN on the 4.12:1 layout | channel-signoff-6, top-signoff-2 |
 
 ## What is closed and what is open
 
-The figures and lists here are from commit 7d7c35a and the records that
+The figures and lists here are from commit e5d5ce8 and the records that
 follow it. The RTL was frozen at commit e748008. Three changes followed,
 each with its reason from a report or a failing check: commit 34fe3a5
 registers `div_sync` on the ck_mem tree (top-cts-3); commit 014f7fc
@@ -88,19 +91,28 @@ Closed:
   levels pass every bench run, coverage and their mutants draws (29 of 30,
   and 16 and 18 of 20 control mutants; mutants-2). `make bench-cases`
   shows the phase checks failing on two planted faults. CI passed on clean
-  clones of 16f9a5b, 2dd9b80 and 165bd57 (ci-16f9a5b) and of 5fda627
-  and 35d9eb8 (ci-5fda627).
+  clones of 16f9a5b, 2dd9b80 and 165bd57 (ci-16f9a5b), of 5fda627
+  and 35d9eb8 (ci-5fda627) and of 26358c8 (ci-26358c8).
 - The outline: the partition's floorplan solves its height for a 4.5:1
   strip, and both levels are placed on it (743.85 x 164.16 um, 4.53:1,
   partition 107.73 x 154.44 um; top-place-5, channel-place-6). The
   floorplan check holds the strip to 4.4 to 4.6 and fails on a bad input.
   Both floorplans take the top's areas from fixed outline figures, so a
   change of the top's RTL leaves the outline alone.
-- The partition routed on that outline with no marker and no global-route
-  overflow (channel-route-5): SS setup -14.7 ps and FF hold -13.7 ps
-  extracted, before its ECO, against -49.0 and -23.0 ps in
-  channel-route-4, with the derived port budgets and the scan links
-  between domains timed.
+- The partition on that outline: routed with no marker and no
+  global-route overflow (channel-route-5), then its timing ECO in three
+  steps, each in a session with one corner: setup and slew at SS with the
+  long scan enable nets split, functional hold at FF, and hold under the
+  shift constraints at FF, each routed with no marker (channel-eco-6 and
+  -7). Its sign-off meets every check: setup +5.4 ps, hold +3.1 ps in
+  both modes at every corner, no pin over the slew limit, DRC, LVS, IR,
+  equivalence, rtl and gatesim among them, with its figures recorded in
+  `runs/signoff.csv` (channel-signoff-6; its two failures were the pending
+  rows of the misses it cleared, since removed).
+- The center-side pins stand in bands per bus, level with the SRAM pins
+  that they feed, and the plan counts the M6 tracks over an inner partition
+  against the buses that cross it: 2,033 free tracks against about 1,000
+  nets (the plan's "Partition pins").
 - The clock root: a BUFx24 drives each tree beside its mux, the divider's
   cells are sized in the fence and the matched delay is chosen by
   measurement, 112 ps from the pin to the divided roots at SS against 239
@@ -111,10 +123,11 @@ Closed:
   VSS 1.84% against 2.25% (top-grid-1).
 - The scan structure in the scripts: every top chain runs after
   `u_channel3`, with a lockup latch behind each partition's `scan_out`.
-  The functional mode frees each scan input only from its own flop's
-  clock, so the scan links between clock domains keep a bound (signoff's
-  constrained check failed on nine such links before; both levels' early
-  runs pass it now).
+  In the functional mode a scan link from its own clock is false, and a
+  link from another clock, or from the top into a partition's scan input,
+  takes a bound of one period of the capturing clock with its hold check
+  kept (the plan's "Scan and clock gating"). The flow keeps every link's
+  hold check, so that each stage's hold repair covers the chains.
 - Port budgets: the partition's pending-write read data and scan outputs
   take budgets derived from the routed top (the plan's "Port budgets").
 - Hand-off: `make handoff` builds both levels' views with a manifest, the
@@ -124,23 +137,30 @@ Closed:
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
-- Neither level is signed off. The partition of channel-route-5, without
-  its ECO, passes 23 checks (DRC, LVS, IR, equivalence, rtl, gatesim,
-  constrained, clocks among them) and leaves open: setup -14.7 ps at SS
-  (17 endpoints), functional hold -11.0 ps at FF on a scan link between
-  domains, shift-mode hold -46.9 ps on 841 endpoints (chain hold is
-  repaired under the functional constraints, where each clock's own scan
-  links are false), data slew on 19 scan enable pins at SS, and the record
-  (channel-signoff-4). The top's last full run is top-signoff-2 (SIGNOFF
+- The top is not signed off: its last full run is top-signoff-2 (SIGNOFF
   OPEN, on the 4.12:1 layout).
-- The top has not been routed on the 4.5:1 outline, so the grid, the tap
-  master, the restitched chains, the lockup latches and the `ck_shift`
-  port buffer are in its scripts but in no routed top yet; the pin orders
-  and the hand-off views still come from top-route-3.
-  Its first global route there (top-route-4, exploratory) ended with 1,174
-  overflows, 647 of them on M6 over the inner partitions, where the outer
-  partitions' center-side buses cross; the pin bands of the plan's open
-  item are the fix in view. Its detailed route did not finish.
+- The partition's signed-off layout was built by hand from the ECO steps'
+  sessions (channel-eco-6 and -7 on channel-route-5), not by one `make`
+  from a clean checkout; `make` now rebuilds it from the floorplan with the
+  pin bands, and that build has not been run.
+- The partition has not been built again with the pin bands: its layout
+  and views are channel-route-5's, whose pins are spread evenly over the
+  center-side edge, and a clean `make` rebuilds it from the floorplan.
+- The top has not been routed in detail on the 4.5:1 outline, so the grid,
+  the tap master, the restitched chains, the lockup latches and the
+  `ck_shift` port buffer are in its scripts but in no routed top yet; the
+  pin orders and the hand-off views still come from top-route-3. Its
+  global route overflows over the inner partitions and in the port bands
+  beside them: 1,174 with the old pins (top-route-4) and 1,403 over the
+  pin bands with the clock nets' non-default rules kept (top-route-5,
+  exploratory, on a patched abstract). The global router counts only half
+  of M6 over a block, about 870 tracks across an inner partition against
+  949 nets of the outer partition's buses, so no pin placement brings its
+  count to zero; the detailed router has all 2,033 free tracks and cleared
+  534 M6 overflows on top-route-3. The outer buses' repeaters that
+  placement puts in the north port band (206 on top-route-5) add to the
+  overflow there. A detailed route of the top was started in this state
+  and stopped for memory beside the partition's ECO.
 - Clock insertion and skew. The tree builder had skipped the top's three
   root nets, so the top's registers hung on repeater chains (295 to 803
   ps) and everything was balanced to them; every head now gets a tree and
@@ -156,18 +176,12 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 - Crossing skew (up to 126.7 ps of 80) and flat timing (func SS setup
   -128.5 ps, FF hold -137.9 ps, shift hold -246.1 ps) on the top-signoff-1
   layouts.
-- The partition's timing ECO is in the chain (`finish` reads its
-  database) and now repairs each corner in a session of its own. The
-  router's DRT-1231 on an untouched scan enable pin is passed by
-  destroying the named net's wires and routing again, but that route stuck
-  at 1,078 markers, clock nets against the rails on M1 and M2, in nets
-  that the ECO did not touch (channel-eco-5; cause not found). The ECO
-  therefore keeps its input when its route leaves markers, and skips
-  routing when its repairs change nothing; the partition's misses are taken
-  at their causes in the routing stage instead (port budgets, scan links
-  between domains, a slew margin). On channel-route-5 the ECO's setup step
-  crashed the resizer in its buffer-removal move; that move is now skipped,
-  and the ECO has not been run again.
+- The partition's ECO step under the shift constraints stalled at about
+  900 markers around the center-side pins when it put hold buffers on all
+  256 `pw_rd_data` inputs; that run was stopped, and the step was run
+  again with the derived minimum (channel-eco-7). The top's ECO is in the chain (setup,
+  functional hold, shift hold, then a timing session per corner) but has
+  not run, since the top has no detailed route yet.
 - Top hold after routing (-150.2 ps on top-route-3, unrepaired), clock-pin
   slew on a gated branch, data slew at SS on both levels.
 - The partition's derived port budgets rest on top-route-3's arrivals (the
