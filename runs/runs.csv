@@ -58,3 +58,4 @@ top-route-5,lamprey_ecc,route,-220.3,-599.3,-106.4,1403,,,,exploratory; pin band
 ci-26358c8,both,ci,,,,,,,,passed on a clean clone in 26.8 minutes; earlier runs of a034b67 (flow check: an empty partition-input query) and of 33900e6 (collision with an orphaned run in the same folder) failed
 channel-eco-7,lamprey_channel,eco,5.5,0.0,5.8,,0,,,setup step with the SE split (SS) then shift-hold step (FF) on channel-eco-6; a first shift step with a zero pw_rd minimum stalled at about 900 markers at the east edge and was stopped
 channel-signoff-6,lamprey_channel,signoff,5.4,,3.1,,,,9437.5,every check passes; slack and electrical fail only on stale pending rows (removed); recorded; old pin layout (no bands)
+channel-signoff-7,lamprey_channel,signoff,5.4,,3.1,,,,9437.5,SIGNOFF PASS (28 passed) on channel-eco-7 with the stale rows removed; old pin layout; not from a clean make

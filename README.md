@@ -15,8 +15,8 @@ scrubbing, configuration and the RAS sideband in a center slot.
 
 ![The top on the 4.5:1 outline, placed (top-place-5)](runs/top-place-5.png)
 
-The design is not signed off. The partition meets every sign-off check on
-its 4.5:1 layout; the top's last `signoff run` ends SIGNOFF OPEN with every
+The design is not signed off. The partition's 4.5:1 layout gives SIGNOFF
+PASS (channel-signoff-7); the top's last `signoff run` ends SIGNOFF OPEN with every
 miss listed in `signoff/pending`. What is closed and what is open is listed
 below.
 
@@ -63,7 +63,7 @@ placement parasitics or on the partition's views are estimates.
 | Plain channels between partitions | at most 10 um | 9.856 um | top-place-5 (floorplan check) |
 | Vt mix | SLVT at most 25% of cells | 5.0% partition, 3.4% top | own `vt_mix` (top-signoff-1) |
 | Placed cells | about 116,000 | 4 x 53,478 + 36,657 = 250,569 placed | channel-place-6, top-place-5 |
-| Sign-off | SIGNOFF PASS at both levels | partition: every check met on the 4.5:1 layout (its two failures were stale pending rows, since removed); top SIGNOFF OPEN on the 4.12:1 layout | channel-signoff-6, top-signoff-2 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS on the 4.5:1 layout, built by hand with the old pin spread; top SIGNOFF OPEN on the 4.12:1 layout | channel-signoff-7, top-signoff-2 |
 
 ## What is closed and what is open
 
@@ -108,7 +108,8 @@ Closed:
   both modes at every corner, no pin over the slew limit, DRC, LVS, IR,
   equivalence, rtl and gatesim among them, with its figures recorded in
   `runs/signoff.csv` (channel-signoff-6; its two failures were the pending
-  rows of the misses it cleared, since removed).
+  rows of the misses it cleared, since removed). With those rows removed
+  the same layout gives SIGNOFF PASS (channel-signoff-7).
 - The center-side pins stand in bands per bus, level with the SRAM pins
   that they feed, and the plan counts the M6 tracks over an inner partition
   against the buses that cross it: 2,033 free tracks against about 1,000
