@@ -3,7 +3,7 @@ channel-signoff-7: SIGNOFF PASS for the partition
 
 ``signoff run signoff/lamprey_channel.toml -j 6 --out
 build/signoff/lamprey_channel_pass`` (no ``--record``; its record check
-compares against channel-signoff-6's figures) at commit e5d5ce8, on the
+compares against channel-signoff-6's figures) at commit 26358c8 with the pending rows removed as committed in e5d5ce8, on the
 same layout and views as channel-signoff-6 (channel-eco-7), with the two
 stale pending rows removed::
 
