@@ -75,6 +75,12 @@ TOP_BACKEND_OPENROAD = TOP_CHANNEL_LEF=$(TOP_CHANNEL_LEF) TOP_CHANNEL_LIB_SLOW=$
   openroad -no_init -exit -threads $(TOP_BACKEND_THREADS)
 TOP_CHANNEL_TIMING := $(TOP_CHANNEL_LIB_SLOW) $(TOP_CHANNEL_LIB_FAST)
 
+# The clock nets keep their non-default rules in global routing (keep).
+# Over a partition whose center-side pins are spread evenly, without the
+# pin bands, the router gives them up one net at a time, and off takes
+# them off ahead of it (flow/lamprey_ecc/route.tcl).
+TOP_CLOCK_NDR ?= keep
+
 .PHONY: top-stitch top-cts top-route top-eco top-finish
 
 top-stitch: $(TOP_BUILD)/stitched.odb
@@ -94,7 +100,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stitched.odb flow/lamprey_ecc/cts.tcl constra
 	TOP_HOLD_CORNER=fast $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/cts_hold.log flow/lamprey_ecc/cts.tcl
 
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb flow/lamprey_ecc/route.tcl $(TOP_CHANNEL_TIMING)
-	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/lamprey_ecc/route.tcl
+	TOP_CLOCK_NDR=$(TOP_CLOCK_NDR) $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/lamprey_ecc/route.tcl
 	TOP_ROUTE_DETAIL=1 QT_QPA_PLATFORM=offscreen $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route_detail.log flow/lamprey_ecc/route.tcl
 
 # Repair slew and setup at the slow corner on the routed top, then

@@ -201,17 +201,24 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 
-# Count the clock nets that keep their non-default rules. The router gave
-# such nets up one at a time (GRT-0273) on top-route-1 and -2 and a trial
-# on top-cts-4. On the placement over the partitions' pin bands it routed
-# them in six minutes without that warning.
+# Count the clock nets that keep their non-default rules. On the
+# placement over the partitions' pin bands the router routed them in six
+# minutes (top-route-5). Over partitions whose center-side pins are spread
+# evenly it gave them up one net at a time, each after ten more extra
+# iterations (GRT-0273): four nets in 35 minutes on top-route-6, and it
+# had not finished after 45 minutes on top-route-1 and -2. TOP_CLOCK_NDR =
+# off takes the rules off for such a partition.
 set ndr_nets 0
+set ndr_off [expr {[info exists ::env(TOP_CLOCK_NDR)] && $::env(TOP_CLOCK_NDR) eq "off"}]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
+    if {$ndr_off} {
+      $net setNonDefaultRule NULL
+    }
     incr ndr_nets
   }
 }
-puts $report "clock nets on a non-default rule: $ndr_nets"
+puts $report [expr {$ndr_off ? "clock nets taken off their non-default rule: $ndr_nets" : "clock nets on a non-default rule: $ndr_nets"}]
 
 # Route globally. Overflow is reported, and left to the detailed router,
 # whose markers are counted below. Ten extra iterations are allowed, because
