@@ -21,6 +21,33 @@ if {[info exists ::env(ECO_OUTPUT)]} {
 }
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
 
+# The input's router report: route_drc for the routing stage's database,
+# NAME_drc for an ECO step's
+set input_report [expr {$input eq "routed" ? "route_drc" : "${input}_drc"}]
+
+# Count the markers in a router's report, which the router writes even
+# when it leaves none
+proc count_markers {path} {
+  if {![file exists $path]} {
+    error "eco: the router's report $path is missing"
+  }
+  set channel [open $path]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $markers
+}
+# Where the input is kept as the output, its router report goes with it,
+# so that the next step counts the markers of the database that it reads
+proc keep_input_report {} {
+  global build input_report output
+  file delete -force $build/reports/${output}_drc.rpt
+  if {[file exists $build/reports/$input_report.rpt]} {
+    file copy -force $build/reports/$input_report.rpt $build/reports/${output}_drc.rpt
+  }
+}
+# The router writes this step's report afresh
+file delete -force $build/reports/${output}_drc.rpt
+
 # Read the top's SRAM and partition views of this corner
 if {$level eq "lamprey_ecc"} {
   foreach sram {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
@@ -228,6 +255,7 @@ foreach inst [$block getInsts] {
 if {$moved == 0} {
   puts $report "cells added or changed: 0, nothing to route"
   close $report
+  keep_input_report
   exec cp $build/$input.odb $build/$output.odb
   file copy -force $build/$input.spef $build/$output.spef
   puts [exec cat $build/reports/$output.txt]
@@ -282,20 +310,18 @@ if {[llength $pins]} {
   }
 }
 
-set markers 0
-if {[file exists $build/reports/${output}_drc.rpt]} {
-  set channel [open $build/reports/${output}_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-puts $report "detailed route markers: $markers"
+set markers [count_markers $build/reports/${output}_drc.rpt]
+set input_markers [count_markers $build/reports/$input_report.rpt]
+puts $report "detailed route markers: $markers (input $input_markers)"
 
-# Keep the routed input where the incremental route leaves markers. On the
-# partition it once stuck at 1,078 markers, clock nets against the rails
-# on M1 and M2 (channel-eco-5), which no later pass removed.
-if {$markers > 0} {
+# Keep the routed input where the incremental route leaves more markers
+# than the input had. On the partition it once stuck at 1,078 markers,
+# clock nets against the rails on M1 and M2 (channel-eco-5), which no
+# later pass removed.
+if {$markers > $input_markers} {
   puts $report "the $step step is rejected: the input database is kept"
   close $report
+  keep_input_report
   exec cp $build/$input.odb $build/$output.odb
   file copy -force $build/$input.spef $build/$output.spef
   puts [exec cat $build/reports/$output.txt]
