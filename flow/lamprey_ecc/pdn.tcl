@@ -193,8 +193,14 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x34 fakera
   -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# Reach the partitions' M5 supply pins from the core's M6
-define_pdn_grid -name partition -macro -cells lamprey_channel -voltage_domains CORE
+# Reach the partitions' M5 supply pins from the core's M6. The halo stops
+# the core's M5 straps 1.08 um short of a partition's north and south
+# edges, where its pins stand on M3 and M5. Without it the straps of the
+# strips above and below ended 0.1 um from the pins, some at a pin's own x,
+# and the detailed router left shorts against them at the north edge (155
+# of 291 markers at its tenth pass on top-route-6). The rails and the M6
+# straps are unchanged.
+define_pdn_grid -name partition -macro -cells lamprey_channel -voltage_domains CORE -halo {0 1.08 0 1.08}
 add_pdn_connect -grid partition -layers {M5 M6}
 
 pdngen
