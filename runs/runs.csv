@@ -59,3 +59,5 @@ ci-26358c8,both,ci,,,,,,,,passed on a clean clone in 26.8 minutes; earlier runs 
 channel-eco-7,lamprey_channel,eco,5.5,0.0,5.8,,0,,,setup step with the SE split (SS) then shift-hold step (FF) on channel-eco-6; a first shift step with a zero pw_rd minimum stalled at about 900 markers at the east edge and was stopped
 channel-signoff-6,lamprey_channel,signoff,5.4,,3.1,,,,9437.5,every check passes; slack and electrical fail only on stale pending rows (removed); recorded; old pin layout (no bands)
 channel-signoff-7,lamprey_channel,signoff,5.4,,3.1,,,,9437.5,SIGNOFF PASS (28 passed) on channel-eco-7 with the stale rows removed; old pin layout; not from a clean make
+ci-7b8288b,both,ci,,,,,,,,passed on a clean clone in about 30 minutes beside the top's detailed route
+top-route-6,lamprey_ecc,route,0.0,0.0,-67.8,1530,274,48172,,signed-off partition (old pins); clock NDRs off (TOP_CLOCK_NDR=off) after GRT-0273 with them kept; setup met at GR; detailed route stopped at pass 16 (274 markers: north-edge strap shorts and a south port-band hotspot)
