@@ -79,5 +79,23 @@ proc bound_partition_scan_links {pins} {
   # Bound each by one ck_half period. A partition's timing view checks them
   # at its scan inputs, against either clock. They carry nothing with
   # scan_en held at 0, and keep their hold check, as shift needs it.
-  set_max_delay -ignore_clock_latency [get_property [get_clocks ck_half] period] -to $pins
+  # Where the partition is read as a netlist, as in flat timing, its scan
+  # inputs are hierarchical pins and no endpoint, and the bound then holds
+  # for the paths through them.
+  set period [get_property [get_clocks ck_half] period]
+  set leaf {}
+  set hierarchical {}
+  foreach pin $pins {
+    if {[get_property $pin is_hierarchical]} {
+      lappend hierarchical $pin
+    } else {
+      lappend leaf $pin
+    }
+  }
+  if {[llength $leaf]} {
+    set_max_delay -ignore_clock_latency $period -to $leaf
+  }
+  if {[llength $hierarchical]} {
+    set_max_delay -ignore_clock_latency $period -through $hierarchical
+  }
 }
