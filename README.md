@@ -41,8 +41,10 @@ top-signoff-1 and -2) were built at commit 8bbdc5e on a 4.12:1 strip. The
 committed flow now builds the 4.5:1 strip: its partition has been routed
 again (channel-route-5), repaired by its ECO and signed off (channel-eco-6,
 channel-signoff-5 and -6), and its top placed, run through the clock stage
-and globally routed (top-place-6, top-cts-11, top-route-4 and -5), but not
-routed in detail. The partition's pin bands are in the scripts but in none
+and globally routed (top-place-6, top-cts-11, top-route-4 and -5). On the
+signed-off partition the top met setup at global route and was routed in
+detail for sixteen passes, which were stopped at 274 markers with no
+database written (top-route-6). The partition's pin bands are in the scripts but in none
 of these layouts. Figures that rest on the SRAMs' typical-only models, on
 placement parasitics or on the partition's views are estimates.
 
@@ -51,10 +53,10 @@ placement parasitics or on the partition's views are estimates.
 | Throughput per channel | at least 307 Gb/s | 307.3 Gb/s | bench `test=workload` |
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
-| Setup at SS, 1.2 GHz, 5% OCV | met | partition +5.4 ps; top -80.8 ps routed (4.12:1) | channel-signoff-6, top-route-3 |
-| Hold at FF (and SS) | met | partition +3.1 ps, both modes, every corner; top -150.2 ps routed, not repaired | channel-signoff-6, top-route-3 |
+| Setup at SS, 1.2 GHz, 5% OCV | met | partition +5.4 ps; top -80.8 ps routed (4.12:1); top 0.0 ps at global route on the 4.5:1 outline, not routed to the end | channel-signoff-6, top-route-3, top-route-6 |
+| Hold at FF (and SS) | met | partition +3.1 ps, both modes, every corner; top -150.2 ps routed, not repaired (4.12:1); top -67.8 ps at global route at FF alone on the 4.5:1 outline, left to the ECO | channel-signoff-6, top-route-3, top-route-6 |
 | Flat timing across both levels | met | func SS setup -128.5 ps, func FF hold -137.9 ps, shift hold -246.1 ps | own `flat_timing` (top-signoff-1) |
-| Insertion delay at SS | ck_mem 590 ps, divided 710 ps | 1,000 / 1,115 / 888 ps routed (4.12:1); on the 4.5:1 outline in the clock stage's estimate, ck_mem 585 ps at the top's registers and up to 635 ps at the partition flops, ck_half and ck_qtr up to 619 ps | top-signoff-1, top-cts-11 |
+| Insertion delay at SS | ck_mem 590 ps, divided 710 ps | 1,000 / 1,115 / 888 ps routed (4.12:1); on the 4.5:1 outline in the clock stage's estimate, ck_mem 589 ps at the top's registers and up to 627.5 ps at the partition flops, ck_half and ck_qtr up to 619 ps | top-signoff-1, top-route-6 (clock stage) |
 | Skew per domain across the hierarchy | at most 100 ps | ck_mem 955 ps (divider flops counted), ck_half 256 ps routed (4.12:1); 139 and 106 ps in the estimate on the 4.5:1 outline | own `clock_skew` (top-signoff-1), top-cts-11 |
 | ck_mem to divided-clock arrival at crossing pairs | at most 80 ps a pair | up to 126.7 ps, 23,414 of 129,514 pair-corners over | own `crossing_skew`, `make handoff` report (top-route-3 layouts) |
 | Static IR drop | 3% per rail (partition 0.75%, top 2.25%) | partition passes (channel-signoff-3); top VDD 2.84%, VSS 4.82% on the old grid, VDD 1.78%, VSS 1.84% with the new grid on the same routed top | channel-signoff-3, top-signoff-1, top-grid-1 |
@@ -147,11 +149,23 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 - The partition has not been built again with the pin bands: its layout
   and views are channel-route-5's, whose pins are spread evenly over the
   center-side edge, and a clean `make` rebuilds it from the floorplan.
-- The top has not been routed in detail on the 4.5:1 outline, so the grid,
-  the tap master, the restitched chains, the lockup latches and the
+- The top has not been routed to the end on the 4.5:1 outline, so the
+  grid, the tap master, the restitched chains, the lockup latches and the
   `ck_shift` port buffer are in its scripts but in no routed top yet; the
-  pin orders and the hand-off views still come from top-route-3. Its
-  global route overflows over the inner partitions and in the port bands
+  pin orders and the hand-off views still come from top-route-3. On the
+  signed-off partition (top-route-6) setup was met at global route, and
+  the detailed router fell from 21,276 markers to 274 in sixteen passes,
+  about ten a pass at the end, and was stopped with no database written.
+  At its tenth pass 155 of its 291 markers were shorts against the core
+  grid's M5 straps, which ended 0.1 um above the partitions' north pins;
+  the partition grid now has a halo that stops them 1.08 um away, which no
+  detailed route has run with yet. The other 136 stood in the strip below
+  `u_channel1` at x = 150 to 170 um, between signal nets on M2 to M4;
+  their cause is not found. With the old pins and the clock nets kept on
+  their non-default rules, the global router gave the rules up one net at
+  a time (GRT-0273, four nets in 35 minutes), so that run took them off
+  (`TOP_CLOCK_NDR=off`); over the pin bands it kept them (top-route-5).
+  Its global route overflows over the inner partitions and in the port bands
   beside them: 1,174 with the old pins (top-route-4) and 1,403 over the
   pin bands with the clock nets' non-default rules kept (top-route-5,
   exploratory, on a patched abstract). The global router counts only half
