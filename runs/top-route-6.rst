@@ -67,7 +67,17 @@ places:
 * 136 in the south strip below ``u_channel1`` at x = 150 to 170 um, M2 to M4
   shorts between signal nets, among the port buffers of ``phy1``. Cell
   density there (42% of the strip's area, 115 partition pins in 20 um) is
-  no higher than beside it; the cause is not found.
+  no higher than beside it. The global route's congestion report of the
+  detailed-route session (``congestion_hold.rpt``, 1,866 gcells over)
+  puts 720 of its horizontal overflows over ``u_channel1`` at x = 140 to
+  180 um and 146 in the strip below it, and the mirror image over
+  ``u_channel2`` at x = 580 to 600 um (360 and 133); the nets named there
+  are ``u_park_store0.park_data`` and ``u_park_store3.park_data``, the
+  outer partitions' park buses, beside ``phy1`` and ``phy2`` data. The
+  hotspot is therefore where the outer partitions' buses, whose pins this
+  partition spreads evenly over its edge, cross the inner partitions and
+  spill into the strip below them, the crossing that the pin bands of the
+  committed floorplan address.
 
 The pass count fell by about 10 markers a pass, so that the router would
 have run all its passes; the session was stopped after the sixteenth, and

@@ -160,8 +160,10 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   grid's M5 straps, which ended 0.1 um above the partitions' north pins;
   the partition grid now has a halo that stops them 1.08 um away, which no
   detailed route has run with yet. The other 136 stood in the strip below
-  `u_channel1` at x = 150 to 170 um, between signal nets on M2 to M4;
-  their cause is not found. With the old pins and the clock nets kept on
+  `u_channel1` at x = 150 to 170 um, between signal nets on M2 to M4,
+  where the global route's overflow also peaks: the outer partitions'
+  park buses cross the inner partition there and spill into the strip
+  below it, the crossing that the pin bands address. With the old pins and the clock nets kept on
   their non-default rules, the global router gave the rules up one net at
   a time (GRT-0273, four nets in 35 minutes), so that run took them off
   (`TOP_CLOCK_NDR=off`); over the pin bands it kept them (top-route-5).
