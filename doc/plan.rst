@@ -668,7 +668,11 @@ partition's supply pins. The top's mesh is on M8 and M9, fed from the bump
 positions on M9 that the sign-off configuration gives. Below the mesh the top
 has straps on M6 and M7 over the whole block, and on M5 outside the
 partitions. The M6 straps land on each partition's M5 pins, and the SRAMs'
-M4 supply stripes are strapped to the top's M5. The M5 stripe pitch starts at
+M4 supply stripes are strapped to the top's M5. The top's M5 straps stop
+1.08 um short of each partition's north and south edges, where the
+partition's signal pins stand on M3 and M5: ending 0.1 um from those pins,
+some at a pin's own x, they left 155 shorts in the top's detailed route
+(top-route-6). The M5 stripe pitch starts at
 the platform's default of 5.4 um at both levels, and the pitches are set by
 the first static IR run.
 
