@@ -167,17 +167,18 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   their non-default rules, the global router gave the rules up one net at
   a time (GRT-0273, four nets in 35 minutes), so that run took them off
   (`TOP_CLOCK_NDR=off`); over the pin bands it kept them (top-route-5).
-  Its global route overflows over the inner partitions and in the port bands
-  beside them: 1,174 with the old pins (top-route-4) and 1,403 over the
-  pin bands with the clock nets' non-default rules kept (top-route-5,
-  exploratory, on a patched abstract). The global router counts only half
-  of M6 over a block, about 870 tracks across an inner partition against
-  949 nets of the outer partition's buses, so no pin placement brings its
-  count to zero; the detailed router has all 2,033 free tracks and cleared
-  534 M6 overflows on top-route-3. The outer buses' repeaters that
-  placement puts in the north port band (206 on top-route-5) add to the
-  overflow there. A detailed route of the top was started in this state
-  and stopped for memory beside the partition's ECO.
+  Its global route overflows over the inner partitions and in the strips
+  beside them: 1,174 with the old pins (top-route-4), 1,530 with them and
+  the clock rules off (top-route-6), 1,403 over the pin bands on a patched
+  abstract of the old placement with the rules kept (top-route-5). On the
+  partition rebuilt by make with the pin bands, through its clock stage,
+  the top's global route overflows 83 times (M6 34) with the rules kept
+  and gives none up (top-route-7, a trial on that stage's abstract). The
+  global router counts only half of M6 over a block, about 870 tracks
+  across an inner partition, while the detailed router has all 2,033 free
+  tracks. Keeping the long nets' repeaters out of the strips beside the
+  partitions doubled the overflow among them and was rejected
+  (top-place-8).
 - Clock insertion and skew. The tree builder had skipped the top's three
   root nets, so the top's registers hung on repeater chains (295 to 803
   ps) and everything was balanced to them; every head now gets a tree and
