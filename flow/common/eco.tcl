@@ -40,12 +40,11 @@ proc count_markers {path} {
 # so that the next step counts the markers of the database that it reads
 proc keep_input_report {} {
   global build input_report output
-  file delete -force $build/reports/${output}_drc.rpt
-  if {[file exists $build/reports/$input_report.rpt]} {
-    file copy -force $build/reports/$input_report.rpt $build/reports/${output}_drc.rpt
-  }
+  file copy -force $build/reports/$input_report.rpt $build/reports/${output}_drc.rpt
 }
-# The router writes this step's report afresh
+# Count the input's markers before anything else, so that a missing report
+# stops the step at once. The router writes this step's report afresh.
+set input_markers [count_markers $build/reports/$input_report.rpt]
 file delete -force $build/reports/${output}_drc.rpt
 
 # Read the top's SRAM and partition views of this corner
@@ -311,7 +310,6 @@ if {[llength $pins]} {
 }
 
 set markers [count_markers $build/reports/${output}_drc.rpt]
-set input_markers [count_markers $build/reports/$input_report.rpt]
 puts $report "detailed route markers: $markers (input $input_markers)"
 
 # Keep the routed input where the incremental route leaves more markers
