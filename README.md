@@ -69,7 +69,7 @@ placement parasitics or on the partition's views are estimates.
 
 ## What is closed and what is open
 
-The figures and lists here are from commit e5d5ce8 and the records that
+The figures and lists here are from commit 7950c36 and the records that
 follow it. The RTL was frozen at commit e748008. Three changes followed,
 each with its reason from a report or a failing check: commit 34fe3a5
 registers `div_sync` on the ck_mem tree (top-cts-3); commit 014f7fc
@@ -143,12 +143,15 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 - The top is not signed off: its last full run is top-signoff-2 (SIGNOFF
   OPEN, on the 4.12:1 layout).
 - The partition's signed-off layout was built by hand from the ECO steps'
-  sessions (channel-eco-6 and -7 on channel-route-5), not by one `make`
-  from a clean checkout; `make` now rebuilds it from the floorplan with the
-  pin bands, and that build has not been run.
-- The partition has not been built again with the pin bands: its layout
-  and views are channel-route-5's, whose pins are spread evenly over the
-  center-side edge, and a clean `make` rebuilds it from the floorplan.
+  sessions (channel-eco-6 and -7 on channel-route-5), with its pins spread
+  evenly over the center-side edge, not by one `make` from a clean
+  checkout. `make` now builds it from the floorplan with the pin bands:
+  that build ran from synthesis through its clock stage (+9.2 ps setup,
+  +8.4 ps hold) and its global route (no overflow; +10.1 ps setup and
+  +4.3 ps hold after repair) and its detailed route, with no marker and
+  setup -10.7 ps, hold +5.6 ps extracted (channel-route-6); its
+  ECO, views and sign-off have not run, so the signed-off layout and the
+  views that the hand-off names are still the old pins'.
 - The top has not been routed to the end on the 4.5:1 outline, so the
   grid, the tap master, the restitched chains, the lockup latches and the
   `ck_shift` port buffer are in its scripts but in no routed top yet; the
