@@ -38,5 +38,7 @@ taken by the ECO's setup step). The ECO, finish, views and sign-off have
 not run on this layout; its ECO's setup step was started at the end of the
 session and is not recorded.
 
+``channel-route-6.png`` is its placement, from the placement stage.
+
 The top's trial on this partition's clock-stage abstract overflowed 83
 times in global routing with the clock rules kept (top-route-7).
