@@ -65,3 +65,4 @@ top-place-8,lamprey_ecc,place,119.7,,,122,,35906,,trial on the banded partition'
 top-route-7,lamprey_ecc,route,1.1,0.0,,83,,,,trial on the banded partition's clock-stage abstract: clock NDRs kept, no GRT-0273, GR overflow 83 (M6 34) against 1,403 on a patched abstract; stopped in repair at GR
 ci-d3045e7,both,ci,,,,,,,,passed on a clean clone in about 31 minutes beside the partition's detailed route
 channel-route-6,lamprey_channel,route,-10.7,-54.2,5.6,0,0,60193,,first make build with the pin bands (separate build folder, commit 014ffbd); routed with no marker; ECO, views and sign-off not run
+ci-592bcdc,both,ci,,,,,,,,passed on a clean clone in about 29 minutes
