@@ -263,6 +263,105 @@ if {$moved == 0} {
 set destroyed [destroy_wires [dict values $nets]]
 puts $report "cells added or changed: $moved, nets rerouted: [dict size $nets] ($destroyed had wires)"
 flush $report
+
+# Destroy the wires of the untouched nets on which the router would stop.
+# A routed net can meet a pin's shape away from all of the pin's access
+# points, on the far side of the edge between two detailed-routing
+# workers. When the router's third pass (workers of 7 gcells, offset by 5)
+# rips up the worker that holds only that contact, it finds the pin there
+# with no access point and stops at DRT-1231. On the partition's ECO this
+# stopped the setup step twice, after 35 minutes each, at the flops of
+# u_read_return's records: record_addr[18] met a flop's D pin 4 nm inside
+# the worker west of the pin's access point, and then the scan enable net
+# met the next flop's SE pin the same way. Such nets are routed again from
+# their global routes.
+proc offside_nets {} {
+  global block
+  set grid [$block getGCellGrid]
+  set lines_x [$grid getGridX]
+  set lines_y [$grid getGridY]
+  if {[llength $lines_x] < 2 || [llength $lines_y] < 2} {
+    error "eco: the database has no gcell grid"
+  }
+  set origin_x [lindex $lines_x 0]
+  set step_x [expr {[lindex $lines_x 1] - $origin_x}]
+  set origin_y [lindex $lines_y 0]
+  set step_y [expr {[lindex $lines_y 1] - $origin_y}]
+  # The third pass's worker that holds a coordinate: its edges lie on the
+  # gcell lines 7k - 5
+  proc worker_of {c origin step} {
+    return [expr {int(floor((($c - $origin) / double($step) + 5) / 7.0))}]
+  }
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    set offside 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      # The preferred access points, placed
+      set transform [$inst getTransform]
+      set points {}
+      foreach ap [$iterm getPrefAccessPoints] {
+        set point [odb::Point]
+        lassign [$ap getPoint] px py
+        $point setX $px
+        $point setY $py
+        $transform apply $point
+        lappend points [list [worker_of [$point getX] $origin_x $step_x] [worker_of [$point getY] $origin_y $step_y]]
+      }
+      if {![llength $points]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      foreach shape $shapes {
+        lassign $shape x0 y0 x1 y1
+        set cx0 [expr {max($x0, [$box xMin])}]
+        set cx1 [expr {min($x1, [$box xMax])}]
+        set cy0 [expr {max($y0, [$box yMin])}]
+        set cy1 [expr {min($y1, [$box yMax])}]
+        if {$cx0 > $cx1 || $cy0 > $cy1} {
+          continue
+        }
+        # The workers of the contact's inside, so that a wire that ends on
+        # a worker's edge counts on its own side
+        set wx0 [worker_of [expr {$cx0 + 0.5 * min(1, $cx1 - $cx0)}] $origin_x $step_x]
+        set wx1 [worker_of [expr {$cx1 - 0.5 * min(1, $cx1 - $cx0)}] $origin_x $step_x]
+        set wy0 [worker_of [expr {$cy0 + 0.5 * min(1, $cy1 - $cy0)}] $origin_y $step_y]
+        set wy1 [worker_of [expr {$cy1 - 0.5 * min(1, $cy1 - $cy0)}] $origin_y $step_y]
+        if {$wx0 == $wx1 && $wy0 == $wy1 && [lsearch -exact $points [list $wx0 $wy0]] < 0} {
+          set offside 1
+          break
+        }
+      }
+      if {$offside} {
+        break
+      }
+    }
+    if {$offside} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+set offside [offside_nets]
+puts $report "untouched nets meeting a pin only away from its access points: [llength $offside], wires destroyed [destroy_wires $offside]"
+flush $report
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_$output.rpt
 
