@@ -4,6 +4,8 @@
 # repairs functional hold at the fast corner on the setup step's routed
 # result, and the shift step repairs hold under the shift constraints on
 # the hold step's. Each session loads its own corner alone (FLOW_CORNERS).
+# The hold step's cells are routed with the shift step's, in one detailed
+# route (see below).
 # ECO_LEVEL names the level, whose routing layers and capacity are those of
 # its routing stage. ECO_INPUT and ECO_OUTPUT can name other databases.
 source flow/common/setup.tcl
@@ -73,6 +75,24 @@ if {$level eq "lamprey_ecc"} {
 
 set block [ord::get_db_block]
 set report [open $build/reports/$output.txt w]
+
+# Signal nets without wires: the nets that a hold step left for the shift
+# step's route, and, after the repairs, this step's new nets
+proc unrouted_nets {} {
+  global block
+  set found {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+set input_unrouted [llength [unrouted_nets]]
+if {$input_unrouted} {
+  puts $report "input nets without wires, left by the hold step: $input_unrouted"
+}
 
 # Report the worst setup and hold slack of this corner
 proc report_slack {title} {
@@ -250,8 +270,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Write the input again when the repairs changed nothing
-if {$moved == 0} {
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+  puts $report "signal nets without wires after the repairs: [llength $unrouted]"
+  # Connect one pin of each again, so that the incremental global route
+  # counts the net as changed and gives it a route
+  foreach net $unrouted {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+# Write the input again when the repairs changed nothing and every net is routed
+if {$moved == 0 && ![llength $unrouted]} {
   puts $report "cells added or changed: 0, nothing to route"
   close $report
   keep_input_report
@@ -263,6 +296,24 @@ if {$moved == 0} {
 set destroyed [destroy_wires [dict values $nets]]
 puts $report "cells added or changed: $moved, nets rerouted: [dict size $nets] ($destroyed had wires)"
 flush $report
+
+# The hold step's cells are routed with the shift step's, in one detailed
+# route. Each step's route takes more than an hour on the partition, about
+# as long as its whole routing stage, however few cells it changed (the
+# setup and hold steps of channel-eco-8: 35 and 7 cells). The hold step
+# writes its cells placed, their nets unrouted, with its input's
+# parasitics; the shift step times those nets without wires, which reads
+# hold on them early, that is pessimistically, and routes them.
+if {$step eq "hold"} {
+  puts $report "nets left unrouted for the shift step's route: [llength [unrouted_nets]]"
+  close $report
+  keep_input_report
+  global_connect
+  write_db $build/$output.odb
+  file copy -force $build/$input.spef $build/$output.spef
+  puts [exec cat $build/reports/$output.txt]
+  exit
+}
 
 # Destroy the wires of the untouched nets on which the router would stop.
 # A routed net can meet a pin's shape away from all of the pin's access
@@ -416,6 +467,9 @@ puts $report "detailed route markers: $markers (input $input_markers)"
 # clock nets against the rails on M1 and M2 (channel-eco-5), which no
 # later pass removed.
 if {$markers > $input_markers} {
+  if {$input_unrouted} {
+    error "eco: the $step step's route left $markers markers, more than its input's $input_markers, and its input has nets without wires, so it can't be kept"
+  }
   puts $report "the $step step is rejected: the input database is kept"
   close $report
   keep_input_report
