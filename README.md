@@ -44,8 +44,10 @@ channel-signoff-5 and -6), and its top placed, run through the clock stage
 and globally routed (top-place-6, top-cts-11, top-route-4 and -5). On the
 signed-off partition the top met setup at global route and was routed in
 detail for sixteen passes, which were stopped at 274 markers with no
-database written (top-route-6). The partition's pin bands are in the scripts but in none
-of these layouts. Figures that rest on the SRAMs' typical-only models, on
+database written (top-route-6). On the partition built by make with the
+pin bands (channel-route-6, its ECO in channel-eco-8) the top has been
+routed with no marker (top-route-8, a trial whose timing reads the
+partition's abstract model at both corners). Figures that rest on the SRAMs' typical-only models, on
 placement parasitics or on the partition's views are estimates.
 
 | Target | Limit | Measured | Run |
@@ -70,7 +72,7 @@ placement parasitics or on the partition's views are estimates.
 ## What is closed and what is open
 
 The figures and lists here are from commit 7950c36 and the records that
-follow it. The RTL was frozen at commit e748008. Three changes followed,
+follow it, the last of them channel-eco-8 and top-route-8 (commit 68be05e). The RTL was frozen at commit e748008. Three changes followed,
 each with its reason from a report or a failing check: commit 34fe3a5
 registers `div_sync` on the ck_mem tree (top-cts-3); commit 014f7fc
 qualifies the RTL's checks by a first reset (the gate-level runs failed at
@@ -146,40 +148,37 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   sessions (channel-eco-6 and -7 on channel-route-5), with its pins spread
   evenly over the center-side edge, not by one `make` from a clean
   checkout. `make` now builds it from the floorplan with the pin bands:
-  that build ran from synthesis through its clock stage (+9.2 ps setup,
-  +8.4 ps hold) and its global route (no overflow; +10.1 ps setup and
-  +4.3 ps hold after repair) and its detailed route, with no marker and
-  setup -10.7 ps, hold +5.6 ps extracted (channel-route-6); its
-  ECO, views and sign-off have not run, so the signed-off layout and the
-  views that the hand-off names are still the old pins'.
-- The top has not been routed to the end on the 4.5:1 outline, so the
-  grid, the tap master, the restitched chains, the lockup latches and the
-  `ck_shift` port buffer are in its scripts but in no routed top yet; the
-  pin orders and the hand-off views still come from top-route-3. On the
-  signed-off partition (top-route-6) setup was met at global route, and
-  the detailed router fell from 21,276 markers to 274 in sixteen passes,
-  about ten a pass at the end, and was stopped with no database written.
-  At its tenth pass 155 of its 291 markers were shorts against the core
-  grid's M5 straps, which ended 0.1 um above the partitions' north pins;
-  the partition grid now has a halo that stops them 1.08 um away, which no
-  detailed route has run with yet. The other 136 stood in the strip below
-  `u_channel1` at x = 150 to 170 um, between signal nets on M2 to M4,
-  where the global route's overflow also peaks: the outer partitions'
-  park buses cross the inner partition there and spill into the strip
-  below it, the crossing that the pin bands address. With the old pins and the clock nets kept on
-  their non-default rules, the global router gave the rules up one net at
-  a time (GRT-0273, four nets in 35 minutes), so that run took them off
-  (`TOP_CLOCK_NDR=off`); over the pin bands it kept them (top-route-5).
-  Its global route overflows over the inner partitions and in the strips
-  beside them: 1,174 with the old pins (top-route-4), 1,530 with them and
-  the clock rules off (top-route-6), 1,403 over the pin bands on a patched
-  abstract of the old placement with the rules kept (top-route-5). On the
-  partition rebuilt by make with the pin bands, through its clock stage,
-  the top's global route overflows 83 times (M6 34) with the rules kept
-  and gives none up (top-route-7, a trial on that stage's abstract). The
-  global router counts only half of M6 over a block, about 870 tracks
-  across an inner partition, while the detailed router has all 2,033 free
-  tracks. Keeping the long nets' repeaters out of the strips beside the
+  routed with no marker, setup -10.7 ps and hold +5.6 ps extracted
+  (channel-route-6). Its ECO first stopped at DRT-1231, because routed
+  nets met some pins only inside a detailed-routing worker that holds none
+  of the pin's access points; the ECO now routes those nets again, and
+  its setup step met setup (+6.1 ps at SS, no marker). The hold step's
+  cells are now routed with the shift step's; that route took the 521
+  shift-mode hold endpoints to +8.2 ps with no marker, but its session
+  was lost to an edit of the script under it, and it is being run again
+  (channel-eco-8). Until that partition is finished and signed off, the
+  signed-off layout and the views that the hand-off names are the old
+  pins'. Each ECO route takes over an hour, about as long as the whole
+  routing stage, however few cells change.
+- The top has not been signed off on the 4.5:1 outline. It has been routed
+  in detail with no marker for the first time (top-route-8, a trial on the
+  banded partition's routed abstract before its ECO, 2 h 04 min at 4
+  threads): the partition grid's halo removed the strap-end shorts above
+  the partitions' north pins, and the pin bands cleared the strip below
+  `u_channel1`, which together were top-route-6's last 291 markers. Its
+  global route still overflows 125 times with the clock nets' non-default
+  rules kept and none given up (M6 72), which the detailed router clears;
+  the global router counts only half of M6 over a block, about 870
+  tracks across an inner partition, against the 2,033 free tracks that the
+  detailed router has. Its timing was read on the abstract step's slow
+  model for both corners, so its figures are not the design's; the top's
+  ECO, its timing on the final partition views, its finish and sign-off
+  have not run. The grid, the tap master, the restitched chains, the
+  lockup latches and the `ck_shift` port buffer are in that layout, but
+  the pin orders and the hand-off views still come from top-route-3.
+  Earlier: with the old pins the global route overflowed 1,174 to 1,530
+  times and the detailed route stalled at 274 markers (top-route-4 to
+  -6); keeping the long nets' repeaters out of the strips beside the
   partitions doubled the overflow among them and was rejected
   (top-place-8).
 - Clock insertion and skew. The tree builder had skipped the top's three
@@ -202,7 +201,7 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   256 `pw_rd_data` inputs; that run was stopped, and the step was run
   again with the derived minimum (channel-eco-7). The top's ECO is in the chain (setup,
   functional hold, shift hold, then a timing session per corner) but has
-  not run, since the top has no detailed route yet.
+  not run on a routed top yet.
 - Top hold after routing (-150.2 ps on top-route-3, unrepaired), clock-pin
   slew on a gated branch, data slew at SS on both levels.
 - The partition's derived port budgets rest on top-route-3's arrivals (the
