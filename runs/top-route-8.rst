@@ -40,3 +40,18 @@ on M6. Why the repair at global route left it unbuffered was not examined;
 the ECO's setup step repairs slew at SS first.
 
 Picture: ``runs/top-route-8.png`` (routed, power grid hidden).
+
+A timing session on the routed top at SS alone, with the extracted
+parasitics and the same abstract model (the ECO's opening report, run
+alone), read setup +39.5 ps and hold -136.5 ps (tns -102 ns), with 430
+pins over the 320 ps slew limit (worst 744.5 ps, at
+``u_park_store0.row_word[56]``'s D pin). These figures are not the
+design's either: the abstract step writes its model with ideal clocks, so
+its clock-to-output arcs leave out the partition's clock tree, which the
+views written after the partition's ECO carry. For
+``u_channel1/ck_half`` to ``ras_ev_beats[6]`` at SS the abstract model's
+arc starts at 114.1 ps and the signed-off views' (channel-signoff-7) at
+395.5 ps. The worst hold paths here, from ``u_channel1``'s sideband
+outputs into ``u_ras_out.u_collect.event_word`` (-111.9 ps), are that
+difference. The top's placement reads the same abstract model in the make
+flow (its stages from the scan stitch on read the views).
