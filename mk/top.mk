@@ -22,6 +22,9 @@ TOP_CHANNEL_LIB_FAST ?= build/lamprey_channel/lamprey_channel_fast.lib
 TOP_CHANNEL_GDS ?= build/lamprey_channel/final.gds
 TOP_CHANNEL_CHAINS ?= build/lamprey_channel/chains.txt
 TOP_PARTITION_LEF := $(if $(filter build/lamprey_channel/final.odb,$(TOP_PARTITION_DB)),$(TOP_CHANNEL_LEF))
+# A partition database from the clock stage on has its clock trees, which
+# the timing model then includes
+TOP_PARTITION_CLOCKED := $(if $(filter %/placed.odb,$(TOP_PARTITION_DB)),0,1)
 
 TOP_OPENROAD = FLOW_THREADS=$(TOP_THREADS) openroad -no_init -exit -threads $(TOP_THREADS)
 
@@ -42,7 +45,8 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) flow/lamprey_ecc/config.mk constraints/la
 $(TOP_BUILD)/lamprey_channel.lef $(TOP_BUILD)/lamprey_channel.lib &: $(TOP_PARTITION_DB) flow/lamprey_ecc/abstract.tcl \
   constraints/lamprey_channel.func.sdc constraints/scan_links.tcl $(TOP_PARTITION_LEF)
 	mkdir -p $(TOP_BUILD)/logs
-	PARTITION_DB=$(TOP_PARTITION_DB) PARTITION_LEF=$(TOP_PARTITION_LEF) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/abstract.log flow/lamprey_ecc/abstract.tcl
+	PARTITION_DB=$(TOP_PARTITION_DB) PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_CLOCKED=$(TOP_PARTITION_CLOCKED) \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/abstract.log flow/lamprey_ecc/abstract.tcl
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/lamprey_channel.lef flow/lamprey_ecc/floorplan.tcl flow/common/outline.tcl \
   flow/lamprey_ecc/setup.tcl

@@ -9,6 +9,14 @@ read_sdc constraints/lamprey_channel.func.sdc
 # is zeroed because the model would otherwise count it into every arc.
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
+# Where the partition has its clock trees, the model's arcs include them,
+# as in the views written after its routing; otherwise its clocks stay
+# ideal. With ideal clocks on a routed partition the arcs left the tree
+# out: 114 ps against 395 ps from ck_half to ras_ev_beats[6] at SS
+# (top-route-8).
+if {[info exists ::env(PARTITION_CLOCKED)] && $::env(PARTITION_CLOCKED)} {
+  set_propagated_clock [all_clocks]
+}
 write_timing_model -library_name lamprey_channel_slow -cell_name lamprey_channel $build/lamprey_channel.lib
 
 # Take the partition's own abstract where it is given, so that the top is
