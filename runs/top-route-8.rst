@@ -55,3 +55,6 @@ arc starts at 114.1 ps and the signed-off views' (channel-signoff-7) at
 outputs into ``u_ras_out.u_collect.event_word`` (-111.9 ps), are that
 difference. The top's placement reads the same abstract model in the make
 flow (its stages from the scan stitch on read the views).
+From commit fbd2309 the abstract step propagates the clocks of a
+partition that has its clock trees; the same arc then reads 320.2 ps on
+channel-route-6's routed database (placement parasitics).
