@@ -173,7 +173,11 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   detailed router has. Its timing was read on the abstract step's slow
   model for both corners, so its figures are not the design's; the top's
   ECO, its timing on the final partition views, its finish and sign-off
-  have not run. The grid, the tap master, the restitched chains, the
+  have not run. That model, which the top's floorplan and placement read
+  in the make flow too, was written with ideal clocks and so left the
+  partition's clock tree out of its output arcs (114 ps against 395 ps
+  in the views for one sideband output at SS); from commit fbd2309 it
+  includes the trees of a partition that has them. The grid, the tap master, the restitched chains, the
   lockup latches and the `ck_shift` port buffer are in that layout, but
   the pin orders and the hand-off views still come from top-route-3.
   Earlier: with the old pins the global route overflowed 1,174 to 1,530
