@@ -67,3 +67,4 @@ ci-d3045e7,both,ci,,,,,,,,passed on a clean clone in about 31 minutes beside the
 channel-route-6,lamprey_channel,route,-10.7,-54.2,5.6,0,0,60193,,first make build with the pin bands (separate build folder, commit 014ffbd); routed with no marker; ECO, views and sign-off not run
 ci-592bcdc,both,ci,,,,,,,,passed on a clean clone in about 29 minutes
 top-route-8,lamprey_ecc,route,,,,125,0,40057,,trial on channel-route-6's routed abstract (its slow model for both corners); clock NDRs kept; first top routed with no marker on the 4.5:1 outline (4 threads; 2 h 04 min); timing not the design's
+ci-444610a,both,ci,,,,,,,,passed on a clean clone in about 31 minutes beside the partition's ECO route
