@@ -80,5 +80,24 @@ to +8.2 ps. The route took about 1 h 20 min (16,530 violations after the
 first pass, 0 after the eighth). That session, however, read
 ``flow/common/eco.tcl`` while the file was being edited (report lines
 only), and stopped on a mangled line after writing its database, which
-make then deleted. The hold and shift steps are being run again from the
-committed script.
+make then deleted. The hold and shift steps were run again from the
+committed script (commit 68be05e) and repeated those figures exactly. From
+``reports/eco_hold.txt`` and ``reports/eco.txt``::
+
+  before the hold step, extracted, fast corner
+    hold  worst slack 5.4 ps, tns 0.0 ps
+  cells added or changed: 7, nets rerouted: 14 (0 had wires)
+  nets left unrouted for the shift step's route: 14
+  input nets without wires, left by the hold step: 14
+  before the shift step, extracted, fast corner
+    hold  worst slack -12.9 ps, tns -2520.6 ps
+  cells added or changed: 945, nets rerouted: 1884 (939 had wires)
+  untouched nets meeting a pin only away from its access points: 2760, wires destroyed 2760
+  detailed route markers: 0 (input 0)
+  after the shift step, extracted, fast corner
+    setup worst slack 5689.7 ps, tns 0.0 ps
+    hold  worst slack 8.2 ps, tns 0.0 ps
+
+``make channel-views`` then wrote the fill and GDS (finish) and the three
+views, each corner in a session of its own, from this database. The
+sign-off of this layout is channel-signoff-8.

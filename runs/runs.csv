@@ -68,3 +68,4 @@ channel-route-6,lamprey_channel,route,-10.7,-54.2,5.6,0,0,60193,,first make buil
 ci-592bcdc,both,ci,,,,,,,,passed on a clean clone in about 29 minutes
 top-route-8,lamprey_ecc,route,,,,125,0,40057,,trial on channel-route-6's routed abstract (its slow model for both corners); clock NDRs kept; first top routed with no marker on the 4.5:1 outline (4 threads; 2 h 04 min); timing not the design's
 ci-444610a,both,ci,,,,,,,,passed on a clean clone in about 31 minutes beside the partition's ECO route
+channel-eco-8,lamprey_channel,eco,6.1,0.0,8.2,,0,,,by make on channel-route-6 (pin bands): setup step (SS) then hold and shift in one route (FF); DRT-1231 passed by rerouting nets that meet a pin only away from its access points (about 3000 a step); about 1 h 20 min a route
