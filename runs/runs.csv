@@ -69,3 +69,4 @@ ci-592bcdc,both,ci,,,,,,,,passed on a clean clone in about 29 minutes
 top-route-8,lamprey_ecc,route,,,,125,0,40057,,trial on channel-route-6's routed abstract (its slow model for both corners); clock NDRs kept; first top routed with no marker on the 4.5:1 outline (4 threads; 2 h 04 min); timing not the design's
 ci-444610a,both,ci,,,,,,,,passed on a clean clone in about 31 minutes beside the partition's ECO route
 channel-eco-8,lamprey_channel,eco,6.1,0.0,8.2,,0,,,by make on channel-route-6 (pin bands): setup step (SS) then hold and shift in one route (FF); DRT-1231 passed by rerouting nets that meet a pin only away from its access points (about 3000 a step); about 1 h 20 min a route
+channel-signoff-8,lamprey_channel,signoff,-17.5,,8.2,,,,9497.0,SIGNOFF FAIL (25 passed): one setup endpoint at func SS (rst_mem_n through hold buffers) and clock-pin slew at TT on 6 pins; first sign-off of the partition built by make with the pin bands

@@ -16,7 +16,9 @@ scrubbing, configuration and the RAS sideband in a center slot.
 ![The top on the 4.5:1 outline, placed (top-place-5)](runs/top-place-5.png)
 
 The design is not signed off. The partition's 4.5:1 layout gives SIGNOFF
-PASS (channel-signoff-7); the top's last `signoff run` ends SIGNOFF OPEN with every
+PASS (channel-signoff-7) as built by hand with its pins spread evenly;
+built by make with the pin bands it misses two items (channel-signoff-8,
+listed in `signoff/pending`); the top's last `signoff run` ends SIGNOFF OPEN with every
 miss listed in `signoff/pending`. What is closed and what is open is listed
 below.
 
@@ -67,12 +69,12 @@ placement parasitics or on the partition's views are estimates.
 | Plain channels between partitions | at most 10 um | 9.856 um | top-place-5 (floorplan check) |
 | Vt mix | SLVT at most 25% of cells | 5.0% partition, 3.4% top | own `vt_mix` (top-signoff-1) |
 | Placed cells | about 116,000 | 4 x 53,478 + 36,657 = 250,569 placed | channel-place-6, top-place-5 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS on the 4.5:1 layout, built by hand with the old pin spread; top SIGNOFF OPEN on the 4.12:1 layout | channel-signoff-7, top-signoff-2 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS on the 4.5:1 layout, built by hand with the old pin spread; built by make with the pin bands, 25 checks pass and two miss (setup -17.5 ps at one endpoint, clock-pin slew 89.4 ps at TT on 6 pins); top SIGNOFF OPEN on the 4.12:1 layout | channel-signoff-7, channel-signoff-8, top-signoff-2 |
 
 ## What is closed and what is open
 
 The figures and lists here are from commit 7950c36 and the records that
-follow it, the last of them channel-eco-8 and top-route-8 (commit 68be05e). The RTL was frozen at commit e748008. Three changes followed,
+follow it, the last of them channel-signoff-8 (commit of its record). The RTL was frozen at commit e748008. Three changes followed,
 each with its reason from a report or a failing check: commit 34fe3a5
 registers `div_sync` on the ck_mem tree (top-cts-3); commit 014f7fc
 qualifies the RTL's checks by a first reset (the gate-level runs failed at
@@ -151,15 +153,18 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   routed with no marker, setup -10.7 ps and hold +5.6 ps extracted
   (channel-route-6). Its ECO first stopped at DRT-1231, because routed
   nets met some pins only inside a detailed-routing worker that holds none
-  of the pin's access points; the ECO now routes those nets again, and
-  its setup step met setup (+6.1 ps at SS, no marker). The hold step's
-  cells are now routed with the shift step's; that route took the 521
-  shift-mode hold endpoints to +8.2 ps with no marker, but its session
-  was lost to an edit of the script under it, and it is being run again
-  (channel-eco-8). Until that partition is finished and signed off, the
-  signed-off layout and the views that the hand-off names are the old
-  pins'. Each ECO route takes over an hour, about as long as the whole
-  routing stage, however few cells change.
+  of the pin's access points; the ECO now routes those nets again. By
+  make it then met setup (+6.1 ps at SS) and, with the hold step's cells
+  routed together with the shift step's, hold (+8.2 ps at FF under the
+  shift constraints), with no marker (channel-eco-8). Its sign-off passes
+  25 checks and misses two (channel-signoff-8): setup at func SS at one
+  endpoint, -17.5 ps, where the reset input `rst_mem_n` carries hold
+  buffers from the fast-corner repairs (the shift mode gives every input
+  a zero minimum, and the ECO times SS setup only before its hold steps);
+  and clock-pin slew of 89.4 ps against 60 ps at TT on six pins, not yet
+  traced. The signed-off layout and the views that the hand-off names are
+  still the old pins'. Each ECO route takes over an hour, about as long as
+  the whole routing stage, however few cells change.
 - The top has not been signed off on the 4.5:1 outline. It has been routed
   in detail with no marker for the first time (top-route-8, a trial on the
   banded partition's routed abstract before its ECO, 2 h 04 min at 4
