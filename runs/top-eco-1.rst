@@ -25,6 +25,6 @@ From ``reports/eco_setup.txt`` and ``logs/eco_setup.log``::
 These are the first figures of the routed top on the 4.5:1 outline with
 the partition's real views: setup at SS met before the repairs, hold at SS
 -125.3 ps. Hold at SS is not repaired by any step of the ECO, which
-repairs hold at FF only; its cause is the clock distribution's skew
-between the top's registers and the partitions' (the clock budget's open
-rows).
+repairs hold at FF only; its paths were not read in this session. The
+top's clock stage in this trial balanced its registers against the
+abstract model's partition latency, not the views'.
