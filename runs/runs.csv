@@ -71,3 +71,4 @@ ci-444610a,both,ci,,,,,,,,passed on a clean clone in about 31 minutes beside the
 channel-eco-8,lamprey_channel,eco,6.1,0.0,8.2,,0,,,by make on channel-route-6 (pin bands): setup step (SS) then hold and shift in one route (FF); DRT-1231 passed by rerouting nets that meet a pin only away from its access points (about 3000 a step); about 1 h 20 min a route
 channel-signoff-8,lamprey_channel,signoff,-17.5,,8.2,,,,9497.0,SIGNOFF FAIL (25 passed): one setup endpoint at func SS (rst_mem_n through hold buffers) and clock-pin slew at TT on 6 pins; first sign-off of the partition built by make with the pin bands
 top-eco-1,lamprey_ecc,eco,0.0,0.0,-125.3,,,,,trial on top-route-8 with channel-eco-8's views: SS setup met and SS hold -125.3 ps before the setup step (731 cells changed); route cut by the end of the session
+ci-4a6b9cf,both,ci,,,,,,,,passed on a clean clone in about 29 minutes
