@@ -10,6 +10,14 @@ set_clock_uncertainty -hold 8 [get_clocks ck_shift]
 # Hold the scan controls in shift
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# The top's reset synchronizers hold every partition reset and in-reset
+# flag inactive while test_mode is 1 (reset_sync drives clear_n as
+# ~clear_copy | test_mode and in_reset as flag_copy & !test_mode), so these
+# pins are constant in this mode. Timed as inputs with a zero minimum, they
+# drew hold buffers at the fast corner that cost the functional setup of
+# rst_mem_n at the slow corner (channel-signoff-8).
+set_case_analysis 1 [get_ports {rst_mem_n rst_half_n}]
+set_case_analysis 0 [get_ports {mem_in_reset half_in_reset}]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
