@@ -1,11 +1,11 @@
 # Timing ECO on a routed database
 
 # The setup step repairs slew and setup at the slow corner, the hold step
-# repairs functional hold at the fast corner on the setup step's routed
-# result, and the shift step repairs hold under the shift constraints on
-# the hold step's. Each session loads its own corner alone (FLOW_CORNERS).
-# The hold step's cells are routed with the shift step's, in one detailed
-# route (see below).
+# repairs functional hold at the fast corner on the setup step's result,
+# and the shift step repairs hold under the shift constraints on the hold
+# step's. Each session loads its own corner alone (FLOW_CORNERS). The
+# setup and hold steps' cells are routed with the shift step's, in one
+# detailed route (see below).
 # ECO_LEVEL names the level, whose routing layers and capacity are those of
 # its routing stage. ECO_INPUT and ECO_OUTPUT can name other databases.
 source flow/common/setup.tcl
@@ -76,8 +76,8 @@ if {$level eq "lamprey_ecc"} {
 set block [ord::get_db_block]
 set report [open $build/reports/$output.txt w]
 
-# Signal nets without wires: the nets that a hold step left for the shift
-# step's route, and, after the repairs, this step's new nets
+# Signal nets without wires: the nets that the setup and hold steps left
+# for the shift step's route, and, after the repairs, this step's new nets
 proc unrouted_nets {} {
   global block
   set found {}
@@ -91,7 +91,7 @@ proc unrouted_nets {} {
 }
 set input_unrouted [llength [unrouted_nets]]
 if {$input_unrouted} {
-  puts $report "input nets without wires, left by the hold step: $input_unrouted"
+  puts $report "input nets without wires, left by the earlier steps: $input_unrouted"
 }
 
 # Report the worst setup and hold slack of this corner
@@ -297,14 +297,16 @@ set destroyed [destroy_wires [dict values $nets]]
 puts $report "cells added or changed: $moved, nets rerouted: [dict size $nets] ($destroyed had wires)"
 flush $report
 
-# The hold step's cells are routed with the shift step's, in one detailed
-# route. Each step's route takes more than an hour on the partition, about
-# as long as its whole routing stage, however few cells it changed (the
-# setup and hold steps of channel-eco-8: 35 and 7 cells). The hold step
-# writes its cells placed, their nets unrouted, with its input's
-# parasitics; the shift step times those nets without wires, which reads
-# hold on them early, that is pessimistically, and routes them.
-if {$step eq "hold"} {
+# The setup and hold steps' cells are routed with the shift step's, in one
+# detailed route. Each step's route takes more than an hour on the
+# partition, about as long as its whole routing stage, however few cells
+# it changed (the setup and hold steps of channel-eco-8: 35 and 7 cells).
+# The setup and hold steps write their cells placed, their nets unrouted,
+# with their input's parasitics. A later step reads a net whose wires were
+# destroyed with its old parasitics and a new net with none, which reads
+# hold on new nets early, that is pessimistically; the shift step routes
+# them all. Setup at the slow corner after the route is read by sign-off.
+if {$step in {setup hold}} {
   puts $report "nets left unrouted for the shift step's route: [llength [unrouted_nets]]"
   close $report
   keep_input_report
