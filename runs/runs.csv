@@ -72,3 +72,5 @@ channel-eco-8,lamprey_channel,eco,6.1,0.0,8.2,,0,,,by make on channel-route-6 (p
 channel-signoff-8,lamprey_channel,signoff,-17.5,,8.2,,,,9497.0,SIGNOFF FAIL (25 passed): one setup endpoint at func SS (rst_mem_n through hold buffers) and clock-pin slew at TT on 6 pins; first sign-off of the partition built by make with the pin bands
 top-eco-1,lamprey_ecc,eco,0.0,0.0,-125.3,,,,,trial on top-route-8 with channel-eco-8's views: SS setup met and SS hold -125.3 ps before the setup step (731 cells changed); route cut by the end of the session
 ci-4a6b9cf,both,ci,,,,,,,,passed on a clean clone in about 29 minutes
+ci-aad7a83,both,ci,,,,,,,,passed on a clean clone in about 39 minutes on a replaced machine (empty build folder)
+top-cts-12,lamprey_ecc,cts,0.0,,-24.8,,,47521,,exploratory on the partition's clock-stage abstract (slow model at both corners); ck_mem 531.5 ps at the top's registers, skew 120.1 ps; the model's partition tree latency is about 80 ps under the partition's own report
