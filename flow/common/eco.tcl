@@ -76,13 +76,14 @@ if {$level eq "lamprey_ecc"} {
 set block [ord::get_db_block]
 set report [open $build/reports/$output.txt w]
 
-# Signal nets without wires: the nets that the setup and hold steps left
-# for the shift step's route, and, after the repairs, this step's new nets
+# Signal and clock nets without wires: the nets that the setup and hold
+# steps left for the shift step's route, and, after the repairs, this
+# step's new nets
 proc unrouted_nets {} {
   global block
   set found {}
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
       && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
       lappend found $net
     }
@@ -132,6 +133,89 @@ puts $report "scan enable nets: [llength $enable_nets]"
 flush $report
 
 global_route -start_incremental
+
+# Move each clock buffer whose clock pins are over the clock slew bound to
+# the center of those pins, with the tree builder's dummy loads on its
+# net. On a gated branch the tree builder can stand a leaf buffer at its
+# tree's branch point, away from the registers: on the partition
+# u_command_path.pin_clk's leaf buffers stood 20 to 60 um from the pin
+# registers at the north edge, and routed, six clock pins read up to
+# 89.5 ps at TT against the limit of 60 ps (92.7 ps at SS: these leaves'
+# slew is the wire's, and reads about the same at both corners), while the
+# clock stage's estimate read them under 50 ps (channel-signoff-8 and its
+# rebuild). The bound at SS leaves 10 ps of margin. The step's timing
+# keeps the input's parasitics on the moved nets; they are routed again in
+# the shift step's route.
+proc move_clock_drivers {bound} {
+  global block report
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[[$iterm getMTerm] getName] ne "CLK"} {
+        # A dummy load: a cell whose outputs drive nothing
+        set drives 0
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            set drives 1
+          }
+        }
+        if {!$drives} {
+          lappend dummies $inst
+        }
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        lappend sinks $pin
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    set worst 0
+    set x 0.0
+    set y 0.0
+    foreach pin $sinks {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found sx sy
+      set x [expr {$x + double($sx) / [llength $sinks]}]
+      set y [expr {$y + double($sy) / [llength $sinks]}]
+    }
+    if {$worst <= $bound} {
+      continue
+    }
+    lassign [$driver getLocation] old_x old_y
+    foreach inst [concat [list $driver] $dummies] {
+      set box [$inst getBBox]
+      $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
+      $inst setPlacementStatus PLACED
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts $report [format "clock buffer %s moved from (%.2f, %.2f) to the center of its %d clock pins (%.2f, %.2f), worst slew %.1f ps, with %d dummy loads" \
+      [$driver getName] [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] [llength $sinks] \
+      [expr {$x / $dbu}] [expr {$y / $dbu}] $worst [llength $dummies]]
+    incr moved
+  }
+  puts $report "clock buffers moved to their clock pins: $moved"
+  flush $report
+}
+# At the top, the feed buffers drive partition clock pins and lockup
+# latches by design, so the move is the partition's alone.
+if {$step eq "setup" && $level eq "lamprey_channel"} {
+  move_clock_drivers 50
+}
 
 # Repair slew and capacitance at the slow corner with the scan controls
 # free, since the resizer repairs no net held constant by case analysis:
@@ -219,12 +303,13 @@ if {$step eq "shift"} {
 
 unset_dont_touch [get_nets $enable_nets]
 
-# Legalize the new and resized cells among the others, locked meanwhile,
-# each with a site clear on either side
+# Legalize the new, resized and moved cells among the others, locked
+# meanwhile, each with a site clear on either side
 set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+    && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
