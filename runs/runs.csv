@@ -74,3 +74,4 @@ top-eco-1,lamprey_ecc,eco,0.0,0.0,-125.3,,,,,trial on top-route-8 with channel-e
 ci-4a6b9cf,both,ci,,,,,,,,passed on a clean clone in about 29 minutes
 ci-aad7a83,both,ci,,,,,,,,passed on a clean clone in about 39 minutes on a replaced machine (empty build folder)
 top-cts-12,lamprey_ecc,cts,0.0,,-24.8,,,47521,,exploratory on the partition's clock-stage abstract (slow model at both corners); ck_mem 531.5 ps at the top's registers, skew 120.1 ps; the model's partition tree latency is about 80 ps under the partition's own report
+ci-db6e49a,both,ci,,,,,,,,passed on a clean clone in about 40 minutes
