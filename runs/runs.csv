@@ -75,3 +75,4 @@ ci-4a6b9cf,both,ci,,,,,,,,passed on a clean clone in about 29 minutes
 ci-aad7a83,both,ci,,,,,,,,passed on a clean clone in about 39 minutes on a replaced machine (empty build folder)
 top-cts-12,lamprey_ecc,cts,0.0,,-24.8,,,47521,,exploratory on the partition's clock-stage abstract (slow model at both corners); ck_mem 531.5 ps at the top's registers, skew 120.1 ps; the model's partition tree latency is about 80 ps under the partition's own report
 ci-db6e49a,both,ci,,,,,,,,passed on a clean clone in about 40 minutes
+channel-route-7,lamprey_channel,route,-10.7,-54.2,5.6,0,0,60193,,make rebuild on a replaced machine; repeats channel-route-6 to the figure; clock-pin slew up to 89.5 ps at TT on clknet_2_0_0_u_command_path.pin_clk (leaf buffers 20 to 60 um from their registers)
