@@ -76,4 +76,4 @@ ci-aad7a83,both,ci,,,,,,,,passed on a clean clone in about 39 minutes on a repla
 top-cts-12,lamprey_ecc,cts,0.0,,-24.8,,,47521,,exploratory on the partition's clock-stage abstract (slow model at both corners); ck_mem 531.5 ps at the top's registers, skew 120.1 ps; the model's partition tree latency is about 80 ps under the partition's own report
 ci-db6e49a,both,ci,,,,,,,,passed on a clean clone in about 40 minutes
 channel-route-7,lamprey_channel,route,-10.7,-54.2,5.6,0,0,60193,,make rebuild on a replaced machine; repeats channel-route-6 to the figure; clock-pin slew up to 89.5 ps at TT on clknet_2_0_0_u_command_path.pin_clk (leaf buffers 20 to 60 um from their registers)
-top-route-9,lamprey_ecc,route,0.0,0.0,-85.6,1121,,47617,,trial on channel-route-7's routed views one corner a session (4 threads); 10095 hold buffers at the clock stage with the real fast view; GR overflow 1121 (M6 590); stopped before detailed routing
+top-route-9,lamprey_ecc,route,0.0,0.0,-85.6,1121,,47617,,trial on channel-route-7's routed views one corner a session (4 threads); 10095 hold buffers at the clock stage; GR overflow 1121 (M6 590), cause against top-route-8 not traced; stopped before detailed routing

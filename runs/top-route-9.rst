@@ -31,16 +31,20 @@ From ``reports/cts.txt`` and ``reports/route.txt``::
 The detailed route was stopped as it began: at 4 threads it takes about
 two hours (top-route-8), which would have ended after this session.
 
-Findings. With the partition's real fast view, the top's hold repair at
-the clock stage adds 10,095 buffers, against about 2,500 on the slow
-model (top-route-8: 40,057 cells in all), and the global route then
-overflows 1,121 times against 125. The worst hold paths left after the
-repair (``reports/cts_hold_paths.txt``) are ck_qtr to ck_half crossings in
+Findings. The clock stage's hold repair at the fast corner adds 10,095
+buffers here, and about as many on the slow model at both corners
+(top-cts-12: 37,442 to 47,521 cells). The global route overflows 1,121
+times against top-route-8's 125; this run differs from that one in the
+fast view, in the back end's thread count (4 here, 8 there up to the
+detailed route) and in the commit, and which of them the overflow follows
+was not traced. The worst hold paths left after the repair
+(``reports/cts_hold_paths.txt``) are ck_qtr to ck_half crossings in
 ``u_ras_out`` (ck_qtr registers at 340 to 351 ps, the ck_half pending
 entries at 411 ps at FF, -27.3 ps) and the memory controllers' write data
 into the outer partitions (-19.5 ps). The tree is balanced at SS, where
 the divided clocks come within 22 ps of ck_mem at the partition flops; at
 FF they come 36 to 50 ps after it, so each hold check from ck_mem or
-ck_qtr into ck_half reads that much worse at FF than at SS. The hold
-buffers are the cost of that corner-to-corner difference between the
-divider's path and the ck_mem path, not of the routing.
+ck_qtr into ck_half reads that much worse at FF than at SS. Most of the
+hold buffers likely follow from that corner-to-corner difference between
+the divider's path and the ck_mem path; the paths behind them were not
+counted by class.
