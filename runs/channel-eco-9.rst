@@ -50,5 +50,6 @@ against 89.5 ps before the move.
 
 A weakness of the move: it takes the center of the net's clock pins
 alone, and a net that also drives tree buffers would pull its driver away
-from them. Of the three nets moved here, the one with such loads
-(clkbuf_leaf_4_ck_mem) moved 0.3 um.
+from them. Whether the nets moved here drive other loads than clock pins
+and dummy loads was not checked; clkbuf_leaf_4_ck_mem moved 0.3 um, the
+two others to their registers.
