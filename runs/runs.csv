@@ -78,3 +78,4 @@ ci-db6e49a,both,ci,,,,,,,,passed on a clean clone in about 40 minutes
 channel-route-7,lamprey_channel,route,-10.7,-54.2,5.6,0,0,60193,,make rebuild on a replaced machine; repeats channel-route-6 to the figure; clock-pin slew up to 89.5 ps at TT on clknet_2_0_0_u_command_path.pin_clk (leaf buffers 20 to 60 um from their registers)
 top-route-9,lamprey_ecc,route,0.0,0.0,-85.6,1121,,47617,,trial on channel-route-7's routed views one corner a session (4 threads); 10095 hold buffers at the clock stage; GR overflow 1121 (M6 590), cause against top-route-8 not traced; stopped before detailed routing
 channel-eco-9,lamprey_channel,eco,,,5.1,,0,,,one detailed route for all three steps (1 h 24 min); shift-mode resets constant; two clock leaf buffers of u_command_path.pin_clk moved to their registers; TT clock-pin slew 45.8 ps worst
+channel-signoff-9,lamprey_channel,signoff,-17.9,,5.1,,,,9495.0,SIGNOFF FAIL (23 passed): clocks now pass (leaf buffers moved); setup -17.9 ps at rst_mem_n (one ECO hold buffer on three from the clock stage); lvs/routing/parasitics on 41 new nets of the setup and hold steps that the one ECO route left unrouted (no guides)

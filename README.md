@@ -17,9 +17,10 @@ scrubbing, configuration and the RAS sideband in a center slot.
 
 The design is not signed off. The partition's 4.5:1 layout gives SIGNOFF
 PASS (channel-signoff-7) as built by hand with its pins spread evenly;
-built by make with the pin bands it misses two items (channel-signoff-8,
-listed in `signoff/pending`); the top's last `signoff run` ends SIGNOFF OPEN with every
-miss listed in `signoff/pending`. What is closed and what is open is listed
+built by make with the pin bands, its last sign-off misses setup at one
+endpoint and has 41 nets that its ECO left unrouted (channel-signoff-9,
+listed in `signoff/pending`); the top's last `signoff run` ends SIGNOFF
+OPEN with every miss listed in `signoff/pending`. What is closed and what is open is listed
 below.
 
 ## Documents
@@ -57,7 +58,7 @@ placement parasitics or on the partition's views are estimates.
 | Throughput per channel | at least 307 Gb/s | 307.3 Gb/s | bench `test=workload` |
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
-| Setup at SS, 1.2 GHz, 5% OCV | met | partition +5.4 ps; top -80.8 ps routed (4.12:1); top 0.0 ps at global route on the 4.5:1 outline, not routed to the end | channel-signoff-6, top-route-3, top-route-6 |
+| Setup at SS, 1.2 GHz, 5% OCV | met | partition +5.4 ps built by hand, -17.9 ps at one endpoint built by make; top -80.8 ps routed (4.12:1); top 0.0 ps at global route on the 4.5:1 outline, not routed to the end | channel-signoff-6, channel-signoff-9, top-route-3, top-route-6 |
 | Hold at FF (and SS) | met | partition +3.1 ps, both modes, every corner; top -150.2 ps routed, not repaired (4.12:1); top -67.8 ps at global route at FF alone on the 4.5:1 outline, left to the ECO | channel-signoff-6, top-route-3, top-route-6 |
 | Flat timing across both levels | met | func SS setup -128.5 ps, func FF hold -137.9 ps, shift hold -246.1 ps | own `flat_timing` (top-signoff-1) |
 | Insertion delay at SS | ck_mem 590 ps, divided 710 ps | 1,000 / 1,115 / 888 ps routed (4.12:1); on the 4.5:1 outline in the clock stage's estimate, ck_mem 589 ps at the top's registers and up to 627.5 ps at the partition flops, ck_half and ck_qtr up to 619 ps | top-signoff-1, top-route-6 (clock stage) |
@@ -69,12 +70,12 @@ placement parasitics or on the partition's views are estimates.
 | Plain channels between partitions | at most 10 um | 9.856 um | top-place-5 (floorplan check) |
 | Vt mix | SLVT at most 25% of cells | 5.0% partition, 3.4% top | own `vt_mix` (top-signoff-1) |
 | Placed cells | about 116,000 | 4 x 53,478 + 36,657 = 250,569 placed | channel-place-6, top-place-5 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS on the 4.5:1 layout, built by hand with the old pin spread; built by make with the pin bands, 25 checks pass and two miss (setup -17.5 ps at one endpoint, clock-pin slew 89.4 ps at TT on 6 pins); top SIGNOFF OPEN on the 4.12:1 layout | channel-signoff-7, channel-signoff-8, top-signoff-2 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS on the 4.5:1 layout, built by hand with the old pin spread; built by make with the pin bands, the clock-pin slew miss is fixed and four checks miss (setup -17.9 ps at one endpoint; lvs, routing and parasitics on 41 nets that the ECO left unrouted); top SIGNOFF OPEN on the 4.12:1 layout | channel-signoff-7, channel-signoff-9, top-signoff-2 |
 
 ## What is closed and what is open
 
-The figures and lists here are from commit 7950c36 and the records that
-follow it, the last of them channel-signoff-8 (commit of its record). The RTL was frozen at commit e748008. Three changes followed,
+The figures and lists here are from commit e63e18a and the records that
+follow it, the last of them channel-signoff-9. The RTL was frozen at commit e748008. Three changes followed,
 each with its reason from a report or a failing check: commit 34fe3a5
 registers `div_sync` on the ck_mem tree (top-cts-3); commit 014f7fc
 qualifies the RTL's checks by a first reset (the gate-level runs failed at
@@ -156,15 +157,29 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   of the pin's access points; the ECO now routes those nets again. By
   make it then met setup (+6.1 ps at SS) and, with the hold step's cells
   routed together with the shift step's, hold (+8.2 ps at FF under the
-  shift constraints), with no marker (channel-eco-8). Its sign-off passes
-  25 checks and misses two (channel-signoff-8): setup at func SS at one
-  endpoint, -17.5 ps, where the reset input `rst_mem_n` carries hold
-  buffers from the fast-corner repairs (the shift mode gives every input
-  a zero minimum, and the ECO times SS setup only before its hold steps);
-  and clock-pin slew of 89.4 ps against 60 ps at TT on six pins, not yet
-  traced. The signed-off layout and the views that the hand-off names are
-  still the old pins'. Each ECO route takes over an hour, about as long as
-  the whole routing stage, however few cells change.
+  shift constraints), with no marker (channel-eco-8). Its sign-off
+  (channel-signoff-8) missed setup at one endpoint and clock-pin slew.
+  On a machine with an empty build folder, `make channel-route` repeated
+  channel-route-6 to the figure (channel-route-7). The clock-pin slew
+  (89.5 ps against 60 ps at TT on six pins) is the routing stage's: two
+  leaf buffers of `u_command_path`'s gated pin clock stood 20 to 60 um
+  from their registers, where the clock stage's estimate on M5 read under
+  50 ps. The ECO's setup step now moves such buffers to their registers
+  (worst 45.8 ps after it, channel-eco-9); sign-off's clocks check passes.
+  The shift mode now holds the resets and in-reset flags constant, as the
+  top drives them under `test_mode`, which removed the shift step's two
+  buffers on `rst_mem_n`; but the ECO's functional hold step added one to
+  the clock stage's three, and the path still misses setup at SS by 17.9
+  ps (channel-signoff-9):
+  the input's functional minimum is zero, its register is clocked 37 ps
+  before the mean, and the ECO times SS setup only before its hold steps.
+  The ECO now routes once, all three steps' cells in the shift step's
+  route (1 h 24 min against about 2 h 45 min for two routes), but that
+  route left the 41 new nets of the setup and hold steps without any wire,
+  so lvs, routing and parasitics fail on them; their cause is not found
+  (channel-eco-8, whose hold step's nets the shift step did route, had no
+  open). The signed-off layout and the views that the hand-off names are
+  still the old pins'.
 - The top has not been signed off on the 4.5:1 outline. It has been routed
   in detail with no marker for the first time (top-route-8, a trial on the
   banded partition's routed abstract before its ECO, 2 h 04 min at 4
@@ -189,7 +204,12 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   times and the detailed route stalled at 274 markers (top-route-4 to
   -6); keeping the long nets' repeaters out of the strips beside the
   partitions doubled the overflow among them and was rejected
-  (top-place-8).
+  (top-place-8). On the rebuilt partition's routed views, written one
+  corner a session (top-route-9, a trial stopped before its detailed
+  route), the top's clock stage added 10,095 hold buffers at FF and the
+  global route overflowed 1,121 times; the divided clocks reach the
+  partition flops within 22 ps of ck_mem at SS but 36 to 50 ps after it
+  at FF.
 - Clock insertion and skew. The tree builder had skipped the top's three
   root nets, so the top's registers hung on repeater chains (295 to 803
   ps) and everything was balanced to them; every head now gets a tree and
