@@ -53,3 +53,6 @@ alone, and a net that also drives tree buffers would pull its driver away
 from them. Whether the nets moved here drive other loads than clock pins
 and dummy loads was not checked; clkbuf_leaf_4_ck_mem moved 0.3 um, the
 two others to their registers.
+
+``channel-eco-9.png`` is the final layout (``final.def`` after fill),
+drawn by ``flow/common/layout_image.py``.
