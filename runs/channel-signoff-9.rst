@@ -34,9 +34,13 @@ gives guides to the 43 older nets whose wires the steps destroyed and to
 none of the 41 new nets (``GRTEST unrouted nets without guides: 41``). So
 the incremental global route of a later session does not take up a net
 that an earlier session created and left without guides; the detailed
-router then has nothing to route for it and reports no marker. A step
-that defers its route should likely end its own incremental global route
-(guides, without the detailed route); not tried.
+router then has nothing to route for it and reports no marker. A second
+scratch session on the same database destroyed each of those 41 nets and
+made it again under its name with its pins before ending the incremental
+global route: all 41 then had guides (``GRTEST recreated nets without
+guides: 0``). The ECO now does so for every net without wires and without
+guides in each step (commit of this record's README change); no detailed
+route has run with it yet.
 
 The setup miss: ``rst_mem_n`` reaches ``mem_reset_n``'s D pin through four
 BUFx2 hold buffers (hold7477, hold7478 and hold10256 from the clock
@@ -48,3 +52,10 @@ at SS. The shift mode's constants removed the shift step's buffers on it
 The clock-pin slew miss of channel-signoff-8 is gone: the clocks check
 passes, with the leaf buffers moved by the ECO's setup step (the scratch
 session of channel-eco-9 read 45.8 ps at TT at worst).
+
+The changed step was run once as a hold step on channel-eco-9's
+``eco_setup.odb`` into a scratch database: it made the 41 nets again
+(``of those, nets without guides made again: 41``), kept their pins
+(net11656: wire11658/Y and _54629_/A) and repeated the hold step's
+figures (8 cells, 16 nets, 8 with wires). The shift step, which routes and
+then extracts and times, has not run with the change.

@@ -359,14 +359,46 @@ set unrouted [unrouted_nets]
 if {[llength $unrouted]} {
   puts $report "signal nets without wires after the repairs: [llength $unrouted]"
   # Connect one pin of each again, so that the incremental global route
-  # counts the net as changed and gives it a route
+  # counts the net as changed and gives it a route. A net that an earlier
+  # session created has no guides, and the incremental global route of
+  # this session does not take it up even so: on channel-eco-9 the 41 new
+  # nets of the setup and hold steps stayed without wires and opened
+  # (channel-signoff-9). Such a net is made again in this session, under
+  # its name and with its pins; a scratch session on that ECO's hold-step
+  # database gave all 41 guides so, against none with the pin connected
+  # again.
+  set remade 0
   foreach net $unrouted {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
+    if {[llength [$net getGuides]] == 0} {
+      set name [$net getName]
+      set type [$net getSigType]
+      set iterms [$net getITerms]
+      set bterms [$net getBTerms]
+      foreach iterm $iterms {
+        $iterm disconnect
+      }
+      foreach bterm $bterms {
+        $bterm disconnect
+      }
+      odb::dbNet_destroy $net
+      set net [odb::dbNet_create $block $name]
+      $net setSigType $type
+      foreach iterm $iterms {
+        $iterm connect $net
+      }
+      foreach bterm $bterms {
+        $bterm connect $net
+      }
+      incr remade
+    } else {
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
     }
   }
+  puts $report "of those, nets without guides made again: $remade"
 }
 # Write the input again when the repairs changed nothing and every net is routed
 if {$moved == 0 && ![llength $unrouted]} {
@@ -378,7 +410,8 @@ if {$moved == 0 && ![llength $unrouted]} {
   puts [exec cat $build/reports/$output.txt]
   exit
 }
-set destroyed [destroy_wires [dict values $nets]]
+# Look the nets up by name, since a net without guides was made again above
+set destroyed [destroy_wires [lmap name [dict keys $nets] {$block findNet $name}]]
 puts $report "cells added or changed: $moved, nets rerouted: [dict size $nets] ($destroyed had wires)"
 flush $report
 

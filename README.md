@@ -176,9 +176,11 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   The ECO now routes once, all three steps' cells in the shift step's
   route (1 h 24 min against about 2 h 45 min for two routes), but that
   route left the 41 new nets of the setup and hold steps without any wire,
-  so lvs, routing and parasitics fail on them; their cause is not found
-  (channel-eco-8, whose hold step's nets the shift step did route, had no
-  open). The signed-off layout and the views that the hand-off names are
+  so lvs, routing and parasitics fail on them: the shift step's
+  incremental global route gives no guides to a net that an earlier
+  session created. The ECO now makes such nets again in the routing
+  session, which gave all 41 guides in a scratch session; no route has
+  run with it yet. The signed-off layout and the views that the hand-off names are
   still the old pins'.
 - The top has not been signed off on the 4.5:1 outline. It has been routed
   in detail with no marker for the first time (top-route-8, a trial on the
