@@ -79,3 +79,4 @@ channel-route-7,lamprey_channel,route,-10.7,-54.2,5.6,0,0,60193,,make rebuild on
 top-route-9,lamprey_ecc,route,0.0,0.0,-85.6,1121,,47617,,trial on channel-route-7's routed views one corner a session (4 threads); 10095 hold buffers at the clock stage; GR overflow 1121 (M6 590), cause against top-route-8 not traced; stopped before detailed routing
 channel-eco-9,lamprey_channel,eco,,,5.1,,0,,,one detailed route for all three steps (1 h 24 min); shift-mode resets constant; two clock leaf buffers of u_command_path.pin_clk moved to their registers; TT clock-pin slew 45.8 ps worst
 channel-signoff-9,lamprey_channel,signoff,-17.9,,5.1,,,,9495.0,SIGNOFF FAIL (23 passed): clocks now pass (leaf buffers moved); setup -17.9 ps at rst_mem_n (one ECO hold buffer on three from the clock stage); lvs/routing/parasitics on 41 new nets of the setup and hold steps that the one ECO route left unrouted (no guides)
+ci-e63e18a,both,ci,,,,,,,,passed on a clean clone in about 48 minutes beside the partition's sign-off
