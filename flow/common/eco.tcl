@@ -3,7 +3,13 @@
 # The setup step repairs slew and setup at the slow corner, the hold step
 # repairs functional hold at the fast corner on the setup step's result,
 # and the shift step repairs hold under the shift constraints on the hold
-# step's. Each session loads its own corner alone (FLOW_CORNERS). The
+# step's. Each session loads the corners that FLOW_CORNERS names: its own
+# corner alone, except that the partition's hold step loads the slow
+# corner too, so that a hold buffer is never bought with a setup miss at
+# the slow corner (channel-signoff-9: one ECO hold buffer on rst_mem_n
+# turned its slow setup slack from +11.7 to -17.9 ps). The partition has
+# no generated clock, whose latency a session with several corners would
+# mix; the top, which has them, keeps one corner a session. The
 # setup and hold steps' cells are routed with the shift step's, in one
 # detailed route (see below).
 # ECO_LEVEL names the level, whose routing layers and capacity are those of
@@ -61,7 +67,18 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints constraints/$level.$mode.sdc $build/reports/${output}_check_setup.txt
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-read_spef $build/$input.spef
+# Read the input's parasitics for each loaded corner
+proc read_corner_spef {path} {
+  global flow_corners
+  if {[llength $flow_corners] > 1} {
+    foreach loaded $flow_corners {
+      read_spef -corner $loaded $path
+    }
+  } else {
+    read_spef $path
+  }
+}
+read_corner_spef $build/$input.spef
 
 # Route within the layers and with the adjustment of the routing stage
 if {$level eq "lamprey_ecc"} {
@@ -98,7 +115,7 @@ if {$input_unrouted} {
 # Report the worst setup and hold slack of this corner
 proc report_slack {title} {
   global report corner
-  puts $report "$title, $corner corner"
+  puts $report "$title; corners loaded: [join $::flow_corners {, }]; worst slack over them, tns at the $corner corner"
   foreach {side word} {max setup min hold} {
     set paths [find_timing_paths -path_delay $side -group_path_count 1]
     set slack [expr {[llength $paths] ? [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]] : "none"}]
@@ -426,6 +443,7 @@ flush $report
 # them all. Setup at the slow corner after the route is read by sign-off.
 if {$step in {setup hold}} {
   puts $report "nets left unrouted for the shift step's route: [llength [unrouted_nets]]"
+  report_slack "after the $step step, before its route (new nets without parasitics)"
   close $report
   keep_input_report
   global_connect
@@ -605,7 +623,7 @@ write_db $build/$output.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$output.spef
-read_spef $build/$output.spef
+read_corner_spef $build/$output.spef
 report_slack "after the $step step, extracted"
 close $report
 puts [exec cat $build/reports/$output.txt]
