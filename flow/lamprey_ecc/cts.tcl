@@ -34,8 +34,15 @@ if {[info exists ::env(TOP_HOLD_CORNER)]} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set ::clock_tree_built 1
+
   read_sdc constraints/lamprey_ecc.func.sdc
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+  estimate_parasitics -placement
+
+  # Read the SDC again on the estimate, so that its port delays count from
+  # the registers' mean arrival through estimated wires. Read once before
+  # the estimate, the ck_mem reference stood 6.3 ps early at the fast corner.
+  read_sdc constraints/lamprey_ecc.func.sdc
   estimate_parasitics -placement
 
   # Report the worst slack of this corner alone
@@ -110,6 +117,28 @@ set report [open $build/reports/cts.txt w]
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
 set partition_clocks {ck_mem ck_half}
 set delay_cell BUFx4_ASAP7_75t_L
+
+# Type every net of the clock network CLOCK before each estimate. The
+# nets that insert_buffer makes here (root, feeds, stations and delays) are
+# typed SIGNAL, so the estimate gave them the signal wire model at 1.7
+# times M5's clock resistance. The balance then padded the top's trees with
+# cells to match wire that is shorter in fact, and cells shrink at the fast
+# corner while wire does not. On top-route-9's tree, typing them took the
+# fast corner's hold repair from 10,095 buffers to 4,322.
+proc estimate_clock_parasitics {} {
+  global block
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$pin ne "NULL" && $pin ne "" && [sta::is_clock $pin]} {
+      $net setSigType CLOCK
+    }
+  }
+  estimate_parasitics -placement
+}
 
 # Name the root mux of each clock, and the driver that each clock's tree
 # starts from
@@ -337,7 +366,7 @@ set best ""
 foreach candidate {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
   HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL} {
   $match swapMaster [[ord::get_db] findMaster $candidate]
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   set arrivals [dict create]
   foreach corner {slow fast} {
     foreach clock {ck_mem ck_half ck_qtr} {
@@ -353,7 +382,7 @@ foreach candidate {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_
   }
 }
 $match swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-estimate_parasitics -placement
+estimate_clock_parasitics
 unset ::clock_tree_built
 unset_propagated_clock [all_clocks]
 puts $report "matched delay buffer: [lindex $best 0]"
@@ -419,7 +448,7 @@ puts $report "clock gates moved to their registers: [llength $gated_nets]"
 # Estimate clock wires as M5, on which the trunks are routed. The
 # platform's default clock RC is about 2.7 times M5's resistance.
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 # Feed each partition clock pin from its root net through BUFx24 stations
 # on free ground: the entry channel at the slot's south corner on the
@@ -446,7 +475,7 @@ foreach clock $partition_clocks {
   foreach pin $pins {
     $pin connect [root_net $clock]
   }
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   lassign [center [$block findInst [dict get $root_pins $clock]]] root_x root_y
 
   # Give each side its own feed root, so that each drives one wire to its
@@ -585,7 +614,7 @@ clock_tree_synthesis \
 
 # Propagate the clocks through the new trees
 set ::clock_tree_built 1
-estimate_parasitics -placement
+estimate_clock_parasitics
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
@@ -767,7 +796,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
       incr inserted
     }
   }
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   puts "cts: balance pass $pass, targets $targets, $added buffers so far"
   if {!$inserted} {
     break
@@ -821,7 +850,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
       incr inserted
     }
   }
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   puts "cts: leaf pass $pass, $leaf_delays buffers so far"
   if {!$inserted} {
     break
@@ -829,7 +858,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 puts $report "leaf delay buffers added: $leaf_delays"
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_parasitics
 report_branches "branches after balancing"
 
 # Clock each lockup latch from the ck_mem pin of the partition ahead of it.
@@ -843,7 +872,7 @@ foreach latch $lockups {
 }
 puts $report "lockup latches clocked from their partitions' ck_mem feeds: [llength $lockups]"
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 # Feed each SRAM clock pin from the start of the ck_mem register tree
 # through a BUFx12 every 60 um, then delay it until it leads its input
@@ -889,7 +918,7 @@ foreach item $srams {
   [$inst findITerm clk] connect $sram_root
   lappend sram_pins "[$inst getName]/clk"
 }
-estimate_parasitics -placement
+estimate_clock_parasitics
 lassign [center [$block findInst [dict get $root_pins ck_mem]]] root_x root_y
 insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $sram_pins -location [list $root_x $root_y] \
   -buffer_name sram_feed_root -net_name sram_fed
@@ -910,7 +939,7 @@ foreach item $srams {
     incr sram_feeds
   }
 }
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 # Delay each SRAM clock at its pin. One BUFx4 adds about 15 ps at the fast
 # corner.
@@ -934,14 +963,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
       incr inserted
     }
   }
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   if {!$inserted} {
     break
   }
 }
 puts $report "SRAM feed buffers: $sram_feeds, delay buffers: $sram_delays"
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_parasitics
 report_clocks "after balancing, SRAMs on the register tree"
 
 # Report the div_sync register, which hangs on the ordinary ck_mem tree.
@@ -1132,7 +1161,7 @@ dict for {index order} $chain_orders {
 }
 close $chain_file
 puts $report "scan chains reordered by leaf: $leaf_links links between leaves"
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 # Read the constraints again, so that the port delays count from each
 # clock's mean arrival at the registers
@@ -1142,10 +1171,10 @@ read_constraints constraints/lamprey_ecc.func.sdc $build/reports/cts_check_setup
 # scan_en gets its buffer tree. Placement repaired no net under case
 # analysis, so scan_en still drives every SE pin from its port buffer.
 unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
+estimate_clock_parasitics
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
+estimate_clock_parasitics
 report_slack "before repair, functional mode"
 
 # Repair setup at both corners in the functional mode. The repair is
@@ -1155,7 +1184,7 @@ report_slack "before repair, functional mode"
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 300 -verbose
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+estimate_clock_parasitics
 global_connect
 
 # Report the slack in the functional mode, then the trees
