@@ -80,3 +80,4 @@ top-route-9,lamprey_ecc,route,0.0,0.0,-85.6,1121,,47617,,trial on channel-route-
 channel-eco-9,lamprey_channel,eco,,,5.1,,0,,,one detailed route for all three steps (1 h 24 min); shift-mode resets constant; two clock leaf buffers of u_command_path.pin_clk moved to their registers; TT clock-pin slew 45.8 ps worst
 channel-signoff-9,lamprey_channel,signoff,-17.9,,5.1,,,,9495.0,SIGNOFF FAIL (23 passed): clocks now pass (leaf buffers moved); setup -17.9 ps at rst_mem_n (one ECO hold buffer on three from the clock stage); lvs/routing/parasitics on 41 new nets of the setup and hold steps that the one ECO route left unrouted (no guides)
 ci-e63e18a,both,ci,,,,,,,,passed on a clean clone in about 48 minutes beside the partition's sign-off
+top-cts-13,lamprey_ecc,cts,0.0,0.0,4.6,193,,43363,,trial on top-route-9 stitched top; clock-network nets typed CLOCK before each estimate; 5841 hold buffers at FF alone (10095 before) to +4.6 ps; GR overflow 193 (1121 before)
