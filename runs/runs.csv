@@ -81,3 +81,5 @@ channel-eco-9,lamprey_channel,eco,,,5.1,,0,,,one detailed route for all three st
 channel-signoff-9,lamprey_channel,signoff,-17.9,,5.1,,,,9495.0,SIGNOFF FAIL (23 passed): clocks now pass (leaf buffers moved); setup -17.9 ps at rst_mem_n (one ECO hold buffer on three from the clock stage); lvs/routing/parasitics on 41 new nets of the setup and hold steps that the one ECO route left unrouted (no guides)
 ci-e63e18a,both,ci,,,,,,,,passed on a clean clone in about 48 minutes beside the partition's sign-off
 top-cts-13,lamprey_ecc,cts,0.0,0.0,4.6,193,,43363,,trial on top-route-9 stitched top; clock-network nets typed CLOCK before each estimate; 5841 hold buffers at FF alone (10095 before) to +4.6 ps; GR overflow 193 (1121 before)
+channel-eco-10,lamprey_channel,eco,,,5.5,,0,,,new nets made again in the routing session (all routed); hold step loads slow and fast so rst_mem_n gets no ECO hold buffer; one DR 1 h 45 min
+channel-signoff-10,lamprey_channel,signoff,3.1,,5.5,,,,9494.9,SIGNOFF PASS (27 passed) on the partition built by make; rst_mem_n setup +9.4 ps at SS

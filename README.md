@@ -50,7 +50,9 @@ detail for sixteen passes, which were stopped at 274 markers with no
 database written (top-route-6). On the partition built by make with the
 pin bands (channel-route-6, its ECO in channel-eco-8) the top has been
 routed with no marker (top-route-8, a trial whose timing reads the
-partition's abstract model at both corners). Figures that rest on the SRAMs' typical-only models, on
+partition's abstract model at both corners). The partition built by one
+`make` chain with the pin bands is signed off (channel-eco-10,
+channel-signoff-10). Figures that rest on the SRAMs' typical-only models, on
 placement parasitics or on the partition's views are estimates.
 
 | Target | Limit | Measured | Run |
@@ -58,8 +60,8 @@ placement parasitics or on the partition's views are estimates.
 | Throughput per channel | at least 307 Gb/s | 307.3 Gb/s | bench `test=workload` |
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
-| Setup at SS, 1.2 GHz, 5% OCV | met | partition +5.4 ps built by hand, -17.9 ps at one endpoint built by make; top -80.8 ps routed (4.12:1); top 0.0 ps at global route on the 4.5:1 outline, not routed to the end | channel-signoff-6, channel-signoff-9, top-route-3, top-route-6 |
-| Hold at FF (and SS) | met | partition +3.1 ps, both modes, every corner; top -150.2 ps routed, not repaired (4.12:1); top -67.8 ps at global route at FF alone on the 4.5:1 outline, left to the ECO | channel-signoff-6, top-route-3, top-route-6 |
+| Setup at SS, 1.2 GHz, 5% OCV | met | partition +3.1 ps built by make; top -80.8 ps routed (4.12:1); top 0.0 ps at global route on the 4.5:1 outline, not routed to the end | channel-signoff-10, top-route-3, top-route-6 |
+| Hold at FF (and SS) | met | partition +5.5 ps, both modes, every corner, built by make; top -150.2 ps routed, not repaired (4.12:1); top -67.8 ps at global route at FF alone on the 4.5:1 outline, left to the ECO | channel-signoff-10, top-route-3, top-route-6 |
 | Flat timing across both levels | met | func SS setup -128.5 ps, func FF hold -137.9 ps, shift hold -246.1 ps | own `flat_timing` (top-signoff-1) |
 | Insertion delay at SS | ck_mem 590 ps, divided 710 ps | 1,000 / 1,115 / 888 ps routed (4.12:1); on the 4.5:1 outline in the clock stage's estimate, ck_mem 589 ps at the top's registers and up to 627.5 ps at the partition flops, ck_half and ck_qtr up to 619 ps | top-signoff-1, top-route-6 (clock stage) |
 | Skew per domain across the hierarchy | at most 100 ps | ck_mem 955 ps (divider flops counted), ck_half 256 ps routed (4.12:1); 139 and 106 ps in the estimate on the 4.5:1 outline | own `clock_skew` (top-signoff-1), top-cts-11 |
@@ -70,12 +72,12 @@ placement parasitics or on the partition's views are estimates.
 | Plain channels between partitions | at most 10 um | 9.856 um | top-place-5 (floorplan check) |
 | Vt mix | SLVT at most 25% of cells | 5.0% partition, 3.4% top | own `vt_mix` (top-signoff-1) |
 | Placed cells | about 116,000 | 4 x 53,478 + 36,657 = 250,569 placed | channel-place-6, top-place-5 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS on the 4.5:1 layout, built by hand with the old pin spread; built by make with the pin bands, the clock-pin slew miss is fixed and four checks miss (setup -17.9 ps at one endpoint; lvs, routing and parasitics on 41 nets that the ECO left unrouted); top SIGNOFF OPEN on the 4.12:1 layout | channel-signoff-7, channel-signoff-9, top-signoff-2 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, built by make with the pin bands (27 checks pass); top SIGNOFF OPEN on the 4.12:1 layout | channel-signoff-10, top-signoff-2 |
 
 ## What is closed and what is open
 
-The figures and lists here are from commit e63e18a and the records that
-follow it, the last of them channel-signoff-9. The RTL was frozen at commit e748008. Three changes followed,
+The figures and lists here are from commit 6dd0482 and the records that
+follow it, the last of them channel-signoff-10 and top-cts-13. The RTL was frozen at commit e748008. Three changes followed,
 each with its reason from a report or a failing check: commit 34fe3a5
 registers `div_sync` on the ck_mem tree (top-cts-3); commit 014f7fc
 qualifies the RTL's checks by a first reset (the gate-level runs failed at
@@ -106,17 +108,17 @@ Closed:
   floorplan check holds the strip to 4.4 to 4.6 and fails on a bad input.
   Both floorplans take the top's areas from fixed outline figures, so a
   change of the top's RTL leaves the outline alone.
-- The partition on that outline: routed with no marker and no
-  global-route overflow (channel-route-5), then its timing ECO in three
-  steps, each in a session with one corner: setup and slew at SS with the
-  long scan enable nets split, functional hold at FF, and hold under the
-  shift constraints at FF, each routed with no marker (channel-eco-6 and
-  -7). Its sign-off meets every check: setup +5.4 ps, hold +3.1 ps in
-  both modes at every corner, no pin over the slew limit, DRC, LVS, IR,
-  equivalence, rtl and gatesim among them, with its figures recorded in
-  `runs/signoff.csv` (channel-signoff-6; its two failures were the pending
-  rows of the misses it cleared, since removed). With those rows removed
-  the same layout gives SIGNOFF PASS (channel-signoff-7).
+- The partition, built by one `make` chain from a clean checkout on the
+  4.5:1 outline with the pin bands: routed with no marker
+  (channel-route-7), then its timing ECO in three steps, setup and slew at
+  SS, functional hold at FF with SS setup in view, and hold under the shift
+  constraints at FF, whose cells are routed together in one detailed
+  route with no marker (channel-eco-10). Its sign-off gives SIGNOFF PASS
+  with 27 checks passed: setup +3.1 ps at SS, hold +5.5 ps, both modes at
+  every corner, DRC, LVS, IR, equivalence, rtl, gatesim and the mutants
+  among them, with its figures in `runs/signoff.csv` (channel-signoff-10).
+  `make handoff` has not been run on this layout; the committed pin
+  orders were written from top-route-3.
 - The center-side pins stand in bands per bus, level with the SRAM pins
   that they feed, and the plan counts the M6 tracks over an inner partition
   against the buses that cross it: 2,033 free tracks against about 1,000
@@ -147,41 +149,8 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
 - The top is not signed off: its last full run is top-signoff-2 (SIGNOFF
   OPEN, on the 4.12:1 layout).
-- The partition's signed-off layout was built by hand from the ECO steps'
-  sessions (channel-eco-6 and -7 on channel-route-5), with its pins spread
-  evenly over the center-side edge, not by one `make` from a clean
-  checkout. `make` now builds it from the floorplan with the pin bands:
-  routed with no marker, setup -10.7 ps and hold +5.6 ps extracted
-  (channel-route-6). Its ECO first stopped at DRT-1231, because routed
-  nets met some pins only inside a detailed-routing worker that holds none
-  of the pin's access points; the ECO now routes those nets again. By
-  make it then met setup (+6.1 ps at SS) and, with the hold step's cells
-  routed together with the shift step's, hold (+8.2 ps at FF under the
-  shift constraints), with no marker (channel-eco-8). Its sign-off
-  (channel-signoff-8) missed setup at one endpoint and clock-pin slew.
-  On a machine with an empty build folder, `make channel-route` repeated
-  channel-route-6 to the figure (channel-route-7). The clock-pin slew
-  (89.5 ps against 60 ps at TT on six pins) is the routing stage's: two
-  leaf buffers of `u_command_path`'s gated pin clock stood 20 to 60 um
-  from their registers, where the clock stage's estimate on M5 read under
-  50 ps. The ECO's setup step now moves such buffers to their registers
-  (worst 45.8 ps after it, channel-eco-9); sign-off's clocks check passes.
-  The shift mode now holds the resets and in-reset flags constant, as the
-  top drives them under `test_mode`, which removed the shift step's two
-  buffers on `rst_mem_n`; but the ECO's functional hold step added one to
-  the clock stage's three, and the path still misses setup at SS by 17.9
-  ps (channel-signoff-9):
-  the input's functional minimum is zero, its register is clocked 37 ps
-  before the mean, and the ECO times SS setup only before its hold steps.
-  The ECO now routes once, all three steps' cells in the shift step's
-  route (1 h 24 min against about 2 h 45 min for two routes), but that
-  route left the 41 new nets of the setup and hold steps without any wire,
-  so lvs, routing and parasitics fail on them: the shift step's
-  incremental global route gives no guides to a net that an earlier
-  session created. The ECO now makes such nets again in the routing
-  session, which gave all 41 guides in a scratch session; no route has
-  run with it yet. The signed-off layout and the views that the hand-off names are
-  still the old pins'.
+- The partition's worst setup margin at SS is thin: +3.1 ps on `phase`,
+  the register of the `half_phase` input (channel-signoff-10).
 - The top has not been signed off on the 4.5:1 outline. It has been routed
   in detail with no marker for the first time (top-route-8, a trial on the
   banded partition's routed abstract before its ECO, 2 h 04 min at 4
@@ -209,9 +178,17 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   (top-place-8). On the rebuilt partition's routed views, written one
   corner a session (top-route-9, a trial stopped before its detailed
   route), the top's clock stage added 10,095 hold buffers at FF and the
-  global route overflowed 1,121 times; the divided clocks reach the
-  partition flops within 22 ps of ck_mem at SS but 36 to 50 ps after it
-  at FF.
+  global route overflowed 1,121 times. The cause was the clock stage's own
+  nets (roots, feeds, stations, delays), typed SIGNAL and so estimated
+  with the signal wire model: the balance padded the top's trees with
+  cells to match, and cells shrink at FF while wire does not. Typed CLOCK,
+  the same stage needs 5,841 hold buffers to reach +4.6 ps at FF, and the
+  global route overflows 193 times (top-cts-13). In the stage's two-corner
+  session the divided clocks get one source latency at both corners, so
+  its ck_half and ck_qtr figures are 31.5 ps early at SS and 36.6 ps late
+  at FF; measured one corner a session, the matched delay leaves ck_mem
+  36.4 ps ahead of ck_half at the root drivers at SS, and the outer
+  partitions still arrive 22 to 56 ps after the top's registers at FF.
 - Clock insertion and skew. The tree builder had skipped the top's three
   root nets, so the top's registers hung on repeater chains (295 to 803
   ps) and everything was balanced to them; every head now gets a tree and
