@@ -83,3 +83,4 @@ ci-e63e18a,both,ci,,,,,,,,passed on a clean clone in about 48 minutes beside the
 top-cts-13,lamprey_ecc,cts,0.0,0.0,4.6,193,,43363,,trial on top-route-9 stitched top; clock-network nets typed CLOCK before each estimate; 5841 hold buffers at FF alone (10095 before) to +4.6 ps; GR overflow 193 (1121 before)
 channel-eco-10,lamprey_channel,eco,,,5.5,,0,,,new nets made again in the routing session (all routed); hold step loads slow and fast so rst_mem_n gets no ECO hold buffer; one DR 1 h 45 min
 channel-signoff-10,lamprey_channel,signoff,3.1,,5.5,,,,9494.9,SIGNOFF PASS (27 passed) on the partition built by make; rst_mem_n setup +9.4 ps at SS
+top-cts-14,lamprey_ecc,cts,,,5.0,,,43499,,trial: divided clocks timed from the divider cells (report_dcalc per corner); matched delay HB4xp67 on them puts ck_mem at 594 ps SS (over 590); not adopted
