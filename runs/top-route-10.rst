@@ -1,0 +1,37 @@
+top-route-10: the top by make on the partition's final views, through global route
+==================================================================================
+
+``make top-route TOP_PARTITION_DB=build/lamprey_channel/final.odb`` at
+commit ad8f0df in the main build (4 threads to placement, 8 for the back
+end, as in ``make signoff``), on the partition of channel-eco-10: its
+abstract from ``final.odb`` with its own LEF, and its final timing views,
+written one corner a session. This is the make chain's own top, with the
+clock network typed CLOCK (top-cts-13).
+
+From ``reports/cts.txt`` and ``reports/route.txt``::
+
+  partition view latency: slow ck_mem 244.2 ps, ck_half 250.4 ps;
+                          fast ck_mem 165.9 ps, ck_half 167.2 ps
+  balance targets, SS: ck_mem 568.3 ps, ck_half 570.7 ps; 231 balance buffers
+  after setup repair, SS (placement estimate):
+    ck_mem  top registers 560.6 ps, skew 127.8 ps; partition flops 571.0 to 577.1 ps
+    ck_half top registers 571.0 ps, skew 78.3 ps (1); partition flops 565.9 to 567.8 ps (1)
+    ck_qtr  top registers 566.2 ps, skew 35.1 ps (1)
+  div_sync setup into the divider: 19.3 ps
+  FF alone: hold -61.7 ps, tns -33.4 ns before repair; 6,101 buffers; +5.0 ps after
+  placed cells 37,598 before the hold repair, 43,699 after
+  global route (two corners): overflow 146 (M2 19, M4 28, M6 99); setup 0.0 ps after repair
+  global route again, FF alone: setup +40.7 ps, hold -31.1 ps, tns -59.8 ns
+  (1) two-corner figures of the divided clocks, about 32 ps early at SS (top-cts-14)
+
+A session at SS alone on ``cts.odb`` (the hold session of
+``flow/lamprey_ecc/cts.tcl`` with ``TOP_HOLD_CORNER=slow`` in a scratch
+folder) read hold +6.8 ps and setup 0.0 ps in the placement estimate, and
+added no buffer.
+
+Against top-route-9 (routed partition views, before the CLOCK typing):
+10,095 hold buffers then, stopping at -43.4 ps, and a global-route
+overflow of 1,121. Hold at FF reads worse at global route than in the
+clock stage's estimate (+5.0 to -31.1 ps, tns -59.8 ns); which paths
+account for it was not broken down in this run. Hold is left to the
+top's ECO, which has not run.
