@@ -61,10 +61,10 @@ placement parasitics or on the partition's views are estimates.
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
 | Setup at SS, 1.2 GHz, 5% OCV | met | partition +3.1 ps built by make; top -80.8 ps routed (4.12:1); top 0.0 ps at global route on the 4.5:1 outline, not routed to the end | channel-signoff-10, top-route-3, top-route-6 |
-| Hold at FF (and SS) | met | partition +5.5 ps, both modes, every corner, built by make; top -150.2 ps routed, not repaired (4.12:1); top -67.8 ps at global route at FF alone on the 4.5:1 outline, left to the ECO | channel-signoff-10, top-route-3, top-route-6 |
+| Hold at FF (and SS) | met | partition +5.5 ps, both modes, every corner, built by make; top -150.2 ps routed, not repaired (4.12:1); top -31.1 ps at global route at FF alone on the partition's final views, left to the ECO | channel-signoff-10, top-route-3, top-route-10 |
 | Flat timing across both levels | met | func SS setup -128.5 ps, func FF hold -137.9 ps, shift hold -246.1 ps | own `flat_timing` (top-signoff-1) |
-| Insertion delay at SS | ck_mem 590 ps, divided 710 ps | 1,000 / 1,115 / 888 ps routed (4.12:1); on the 4.5:1 outline in the clock stage's estimate, ck_mem 589 ps at the top's registers and up to 627.5 ps at the partition flops, ck_half and ck_qtr up to 619 ps | top-signoff-1, top-route-6 (clock stage) |
-| Skew per domain across the hierarchy | at most 100 ps | ck_mem 955 ps (divider flops counted), ck_half 256 ps routed (4.12:1); 139 and 106 ps in the estimate on the 4.5:1 outline | own `clock_skew` (top-signoff-1), top-cts-11 |
+| Insertion delay at SS | ck_mem 590 ps, divided 710 ps | 1,000 / 1,115 / 888 ps routed (4.12:1); in the clock stage's estimate on the partition's final views, ck_mem 560.6 ps at the top's registers and up to 577.1 ps at the partition flops; ck_half and ck_qtr about 600 ps once the two-corner session's divided-clock error is taken out | top-signoff-1, top-route-10, top-cts-14 |
+| Skew per domain across the hierarchy | at most 100 ps | ck_mem 955 ps (divider flops counted), ck_half 256 ps routed (4.12:1); at the top's registers in the estimate on the partition's final views, ck_mem 127.8 ps, ck_half 78.3 ps, ck_qtr 35.1 ps | own `clock_skew` (top-signoff-1), top-route-10 |
 | ck_mem to divided-clock arrival at crossing pairs | at most 80 ps a pair | up to 126.7 ps, 23,414 of 129,514 pair-corners over | own `crossing_skew`, `make handoff` report (top-route-3 layouts) |
 | Static IR drop | 3% per rail (partition 0.75%, top 2.25%) | partition passes (channel-signoff-3); top VDD 2.84%, VSS 4.82% on the old grid, VDD 1.78%, VSS 1.84% with the new grid on the same routed top | channel-signoff-3, top-signoff-1, top-grid-1 |
 | Starting utilization | 52% | partition 52.0% core, 53.8% placed; center slot 52.7% placed | channel-place-6, top-place-5 |
@@ -77,7 +77,7 @@ placement parasitics or on the partition's views are estimates.
 ## What is closed and what is open
 
 The figures and lists here are from commit 6dd0482 and the records that
-follow it, the last of them channel-signoff-10 and top-cts-13. The RTL was frozen at commit e748008. Three changes followed,
+follow it, the last of them channel-signoff-10 and top-route-10. The RTL was frozen at commit e748008. Three changes followed,
 each with its reason from a report or a failing check: commit 34fe3a5
 registers `div_sync` on the ck_mem tree (top-cts-3); commit 014f7fc
 qualifies the RTL's checks by a first reset (the gate-level runs failed at
@@ -189,6 +189,12 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   at FF; measured one corner a session, the matched delay leaves ck_mem
   36.4 ps ahead of ck_half at the root drivers at SS, and the outer
   partitions still arrive 22 to 56 ps after the top's registers at FF.
+  The make chain's own top on the partition's final views (top-route-10)
+  takes 6,101 hold buffers to +5.0 ps in the clock stage and overflows
+  146 times in global route (M6 99), where hold at FF alone reads -31.1
+  ps (tns -59.8 ns). Matching the roots with the divided clocks timed from
+  the divider's cells picks a matched delay that puts ck_mem 4 to 21 ps
+  over its 590 ps budget, so it was not adopted (top-cts-14).
 - Clock insertion and skew. The tree builder had skipped the top's three
   root nets, so the top's registers hung on repeater chains (295 to 803
   ps) and everything was balanced to them; every head now gets a tree and
