@@ -35,3 +35,30 @@ overflow of 1,121. Hold at FF reads worse at global route than in the
 clock stage's estimate (+5.0 to -31.1 ps, tns -59.8 ns); which paths
 account for it was not broken down in this run. Hold is left to the
 top's ECO, which has not run.
+
+Hold at global route, traced
+----------------------------
+
+Sessions with the fast corner alone on copies of ``cts.odb`` and
+``grouted.odb``, the latter routed again globally with the detailed-route
+session's settings. In those, nets were set back one group at a time from
+their global-route parasitics to the placement estimate::
+
+  cts.odb, estimate, SDC read again after the estimate   +5.0 ps
+  grouted.odb, SDC read before any parasitics (route.tcl)  -31.1 ps, -59.8 ns, 4,416 endpoints
+  grouted.odb, SDC read again after the estimate           -28.8 ps, -31.0 ns, 3,560 endpoints
+  the same, with 168 partition and SRAM feed nets on the estimate   -25.9 ps, -0.21 ns, 44 endpoints
+  the same, with only the 8 last hops into partition pins on it     -17.5 ps, -13.9 ns, 2,522 endpoints
+  the same, with every data net on the estimate                     -24.6 ps, -34.6 ns, 3,597 endpoints
+
+Half of the drop is the order in ``flow/lamprey_ecc/route.tcl``'s
+detailed-route session: it reads the SDC before any parasitics, so
+``at_mean_arrival`` takes its ck_mem reference from the earliest registers,
+about 10 ps ahead of the mean. Most of the rest is the clock feeds: the
+last hops into the outer partitions' clock pins are routed on 60 to 72 um
+of M2 despite the clock layer range M4 to M7 (+21 ps on ck_mem, +12 ps on
+ck_half at each outer pin), ``sram_fed`` runs 303 um for a 114 um span,
+and several ck_half feeds run 1.5 to 1.7 times their span. Data wires
+change slack by -1.9 ns in all. Routing the clocks on M5 to M7 made it
+worse (-71.9 ps, -38.9 ns). None of these changes was built into the
+flow in this run; no detailed route or SS timing was part of the trace.
