@@ -192,7 +192,10 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   The make chain's own top on the partition's final views (top-route-10)
   takes 6,101 hold buffers to +5.0 ps in the clock stage and overflows
   146 times in global route (M6 99), where hold at FF alone reads -31.1
-  ps (tns -59.8 ns). Matching the roots with the divided clocks timed from
+  ps (tns -59.8 ns). Half of that tns comes from the detailed-route session reading
+  its SDC before any parasitics, and most of the rest from the routed clock
+  feeds: the last hops into the outer partitions' clock pins run on M2,
+  and some feeds detour (top-route-10). Matching the roots with the divided clocks timed from
   the divider's cells picks a matched delay that puts ck_mem 4 to 21 ps
   over its 590 ps budget, so it was not adopted (top-cts-14).
 - Clock insertion and skew. The tree builder had skipped the top's three
