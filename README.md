@@ -101,7 +101,8 @@ Closed:
   and 16 and 18 of 20 control mutants; mutants-2). `make bench-cases`
   shows the phase checks failing on two planted faults. CI passed on clean
   clones of 16f9a5b, 2dd9b80 and 165bd57 (ci-16f9a5b), of 5fda627
-  and 35d9eb8 (ci-5fda627) and of 26358c8 (ci-26358c8).
+  and 35d9eb8 (ci-5fda627), of 26358c8 (ci-26358c8) and of 88677f9
+  (ci-88677f9).
 - The outline: the partition's floorplan solves its height for a 4.5:1
   strip, and both levels are placed on it (743.85 x 164.16 um, 4.53:1,
   partition 107.73 x 154.44 um; top-place-5, channel-place-6). The
