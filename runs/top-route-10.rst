@@ -1,5 +1,5 @@
-top-route-10: the top by make on the partition's final views, through global route
-==================================================================================
+top-route-10: the top by make on the partition's final views, routed with no marker
+===================================================================================
 
 ``make top-route TOP_PARTITION_DB=build/lamprey_channel/final.odb`` at
 commit ad8f0df in the main build (4 threads to placement, 8 for the back
@@ -36,6 +36,13 @@ clock stage's estimate (+5.0 to -31.1 ps, tns -59.8 ns); which paths
 account for it was not broken down in this run. Hold is left to the
 top's ECO, which has not run.
 
+The detailed route (the second session of ``make top-route``, fast corner
+alone, 8 threads) ended with no marker: 19,320, 2,989, 1,961, 141, 30, 22,
+22, 0 violations by pass, 1 h 54 min, 23.2 GB at its peak, beside CI and
+the trial top-cts-14. ``routed.odb``, ``routed.def`` and ``routed.spef``
+were written; the top's ECO, which reads them, has not run. Placed cells
+after the route: 44,105.
+
 Hold at global route, traced
 ----------------------------
 
@@ -62,3 +69,6 @@ and several ck_half feeds run 1.5 to 1.7 times their span. Data wires
 change slack by -1.9 ns in all. Routing the clocks on M5 to M7 made it
 worse (-71.9 ps, -38.9 ns). None of these changes was built into the
 flow in this run; no detailed route or SS timing was part of the trace.
+
+Picture: ``runs/top-route-10.png`` (``routed.def``, drawn by
+``flow/common/layout_image.py``).

@@ -196,7 +196,9 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   ps (tns -59.8 ns). Half of that tns comes from the detailed-route session reading
   its SDC before any parasitics, and most of the rest from the routed clock
   feeds: the last hops into the outer partitions' clock pins run on M2,
-  and some feeds detour (top-route-10). Matching the roots with the divided clocks timed from
+  and some feeds detour (top-route-10). That top is routed in detail with
+  no marker (1 h 54 min at 8 threads); its ECO, finish and sign-off have
+  not run. Matching the roots with the divided clocks timed from
   the divider's cells picks a matched delay that puts ck_mem 4 to 21 ps
   over its 590 ps budget, so it was not adopted (top-cts-14).
 - Clock insertion and skew. The tree builder had skipped the top's three
