@@ -79,6 +79,21 @@ proc read_corner_spef {path} {
   }
 }
 read_corner_spef $build/$input.spef
+# At the top, read the constraints again once the parasitics are in. The
+# SDC's port delays follow the mean clock arrival at the registers
+# (at_mean_arrival), which without parasitics comes out early: on
+# top-route-10's global route the ck_mem reference read about 10 ps early
+# and hold at FF read -59.8 ns tns against -31.0 ns with the constraints
+# read again after the parasitics. The partition keeps the single read
+# with which its signed-off ECO (channel-eco-10) was made; its sign-off
+# times the ports from the sign-off tool's own reading.
+proc reread_top_constraints {} {
+  global level mode
+  if {$level eq "lamprey_ecc"} {
+    read_sdc constraints/$level.$mode.sdc
+  }
+}
+reread_top_constraints
 
 # Route within the layers and with the adjustment of the routing stage
 if {$level eq "lamprey_ecc"} {
@@ -624,6 +639,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$output.spef
 read_corner_spef $build/$output.spef
+reread_top_constraints
 report_slack "after the $step step, extracted"
 close $report
 puts [exec cat $build/reports/$output.txt]

@@ -96,6 +96,12 @@ if {[info exists ::env(TOP_ROUTE_DETAIL)]} {
   pin_access
   global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/reports/congestion_hold.rpt
   estimate_parasitics -global_routing
+  # Read the constraints again now that the parasitics are in, since the
+  # port delays follow the mean clock arrival at the registers
+  # (at_mean_arrival): read before them, the ck_mem reference came out
+  # about 10 ps early, and hold read -59.8 ns tns against -31.0 ns
+  # (top-route-10). Only the report below depends on it.
+  read_sdc constraints/lamprey_ecc.func.sdc
   report_corner "at global route"
 
   # Hold is not repaired here. On top-cts-5 it read -162.5 ps (tns
