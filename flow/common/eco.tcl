@@ -318,10 +318,15 @@ if {$step eq "setup"} {
 # block reads 4 to 6 ps worse in flat timing. Then repair hold along the
 # chains with the scan controls free, since the flow keeps each chain
 # link's hold check (flow_scan_link_hold in the shared setup).
+# The hold buffers are capped at a share of the cells, the resizer's 20% by
+# default. At the top, whose routed clock trees spread ck_mem over 573 to
+# 713 ps at SS, the functional repair reached that cap at 11,498 buffers
+# with 6.9 ns of misses left (top-eco-2), so mk/top.mk raises it.
+set hold_buffer_percent [expr {[info exists ::env(ECO_HOLD_BUFFER_PERCENT)] ? $::env(ECO_HOLD_BUFFER_PERCENT) : 20}]
 if {$step eq "hold"} {
-  repair_timing -hold -hold_margin 8 -verbose
+  repair_timing -hold -hold_margin 8 -max_buffer_percent $hold_buffer_percent -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_timing -hold -hold_margin 8 -verbose
+  repair_timing -hold -hold_margin 8 -max_buffer_percent $hold_buffer_percent -verbose
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
@@ -330,7 +335,7 @@ if {$step eq "hold"} {
 # hold is a multicycle, get a same-edge check, and every input has a
 # minimum delay of zero (channel-signoff-5: 688 endpoints at FF).
 if {$step eq "shift"} {
-  repair_timing -hold -hold_margin 8 -verbose
+  repair_timing -hold -hold_margin 8 -max_buffer_percent $hold_buffer_percent -verbose
 }
 
 unset_dont_touch [get_nets $enable_nets]
