@@ -108,22 +108,24 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb flow/lamprey_ecc/route.tcl $(TOP_C
 	TOP_ROUTE_DETAIL=1 QT_QPA_PLATFORM=offscreen $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/route_detail.log flow/lamprey_ecc/route.tcl
 
 # Repair slew and setup at the slow corner on the routed top, then
-# functional hold and shift hold at the fast corner, each step in a session
-# of its own. The result is timed again with each corner alone. The hold
-# repair may add up to half as many buffers as there are cells
-# (flow/common/eco.tcl).
-TOP_ECO_HOLD_BUFFER_PERCENT := 50
+# functional hold at the fast corner and shift hold at both, each step in a
+# session of its own. The result is timed again with each corner alone. The hold
+# repairs may add up to half as many buffers as there are cells, use the
+# kit's delay cells, and legalize them without clear sites
+# (flow/common/eco.tcl). The shift mode has one clock and no generated one,
+# so its step loads both corners and repairs hold at both.
+TOP_ECO_HOLD := ECO_HOLD_BUFFER_PERCENT=50 ECO_HOLD_DELAY_CELLS=1 ECO_PADDING=0
 $(TOP_BUILD)/eco_setup.odb: $(TOP_BUILD)/routed.odb flow/common/eco.tcl flow/common/setup.tcl \
   constraints/lamprey_ecc.func.sdc constraints/scan_links.tcl $(TOP_CHANNEL_TIMING)
 	ECO_LEVEL=lamprey_ecc FLOW_CORNERS=slow ECO_STEP=setup $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco_setup.log flow/common/eco.tcl
 
 $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_setup.odb flow/common/eco.tcl flow/common/setup.tcl \
   constraints/lamprey_ecc.func.sdc constraints/scan_links.tcl $(TOP_CHANNEL_TIMING)
-	ECO_LEVEL=lamprey_ecc FLOW_CORNERS=fast ECO_STEP=hold ECO_HOLD_BUFFER_PERCENT=$(TOP_ECO_HOLD_BUFFER_PERCENT) $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco_hold.log flow/common/eco.tcl
+	ECO_LEVEL=lamprey_ecc FLOW_CORNERS=fast ECO_STEP=hold $(TOP_ECO_HOLD) $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco_hold.log flow/common/eco.tcl
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_hold.odb flow/common/eco.tcl flow/common/setup.tcl \
   constraints/lamprey_ecc.shift.sdc $(TOP_CHANNEL_TIMING)
-	ECO_LEVEL=lamprey_ecc FLOW_CORNERS=fast ECO_STEP=shift ECO_HOLD_BUFFER_PERCENT=$(TOP_ECO_HOLD_BUFFER_PERCENT) $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/common/eco.tcl
+	ECO_LEVEL=lamprey_ecc FLOW_CORNERS='slow fast' ECO_STEP=shift $(TOP_ECO_HOLD) $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/common/eco.tcl
 	TOP_TIMING_CORNER=slow $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco_slow.log flow/lamprey_ecc/route.tcl
 	TOP_TIMING_CORNER=fast $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco_fast.log flow/lamprey_ecc/route.tcl
 

@@ -9,7 +9,8 @@
 # the slow corner (channel-signoff-9: one ECO hold buffer on rst_mem_n
 # turned its slow setup slack from +11.7 to -17.9 ps). The partition has
 # no generated clock, whose latency a session with several corners would
-# mix; the top, which has them, keeps one corner a session. The
+# mix; the top, which has them in the functional mode, keeps one corner a
+# session there, and loads both for the shift step, whose mode has none. The
 # setup and hold steps' cells are routed with the shift step's, in one
 # detailed route (see below).
 # ECO_LEVEL names the level, whose routing layers and capacity are those of
@@ -55,12 +56,14 @@ proc keep_input_report {} {
 set input_markers [count_markers $build/reports/$input_report.rpt]
 file delete -force $build/reports/${output}_drc.rpt
 
-# Read the top's SRAM and partition views of this corner
+# Read the top's SRAM and partition views of each loaded corner
 if {$level eq "lamprey_ecc"} {
-  foreach sram {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
-    read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+  foreach loaded $flow_corners {
+    foreach sram {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
+      read_liberty -corner $loaded $platform/lib/NLDM/$sram.lib
+    }
+    read_liberty -corner $loaded $::env(TOP_CHANNEL_LIB_[string toupper $loaded])
   }
-  read_liberty -corner $corner $::env(TOP_CHANNEL_LIB_[string toupper $corner])
 }
 read_db $build/$input.odb
 source $platform/setRC.tcl
@@ -323,6 +326,17 @@ if {$step eq "setup"} {
 # 713 ps at SS, the functional repair reached that cap at 11,498 buffers
 # with 6.9 ns of misses left (top-eco-2), so mk/top.mk raises it.
 set hold_buffer_percent [expr {[info exists ::env(ECO_HOLD_BUFFER_PERCENT)] ? $::env(ECO_HOLD_BUFFER_PERCENT) : 20}]
+
+# Free the kit's delay cells for hold repair where ECO_HOLD_DELAY_CELLS is
+# 1. The platform bars every *xp* cell, the HB delay cells among them. At
+# the top, most misses are the partitions' inputs from the memory
+# controllers' ports, whose buffers must fit in the 4.6 um strip between
+# the partitions and the die's north edge: with buffers alone the repair
+# took 13,820 cells and legalizing failed there, and with the delay cells
+# it took 5,517 (top-eco-2).
+if {$step in {hold shift} && [info exists ::env(ECO_HOLD_DELAY_CELLS)] && $::env(ECO_HOLD_DELAY_CELLS)} {
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+}
 if {$step eq "hold"} {
   repair_timing -hold -hold_margin 8 -max_buffer_percent $hold_buffer_percent -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -354,8 +368,14 @@ foreach inst [$block getInsts] {
     lappend padded $sta_inst
   }
 }
-puts $report "cells legalized with a clear site on each side: [llength $padded]"
-set_placement_padding -instances $padded -left 1 -right 1
+# ECO_PADDING sets the clear sites, 1 by default. The top's hold steps
+# take none: with one, the delay cells did not fit in the north strip
+# (top-eco-2), and without, they were legalized with no other cell moved.
+set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 1}]
+puts $report "cells legalized with $padding clear sites on each side: [llength $padded]"
+if {$padding > 0} {
+  set_placement_padding -instances $padded -left $padding -right $padding
+}
 detailed_placement
 check_placement -verbose
 foreach inst [$block getInsts] {
