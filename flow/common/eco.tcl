@@ -354,14 +354,42 @@ if {$step eq "shift"} {
 
 unset_dont_touch [get_nets $enable_nets]
 
+# Leave free the cells whose every net is still without wires where
+# ECO_FREE_UNROUTED is 1, since moving them costs no route. At the top the
+# shift step's 765 buffers did not fit among the hold step's delay cells,
+# locked, in the strips along the partitions (top-eco-2).
+proc unrouted_only {inst names} {
+  set nets 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {![dict exists $names [$net getName]]} {
+      return 0
+    }
+    incr nets
+  }
+  return [expr {$nets > 0}]
+}
+set unrouted_names [dict create]
+if {[info exists ::env(ECO_FREE_UNROUTED)] && $::env(ECO_FREE_UNROUTED)} {
+  foreach net [unrouted_nets] {
+    dict set unrouted_names [$net getName] 1
+  }
+}
+
 # Legalize the new, resized and moved cells among the others, locked
 # meanwhile, each with a site clear on either side
 set padded {}
+set left_free 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
     && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict size $unrouted_names] && [unrouted_only $inst $unrouted_names]} {
+      incr left_free
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   } elseif {![catch {sta::find_instance $name} sta_inst] && $sta_inst ne "NULL" && $sta_inst ne ""} {
@@ -372,7 +400,7 @@ foreach inst [$block getInsts] {
 # take none: with one, the delay cells did not fit in the north strip
 # (top-eco-2), and without, they were legalized with no other cell moved.
 set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 1}]
-puts $report "cells legalized with $padding clear sites on each side: [llength $padded]"
+puts $report "cells legalized with $padding clear sites on each side: [llength $padded], unrouted cells left free: $left_free"
 if {$padding > 0} {
   set_placement_padding -instances $padded -left $padding -right $padding
 }
