@@ -404,7 +404,26 @@ puts $report "cells legalized with $padding clear sites on each side: [llength $
 if {$padding > 0} {
   set_placement_padding -instances $padded -left $padding -right $padding
 }
-detailed_placement
+
+# Legalize again with every cell free where the locked ones leave no room.
+# In the top's 3 um strip south of the partitions, 89 of the shift step's
+# 765 buffers found no site among them (top-eco-2). Only the cells that
+# must make room move, and their nets are routed again below.
+if {[catch {detailed_placement} message]} {
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
+  set unlocked 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+      incr unlocked
+    }
+  }
+  puts $report "legalizing among locked cells failed (DPL-0036): $unlocked cells unlocked, legalized again"
+  flush $report
+  detailed_placement
+}
 check_placement -verbose
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
