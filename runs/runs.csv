@@ -86,3 +86,4 @@ channel-signoff-10,lamprey_channel,signoff,3.1,,5.5,,,,9494.9,SIGNOFF PASS (27 p
 top-cts-14,lamprey_ecc,cts,,,5.0,,,43499,,trial: divided clocks timed from the divider cells (report_dcalc per corner); matched delay HB4xp67 on them puts ck_mem at 594 ps SS (over 590); not adopted
 top-route-10,lamprey_ecc,route,0.0,0.0,-31.1,146,0,44105,,make chain on the partition final views; CLOCK-typed clock network; 6101 hold buffers at the clock stage to +5.0 ps; GR overflow 146; FF-alone hold at GR -31.1 ps tns -59.8 ns; detailed route 0 markers (1 h 54 min at 8 threads)
 ci-88677f9,both,ci,,,,,,,,passed on a clean clone in about 44 minutes beside the top run
+ci-e9bb331,both,ci,,,,,,,,passed on a clean clone in about 42 minutes beside the top's ECO route
