@@ -90,6 +90,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, so only the layout has them"
 
+# Lockup latches join the top's chains to the partitions' chains
+[[allow]]
+what = "latch"
+names = ["lockup_u_channel*"]
+reason = "one lockup latch after each partition's scan_out on every chain, clocked from that partition's ck_mem feed, so that shift keeps its hold across the two levels' clock trees"
+
 # Supplies enter at the bumps on M9. Their feed points (power.sources) come
 # from the included bump file, which the grid script writes from the top's
 # core and builds its M8 and M9 mesh through.
