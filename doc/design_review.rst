@@ -9,7 +9,7 @@ interface specification or of the design plan.
 
 The last column names the testbench run (by its ``test=`` plusarg), the
 protocol models (``make model``, the message model and the pipeline model),
-or the run that shows the fix. A run marked planned has not been made yet.
+or the run that shows the fix, with its result.
 Every bench run named in the plan review's table passes at both levels on
 the RTL of commit 1d5ff52 (runs/mutants-2, 16 of 16 bench items at each
 level), and each is part of every CI run. The protocol models' results are
@@ -102,7 +102,8 @@ Plan review
        first clock tree run, ``div_sync`` is registered on the ck_mem tree
        before it loads the counter, because the counter's flops at the root
        could not meet a budget counted from the registers' mean arrival.
-     - ``test=clocks``, flat timing script (planned)
+     - ``test=clocks`` (passes); own ``flat_timing`` (fails on the 4.12:1
+       layouts, top-signoff-1)
    * - DR-7
      - serious
      - rst_half_n alone after READ A has issued: A's data returns after the
@@ -124,7 +125,7 @@ Plan review
        plus port buffers and the cells that the first placement adds. The
        parameter only trims. A larger difference corrects the planned size,
        and the design is not padded or cut.
-     - first synthesis and first placement records (planned)
+     - ``runs/size.rst``, channel-place-6, top-place-5
    * - DR-9
      - minor
      - ck_mem and ck_half split at the root, and 5% OCV applies to both
@@ -134,8 +135,8 @@ Plan review
        ck_half edges, and those paths carry a multicycle hold of one ck_mem
        cycle with its reason and an assertion. The few other crossings get
        hold cells, counted in the cell budget.
-     - ``test=clocks``, crossing-skew script and flat timing script
-       (planned)
+     - ``test=clocks`` (passes); own ``crossing_skew`` and ``flat_timing``
+       (fail on the 4.12:1 layouts, top-signoff-1)
    * - DR-10
      - minor
      - The typical-only fakeram hold of 50 ps plus 8 ps of uncertainty is
@@ -145,7 +146,8 @@ Plan review
      - Each SRAM clock pin leads its input registers by 25 ps at the fast
        corner, or the hold cells are counted. Retiming is kept to separate
        the 240 ps derated access from the wire.
-     - flat timing script (planned)
+     - own ``flat_timing`` (fails on the 4.12:1 layouts, top-signoff-1);
+       the SRAM leads at FF in top-cts-10
    * - DR-11
      - minor
      - A counter clocked from the raw ``ck_mem`` port is not on ck_shift in
@@ -153,20 +155,22 @@ Plan review
        a delay matched to clock-to-output alone.
      - The counter is clocked from the ck_mem mux output, and the ck_mem
        delay matches clock-to-output plus a second mux.
-     - crossing-skew script (planned)
+     - own ``crossing_skew`` (fails at 126.7 ps on the 4.12:1 layouts,
+       top-signoff-1)
    * - DR-12
      - minor
      - The counter has no reset. It stays unknown in a four-state
        simulation, and no divided clock leaves X.
      - That simulation pulses ``div_sync`` before the resets end.
-     - four-state reset simulation (planned)
+     - own ``fourstate`` (passes, 33 of 33 control outputs known,
+       top-signoff-1)
    * - DR-13
      - minor
      - The plan's widths add to 608 um. A 290 um center slot is at 54%, and
        no region gives the top its 52%.
      - The outline is 618 x 140 um with a 300 um slot. The top's utilization
        is its cell area plus SRAM area over the slot.
-     - floorplan check in CI (planned)
+     - floorplan check in CI (passes, every CI run since ci-16f9a5b)
    * - DR-14
      - minor
      - ``half_phase`` registered at the partition pin arrives one cycle late

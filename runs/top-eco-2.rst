@@ -76,16 +76,16 @@ cells that the second legalization moved. It stopped once at DRT-1231 on
 ``u_ras_out.u_collect.queue_type[0]/D``, whose net was destroyed, and
 started again as the script provides. Its violations by pass::
 
-  38,541  7,604  5,877  4,302  4,023  3,798  3,642  3,585 ...
+  38,541  7,604  5,877  4,302  4,023  3,929  3,798  3,642  3,585  3,568
 
-about 42 minutes for each of the first two passes and 10 to 12 for the
+about 42 minutes for each of the first two passes and 8 to 15 for the
 later ones. The full route of the same top (top-route-10) went from
-19,320 to 0 in eight passes. Most of what is left are shorts and
-end-of-line spacing on M2 and M4 (1,321 and 581 shorts after the fifth
-pass), in the strips beside the partitions, where the delay cells stand
-without a clear site. The route had not converged when the working
-session ended, so no ECO database was written, and the top's ECO, finish
-and sign-off have still not run on a repaired top.
+19,320 to 0 in eight passes. After the tenth pass (3 h 10 min into the
+step) the route was stopped by hand, since it was no longer converging.
+What is left are mostly shorts and end-of-line spacing on M2 and M4
+(1,170 and 526 shorts), in the strips beside the partitions, where the
+delay cells stand without a clear site. No ECO database was written, and
+the top's ECO, finish and sign-off have still not run on a repaired top.
 
 Not measured: setup at SS after the hold steps (their new nets had no
 parasitics), and hold after the route.

@@ -19,13 +19,14 @@ The design is not signed off. The partition, built by one `make` chain,
 gives SIGNOFF PASS (channel-signoff-10). The top is routed by `make` on the
 partition's final views with no marker (top-route-10). A partial
 `signoff run` on that layout before its timing ECO (top-signoff-3) passes
-gatesim, LVS, the grid, placement, macros, crossings and corners, and
-meets setup in both modes at every corner; hold, data slew, the VDD drop in
-the strip south of the partitions, and the partitions' scan inputs in
-equiv and rtl are open. The top's ECO (top-eco-2) placed its hold repair,
-but its detailed route had not converged when the working session ended,
-so the top has no repaired layout and no full sign-off run on the 4.5:1
-outline. What is closed and what is open is listed below.
+gatesim, LVS, routing, the grid, placement, macros, crossings, corners and
+the constraint checks, and meets setup in both modes at every corner;
+hold, data slew, clock-pin slew on one gated branch, the VDD drop in the
+strip south of the partitions, and the partitions' scan inputs in equiv
+and rtl are open. The top's ECO (top-eco-2) placed its hold repair,
+but its detailed route stopped converging at 3,568 violations and was
+stopped, so the top has no repaired layout and no full sign-off run on the
+4.5:1 outline. What is closed and what is open is listed below.
 
 ## Documents
 
@@ -58,17 +59,17 @@ views are estimates.
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
 | Setup at SS, 1.2 GHz, 5% OCV | met | partition +3.1 ps; top met in both modes at every corner, routed, before its ECO | channel-signoff-10, top-signoff-3 |
 | Hold at FF (and SS) | met | partition +5.5 ps, both modes, every corner; top before its ECO -38.0 ps func FF (4,316 endpoints), -126.1 ps shift SS, -105.1 ps shift FF; the ECO's repair (5,517 delay cells, 765 buffers) placed but not routed | channel-signoff-10, top-signoff-3, top-eco-2 |
-| Flat timing across both levels | met | func SS setup -128.5 ps, func FF hold -137.9 ps, shift hold -246.1 ps on the 4.12:1 layouts | own `flat_timing` (top-signoff-1) |
-| Insertion delay at SS | ck_mem 590 ps, divided 710 ps | routed top before its ECO, late arrival with the 5% derate: ck_mem 573 to 713 ps at the top's registers, ck_half 604 to 739 ps; in the clock stage's estimate, ck_mem 560.6 ps mean at the top's registers and up to 577.1 ps at the partition flops; 1,000 / 1,115 / 888 ps on the 4.12:1 layout | top-eco-2, top-route-10, top-signoff-1 |
-| Skew per domain across the hierarchy | at most 100 ps | at the top's registers in the clock stage's estimate ck_mem 127.8 ps, ck_half 78.3 ps, ck_qtr 35.1 ps; ck_mem 955 ps and ck_half 256 ps across the hierarchy on the 4.12:1 layout | top-route-10, own `clock_skew` (top-signoff-1) |
-| ck_mem to divided-clock arrival at crossing pairs | at most 80 ps a pair | up to 126.7 ps, 23,414 of 129,514 pair-corners over | own `crossing_skew`, `make handoff` report (top-route-3 layouts) |
+| Flat timing across both levels | met | before the top's ECO: func SS setup -70.0 ps (inside u_channel1, ck_half to ck_mem), func FF hold -42.2 ps, shift hold -126.0 ps SS and -105.1 ps FF | own `flat_timing` (top-signoff-3) |
+| Insertion delay at SS | ck_mem 590 ps, divided 710 ps | flat, before the top's ECO: ck_mem latest 669.5 ps (mean 599.2 ps) on the top's gated u_pw_store0 branch, ck_half 693.1 ps, ck_qtr 611.1 ps | own `insertion` (top-signoff-3) |
+| Skew per domain across the hierarchy | at most 100 ps | flat, before the top's ECO: ck_mem 621.5 ps with the divider's flop at the root counted, ck_half 131.8 ps SS and 133.9 ps FF, ck_qtr 32.5 ps | own `clock_skew` (top-signoff-3) |
+| ck_mem to divided-clock arrival at crossing pairs | at most 80 ps a pair | no functional pair over 80 ps; 143 pair-corners over, up to 309.5 ps, all scan links through lockup latches, which the script counts | own `crossing_skew` (top-signoff-3) |
 | Static IR drop | 3% per rail (partition 0.75%, top 2.25%) | partition passes; top VDD 14.5% in the 3 um strip south of the partitions, VSS within its limit, on the routed top before its ECO | channel-signoff-10, top-signoff-3 |
 | Starting utilization | 52% | partition 52.0% core, 53.8% placed; center slot 52.7% placed | channel-place-6, top-place-5 |
 | Outline | strip of about 4.5:1 | 743.85 x 164.16 um, 4.53:1; partition 107.73 x 154.44 um | top-place-5, channel-place-6 |
 | Plain channels between partitions | at most 10 um | 9.856 um | top-place-5 (floorplan check) |
 | Vt mix | SLVT at most 25% of cells | 5.0% partition, 3.4% top | own `vt_mix` (top-signoff-1) |
 | Placed cells | about 116,000 | 4 x 53,478 + 36,657 = 250,569 placed | channel-place-6, top-place-5 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, built by make (27 checks pass); top not signed off: a partial run before its ECO passes 8 checks and leaves hold, slew, IR, equiv and rtl open | channel-signoff-10, top-signoff-3 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, built by make (27 checks pass); top not signed off: a partial run before its ECO passes 10 checks, and gatesim and LVS but for stale pending rows, and leaves hold, slew, clocks, IR, equiv and rtl open | channel-signoff-10, top-signoff-3 |
 
 ## What is closed and what is open
 
@@ -115,9 +116,10 @@ Closed:
 - The top routed by `make` on the partition's final views with no marker
   (top-route-10; 44,105 cells, 1 h 54 min at 8 threads). Before its ECO
   (top-signoff-3) it passes gatesim (the RTL fixes of 014f7fc and 1d5ff52
-  are in its netlist), LVS (the tap master fix), grid, placement, macros,
-  crossings and corners, and meets setup in both modes at every corner.
-  Its structure check passes with the lockup latches listed.
+  are in its netlist), LVS (the tap master fix), routing, grid, placement,
+  macros, crossings, corners, sdc, constrained and exceptions, and meets
+  setup in both modes at every corner. Its structure check passes with
+  the lockup latches listed.
 - The center-side pins stand in bands per bus, level with the SRAM pins
   that they feed (the plan's "Partition pins").
 - The clock root and the clock stage's nets typed CLOCK, which halved the
@@ -141,8 +143,9 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   (top-signoff-3). The ECO (top-eco-2) repairs it with 5,517 HB delay
   cells and 765 shift-hold buffers, which had to be legalized without
   clear sites in the 4.6 um and 3 um strips beside the partitions. Its
-  detailed route went from 38,541 violations to 3,585 in nine passes and
-  had not converged, mostly shorts on M2 and M4 in those strips. The cause
+  detailed route went from 38,541 violations to 3,568 in ten passes and
+  was stopped, no longer converging, mostly shorts on M2 and M4 in those
+  strips. The cause
   is the clock stage: the partitions' flops clock 24 to 57 ps after the
   top's registers at FF, though balanced at SS, and in shift mode the
   ck_mem branch carries the matched delay that the divided branches skip.
@@ -160,8 +163,15 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   u_channel3 are fed through lockup latches that the RTL lacks, and
   `[[inserted]]` takes only the top's own ports (top-signoff-3).
 - Data slew on the top before its ECO's slew repair (466 pins at SS).
-- Flat timing, crossing skew and the hierarchy's skew have been measured
-  only on the 4.12:1 layouts (top-signoff-1).
+- Flat timing and the hierarchy's skew on the layouts before the top's
+  ECO (top-signoff-3): func SS setup misses by 70.0 ps inside u_channel1,
+  where the top's feeds bring ck_half later than ck_mem; ck_half skew
+  131.8 ps; ck_mem's latest register 669.5 ps. No functional crossing
+  pair is over 80 ps; the crossing-skew script's 143 misses are all scan
+  links through lockup latches.
+- Clock-pin slew up to 323.7 ps at TT on a u_cfg_regs packet gate's long
+  leaf net, and one reset port register 52.6 ps off the mean at SS
+  (top-signoff-3).
 - `make signoff` has not been run end to end in one go, and release 1.0 has
   not been made.
 - The partition's worst setup margin at SS is thin: +3.1 ps on `phase`.
