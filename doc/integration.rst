@@ -95,20 +95,22 @@ values.
 
 The port budgets count from the mean clock arrival at the block's
 registers, so a neighbour's timing at each port moves with these arrivals.
-The insertion is well over its limit:
+The figures below are flat, over both levels, on the routed top before
+its timing ECO:
 
 =============================== ========== ========== ========== ================
 Figure                          ck_mem     ck_half    ck_qtr     Run
 =============================== ========== ========== ========== ================
-mean arrival at the top's       833 ps     887 ps     876 ps     top-signoff-2
-registers, SS
-mean arrival, FF                473 ps     507 ps     496 ps     top-signoff-2
-latest arrival, SS              1,000 ps   1,115 ps   888 ps     top-signoff-1
+mean arrival at the registers,  599.2 ps   632.1 ps   593.8 ps   top-signoff-3
+SS
+latest arrival, SS              669.5 ps   693.1 ps   611.1 ps   top-signoff-3
+latest arrival, FF              457.9 ps   470.6 ps   371.6 ps   top-signoff-3
 limit on insertion              590 ps     710 ps     710 ps
 =============================== ========== ========== ========== ================
 
-Inside a partition the trees add about 315 ps at SS from the partition's
-clock pins (channel-signoff-2).
+Inside a partition the trees add about 245 ps at SS from the partition's
+clock pins, as its timing views give them (244 ps on ck_mem, 250 ps on
+ck_half; top-route-10).
 
 Resets
 ------
@@ -175,8 +177,8 @@ drops of the two levels add, so the budget is shared between them:
 ========== ============= ============== ========================== =============
 Level      Share of 3%   Drop at 0.70 V Measured                   Run
 ========== ============= ============== ========================== =============
-partition  0.75%         5.25 mV        VDD 0.28%, VSS 0.32%       channel-signoff-2
-top        2.25%         15.75 mV       VDD 2.84%, VSS 4.82%       top-signoff-1
+partition  0.75%         5.25 mV        within its share           channel-signoff-10
+top        2.25%         15.75 mV       VDD 14.5%, VSS within      top-signoff-3
 ========== ============= ============== ========================== =============
 
 Sign-off takes each bump as an ideal supply, so the drop in the package and
@@ -346,41 +348,44 @@ specification, sections "Configuration packets" and "RAS sideband".
 Known misses and limits
 -----------------------
 
-Both levels of this hand-off end sign-off with SIGNOFF OPEN. Each miss
-stands in the sign-off pending list with its figure. The table describes
-the layouts handed off. The partition has since been routed and repaired
-again on the 4.5:1 outline, where it meets every sign-off check
-(channel-signoff-6), but that layout is not yet in a hand-off.
+The partition in this hand-off is the one built by ``make`` on the 4.5:1
+outline, which gives SIGNOFF PASS (channel-signoff-10). The top is not
+signed off. Its routed layout on that partition (top-route-10) has not
+been through its timing ECO, so the top's views, pin orders and
+crossing-skew report have not been written from it, and the table gives
+its figures before the ECO. Each miss stands in the sign-off pending list
+with its figure.
 
 ================================= ======================= =========================== =================
 Target                            Limit                   Measured                    Run
 ================================= ======================= =========================== =================
-partition setup, SS               met                     -66.0 ps                    channel-signoff-2
-partition hold, FF                met                     -12.8 ps func, -14.4 ps     channel-signoff-1
-                                                          shift
-top hold, FF                      met                     -150.2 ps, not repaired     top-route-3
-                                                          after routing
-top setup, SS                     met                     -80.8 ps, scan outputs      top-route-3
-flat timing, both levels          met                     setup -128.5 ps, hold       top-signoff-1
-                                                          -148.4 ps SS, -137.9 ps FF,
-                                                          shift hold -246.1 ps
-clock insertion, SS               590 ps ck_mem, 710 ps   1,000 ps, 1,115 ps, 888 ps  top-signoff-1
-                                  divided
-clock skew per domain             100 ps                  ck_mem 955 ps (divider      top-signoff-1
-                                                          flops), ck_half 256 ps
-crossing skew per flop pair       80 ps                   up to 126.7 ps between      top-signoff-1
-                                                          ck_mem and ck_half
-top static IR drop                2.25%                   VDD 2.84%, VSS 4.82%        top-signoff-1
-clock-pin slew at TT              60 ps                   433 ps on 57 top pins,      top-signoff-1,
-                                                          60.6 ps on 2 partition pins channel-signoff-1
-data slew, SS                     320 ps                  76 partition pins, 286 top  channel-signoff-1,
-                                                          pins over                   top-signoff-1
-LVS                               stock block's classes   1,184 n-wells without a tap top-signoff-1
-equivalence, top                  equal                   18 partition scan inputs    top-signoff-1
+partition setup, SS               met                     +3.1 ps                     channel-signoff-10
+partition hold, FF                met                     +5.5 ps, both modes         channel-signoff-10
+top setup, SS                     met                     met, both modes             top-signoff-3
+top hold                          met                     -38.0 ps func FF, -126.1 ps top-signoff-3
+                                                          shift SS, not repaired
+flat timing, both levels          met                     setup -70.0 ps SS, hold     top-signoff-3
+                                                          -42.2 ps FF, shift hold
+                                                          -126.0 ps
+clock insertion, SS               590 ps ck_mem, 710 ps   669.5 ps, 693.1 ps,         top-signoff-3
+                                  divided                 611.1 ps
+clock skew per domain             100 ps                  ck_mem 621.5 ps (divider    top-signoff-3
+                                                          flop), ck_half 133.9 ps
+crossing skew per flop pair       80 ps                   within 80 ps on functional  top-signoff-3
+                                                          pairs; up to 309.5 ps on
+                                                          scan links through lockup
+                                                          latches
+top static IR drop                2.25%                   VDD 14.5% in the strip      top-signoff-3
+                                                          south of the partitions
+clock-pin slew at TT              60 ps                   323.7 ps on 71 top pins     top-signoff-3
+data slew, SS                     320 ps                  466 top pins over, before   top-signoff-3
+                                                          the ECO's slew repair
+LVS                               stock block's classes   passes                      top-signoff-3
+equivalence, top                  equal                   48 partition scan inputs    top-signoff-3
                                                           differ
-outline                           strip of about 4.5:1    709.1 x 172.3 um, 4.12:1    top-route-3
-placed cells                      about 116,000           about 250,000               channel-place-5,
-                                                                                      top-route-3
+outline                           strip of about 4.5:1    743.85 x 164.16 um, 4.53:1  top-place-5
+placed cells                      about 116,000           about 250,000               channel-place-6,
+                                                                                      top-place-5
 ================================= ======================= =========================== =================
 
 The crossing-skew report in the hand-off lists every ck_mem and divided
@@ -395,9 +400,8 @@ These limits also apply to what you receive:
   specification's fixed figure, and their GDS cells are empty.
 * The top's timing models have no arcs on the ck_half and ck_qtr ports
   (see "Port budgets").
-* The gate-level simulations stop at RTL assertions that fire before any
-  reset, in every run of the top and in the partition's random-start runs
-  (its all-ones runs pass). The scan shift simulation passes on both
-  final netlists.
+* The gate-level simulations pass on both levels' final netlists
+  (channel-signoff-10, top-signoff-3). The scan shift simulation was last
+  run on the 4.12:1 netlists (top-signoff-1).
 * After ``rst_mem_n``, the two records already formed on the sideband keep
   a park slot number that a later stripe may reuse (see "Resets").
