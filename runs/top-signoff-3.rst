@@ -91,3 +91,8 @@ script counts the lockup latches' links as crossings; whether it should
 was not settled here. ck_half and ck_qtr meet their 710 ps insertion,
 and ck_mem misses its 590 ps on the top's gated ``u_pw_store0`` request
 branch.
+
+``make own-vt-mix own-utilization`` on the same databases: SLVT 6.1% of
+the partition's 61,521 cells, 5.5% of the top's 44,105 and 6.0% of the
+whole block's 290,189 (limit 25%); the center slot at 52.0% at the start
+and after placement, 53.1% in the final layout. Both pass.

@@ -64,10 +64,10 @@ views are estimates.
 | Skew per domain across the hierarchy | at most 100 ps | flat, before the top's ECO: ck_mem 621.5 ps with the divider's flop at the root counted, ck_half 131.8 ps SS and 133.9 ps FF, ck_qtr 32.5 ps | own `clock_skew` (top-signoff-3) |
 | ck_mem to divided-clock arrival at crossing pairs | at most 80 ps a pair | no functional pair over 80 ps; 143 pair-corners over, up to 309.5 ps, all scan links through lockup latches, which the script counts | own `crossing_skew` (top-signoff-3) |
 | Static IR drop | 3% per rail (partition 0.75%, top 2.25%) | partition passes; top VDD 14.5% in the 3 um strip south of the partitions, VSS within its limit, on the routed top before its ECO | channel-signoff-10, top-signoff-3 |
-| Starting utilization | 52% | partition 52.0% core, 53.8% placed; center slot 52.7% placed | channel-place-6, top-place-5 |
+| Starting utilization | 52% | partition 52.0% of its core at the start, 53.5% placed, 59.1% final; center slot 52.0% at the start and placed, 53.1% final (the top before its ECO) | own `utilization` (top-signoff-3) |
 | Outline | strip of about 4.5:1 | 743.85 x 164.16 um, 4.53:1; partition 107.73 x 154.44 um | top-place-5, channel-place-6 |
 | Plain channels between partitions | at most 10 um | 9.856 um | top-place-5 (floorplan check) |
-| Vt mix | SLVT at most 25% of cells | 5.0% partition, 3.4% top | own `vt_mix` (top-signoff-1) |
+| Vt mix | SLVT at most 25% of cells | 6.1% partition, 5.5% top, 6.0% in all (the top before its ECO) | own `vt_mix` (top-signoff-3) |
 | Placed cells | about 116,000 | 4 x 53,478 + 36,657 = 250,569 placed | channel-place-6, top-place-5 |
 | Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, built by make (27 checks pass); top not signed off: a partial run before its ECO passes 10 checks, and gatesim and LVS but for stale pending rows, and leaves hold, slew, clocks, IR, equiv and rtl open | channel-signoff-10, top-signoff-3 |
 
@@ -97,8 +97,8 @@ Closed:
   levels pass every bench run, coverage and their mutants draws (29 of 30,
   and 16 and 18 of 20 control mutants; mutants-2). `make bench-cases`
   shows the phase checks failing on two planted faults. The last CI runs
-  passed on clean clones of 88677f9 (ci-88677f9) and e9bb331
-  (ci-e9bb331).
+  passed on clean clones of e9bb331 (ci-e9bb331) and a064451
+  (ci-a064451).
 - The outline: the partition's floorplan solves its height for a 4.5:1
   strip, and both levels are placed on it (743.85 x 164.16 um, 4.53:1,
   partition 107.73 x 154.44 um; top-place-5, channel-place-6). The
