@@ -74,7 +74,8 @@ views are estimates.
 ## What is closed and what is open
 
 The figures and lists here are from commit e9bb331 and the records that
-follow it, the last of them top-eco-2 and top-signoff-3. The RTL was frozen at commit e748008. Three changes followed,
+follow it, the last of them top-eco-2 and top-signoff-3. The RTL was
+frozen at commit e748008. Three changes followed,
 each with its reason from a report or a failing check: commit 34fe3a5
 registers `div_sync` on the ck_mem tree (top-cts-3); commit 014f7fc
 qualifies the RTL's checks by a first reset (the gate-level runs failed at
@@ -132,8 +133,8 @@ Closed:
   manifest, checks the pin orders in `doc/pins/` against the final DEF
   and writes the crossing-skew report; `doc/integration.rst` is the
   integration guide. The top's part has not run on a 4.5:1 layout, so the
-  committed pin orders and the guide's top figures still come from
-  top-route-3 and top-signoff-1.
+  committed pin orders still come from top-route-3; the guide's tables give
+  the top's figures before its ECO (top-signoff-3).
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
@@ -145,10 +146,10 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   clear sites in the 4.6 um and 3 um strips beside the partitions. Its
   detailed route went from 38,541 violations to 3,568 in ten passes and
   was stopped, no longer converging, mostly shorts on M2 and M4 in those
-  strips. The cause
-  is the clock stage: the partitions' flops clock 24 to 57 ps after the
-  top's registers at FF, though balanced at SS, and in shift mode the
-  ck_mem branch carries the matched delay that the divided branches skip.
+  strips. The cause is the clock stage: the partitions' flops clock 24 to
+  57 ps after the top's registers at FF, though balanced at SS, and in
+  shift mode the ck_mem branch carries the matched delay that the divided
+  branches skip.
   A trial of the clock stage (top-cts-15) puts a BUFx24 beside each
   partition clock pin, which takes the pins' spread from 40 to 6.5 ps and
   the global-route overflow from 237 to 101; it is not in the flow yet.
