@@ -401,7 +401,8 @@ These limits also apply to what you receive:
 * The top's timing models have no arcs on the ck_half and ck_qtr ports
   (see "Port budgets").
 * The gate-level simulations pass on both levels' final netlists
-  (channel-signoff-10, top-signoff-3). The scan shift simulation was last
-  run on the 4.12:1 netlists (top-signoff-1).
+  (channel-signoff-10, top-signoff-3). The scan shift simulation passes
+  on the partition's final netlist; the top's chains were last simulated
+  on the 4.12:1 netlists (top-signoff-1).
 * After ``rst_mem_n``, the two records already formed on the sideband keep
   a park slot number that a later stripe may reuse (see "Resets").

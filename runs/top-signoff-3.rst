@@ -96,3 +96,9 @@ branch.
 the partition's 61,521 cells, 5.5% of the top's 44,105 and 6.0% of the
 whole block's 290,189 (limit 25%); the center slot at 52.0% at the start
 and after placement, 53.1% in the final layout. Both pass.
+
+``make own-scan-shift`` passed on the partition's final netlist (every
+chain shifts as described) and was stopped, by a 25-minute limit given on
+the command line, while Verilator was still building the top's flat
+netlist (the check's own limit is an hour). The top's chains were not
+simulated.
