@@ -98,8 +98,8 @@ Closed:
   levels pass every bench run, coverage and their mutants draws (29 of 30,
   and 16 and 18 of 20 control mutants; mutants-2). `make bench-cases`
   shows the phase checks failing on two planted faults. The last CI runs
-  passed on clean clones of e9bb331 (ci-e9bb331) and a064451
-  (ci-a064451).
+  passed on clean clones of e9bb331 (ci-e9bb331), a064451 (ci-a064451)
+  and 1e462f7 (ci-1e462f7).
 - The outline: the partition's floorplan solves its height for a 4.5:1
   strip, and both levels are placed on it (743.85 x 164.16 um, 4.53:1,
   partition 107.73 x 154.44 um; top-place-5, channel-place-6). The
