@@ -549,6 +549,29 @@ The last column is the period, less the setup uncertainty (25 ps on ck_mem,
 50 ps on ck_half) and the partition's delay. It holds the path between the
 pin and its register, which is ample for a buffer and a flop.
 
+The minimum input delays are derived from the routed top instead. At FF the
+partition's registers clock later than the top's, because the feeds to the
+partition clock pins are long wires, whose delay scales less between
+corners than the cells of the top's own trees. On top-route-10, with the
+partitions closed at a minimum of 0 ps, the top's port inputs reached the
+partitions up to 38.0 ps too early for hold at FF (``mc_wr_data`` into
+``u_channel0``, 4,316 endpoints), and the pending-write read data 37.7 ps
+too early. At SS every such input held with 25 ps or more. Each minimum is
+lowered by that shortfall and about 20 ps for the top's next clock stage,
+so the partition puts the hold delay on its side of the pins, where there
+is room, and not in the 3 to 4.6 um strips between the partitions and the
+block's edges.
+
+================= ======== ============ ============ ==============
+Input             Clock    Worst top    Partition's  Partition's
+                           hold at FF   minimum      minimum, was
+================= ======== ============ ============ ==============
+PHY read data     ck_mem   -26.1 ps     -60 ps       0 ps
+MC command, write ck_half  -38.0 ps     -60 ps       0 ps
+``pw_rd_data``,   ck_mem   -37.7 ps     40 ps        100 ps
+``pw_rd_valid``
+================= ======== ============ ============ ==============
+
 The center-side ports are not limited by the specification. The partition
 keeps 200 ps of a ck_mem cycle and 400 ps of a ck_half cycle for its pin
 register and buffer. The rest goes to the top (608 ps on ck_mem, 1,216 ps on
@@ -564,22 +587,21 @@ has one corner, and has no retiming register on the way. On the routed top
 of top-route-3 it reached the partition pins at most 346 ps after the
 partition registers' mean clock arrival at SS (``u_channel0``, the farthest;
 188 to 241 ps for the others). The budget adds the specification's skew
-limit of 100 ps to that. Its minimum is the SRAM's clock-to-output less the
-same 100 ps, with nothing counted for the wire.
+limit of 100 ps to that. Its minimum was first the SRAM's clock-to-output
+less the same 100 ps, with nothing counted for the wire. It is now 40 ps,
+derived above from the routed top with the other minimum delays.
 
 ================= ======== =============== =============== ================
 Input             Clock    Routed arrival  Partition's     Left for the pin
                            at SS (worst)   delay, max/min  register
 ================= ======== =============== =============== ================
-``pw_rd_data``,   ck_mem   346 ps          450 / 100 ps    358 ps
+``pw_rd_data``,   ck_mem   346 ps          450 / 40 ps     358 ps
 ``pw_rd_valid``
 ================= ======== =============== =============== ================
 
-The minimum holds only once the SRAMs' clock pins hang on the register tree
-and the skew limit is met. On top-route-3 they did not, and the read data
-reached the pins up to 108 ps before the partition registers' mean clock
-arrival at FF. Both figures are to be measured again on the top routed on
-the 4.5:1 outline.
+On top-route-3, before the SRAMs' clock pins hung on the register tree,
+the read data reached the pins up to 108 ps before the partition registers'
+mean clock arrival at FF.
 
 A scan output ends at the top's lockup latch beside the pin, so in the
 functional mode it takes the top's own scan port budget of 300 ps.
