@@ -30,10 +30,11 @@ set half_edge [at_mean_arrival ck_half]
 # The top takes 50 ps of every PHY and memory controller budget for its port
 # buffer, under 10 um of wire and the difference between the two levels'
 # mean clock arrivals. The minimum is negative because the partition's
-# registers clock after the top's at FF, so its inputs arrive up to 60 ps
-# before the partition's mean. The design plan derives it under Port budgets.
+# registers clock after the top's at FF, so the top's port inputs arrive
+# before the partition's mean. The design plan derives each minimum under
+# Port budgets.
 set_input_delay {*}$mem_edge -max 350 [get_ports {phy_rd_data[*] phy_rd_valid}]
-set_input_delay {*}$mem_edge -min -60 [get_ports {phy_rd_data[*] phy_rd_valid}]
+set_input_delay {*}$mem_edge -min -50 [get_ports {phy_rd_data[*] phy_rd_valid}]
 set_output_delay {*}$mem_edge -max 350 [get_ports {phy_wr_data[*] phy_wr_valid}]
 set_output_delay {*}$mem_edge -min 0 [get_ports {phy_wr_data[*] phy_wr_valid}]
 

@@ -566,7 +566,7 @@ block's edges.
 Input             Clock    Worst top    Partition's  Partition's
                            hold at FF   minimum      minimum, was
 ================= ======== ============ ============ ==============
-PHY read data     ck_mem   -26.1 ps     -60 ps       0 ps
+PHY read data     ck_mem   -26.1 ps     -50 ps       0 ps
 MC command, write ck_half  -38.0 ps     -60 ps       0 ps
 ``pw_rd_data``,   ck_mem   -37.7 ps     40 ps        100 ps
 ``pw_rd_valid``

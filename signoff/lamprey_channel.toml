@@ -98,7 +98,7 @@ plusargs = [
 [[timing.port]]
 name = "phy_rd_*"
 modes = ["func"]
-input_ns = [-0.060, 0.350]
+input_ns = [-0.050, 0.350]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
