@@ -96,9 +96,9 @@ Mux         Input at test_mode 0 / 1     Drives
 ck_mem mux  ``ck_mem`` / ``ck_shift``    the divider counter, and through the
                                          matched delay the ck_mem tree
 ck_half mux counter bit 0, inverted /    the ck_half tree
-            ``ck_shift``
+            the matched delay's buffer
 ck_qtr mux  counter bit 1, inverted /    the ck_qtr tree
-            ``ck_shift``
+            the matched delay's buffer
 =========== ============================ ====================================
 
 The counter and its load by ``div_sync`` are described in the interface
@@ -115,6 +115,14 @@ after that mux: the counter flop's clock-to-output and a second scan mux of
 the same cell. The three trees therefore start together. Generated clocks are
 defined at the outputs of the ck_half and ck_qtr muxes, not at the
 counter's pins.
+
+In shift mode the divided muxes take ``ck_shift`` from the output of the
+matched delay's buffer, which carries it behind the ck_mem mux. Every tree
+then passes the ck_mem mux, that buffer and one mux cell, as in the
+functional mode. Taken from the port, the divided trees led the ck_mem tree
+by the matched delay in shift mode, where the routed top missed hold on its
+scan links by 126 ps at SS (top-signoff-3). With ``test_mode`` at 0 the shift leg
+of each mux is held off, so the buffer's extra loads change no function.
 
 The match is exact only at the corner for which the delay is sized. Whatever
 is left at the other corners shows in the crossing-skew report, which holds

@@ -2,10 +2,9 @@
 module clock_delay (
   input  logic in_clock,
   input  logic test_mode,
+  output logic buffered_clock,
   output logic out_clock
 );
-
-  logic buffered_clock;
 
   // Stand in for the divider flop's clock-to-output
   BUFx2_ASAP7_75t_R u_buffer (

@@ -13,6 +13,7 @@ module clock_root (
 );
 
   logic       root_clock;
+  logic       match_clock;
   logic       half_level;
   logic       qtr_level;
   logic       half_level_next;
@@ -54,26 +55,31 @@ module clock_root (
     qtr_level <= qtr_level_next;
   end
 
-  // Drive the divided clocks through their own muxes
+  // Delay the ck_mem branch by clock-to-output plus one mux
+  clock_delay u_mem_match (
+    .in_clock(root_clock),
+    .test_mode(test_mode),
+    .buffered_clock(match_clock),
+    .out_clock(mem_clock)
+  );
+
+  // Drive the divided clocks through their own muxes. Their shift legs take
+  // ck_shift from the matched buffer, not from the port, so that in shift
+  // mode every tree passes the root mux, the buffer and one mux cell, as the
+  // ck_mem tree does. From the port they led the ck_mem tree by the matched
+  // delay and failed shift hold on the scan links.
   clock_mux u_half_mux (
     .func_clock(half_level),
-    .shift_clock(ck_shift),
+    .shift_clock(match_clock),
     .test_mode(test_mode),
     .out_clock(half_clock)
   );
 
   clock_mux u_qtr_mux (
     .func_clock(qtr_level),
-    .shift_clock(ck_shift),
+    .shift_clock(match_clock),
     .test_mode(test_mode),
     .out_clock(qtr_clock)
-  );
-
-  // Delay the ck_mem branch by clock-to-output plus one mux
-  clock_delay u_mem_match (
-    .in_clock(root_clock),
-    .test_mode(test_mode),
-    .out_clock(mem_clock)
   );
 
   // Mirror the counter on the ck_mem tree so phases never load from clock nets
