@@ -338,10 +338,11 @@ shows the fix, or says that the row is open.
        and the matched delay, but the divided trees through their own mux
        only, about 100 ps earlier. The chain junctions between partition
        copies have no lockup latch.
-     - A lockup latch now follows every partition's ``scan_out``
-       (``scan_stitch.tcl``). The shift-mode offset between the trees is
-       open.
-     - open
+     - A lockup latch follows every partition's ``scan_out``, in the RTL
+       (``lockup_latch``). The divided muxes take ck_shift from the
+       matched delay's buffer, so every tree passes the same cells in
+       shift mode.
+     - open until the rebuilt top is routed and timed in shift mode
    * - CR-9
      - medium
      - Counter flops at the root in a chain would fail shift hold by the

@@ -297,9 +297,9 @@ lockup latch. Chains 9, 10, 12 and 13 change domain at the junctions,
 because the top's chain description gives them the other domain than the
 partition's own does. Hold in shift mode is open (see "Known misses and
 limits"). The top's stitching script has since been changed to run each
-top chain as one segment after ``u_channel3``, with a lockup latch behind
-each partition's scan output, so the chain lengths and junctions above
-hold for this layout only.
+top chain as one segment after ``u_channel3``, and the RTL now has a
+lockup latch behind each partition's scan output, so the chain lengths and
+junctions above hold for this layout only.
 
 RAS sideband and configuration
 ------------------------------

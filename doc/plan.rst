@@ -887,7 +887,12 @@ holds at every partition input. A lockup latch in the top follows each
 partition's ``scan_out``, because the levels' trees can differ by more than
 a scan flop's clock-to-output in shift mode. It is open while its clock is
 low and is clocked from the ck_mem feed of the partition ahead of it, which
-reaches it before that partition's flops launch. No chain ends on the
+reaches it before that partition's flops launch. The latches are in the
+RTL, as the ``lockup_latch`` wrapper of the kit's DLLx1 cell, so the
+synthesized netlist and the layout join the levels alike. Each is named
+after the partition ahead of it and the chain, for example
+``lockup_u_channel1[5].u_lockup.u_latch`` behind bit 5 of ``u_channel1``'s
+``scan_out``. No chain ends on the
 first stage of a synchronizer, to keep that stage's output loaded by the
 second stage alone.
 

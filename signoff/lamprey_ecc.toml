@@ -93,8 +93,8 @@ reason = "scan flops are swapped in and stitched after synthesis, so only the la
 # Lockup latches join the top's chains to the partitions' chains
 [[allow]]
 what = "latch"
-names = ["lockup_u_channel*"]
-reason = "one lockup latch after each partition's scan_out on every chain, clocked from that partition's ck_mem feed, so that shift keeps its hold across the two levels' clock trees"
+names = ["lockup_u_channel*.u_lockup.u_latch"]
+reason = "one lockup latch in the RTL after each partition's scan_out on every chain, clocked from that partition's ck_mem feed, so that shift keeps its hold across the two levels' clock trees"
 
 # Supplies enter at the bumps on M9. Their feed points (power.sources) come
 # from the included bump file, which the grid script writes from the top's

@@ -865,7 +865,7 @@ report_branches "branches after balancing"
 # The latch then closes before that partition's flops launch, by their
 # own tree's latency, and opens half a cycle later for the next level.
 foreach latch $lockups {
-  if {![regexp {^lockup_(u_channel\d)_} [$latch getName] -> partition]} {
+  if {![regexp {^lockup_(u_channel\d)\\\[} [$latch getName] -> partition]} {
     error "cts: lockup latch [$latch getName] names no partition"
   }
   [$latch findITerm CLK] connect [[[$block findInst $partition] findITerm ck_mem] getNet]

@@ -90,6 +90,26 @@ dict for {rows items} $pinned {
     incr pinned_count
   }
 }
+
+# Fix each lockup latch beside the scan_out pin that feeds it, where the
+# scan stitch keeps it. Left free, it would be placed in the slot, behind
+# the blockages below, and its links buffered for that place.
+set lockups {}
+foreach inst [$block getInsts] {
+  if {![string match lockup_* [$inst getName]]} {
+    continue
+  }
+  set source [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$source eq "NULL" || ![[[$source getInst] getMaster] isBlock]} {
+    error "place: lockup latch [$inst getName] is not fed from a partition pin"
+  }
+  set box [$source getBBox]
+  $inst setLocation [$box xMin] [expr {[$box yMin] - round(1.5 * [$block getDbUnitsPerMicron])}]
+  $inst setPlacementStatus FIRM
+  lappend lockups $inst
+}
+puts "place: [llength $lockups] lockup latches fixed beside their partitions' scan_out pins"
+
 set blockages [list \
   [odb::dbBlockage_create $block [$core xMin] [$core yMin] $slot_x0 [$core yMax]] \
   [odb::dbBlockage_create $block $slot_x1 [$core yMin] [$core xMax] [$core yMax]]]
@@ -127,6 +147,9 @@ dict for {rows items} $pinned {
   foreach item $items {
     [lindex $item 0] setPlacementStatus PLACED
   }
+}
+foreach inst $lockups {
+  $inst setPlacementStatus PLACED
 }
 set region [odb::dbRegion_create $block clock_root]
 $region setRegionType INCLUSIVE

@@ -221,39 +221,31 @@ for {set index 0} {$index < $chain_count} {incr index} {
   thread_segment [[scan_out_buffer $index] findITerm A] [dict get $segments $index]
 }
 
-# Put a lockup latch at each junction between the levels: behind each
-# partition's scan_out, ahead of the next partition or the top's segment.
-# The levels' trees differ by more than a flop's clock-to-output in shift
-# mode, and a latch open while its clock is low holds the data for half a
-# cycle. Its clock pin stays on the ck_mem root net here, and the clock
-# tree stage moves it to the feed of the partition ahead of it, which the
-# partition's flops follow by their own tree's latency.
-set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+# Place the lockup latch of each junction between the levels beside the
+# scan_out pin of the partition ahead of it. The RTL puts one behind each
+# partition's scan_out, named after the partition and the chain, on the
+# ck_mem root net. The clock tree stage moves its clock pin to the feed of
+# that partition, which the partition's flops follow by their own tree's
+# latency.
 set mem_root [[[$block findInst u_clock_root.u_mem_match.u_mux.u_gate] findITerm Y] getNet]
 set lockups 0
 for {set index 0} {$index < $chain_count} {incr index} {
   foreach partition $partitions {
-    set out [[$block findInst $partition] findITerm "scan_out\[$index\]"]
-    set net [$out getNet]
-    set name lockup_${partition}_$index
-    set latch [odb::dbInst_create $block $lockup_master $name]
-    set box [$out getBBox]
+    set name "lockup_$partition\\\[$index\\\].u_lockup.u_latch"
+    set latch [$block findInst $name]
+    if {$latch eq "NULL" || ![string match DLL* [[$latch getMaster] getName]]} {
+      error "scan_stitch: no lockup latch $name behind $partition/scan_out\[$index\]"
+    }
+    if {[[$latch findITerm CLK] getNet] ne $mem_root} {
+      error "scan_stitch: $name is not clocked from the ck_mem root net"
+    }
+    set box [[[$block findInst $partition] findITerm "scan_out\[$index\]"] getBBox]
     $latch setLocation [$box xMin] [expr {[$box yMin] - round(1.5 * $dbu)}]
     $latch setPlacementStatus PLACED
-    set latched [odb::dbNet_create $block ${name}_q]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        $iterm disconnect
-        $iterm connect $latched
-      }
-    }
-    [$latch findITerm D] connect $net
-    [$latch findITerm Q] connect $latched
-    [$latch findITerm CLK] connect $mem_root
     incr lockups
   }
 }
-puts "scan_stitch: $lockups lockup latches"
+puts "scan_stitch: $lockups lockup latches placed"
 detailed_placement
 check_placement -verbose
 
@@ -309,7 +301,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
       break
     }
   }
-  if {$kind ne "port" || $walked ne $planned || $crossed ne $partitions || [llength $latched] != [llength $partitions]} {
+  set planned_latches [lmap partition $partitions {string cat "lockup_$partition\\\[$index\\\].u_lockup.u_latch"}]
+  if {$kind ne "port" || $walked ne $planned || $crossed ne $partitions || $latched ne $planned_latches} {
     set loads [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
     error "scan_stitch: chain $index walks [llength $walked] of [llength $planned] top flops through\
       '$crossed' with [llength $latched] lockup latches and [expr {$kind eq {port} ? {} : {does not }}]reach scan_out\[$index\] (last net [$net getName]: $loads)"

@@ -110,6 +110,7 @@ module lamprey_ecc (
   logic                all_clear;
   logic                park_cleared;
   logic [4:0][15:0]    scan_link;
+  logic [3:0][15:0]    channel_scan_out;
   logic [3:0]          pw_req_valid;
   logic [3:0]          pw_req_write;
   logic [3:0][5:0]     pw_req_addr;
@@ -226,6 +227,43 @@ module lamprey_ecc (
   assign scan_link[0] = scan_in;
   assign scan_out = scan_link[4];
 
+  // Latch each partition's scan output before the next level. In shift
+  // mode the partitions' trees and the top's differ by more than a scan
+  // flop's clock-to-output, and the latch holds the bit for half a cycle.
+  // The clock tree stage moves each latch's clock to the ck_mem feed of the
+  // partition ahead of it.
+  for (genvar chain = 0; chain < 16; chain++) begin : lockup_u_channel0
+    lockup_latch u_lockup (
+      .clk(mem_clock),
+      .d(channel_scan_out[0][chain]),
+      .q(scan_link[1][chain])
+    );
+  end
+
+  for (genvar chain = 0; chain < 16; chain++) begin : lockup_u_channel1
+    lockup_latch u_lockup (
+      .clk(mem_clock),
+      .d(channel_scan_out[1][chain]),
+      .q(scan_link[2][chain])
+    );
+  end
+
+  for (genvar chain = 0; chain < 16; chain++) begin : lockup_u_channel2
+    lockup_latch u_lockup (
+      .clk(mem_clock),
+      .d(channel_scan_out[2][chain]),
+      .q(scan_link[3][chain])
+    );
+  end
+
+  for (genvar chain = 0; chain < 16; chain++) begin : lockup_u_channel3
+    lockup_latch u_lockup (
+      .clk(mem_clock),
+      .d(channel_scan_out[3][chain]),
+      .q(scan_link[4][chain])
+    );
+  end
+
   // Channel 0
   lamprey_channel u_channel0 (
     .ck_mem(mem_clock),
@@ -238,7 +276,7 @@ module lamprey_ecc (
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_link[0]),
-    .scan_out(scan_link[1]),
+    .scan_out(channel_scan_out[0]),
     .phy_rd_data(phy0_rd_data),
     .phy_rd_valid(phy0_rd_valid),
     .phy_wr_data(phy0_wr_data),
@@ -336,7 +374,7 @@ module lamprey_ecc (
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_link[1]),
-    .scan_out(scan_link[2]),
+    .scan_out(channel_scan_out[1]),
     .phy_rd_data(phy1_rd_data),
     .phy_rd_valid(phy1_rd_valid),
     .phy_wr_data(phy1_wr_data),
@@ -434,7 +472,7 @@ module lamprey_ecc (
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_link[2]),
-    .scan_out(scan_link[3]),
+    .scan_out(channel_scan_out[2]),
     .phy_rd_data(phy2_rd_data),
     .phy_rd_valid(phy2_rd_valid),
     .phy_wr_data(phy2_wr_data),
@@ -532,7 +570,7 @@ module lamprey_ecc (
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_link[3]),
-    .scan_out(scan_link[4]),
+    .scan_out(channel_scan_out[3]),
     .phy_rd_data(phy3_rd_data),
     .phy_rd_valid(phy3_rd_valid),
     .phy_wr_data(phy3_wr_data),

@@ -127,8 +127,11 @@ Closed:
   clock stage's hold buffers (top-cts-13); every constraint read again at
   the top once the parasitics are in, since the port delays follow the
   registers' mean clock arrival (top-route-10, commit dd75427).
-- The scan structure in the scripts: every top chain runs after
-  `u_channel3`, with a lockup latch behind each partition's `scan_out`.
+- The scan structure: every top chain runs after `u_channel3`, with a
+  lockup latch behind each partition's `scan_out`. The latches are in the
+  RTL (`lockup_latch`), so synthesis and the layout join the levels alike,
+  and the divided clocks' shift legs start at the matched delay's buffer
+  like the ck_mem tree's. The top has not been rebuilt on them yet.
 - The hand-off scripts: `make handoff` builds both levels' views with a
   manifest, checks the pin orders in `doc/pins/` against the final DEF
   and writes the crossing-skew report; `doc/integration.rst` is the
@@ -160,9 +163,10 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 - The top's VDD drop: 14.5% in the 3 um strip between the core's south
   edge and the partitions, where the port and hold buffers stand
   (top-signoff-3); its cause was not traced.
-- equiv and rtl at the top: the 48 scan inputs of u_channel1 to
-  u_channel3 are fed through lockup latches that the RTL lacks, and
-  `[[inserted]]` takes only the top's own ports (top-signoff-3).
+- equiv and rtl at the top: on the layout of top-signoff-3 the 48 scan
+  inputs of u_channel1 to u_channel3 are fed through lockup latches that
+  its RTL lacked, and `[[inserted]]` takes only the top's own ports. The
+  RTL now has the latches, which a rebuilt top must show.
 - Data slew on the top before its ECO's slew repair (466 pins at SS).
 - Flat timing and the hierarchy's skew on the layouts before the top's
   ECO (top-signoff-3): func SS setup misses by 70.0 ps inside u_channel1,
