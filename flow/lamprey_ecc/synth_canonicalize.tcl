@@ -10,6 +10,6 @@ setparam -unset PENDING_ENTRIES t:lamprey_channel
 # partitions from the middle of the strip.
 setattr -set keep 1 w:*_copy w:channel_half_phase %u {%ci1:+$dff[Q]} {t:$dff} %i
 
-# Keep the name of the ck_mem tree's root net. Flattening otherwise names it
-# after the first of its loads in name order, a lockup latch's clock pin.
+# Keep the name of the ck_mem tree's root net. Flattened without it, the
+# net took the name of a lockup latch's clock port.
 setattr -set keep 1 lamprey_ecc/w:mem_clock
