@@ -62,8 +62,11 @@ where top-signoff-3 found the 48 scan inputs of ``u_channel1`` to
   macros pass 7064 of 7064 macro inputs proved equal to the synthesised netlist
   pending/* fail nothing fails under the pending row lamprey_ecc:equiv: remove the row
 
-The pending row stays until the rebuilt top's own sign-off run, since the
-layout that it describes is still the committed one.
+The RTL check on the same copy proves every output, register and
+partition input of the stitched top equal to the RTL (3,421 outputs, 8,509
+registers, 7,064 partition inputs), with scan_en and test_mode at 0. The
+pending rows of equiv and rtl stay until the rebuilt top's own sign-off
+run, since the layout that they describe is still the committed one.
 
 Not checked here: the shift-mode arrivals of the three trees, which need
 the clock stage, and the shift simulation through the chains.
