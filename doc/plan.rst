@@ -120,9 +120,10 @@ In shift mode the divided muxes take ``ck_shift`` from the output of the
 matched delay's buffer, which carries it behind the ck_mem mux. Every tree
 then passes the ck_mem mux, that buffer and one mux cell, as in the
 functional mode. Taken from the port, the divided trees led the ck_mem tree
-by the matched delay in shift mode, where the routed top missed hold on its
-scan links by 126 ps at SS (top-signoff-3). With ``test_mode`` at 0 the shift leg
-of each mux is held off, so the buffer's extra loads change no function.
+by the matched delay in shift mode, where the routed top missed hold on
+its scan links by 126 ps at SS (top-signoff-3). With ``test_mode`` at 0
+the shift leg of each mux is held off, so the buffer's extra loads change
+no function.
 
 The match is exact only at the corner for which the delay is sized. Whatever
 is left at the other corners shows in the crossing-skew report, which holds
@@ -889,12 +890,12 @@ a scan flop's clock-to-output in shift mode. It is open while its clock is
 low and is clocked from the ck_mem feed of the partition ahead of it, which
 reaches it before that partition's flops launch. The latches are in the
 RTL, as the ``lockup_latch`` wrapper of the kit's DLLx1 cell, so the
-synthesized netlist and the layout join the levels alike. Each is named
-after the partition ahead of it and the chain, for example
-``lockup_u_channel1[5].u_lockup.u_latch`` behind bit 5 of ``u_channel1``'s
-``scan_out``. No chain ends on the
-first stage of a synchronizer, to keep that stage's output loaded by the
-second stage alone.
+synthesized netlist and the layout join the levels alike. Placement may
+size them up. Each is named after the partition ahead of it and the
+chain, for example ``lockup_u_channel1[5].u_lockup.u_latch`` behind bit 5
+of ``u_channel1``'s ``scan_out``. No chain ends on the first stage of a
+synchronizer, to keep that stage's output loaded by the second stage
+alone.
 
 The chains carry data only in shift mode, where one clock, ck_shift, reaches
 every clock pin and every link is timed. With ``scan_en`` held at 0 in the

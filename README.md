@@ -131,7 +131,8 @@ Closed:
   lockup latch behind each partition's `scan_out`. The latches are in the
   RTL (`lockup_latch`), so synthesis and the layout join the levels alike,
   and the divided clocks' shift legs start at the matched delay's buffer
-  like the ck_mem tree's. The top has not been rebuilt on them yet.
+  like the ck_mem tree's. The top is rebuilt on them through scan
+  stitching only (top-stitch-2).
 - The hand-off scripts: `make handoff` builds both levels' views with a
   manifest, checks the pin orders in `doc/pins/` against the final DEF
   and writes the crossing-skew report; `doc/integration.rst` is the
@@ -166,7 +167,8 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 - equiv and rtl at the top: on the layout of top-signoff-3 the 48 scan
   inputs of u_channel1 to u_channel3 are fed through lockup latches that
   its RTL lacked, and `[[inserted]]` takes only the top's own ports. The
-  RTL now has the latches, which a rebuilt top must show.
+  RTL now has the latches, and on the stitched top of top-stitch-2 both
+  checks prove every partition input equal; a routed top must show it.
 - Data slew on the top before its ECO's slew repair (466 pins at SS).
 - Flat timing and the hierarchy's skew on the layouts before the top's
   ECO (top-signoff-3): func SS setup misses by 70.0 ps inside u_channel1,
