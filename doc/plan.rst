@@ -96,9 +96,9 @@ Mux         Input at test_mode 0 / 1     Drives
 ck_mem mux  ``ck_mem`` / ``ck_shift``    the divider counter, and through the
                                          matched delay the ck_mem tree
 ck_half mux counter bit 0, inverted /    the ck_half tree
-            ``ck_shift``
+            the matched delay's buffer
 ck_qtr mux  counter bit 1, inverted /    the ck_qtr tree
-            ``ck_shift``
+            the matched delay's buffer
 =========== ============================ ====================================
 
 The counter and its load by ``div_sync`` are described in the interface
@@ -115,6 +115,15 @@ after that mux: the counter flop's clock-to-output and a second scan mux of
 the same cell. The three trees therefore start together. Generated clocks are
 defined at the outputs of the ck_half and ck_qtr muxes, not at the
 counter's pins.
+
+In shift mode the divided muxes take ``ck_shift`` from the output of the
+matched delay's buffer, which carries it behind the ck_mem mux. Every tree
+then passes the ck_mem mux, that buffer and one mux cell, as in the
+functional mode. Taken from the port, the divided trees led the ck_mem tree
+by the matched delay in shift mode, where the routed top missed hold on
+its scan links by 126 ps at SS (top-signoff-3). With ``test_mode`` at 0
+the shift leg of each mux is held off, so the buffer's extra loads change
+no function.
 
 The match is exact only at the corner for which the delay is sized. Whatever
 is left at the other corners shows in the crossing-skew report, which holds
@@ -901,9 +910,14 @@ holds at every partition input. A lockup latch in the top follows each
 partition's ``scan_out``, because the levels' trees can differ by more than
 a scan flop's clock-to-output in shift mode. It is open while its clock is
 low and is clocked from the ck_mem feed of the partition ahead of it, which
-reaches it before that partition's flops launch. No chain ends on the
-first stage of a synchronizer, to keep that stage's output loaded by the
-second stage alone.
+reaches it before that partition's flops launch. The latches are in the
+RTL, as the ``lockup_latch`` wrapper of the kit's DLLx1 cell, so the
+synthesized netlist and the layout join the levels alike. Placement may
+size them up. Each is named after the partition ahead of it and the
+chain, for example ``lockup_u_channel1[5].u_lockup.u_latch`` behind bit 5
+of ``u_channel1``'s ``scan_out``. No chain ends on the first stage of a
+synchronizer, to keep that stage's output loaded by the second stage
+alone.
 
 The chains carry data only in shift mode, where one clock, ck_shift, reaches
 every clock pin and every link is timed. With ``scan_en`` held at 0 in the
