@@ -668,13 +668,20 @@ partition's supply pins. The top's mesh is on M8 and M9, fed from the bump
 positions on M9 that the sign-off configuration gives. Below the mesh the top
 has straps on M6 and M7 over the whole block, and on M5 outside the
 partitions. The M6 straps land on each partition's M5 pins, and the SRAMs'
-M4 supply stripes are strapped to the top's M5. The top's M5 straps stop
-1.08 um short of each partition's north and south edges, where the
-partition's signal pins stand on M3 and M5: ending 0.1 um from those pins,
-some at a pin's own x, they left 155 shorts in the top's detailed route
-(top-route-6). The M5 stripe pitch starts at
-the platform's default of 5.4 um at both levels, and the pitches are set by
-the first static IR run.
+M4 supply stripes are strapped to the top's M5. The top's M5 straps end at
+the last cell rail of the strips above and below each partition, more than
+1 um from its north and south edges, where the partition's signal pins
+stand on M3 and M5. Straps that ended 0.1 um from those pins, some at a
+pin's own x, left 155 shorts in the top's detailed route (top-route-6).
+The grid's halo around the partitions is three rows deep (0.81 um), one
+row less than the rows' cut around them, so that the last rail of each
+strip keeps its via to M5. With a halo as deep as the cut, the south
+strip's top VDD rail lay 0.03 um short of it and got no via beside any
+partition. Fed only along the rail from the channels and bands beside
+the partitions, it read 14.5% low (top-signoff-3, top-grid-2). The grid
+script fails when any point of a rail lies more than two strap pitches
+from a via to M5. The M5 stripe pitch starts at the platform's default of
+5.4 um at both levels, and the pitches are set by the first static IR run.
 
 The specification's static IR-drop limit of 3% is shared between the levels,
 because their drops add. Sign-off measures it at the typical corner (0.70 V).

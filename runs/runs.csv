@@ -92,3 +92,4 @@ top-eco-2,lamprey_ecc,eco,,,,,3568,,,ECO on top-route-10: hold repair with 5517 
 top-signoff-3,lamprey_ecc,signoff,0.0,,-126.1,,,,6470.5,partial run on top-route-10 before its ECO: 10 checks pass and gatesim and lvs pass but for stale pending rows; setup met; hold func FF -38.0 shift SS -126.1; VDD 14.5% in the south strip; equiv/rtl at 48 partition scan inputs through lockups; own flat setup -70.0 ps
 ci-a064451,both,ci,,,,,,,,passed on a clean clone in about 42 minutes beside the top's partial sign-off
 ci-1e462f7,both,ci,,,,,,,,passed on a clean clone in about 43 minutes
+top-grid-2,lamprey_ecc,ir,,,,,,,,partition halo of the grid 1.08 to 0.81 um so that the south strip's top VDD rail keeps its vias; top-route-10 regridded: signoff ir VDD 14.52% to 1.59% and VSS 1.64% against 2.25%

@@ -168,7 +168,8 @@ lassign [mesh_start $first_y [um [$core yMin]]] m8_offset m8_first
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+set strap_pitch 5.4
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {5.4 - 0.544}] -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_period / 2 - $mesh_width}] \
@@ -193,14 +194,15 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x34 fakera
   -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# Reach the partitions' M5 supply pins from the core's M6. The halo stops
-# the core's M5 straps 1.08 um short of a partition's north and south
-# edges, where its pins stand on M3 and M5. Without it the straps of the
-# strips above and below ended 0.1 um from the pins, some at a pin's own x,
-# and the detailed router left shorts against them at the north edge (155
-# of 291 markers at its tenth pass on top-route-6). The rails and the M6
-# straps are unchanged.
-define_pdn_grid -name partition -macro -cells lamprey_channel -voltage_domains CORE -halo {0 1.08 0 1.08}
+# Reach the partitions' M5 supply pins from the core's M6
+# pdngen trims the core's M5 straps at the last rail of each strip, over
+# 1 um from the partitions' signal pins on M3 and M5 along their north and
+# south edges. Straps that ran up to a partition ended 0.1 um from the pins
+# and left shorts in the detailed route (top-route-6). The halo is one row
+# shallower than the rows' cut around the partitions, so that the last
+# rail keeps its via. As deep as the cut, it left the south strip's top VDD
+# rail without vias and 102 mV low (top-signoff-3).
+define_pdn_grid -name partition -macro -cells lamprey_channel -voltage_domains CORE -halo {0 0.81 0 0.81}
 add_pdn_connect -grid partition -layers {M5 M6}
 
 pdngen
@@ -208,6 +210,62 @@ pdngen
 # Require every supply pin on a connected grid
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file [file rootname $grid_out]_$net.rpt
+}
+
+# Require every rail within two strap pitches of a via to M5
+# A rail that pdngen leaves without vias is fed only along its own thin
+# metal, from wherever its next via stands.
+foreach net {VDD VSS} {
+  set rails {}
+  set feeds [dict create]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          dict lappend feeds $y [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M2"} {
+        lappend rails [list $y [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set limit [expr {2 * $strap_pitch}]
+  set worst 0.0
+  set unfed {}
+  foreach rail $rails {
+    lassign $rail y x0 x1
+    set xs {}
+    if {[dict exists $feeds $y]} {
+      foreach x [dict get $feeds $y] {
+        if {$x >= $x0 && $x <= $x1} {
+          lappend xs $x
+        }
+      }
+    }
+    if {$xs eq ""} {
+      set reach [um [expr {$x1 - $x0}]]
+    } else {
+      set xs [lsort -integer $xs]
+      set reach [um [expr {max([lindex $xs 0] - $x0, $x1 - [lindex $xs end])}]]
+      foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        set reach [expr {max($reach, [um [expr {$right - $left}]] / 2)}]
+      }
+    }
+    set worst [expr {max($worst, $reach)}]
+    if {$reach > $limit} {
+      lappend unfed [format "y %.3f um from x %.3f to %.3f um (%.1f um)" [um $y] [um $x0] [um $x1] $reach]
+    }
+  }
+  if {[llength $unfed] > 0} {
+    error "pdn: [llength $unfed] $net rails have points over $limit um from a via to M5: [join [lrange $unfed 0 4] {, }]"
+  }
+  puts [format "pdn: every %s rail lies within %.1f um of a via to M5 (%d rails, worst %.3f um)" $net $limit \
+    [llength $rails] $worst]
 }
 
 # Require every feed point on an M9 strap of its own net

@@ -159,7 +159,10 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   estimate (top-eco-2).
 - The top's VDD drop: 14.5% in the 3 um strip between the core's south
   edge and the partitions, where the port and hold buffers stand
-  (top-signoff-3); its cause was not traced.
+  (top-signoff-3). The grid's halo around the partitions left the strip's
+  top VDD rail without vias beside them. The grid script now keeps them,
+  and the same layout with the new grid reads VDD 1.59% and VSS 1.64%
+  (top-grid-2), but no top has been routed with it yet.
 - equiv and rtl at the top: the 48 scan inputs of u_channel1 to
   u_channel3 are fed through lockup latches that the RTL lacks, and
   `[[inserted]]` takes only the top's own ports (top-signoff-3).
