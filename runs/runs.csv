@@ -93,3 +93,4 @@ top-signoff-3,lamprey_ecc,signoff,0.0,,-126.1,,,,6470.5,partial run on top-route
 ci-a064451,both,ci,,,,,,,,passed on a clean clone in about 42 minutes beside the top's partial sign-off
 ci-1e462f7,both,ci,,,,,,,,passed on a clean clone in about 43 minutes
 top-stitch-2,lamprey_ecc,stitch,-516.5,-14967.0,-17.4,,,36076,,lockup latches from the RTL (64 DLLx1 in synthesis); divided shift legs at the matched buffer; 16 chains walked through four partitions and four latches; ideal clocks
+top-grid-2,lamprey_ecc,ir,,,,,,,,partition halo of the grid 1.08 to 0.81 um so that the south strip's top VDD rail keeps its vias; top-route-10 regridded: signoff ir VDD 14.52% to 1.59% and VSS 1.64% against 2.25%
