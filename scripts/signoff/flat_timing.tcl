@@ -238,11 +238,34 @@ flush $summary
 if {$mode eq "func"} {
   set srams {fakeram_256x128 fakeram7_256x34 fakeram7_64x256}
   set latencies [::clock_arrival::latencies $srams]
+
+  # Leave out the divider flops, which make the divided clocks at the root,
+  # and the lockup latches, which pass only scan data
+  set left_out [dict create]
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      foreach start [get_fanin -to $source -flat -startpoints_only] {
+        if {![$start is_top_level_port]} {
+          dict set left_out [get_full_name [$start instance]] divider
+        }
+      }
+    }
+  }
   set arrivals [open $out/arrivals.tsv w]
   set clock_of [dict create]
   set registers 0
   dict for {clock pins} $latencies {
     dict for {pin corners} $pins {
+      set name [get_full_name [$pin instance]]
+      if {[string match lockup_* $name]} {
+        dict set left_out $name lockup
+      }
+      if {[dict exists $left_out $name]} {
+        continue
+      }
       set arrival [sta::time_sta_ui [lindex $corners 1]]
       puts $arrivals [format "%s\t%s\t%.2f" $clock [get_full_name $pin] $arrival]
       dict set clock_of [get_full_name [$pin instance]] $clock $arrival
@@ -250,7 +273,9 @@ if {$mode eq "func"} {
     }
   }
   close $arrivals
-  puts "flat_timing: $registers register clock arrivals written"
+  set dividers [llength [lsearch -all [dict values $left_out] divider]]
+  set lockups [llength [lsearch -all [dict values $left_out] lockup]]
+  puts "flat_timing: $registers register clock arrivals written, without $dividers divider flops and $lockups lockup latches"
 
   set crossings [open $out/crossings.tsv w]
   set pairs 0
@@ -262,8 +287,15 @@ if {$mode eq "func"} {
       lappend ends [get_property $path endpoint]
     }
     set found 0
+    set scan_ends 0
     foreach end [lsort -unique $ends] {
+      # Skip scan inputs and the lockup latches, which pass only scan data,
+      # none with scan_en held at 0
       set capture_flop [get_full_name [$end instance]]
+      if {[get_property $end lib_pin_name] eq "SI" || [string match lockup_* $capture_flop]} {
+        incr scan_ends
+        continue
+      }
       if {![dict exists $clock_of $capture_flop $capture]} {
         incr skipped
         continue
@@ -281,7 +313,7 @@ if {$mode eq "func"} {
         incr found
       }
     }
-    puts "flat_timing: $launch to $capture, [llength [lsort -unique $ends]] endpoints, $found flop pairs"
+    puts "flat_timing: $launch to $capture, [llength [lsort -unique $ends]] endpoints, $scan_ends of them scan inputs or lockup latches, $found flop pairs"
     incr pairs $found
   }
   close $crossings
