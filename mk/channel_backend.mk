@@ -29,16 +29,17 @@ $(CHANNEL_BACKEND_BUILD)/routed.odb: $(CHANNEL_BACKEND_BUILD)/cts.odb flow/lampr
 # database, then functional hold at the fast corner with the slow corner's
 # setup in view, then shift hold at the fast corner, each step in a session
 # of its own
-# The functional hold step may use the kit's delay cells, since the inputs
-# from the top's ports take up to 60 ps of delay each (Port budgets in the
-# design plan)
+# The functional hold step uses buffers alone. With the kit's delay cells
+# it took 1,224 cells for the port inputs' hold (Port budgets in the design
+# plan), but the detailed route stalled at about 1,500 violations after
+# nine passes (channel-eco-11), as the top's had (top-eco-2).
 $(CHANNEL_BACKEND_BUILD)/eco_setup.odb: $(CHANNEL_BACKEND_BUILD)/routed.odb flow/common/eco.tcl flow/common/setup.tcl \
   constraints/lamprey_channel.func.sdc constraints/scan_links.tcl
 	ECO_LEVEL=lamprey_channel FLOW_CORNERS=slow ECO_STEP=setup $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco_setup.log flow/common/eco.tcl
 
 $(CHANNEL_BACKEND_BUILD)/eco_hold.odb: $(CHANNEL_BACKEND_BUILD)/eco_setup.odb flow/common/eco.tcl flow/common/setup.tcl \
   constraints/lamprey_channel.func.sdc constraints/scan_links.tcl
-	ECO_LEVEL=lamprey_channel FLOW_CORNERS='slow fast' ECO_STEP=hold ECO_HOLD_DELAY_CELLS=1 $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco_hold.log flow/common/eco.tcl
+	ECO_LEVEL=lamprey_channel FLOW_CORNERS='slow fast' ECO_STEP=hold $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco_hold.log flow/common/eco.tcl
 
 $(CHANNEL_BACKEND_BUILD)/eco.odb: $(CHANNEL_BACKEND_BUILD)/eco_hold.odb flow/common/eco.tcl flow/common/setup.tcl \
   constraints/lamprey_channel.shift.sdc
