@@ -67,6 +67,7 @@ files = [
   "rtl/top/clock_mux.sv",
   "rtl/top/clock_root.sv",
   "rtl/top/lamprey_ecc.sv",
+  "rtl/top/lockup_latch.sv",
   "rtl/top/park_store.sv",
   "rtl/top/pw_store.sv",
   "rtl/top/ras_collect.sv",
