@@ -116,6 +116,17 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set report [open $build/reports/cts.txt w]
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
 set partition_clocks {ck_mem ck_half}
+
+# Name the scan lockup latches, each after the partition whose scan_out it
+# follows. Every later step finds them through this pattern.
+set lockup_pattern {^lockup_(u_channel\d)_}
+proc lockup_partition {inst} {
+  global lockup_pattern
+  if {[regexp $lockup_pattern [$inst getName] -> partition]} {
+    return $partition
+  }
+  return ""
+}
 set delay_cell BUFx4_ASAP7_75t_L
 
 # Type every net of the clock network CLOCK before each estimate. The
@@ -138,6 +149,20 @@ proc estimate_clock_parasitics {} {
     }
   }
   estimate_parasitics -placement
+}
+
+# Run an edit, and once more after a new estimate if the resizer finds
+# its parasitics state inconsistent (EST-0104), as it did for a buffer on
+# pins that had just been joined to a net
+proc run_edit {script} {
+  if {[catch {uplevel 1 $script} message]} {
+    if {![string match "*inconsistent parasitics state*" $message]} {
+      error $message
+    }
+    puts "cts: $message, estimating again"
+    estimate_parasitics -placement
+    uplevel 1 $script
+  }
 }
 
 # Name the root mux of each clock, and the driver that each clock's tree
@@ -210,7 +235,7 @@ proc register_arrivals {clock corner} {
   set times {}
   dict for {pin corners} [dict get $latencies $clock] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst findITerm CLK] getNet] ne $divider_net && ![string match lockup_* [$inst getName]]} {
+    if {[[$inst findITerm CLK] getNet] ne $divider_net && [lockup_partition $inst] eq ""} {
       lappend times [sta::time_sta_ui [dict get $corners $corner]]
     }
   }
@@ -408,10 +433,13 @@ foreach partition $partitions {
 }
 set lockups {}
 foreach inst [$block getInsts] {
-  if {[string match lockup_* [$inst getName]]} {
+  if {[lockup_partition $inst] ne ""} {
     lappend lockups $inst
     [$inst findITerm CLK] disconnect
   }
+}
+if {![llength $lockups]} {
+  error "cts: no lockup latch matches $lockup_pattern"
 }
 puts $report "SRAM clock pins taken off the tree: [llength $srams]"
 
@@ -470,6 +498,7 @@ set stations [dict create \
   u_channel2 [list [expr {$slot_x1 - 5.0}]] \
   u_channel3 [list [expr {$slot_x1 - 5.0}] [expr {([um [[lindex $partition_boxes 2] xMax]] + [um [[lindex $partition_boxes 3] xMin]]) / 2}]]]
 set repeaters 0
+set feed_stations [dict create]
 foreach clock $partition_clocks {
   set pins [lmap partition $partitions {[$block findInst $partition] findITerm $clock}]
   foreach pin $pins {
@@ -489,12 +518,21 @@ foreach clock $partition_clocks {
     set feed_root [[[[$block findInst [lindex $pair 0]] findITerm $clock] getNet] getFirstOutput]
     [$block findGroup clock_root] addInst [$feed_root getInst]
   }
+  # End each feed at a station below the partition's clock pin. The global
+  # router keeps the clock layers only for nets that drive no clock sink,
+  # and counts the partition pin and the lockup latches as sinks, so the
+  # 60 um hop from the channel station to an outer partition's pin went on
+  # M2 and arrived 21 ps (ck_mem) and 12 ps (ck_half) later than estimated.
   foreach partition $partitions {
     set step 0
-    foreach x [dict get $stations $partition] {
+    set pin_box [[[$block findInst $partition] findITerm $clock] getBBox]
+    set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    foreach x [concat [dict get $stations $partition] [list $pin_x]] {
       incr step
       insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [list $partition/$clock] -location [list $x $station_y] \
         -buffer_name ${partition}_${clock}_feed_$step -net_name ${partition}_${clock}_fed_$step
+      dict set feed_stations $partition $clock $step \
+        [[[[$block findInst $partition] findITerm $clock] getNet] getFirstOutput]
       incr repeaters
     }
   }
@@ -553,7 +591,7 @@ foreach clock {ck_mem ck_half ck_qtr} {
     set station ""
     if {$kind in {west east} && $clock in $partition_clocks} {
       set inner [dict get {west u_channel1 east u_channel2} $kind]
-      set station [[[[$block findInst $inner] findITerm $clock] getNet] getFirstOutput]
+      set station [dict get $feed_stations $inner $clock 1]
       set location [center [$station getInst]]
     } else {
       set location $root_location
@@ -629,7 +667,7 @@ proc branch_arrivals {corner} {
     dict for {pin corners} $pins {
       set inst [sta::sta_to_db_inst [$pin instance]]
       set net [[$inst findITerm CLK] getNet]
-      if {$net eq $divider_net || [string match lockup_* [$inst getName]]} {
+      if {$net eq $divider_net || [lockup_partition $inst] ne ""} {
         continue
       }
       set gate ""
@@ -816,7 +854,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     dict for {pin corners} $pins {
       set inst [sta::sta_to_db_inst [$pin instance]]
       set net [[$inst findITerm CLK] getNet]
-      if {$net eq $divider_net || [string match lockup_* [$inst getName]]} {
+      if {$net eq $divider_net || [lockup_partition $inst] ne ""} {
         continue
       }
       set leaf [[$net getFirstOutput] getInst]
@@ -865,12 +903,35 @@ report_branches "branches after balancing"
 # The latch then closes before that partition's flops launch, by their
 # own tree's latency, and opens half a cycle later for the next level.
 foreach latch $lockups {
-  if {![regexp {^lockup_(u_channel\d)_} [$latch getName] -> partition]} {
-    error "cts: lockup latch [$latch getName] names no partition"
-  }
+  set partition [lockup_partition $latch]
   [$latch findITerm CLK] connect [[[$block findInst $partition] findITerm ck_mem] getNet]
 }
 puts $report "lockup latches clocked from their partitions' ck_mem feeds: [llength $lockups]"
+
+# Give each partition's lockup latches a buffer of their own beside them,
+# so that the pin's net carries the partition pin alone. Estimate first:
+# inserted right after the latches were joined, the buffer stopped the
+# stage with EST-0104 (inconsistent parasitics state).
+estimate_clock_parasitics
+foreach partition $partitions {
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach latch $lockups {
+    if {[lockup_partition $latch] eq $partition} {
+      lappend pins "[$latch getName]/CLK"
+      lassign [center $latch] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $pins]} {
+    run_edit {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins -location [list [mean $xs] [mean $ys]] \
+        -buffer_name ${partition}_lockup_clock -net_name ${partition}_lockup_clocked
+    }
+  }
+}
 detailed_placement
 estimate_clock_parasitics
 
@@ -920,8 +981,11 @@ foreach item $srams {
 }
 estimate_clock_parasitics
 lassign [center [$block findInst [dict get $root_pins ck_mem]]] root_x root_y
-insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $sram_pins -location [list $root_x $root_y] \
-  -buffer_name sram_feed_root -net_name sram_fed
+run_edit {
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $sram_pins -location [list $root_x $root_y] \
+    -buffer_name sram_feed_root -net_name sram_fed
+}
+set sram_fed [[[lindex $srams 0 0] findITerm clk] getNet]
 set sram_feeds 0
 foreach item $srams {
   set inst [lindex $item 0]
@@ -938,6 +1002,25 @@ foreach item $srams {
       -buffer_name sram_feed_$sram_feeds -net_name sram_fed_$sram_feeds
     incr sram_feeds
   }
+}
+
+# Split the SRAM feed's root net by side, each half driven from a station
+# among its loads. As one net its 16 loads took 303 um of route over a
+# span of 114 um.
+set sides [dict create]
+foreach iterm [$sram_fed getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    set side [expr {[lindex [center [$iterm getInst]] 0] < $root_x ? "west" : "east"}]
+    dict lappend sides $side $iterm
+  }
+}
+dict for {side iterms} $sides {
+  set loads [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  set location [list [mean [lmap iterm $iterms {lindex [center [$iterm getInst]] 0}]] \
+    [mean [lmap iterm $iterms {lindex [center [$iterm getInst]] 1}]]]
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $loads -location $location \
+    -buffer_name sram_feed_$side -net_name sram_fed_$side
+  incr sram_feeds
 }
 estimate_clock_parasitics
 
