@@ -218,13 +218,86 @@ foreach corner {slow fast} view [list $::env(TOP_CHANNEL_LIB_SLOW) $::env(TOP_CH
 puts $report "partition view latency: $view_latencies"
 
 # Clock arrival at a pin, midway between early and late, in ps
-proc pin_arrival {name clock corner} {
+proc pin_arrival {name clock corner {raw 0}} {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
   if {![dict exists $times $clock $corner]} {
     error "cts: no $clock arrival at $name at the $corner corner"
   }
-  return [sta::time_sta_ui [dict get $times $clock $corner]]
+  return [expr {[sta::time_sta_ui [dict get $times $clock $corner]] - ($raw ? 0.0 : [latency_offset $clock $corner])}]
+}
+
+# Give the error of a divided clock's arrivals at one corner, in ps. With
+# both corners loaded, the timer gives a generated clock a latency up to
+# its root mux midway between the two corners' at both, so that ck_half
+# stood 33 ps early at SS and 37 ps late at FF against each corner alone,
+# which sign-off times.
+set latency_offsets [dict create]
+proc latency_offset {clock corner} {
+  global latency_offsets
+  if {![dict exists $latency_offsets $clock $corner]} {
+    return 0.0
+  }
+  return [dict get $latency_offsets $clock $corner]
+}
+
+# Find the delay of a cell arc to a rising (^) or falling (v) output at
+# one corner, in ps
+proc arc_delay {from to edge corner} {
+  sta::redirect_string_begin
+  report_dcalc -from [get_pins $from] -to [get_pins $to] -scene $corner -max -digits 3
+  set text [sta::redirect_string_end]
+  set output ""
+  set delays {}
+  foreach line [split $text \n] {
+    if {[regexp {^\S+ [\^v] -> \S+ ([\^v])$} [string trim $line] -> output]} {
+      continue
+    }
+    if {$output eq $edge && [regexp {^Delay = ([-0-9.]+)} [string trim $line] -> value]} {
+      lappend delays $value
+    }
+  }
+  if {![llength $delays]} {
+    error "cts: no $edge delay from $from to $to at the $corner corner"
+  }
+  return [tcl::mathfunc::max {*}$delays]
+}
+
+# Measure the divided clocks' error at their root muxes at each corner:
+# the timer's arrival there less the divider flop's clock arrival and the
+# delays of the flop, its inverter and the mux
+proc measure_latency_offsets {} {
+  global block root_muxes divider_net latency_offsets
+  foreach clock {ck_half ck_qtr} {
+    set mux [$block findInst [dict get $root_muxes $clock]]
+    set path ""
+    foreach input [$mux getITerms] {
+      if {[$input getIoType] ne "INPUT" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set inverter [[[$input getNet] getFirstOutput] getInst]
+      if {![string match INV* [[$inverter getMaster] getName]] || [[[$inverter findITerm A] getNet] getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set output [[[$inverter findITerm A] getNet] getFirstOutput]
+      set flop [$output getInst]
+      if {[$flop findITerm CLK] ne "NULL" && [[$flop findITerm CLK] getNet] eq $divider_net} {
+        set path [list $flop [[$output getMTerm] getName] $inverter [[$input getMTerm] getName]]
+      }
+    }
+    if {$path eq ""} {
+      error "cts: no divider flop and inverter found ahead of [$mux getName]"
+    }
+    lassign $path flop output inverter input
+    set flop [$flop getName]
+    set inverter [$inverter getName]
+    set mux [$mux getName]
+    foreach corner {slow fast} {
+      set true [expr {[pin_arrival $flop/CLK ck_mem $corner 1] + [arc_delay $flop/CLK $flop/$output v $corner] \
+        + [arc_delay $inverter/A $inverter/Y ^ $corner] + [arc_delay $mux/$input $mux/Y ^ $corner]}]
+      dict set latency_offsets $clock $corner [expr {[pin_arrival $mux/Y $clock $corner 1] - $true}]
+    }
+  }
 }
 
 # Arrivals at the top's registers, in ps, SRAMs, partitions, lockup
@@ -236,7 +309,7 @@ proc register_arrivals {clock corner} {
   dict for {pin corners} [dict get $latencies $clock] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst findITerm CLK] getNet] ne $divider_net && [lockup_partition $inst] eq ""} {
-      lappend times [sta::time_sta_ui [dict get $corners $corner]]
+      lappend times [expr {[sta::time_sta_ui [dict get $corners $corner]] - [latency_offset $clock $corner]}]
     }
   }
   return $times
@@ -380,7 +453,12 @@ puts $report "divider cells sized: $divider_cells"
 
 # Match the ck_mem branch to the divided ones at SS. The matched delay's
 # buffer takes the size that brings the ck_mem root driver's input closest
-# to the divided roots' mean, judged with the root drivers in place.
+# to the divided roots' mean, judged with the root drivers in place, on the
+# latencies that both corners loaded give. Timed a corner at a time, the
+# divided roots then come about 35 ps after ck_mem's at SS and 18 ps at FF.
+# Matched on those latencies (HB4xp67), the partitions' two clock pins came
+# within 8 ps at both corners, but ck_mem's insertion rose past the
+# specification's 590 ps (top-cts-14, top-cts-16).
 set match [$block findInst u_clock_root.u_mem_match.u_buffer]
 detailed_placement
 set ::clock_tree_built 1
@@ -395,7 +473,7 @@ foreach candidate {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_
   set arrivals [dict create]
   foreach corner {slow fast} {
     foreach clock {ck_mem ck_half ck_qtr} {
-      dict set arrivals $corner $clock [pin_arrival [dict get $root_pins $clock]/A $clock $corner]
+      dict set arrivals $corner $clock [pin_arrival [dict get $root_pins $clock]/A $clock $corner 1]
     }
   }
   set gaps [lmap corner {slow fast} {expr {[dict get $arrivals $corner ck_mem] \
@@ -408,6 +486,8 @@ foreach candidate {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_
 }
 $match swapMaster [[ord::get_db] findMaster [lindex $best 0]]
 estimate_clock_parasitics
+measure_latency_offsets
+puts $report "divided clocks' latency error with both corners loaded, in ps: $latency_offsets"
 unset ::clock_tree_built
 unset_propagated_clock [all_clocks]
 puts $report "matched delay buffer: [lindex $best 0]"
@@ -657,6 +737,158 @@ foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
 
+# Report the worst slew at the top's clock sinks, in ps
+proc worst_sink_slew {} {
+  set worst 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Name the free ground that a point lies in: the gap west of a partition
+# (the slot is gap2), or the band south or north of it
+proc ground {x y} {
+  global partition_boxes
+  set index 0
+  foreach box $partition_boxes {
+    if {$x < [um [$box xMin]]} {
+      return gap$index
+    }
+    if {$x <= [um [$box xMax]]} {
+      return [expr {$y < [um [$box yMin]] ? "south$index" : "north$index"}]
+    }
+    incr index
+  }
+  return gap$index
+}
+
+# Find the sinks below a clock net, through buffers. The tree builder's
+# dummy loads are buffers and inverters with their outputs left open.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[tree_sinks $output]
+      }
+    } elseif {![regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Hang the registers of a gate that lie off the slot on a buffer of their
+# own among them, fed from the gate. Placement put some of the packet
+# registers of channels 0 and 3 in the channels beside the outer
+# partitions, and the tree builder reached them through a leaf of the
+# slot's tree, across the inner partition. Those two gates' registers
+# spread over 50 and 65 ps at SS, against under 1 ps for the other two
+# packet gates.
+set off_slot 0
+foreach name $gated_nets {
+  set gate [[[$block findNet $name] getFirstOutput] getInst]
+  set groups [dict create]
+  foreach iterm [tree_sinks [[$gate findITerm GCLK] getNet]] {
+    lassign [center [$iterm getInst]] x y
+    set where [ground $x $y]
+    if {$where ne "gap2"} {
+      dict lappend groups $where $iterm
+    }
+  }
+  dict for {where iterms} $groups {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect [[$gate findITerm GCLK] getNet]
+    }
+    estimate_clock_parasitics
+    set loads [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    set x [mean [lmap iterm $iterms {lindex [center [$iterm getInst]] 0}]]
+    set y [mean [lmap iterm $iterms {lindex [center [$iterm getInst]] 1}]]
+    run_edit {
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
+        -buffer_name off_slot_buffer_$off_slot -net_name off_slot_$off_slot
+    }
+    incr off_slot
+    puts $report "[llength $iterms] registers of [$gate getName] in $where on their own buffer"
+  }
+}
+estimate_clock_parasitics
+
+# Give each far group of a leaf net's sinks a buffer among them. The tree
+# builder hung sinks on branch buffers up to 150 um away, among them the
+# packet registers that placement put in the channels beside the outer
+# partitions, reached across an inner one. A net that drives a clock sink
+# gets no clock layer from the global router, and sign-off read 324 ps of
+# clock-pin slew at TT on that one (top-route-10). Groups on other ground
+# than their driver are always moved, others only on a net whose slew at
+# SS passes 60 ps, three quarters of the TT limit, since routing adds to it.
+set slew_before [worst_sink_slew]
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock] || [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+    lappend sinks [list $iterm {*}[center $inst]]
+  }
+  lassign [center $driver] driver_x driver_y
+  set driver_ground [ground $driver_x $driver_y]
+
+  # Group the sinks from the farthest, within 20 um and on one ground
+  set remaining [lsort -real -decreasing -index 3 [lmap sink $sinks {list {*}$sink \
+    [expr {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)}]}]]
+  while {[llength $remaining]} {
+    lassign [lindex $remaining 0] seed seed_x seed_y
+    set seed_ground [ground $seed_x $seed_y]
+    set members {}
+    set rest {}
+    foreach sink $remaining {
+      lassign $sink iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 20.0 && [ground $x $y] eq $seed_ground} {
+        lappend members $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set remaining $rest
+    set x [mean [lmap member $members {lindex $member 1}]]
+    set y [mean [lmap member $members {lindex $member 2}]]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$seed_ground eq $driver_ground && ($worst <= 60.0 || $distance <= 25.0)} {
+      continue
+    }
+    set loads [lmap member $members {string cat [[[lindex $member 0] getInst] getName] / [[[lindex $member 0] getMTerm] getName]}]
+    run_edit {
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
+        -buffer_name leaf_buffer_$leaf_buffers -net_name leaf_buffered_$leaf_buffers
+    }
+    incr leaf_buffers
+  }
+}
+detailed_placement
+estimate_clock_parasitics
+puts $report [format "leaf buffers among far sinks: %d, worst clock sink slew %.1f ps before, %.1f ps after" \
+  $leaf_buffers $slew_before [worst_sink_slew]]
+flush $report
+
 # Group the top's registers by branch: the ungated tree of each clock, and
 # each clock gate
 proc branch_arrivals {corner} {
@@ -687,7 +919,7 @@ proc branch_arrivals {corner} {
           set gate registers
         }
       }
-      dict lappend branches [list $clock $gate] [sta::time_sta_ui [dict get $corners $corner]]
+      dict lappend branches [list $clock $gate] [expr {[sta::time_sta_ui [dict get $corners $corner]] - [latency_offset $clock $corner]}]
     }
   }
   return $branches
@@ -842,10 +1074,10 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 puts $report "balance buffers added: $added"
 
-# Delay the early leaves of the ungated trees. The tree builder's tree of
-# the slot spreads over about 110 ps by itself, more than the 60 ps that the
-# top's registers may take. A leaf more than 30 ps ahead of its domain's
-# target is delayed at its buffer's input.
+# Delay the early leaves of every tree below a head or a gate. The tree
+# builder's tree of the slot spreads over about 110 ps by itself, more than
+# the 60 ps that the top's registers may take. A leaf more than 30 ps ahead
+# of its domain's target is delayed at its buffer's input.
 set leaf_delays 0
 for {set pass 0} {$pass < 2} {incr pass} {
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -869,8 +1101,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
         }
         set upper [[$driver findITerm A] getNet]
       }
-      if {[dict exists $head_kinds [$driver getName]] && [dict get $head_kinds [$driver getName]] ne "gates"} {
-        dict lappend leaves [list $clock [$leaf getName]] [sta::time_sta_ui [dict get $corners slow]]
+      if {[string match ICG* [[$driver getMaster] getName]] \
+        || ([dict exists $head_kinds [$driver getName]] && [dict get $head_kinds [$driver getName]] ne "gates")} {
+        dict lappend leaves [list $clock [$leaf getName]] [expr {[sta::time_sta_ui [dict get $corners slow]] - [latency_offset $clock slow]}]
       }
     }
   }
@@ -1053,6 +1286,91 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts $report "SRAM feed buffers: $sram_feeds, delay buffers: $sram_delays"
 detailed_placement
+estimate_clock_parasitics
+
+# Move each port register that lies more than 15 ps from its clock's mean
+# at either corner to the leaf of its own branch, within 60 um, that comes
+# nearest the mean at both, once the SRAM feeds and lockup latches are on.
+# Port budgets count from the mean, and sign-off holds those registers
+# within 41.65 ps of it. u_reset_mem.clear_copy[0] hung 52.6 ps late at SS
+# on a leaf that the tree reached round the south SRAM row (top-route-10).
+proc branch_root {net} {
+  global head_kinds branch_roots
+  set leaf [$net getName]
+  if {![info exists branch_roots($leaf)]} {
+    while {1} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [dict exists $head_kinds [$driver getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    set branch_roots($leaf) [$driver getName]
+  }
+  return $branch_roots($leaf)
+}
+set port_registers [dict create]
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  dict set port_registers [sta::sta_to_db_inst [$pin instance]] 1
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[sta::object_type $pin] eq "Pin"} {
+    dict set port_registers [sta::sta_to_db_inst [$pin instance]] 1
+  }
+}
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set port_moves 0
+foreach clock {ck_mem ck_half ck_qtr} {
+  set arrivals [dict create]
+  dict for {pin corners} [dict get $latencies $clock] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst findITerm CLK] eq "NULL" || [lockup_partition $inst] ne "" || [[$inst findITerm CLK] getNet] eq $divider_net} {
+      continue
+    }
+    dict set arrivals $inst [lmap corner {slow fast} {sta::time_sta_ui [dict get $corners $corner]}]
+  }
+  set means [lmap index {0 1} {mean [lmap times [dict values $arrivals] {lindex $times $index}]}]
+  set leaves [dict create]
+  set registers {}
+  dict for {inst times} $arrivals {
+    set net [[$inst findITerm CLK] getNet]
+    set offsets [lmap time $times average $means {expr {$time - $average}}]
+    dict lappend leaves $net $offsets
+    if {[dict exists $port_registers $inst]} {
+      lappend registers [list $inst $net $offsets]
+    }
+  }
+  foreach item $registers {
+    lassign $item inst net offsets
+    set error [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+    puts $report [format "  port register %s on %s: %+.1f ps slow, %+.1f ps fast" [$inst getName] [$net getName] {*}$offsets]
+    if {$error <= 15.0} {
+      continue
+    }
+    set root [branch_root $net]
+    lassign [center $inst] x y
+    set best ""
+    dict for {leaf items} $leaves {
+      set driver [[$leaf getFirstOutput] getInst]
+      lassign [center $driver] leaf_x leaf_y
+      if {$leaf eq $net || abs($leaf_x - $x) + abs($leaf_y - $y) > 60.0 || [branch_root $leaf] ne $root} {
+        continue
+      }
+      set leaf_error [tcl::mathfunc::max {*}[lmap index {0 1} {expr {abs([mean [lmap offsets $items {lindex $offsets $index}]])}}]]
+      if {$best eq "" || $leaf_error < [lindex $best 1]} {
+        set best [list $leaf $leaf_error]
+      }
+    }
+    if {$best ne "" && [lindex $best 1] < $error - 5.0} {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [lindex $best 0]
+      incr port_moves
+      puts $report [format "    moved to %s, %.1f ps off" [[lindex $best 0] getName] [lindex $best 1]]
+    }
+  }
+}
+puts $report "port registers moved: $port_moves"
 estimate_clock_parasitics
 report_clocks "after balancing, SRAMs on the register tree"
 
