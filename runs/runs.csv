@@ -92,3 +92,4 @@ top-eco-2,lamprey_ecc,eco,,,,,3568,,,ECO on top-route-10: hold repair with 5517 
 top-signoff-3,lamprey_ecc,signoff,0.0,,-126.1,,,,6470.5,partial run on top-route-10 before its ECO: 10 checks pass and gatesim and lvs pass but for stale pending rows; setup met; hold func FF -38.0 shift SS -126.1; VDD 14.5% in the south strip; equiv/rtl at 48 partition scan inputs through lockups; own flat setup -70.0 ps
 ci-a064451,both,ci,,,,,,,,passed on a clean clone in about 42 minutes beside the top's partial sign-off
 ci-1e462f7,both,ci,,,,,,,,passed on a clean clone in about 43 minutes
+top-cts-16,lamprey_ecc,cts,0.0,0.0,-64.8,338,,,,"trials on top-route-10 stitched top at 4 threads, judged one corner a session at the stage and at GR; pin stations, off-slot gate buffers and leaf buffers: TT clock-pin slew at GR 410.6 to 53.8 ps (none over 60), 4839 hold buffers (6101); east ck_mem feed detoured at GR (FF hold -64.8 ps); ck_mem top registers 580.4 ps SS"

@@ -150,9 +150,11 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   57 ps after the top's registers at FF, though balanced at SS, and in
   shift mode the ck_mem branch carries the matched delay that the divided
   branches skip.
-  A trial of the clock stage (top-cts-15) puts a BUFx24 beside each
-  partition clock pin, which takes the pins' spread from 40 to 6.5 ps and
-  the global-route overflow from 237 to 101; it is not in the flow yet.
+  The clock stage now puts a BUFx24 beside each partition clock pin
+  (top-cts-15) and a buffer among each far group of clock sinks, which
+  took the partitions' ck_mem flops to 21 to 31 ps after the top's
+  registers at FF and the clock-pin slew at TT to 53.8 ps at global route;
+  the top has not been rebuilt with it (top-cts-16).
 - Clock insertion and skew: routed, ck_mem reaches the top's registers
   from 573 to 713 ps at SS (late, derated) against 590 ps, and the top's
   ungated ck_mem tree spreads over 582 to 688 ps in the clock stage's own
