@@ -372,3 +372,71 @@ shows the fix, or says that the row is open.
      - The sign-off limit of 60 ps at TT bounds every clock pin. Station
        spacing and reserved feed tracks are open.
      - open; top-cts-10 measured about 200 ps of slew at the outer partitions' ck_mem pins and the lockup latches on the same nets
+
+Review of the port minimums, lockup latches and clock stations
+--------------------------------------------------------------
+
+A review of the plan's changed sections (the partition's minimum input
+delays, the lockup latches in the RTL, the shift legs of the divided
+clocks, the partition clock stations and the grid's partition halo) was
+made against the requirements and the plan alone. It found that the
+lockup latches, the shift legs, the halo and the IR split hold, and found
+PR-1 to PR-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 34 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PR-1
+     - high
+     - ck_mem reaches the partition flops at 618 to 635 ps at SS against
+       590 ps, and with 60 ps of spread per level the hierarchy's skew is
+       110 ps, while the budget table still closes at 550 ps.
+     - None yet. Taking 45 ps or more out of the shared stages (for example
+       the gated structure, which drops the matched delay) is the fix that
+       the numbers call for.
+     - open; own insertion 669.5 ps and ck_mem skew 152.5 ps at SS on the top-signoff-3 layouts
+   * - PR-2
+     - medium
+     - The 50 ps that the top takes of each PHY and memory-controller
+       budget includes the offset between the levels' mean clock arrivals.
+       On the outputs this offset works against setup at SS, and only the
+       minimum inputs were derived again.
+     - The top's constraints count from the top's own registers' mean, as
+       sign-off measures it. The output side is judged by the top's setup,
+       which was met at every corner on top-signoff-3. The outputs'
+       allowance is not derived per corner.
+     - top-signoff-3 (setup met, both modes, every corner); derivation open
+   * - PR-3
+     - medium
+     - The crossing budget allows 40 ps of leaf spread against 60 ps in the
+       skew budget, and OCV on unshared clock paths is not counted.
+     - The own crossing check measures every pair, with each arrival midway
+       between early and late, as the port budgets take them.
+     - own crossing_skew on the top-signoff-3 layouts: worst 65.8 ps at SS, 56.4 ps at FF
+   * - PR-4
+     - medium
+     - Rows in the 5 um end bands may cross only one net's M5 strap, so the
+       other net's rails there would get no via.
+     - The grid script requires every rail within two strap pitches of a
+       via to M5 and stops otherwise.
+     - top-grid-2: the check passes on the 4.5:1 floorplan and stops on the old halo
+   * - PR-5
+     - low
+     - The pending-write read data's first minimum reads as 118 ps in the
+       text and 100 ps in the table, and the table does not say whether the
+       SRAM's 10% early derate is in the FF figure.
+     - The text now gives 100 ps. The FF figure comes from the top's own
+       constraints, which carry the SRAM derate.
+     - doc/plan.rst, Port budgets
+   * - PR-6
+     - low
+     - The clock budget's measured column mixes stages of different paths,
+       so it does not add up to the totals.
+     - As CR-2.
+     - open

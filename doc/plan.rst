@@ -596,8 +596,9 @@ has one corner, and has no retiming register on the way. On the routed top
 of top-route-3 it reached the partition pins at most 346 ps after the
 partition registers' mean clock arrival at SS (``u_channel0``, the farthest;
 188 to 241 ps for the others). The budget adds the specification's skew
-limit of 100 ps to that. Its minimum was first the SRAM's clock-to-output
-less the same 100 ps, with nothing counted for the wire. It is now 40 ps,
+limit of 100 ps to that. Its minimum was first 100 ps, about the SRAM's
+clock-to-output less the same 100 ps, with nothing counted for the wire. It
+is now 40 ps,
 derived above from the routed top with the other minimum delays.
 
 ================= ======== =============== =============== ================
