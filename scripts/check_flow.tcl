@@ -106,13 +106,21 @@ foreach {list option} {unconstrained -unconstrained_endpoints unclocked -no_cloc
 # Keep the endpoints that no path constrains. check_setup also lists those
 # bounded only by a set_max_delay. A scan port that signoff's configuration
 # lists as inserted, and that no path reaches yet, waits for the stitched
-# chains.
+# chains, and so does the data pin of a latch that it allows, since the
+# lockup latches take a partition's scan_out, which is tied until the
+# partition's chains are stitched.
 set configuration [open signoff/$level.toml]
+set text [read $configuration]
+close $configuration
 set inserted {}
-foreach {match ports} [regexp -all -inline {ports\s*=\s*\[([^\]]*)\]} [read $configuration]] {
+foreach {match ports} [regexp -all -inline {ports\s*=\s*\[([^\]]*)\]} $text] {
   lappend inserted {*}[regexp -all -inline {[^", ]+} $ports]
 }
-close $configuration
+foreach {match names} [regexp -all -inline {what\s*=\s*"latch"\s*\nnames\s*=\s*\[([^\]]*)\]} $text] {
+  foreach name [regexp -all -inline {[^", ]+} $names] {
+    lappend inserted $name/D
+  }
+}
 set findings {}
 set waiting {}
 foreach endpoint $unconstrained {
@@ -133,7 +141,7 @@ foreach endpoint $unconstrained {
   }
 }
 if {[llength $waiting]} {
-  puts "NOTE [llength $waiting] inserted scan ports wait for the stitched chains, such as [lindex $waiting 0]"
+  puts "NOTE [llength $waiting] inserted scan ports and lockup latches wait for the stitched chains, such as [lindex $waiting 0]"
 }
 judge "unconstrained endpoints" $findings
 judge "unclocked registers" $unclocked
