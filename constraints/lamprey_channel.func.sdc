@@ -29,12 +29,9 @@ set half_edge [at_mean_arrival ck_half]
 # PHY read and write data
 # The top takes 50 ps of every PHY and memory controller budget for its port
 # buffer, under 10 um of wire and the difference between the two levels'
-# mean clock arrivals. The minimum is negative because the partition's
-# registers clock after the top's at FF, so the top's port inputs arrive
-# before the partition's mean. The design plan derives each minimum under
-# Port budgets.
+# mean clock arrivals.
 set_input_delay {*}$mem_edge -max 350 [get_ports {phy_rd_data[*] phy_rd_valid}]
-set_input_delay {*}$mem_edge -min -50 [get_ports {phy_rd_data[*] phy_rd_valid}]
+set_input_delay {*}$mem_edge -min 0 [get_ports {phy_rd_data[*] phy_rd_valid}]
 set_output_delay {*}$mem_edge -max 350 [get_ports {phy_wr_data[*] phy_wr_valid}]
 set_output_delay {*}$mem_edge -min 0 [get_ports {phy_wr_data[*] phy_wr_valid}]
 
@@ -46,7 +43,7 @@ set_output_delay {*}$half_edge -min 0 [get_ports {phy_cmd_valid phy_cmd_write ph
 set mc_inputs [get_ports {mc_cmd_valid mc_cmd_op[*] mc_cmd_addr[*] mc_cmd_tag[*] mc_wr_valid mc_wr_data[*]}]
 set mc_outputs [get_ports {mc_cmd_ready mc_wr_ready mc_rd_valid mc_rd_data[*] mc_rd_tag[*] mc_rd_status[*] mc_rd_last}]
 set_input_delay {*}$half_edge -max 800 $mc_inputs
-set_input_delay {*}$half_edge -min -60 $mc_inputs
+set_input_delay {*}$half_edge -min 0 $mc_inputs
 set_output_delay {*}$half_edge -max 800 $mc_outputs
 set_output_delay {*}$half_edge -min 0 $mc_outputs
 
@@ -58,7 +55,7 @@ set_output_delay {*}$half_edge -min 0 $mc_outputs
 # alone is 218 ps, so it takes its budget from the top's routed arrivals as
 # the design plan derives it under Port budgets.
 set_input_delay {*}$mem_edge -max 450 [get_ports {pw_rd_valid pw_rd_data[*]}]
-set_input_delay {*}$mem_edge -min 40 [get_ports {pw_rd_valid pw_rd_data[*]}]
+set_input_delay {*}$mem_edge -min 100 [get_ports {pw_rd_valid pw_rd_data[*]}]
 set mem_center [get_ports {pw_req_valid pw_req_write pw_req_addr[*] pw_req_data[*] park_valid park_row[*] park_data[*] park_flags[*]}]
 set_output_delay {*}$mem_edge -max 608 $mem_center
 set_output_delay {*}$mem_edge -min 0 $mem_center

@@ -246,10 +246,7 @@ written out. The register nearest the mean arrival at both SS and FF on
 the final layout is named with ``-reference_pin``, so the files read in any
 timer without the sign-off helper that chose it. The partition's
 constraints add 50 ps to each PHY and memory-controller budget, which the
-top spends on its port buffer and wire. Their minimum input delays are
-negative (-50 ps on the PHY read data, -60 ps on the memory controller's
-inputs), because the partition's registers clock after the top's at FF, so
-the partition carries the hold delay of these inputs itself.
+top spends on its port buffer and wire.
 
 The timing models carry the budgets as follows:
 

@@ -558,28 +558,29 @@ The last column is the period, less the setup uncertainty (25 ps on ck_mem,
 50 ps on ck_half) and the partition's delay. It holds the path between the
 pin and its register, which is ample for a buffer and a flop.
 
-The minimum input delays are derived from the routed top instead. At FF the
-partition's registers clock later than the top's, because the feeds to the
-partition clock pins are long wires, whose delay scales less between
-corners than the cells of the top's own trees. On top-route-10, with the
-partitions closed at a minimum of 0 ps, the top's port inputs reached the
-partitions up to 38.0 ps too early for hold at FF (``mc_wr_data`` into
-``u_channel0``, 4,316 endpoints), and the pending-write read data 37.7 ps
-too early. At SS every such input held with 25 ps or more. Each minimum is
-lowered by that shortfall and about 20 ps for the top's next clock stage,
-so the partition puts the hold delay on its side of the pins, where there
-is room, and not in the 3 to 4.6 um strips between the partitions and the
-block's edges.
+The minimum input delays stay at zero, and the top carries the hold delay
+of these inputs. At FF the partition's registers clock later than the
+top's, because the feeds to the partition clock pins are long wires, whose
+delay scales less between corners than the cells of the top's own trees.
+On top-route-10 the top's port inputs therefore reached the partitions up
+to 38.0 ps too early for hold at FF (``mc_wr_data`` into ``u_channel0``,
+4,316 endpoints), and the pending-write read data 37.7 ps too early. At SS
+every such input held with 25 ps or more.
 
-================= ======== ============ ============ ==============
-Input             Clock    Worst top    Partition's  Partition's
-                           hold at FF   minimum      minimum, was
-================= ======== ============ ============ ==============
-PHY read data     ck_mem   -26.1 ps     -50 ps       0 ps
-MC command, write ck_half  -38.0 ps     -60 ps       0 ps
-``pw_rd_data``,   ck_mem   -37.7 ps     40 ps        100 ps
-``pw_rd_valid``
-================= ======== ============ ============ ==============
+Minimums lowered by that shortfall and 20 ps (-60 ps on the memory
+controller's inputs, -50 ps on the PHY read data, 40 ps on the
+pending-write read data) were tried and withdrawn. The partition could
+not take the delay: its ECO's detailed route stalled with 1,224 delay
+cells or 3,785 buffers (channel-eco-11), and built again from its clock
+stage it took 8,678 hold buffers, mostly among the memory controller's
+pins on the north edge, and its global route overflowed 40,494 times
+(channel-route-8). The top takes the delay in its clock stage's hold
+repair, before routing, where top-route-10 routed 6,101 such buffers with
+no marker. The clock stage's stations and leaf buffers bring the
+partitions' flops within 21 to 31 ps of the top's registers at FF
+(top-cts-16), and the shortfall at global route is then 22 ps on the
+memory controller's inputs and 33 ps on the pending-write read data
+(top-route-11), which the top's timing ECO repairs.
 
 The center-side ports are not limited by the specification. The partition
 keeps 200 ps of a ck_mem cycle and 400 ps of a ck_half cycle for its pin
@@ -596,16 +597,14 @@ has one corner, and has no retiming register on the way. On the routed top
 of top-route-3 it reached the partition pins at most 346 ps after the
 partition registers' mean clock arrival at SS (``u_channel0``, the farthest;
 188 to 241 ps for the others). The budget adds the specification's skew
-limit of 100 ps to that. Its minimum was first 100 ps, about the SRAM's
-clock-to-output less the same 100 ps, with nothing counted for the wire. It
-is now 40 ps,
-derived above from the routed top with the other minimum delays.
+limit of 100 ps to that. Its minimum is 100 ps, about the SRAM's
+clock-to-output less the same 100 ps, with nothing counted for the wire.
 
 ================= ======== =============== =============== ================
 Input             Clock    Routed arrival  Partition's     Left for the pin
                            at SS (worst)   delay, max/min  register
 ================= ======== =============== =============== ================
-``pw_rd_data``,   ck_mem   346 ps          450 / 40 ps     358 ps
+``pw_rd_data``,   ck_mem   346 ps          450 / 100 ps    358 ps
 ``pw_rd_valid``
 ================= ======== =============== =============== ================
 

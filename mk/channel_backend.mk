@@ -29,10 +29,6 @@ $(CHANNEL_BACKEND_BUILD)/routed.odb: $(CHANNEL_BACKEND_BUILD)/cts.odb flow/lampr
 # database, then functional hold at the fast corner with the slow corner's
 # setup in view, then shift hold at the fast corner, each step in a session
 # of its own
-# The functional hold step uses buffers alone. With the kit's delay cells
-# it took 1,224 cells for the port inputs' hold (Port budgets in the design
-# plan), but the detailed route stalled at about 1,500 violations after
-# nine passes (channel-eco-11), as the top's had (top-eco-2).
 $(CHANNEL_BACKEND_BUILD)/eco_setup.odb: $(CHANNEL_BACKEND_BUILD)/routed.odb flow/common/eco.tcl flow/common/setup.tcl \
   constraints/lamprey_channel.func.sdc constraints/scan_links.tcl
 	ECO_LEVEL=lamprey_channel FLOW_CORNERS=slow ECO_STEP=setup $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco_setup.log flow/common/eco.tcl

@@ -39,8 +39,7 @@ near the memory controller's pins along the north edge, where more than
 within the session, so both were stopped, and no ECO database or views
 were written from them.
 
-The partition is being built again from its clock stage with the new
-constraints, as a clean ``make`` would build it: the clock stage's hold
-repair then places the delay before the route, among cells that can still
-move. The hold step no longer frees the delay cells
-(``mk/channel_backend.mk``).
+The partition was then built again from its clock stage with the new
+constraints, so that the clock stage's hold repair would place the delay
+before the route (channel-route-8). Its global route overflowed, and the
+minimums were withdrawn; the top carries the delay instead.

@@ -99,7 +99,7 @@ plusargs = [
 [[timing.port]]
 name = "phy_rd_*"
 modes = ["func"]
-input_ns = [-0.050, 0.350]
+input_ns = [0.0, 0.350]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
@@ -120,7 +120,7 @@ load_ff = 4
 [[timing.port]]
 name = "mc_*"
 modes = ["func"]
-input_ns = [-0.060, 0.800]
+input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.800]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
@@ -138,7 +138,7 @@ load_ff = 4
 [[timing.port]]
 name = "pw_rd_*"
 modes = ["func"]
-input_ns = [0.040, 0.450]
+input_ns = [0.100, 0.450]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
