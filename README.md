@@ -16,11 +16,8 @@ scrubbing, configuration and the RAS sideband in a center slot.
 ![The top routed on the 4.5:1 outline (top-route-10)](runs/top-route-10.png)
 
 The design is not signed off. The partition, built by one `make` chain,
-gave SIGNOFF PASS (channel-signoff-10). Its constraints have since given
-the inputs from the top's ports negative minimum delays, so that the
-partition carries their hold delay, and a partition built with them has
-not been routed yet (channel-eco-11). The top is routed by `make` on the
-earlier partition views with no marker (top-route-10). A partial
+gives SIGNOFF PASS (channel-signoff-10). The top is routed by `make` on
+the partition's final views with no marker (top-route-10). A partial
 `signoff run` on that layout before its timing ECO (top-signoff-3) passes
 gatesim, LVS, routing, the grid, placement, macros, crossings, corners and
 the constraint checks, and meets setup in both modes at every corner.
@@ -29,8 +26,8 @@ the partitions' scan inputs in equiv and rtl were open there. The fixes
 for the last four (the lockup latches in the RTL, the grid's partition
 halo, the clock stage's leaf buffers) are shown on the stitched top, on a
 regridded copy and at global route (top-stitch-2, top-grid-2, top-cts-16,
-top-route-11), but no top has been routed with them. What is closed and
-what is open is listed below.
+top-route-11). A top with all of them was being routed in detail at the
+commit below. What is closed and what is open is listed below.
 
 ## Documents
 
@@ -62,7 +59,7 @@ views are estimates.
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
 | Setup at SS, 1.2 GHz, 5% OCV | met | partition +3.1 ps; top met in both modes at every corner, routed, before its ECO | channel-signoff-10, top-signoff-3 |
-| Hold at FF (and SS) | met | partition +5.5 ps, both modes, every corner, at the earlier minimum input delays; top before its ECO -38.0 ps func FF (4,316 endpoints, the partitions' port inputs), -126.1 ps shift SS, -105.1 ps shift FF; at global route with this round's fixes, the top's own worst -16.6 ps SS and -4.3 ps FF | channel-signoff-10, top-signoff-3, top-route-11 |
+| Hold at FF (and SS) | met | partition +5.5 ps, both modes, every corner; top before its ECO -38.0 ps func FF (4,316 endpoints, the partitions' port inputs), -126.1 ps shift SS, -105.1 ps shift FF; at global route with this round's fixes, the top's own worst -16.6 ps SS and -4.3 ps FF | channel-signoff-10, top-signoff-3, top-route-11 |
 | Flat timing across both levels | met | before the top's ECO: func SS setup -70.0 ps (inside u_channel1, ck_half to ck_mem), func FF hold -42.2 ps, shift hold -126.0 ps SS and -105.1 ps FF | own `flat_timing` (top-signoff-3) |
 | Insertion delay at SS | ck_mem 590 ps, divided 710 ps | flat, before the top's ECO: ck_mem latest 669.5 ps (mean 599.2 ps) on the top's gated u_pw_store0 branch, ck_half 693.1 ps, ck_qtr 611.1 ps | own `insertion` (top-signoff-3) |
 | Skew per domain across the hierarchy | at most 100 ps | flat, before the top's ECO, divider flops and lockup latches left out: ck_mem 152.5 ps SS and 133.4 ps FF, ck_half 131.8 ps SS and 133.9 ps FF, ck_qtr 32.5 ps | own `clock_skew` (top-signoff-3 layouts) |
@@ -73,12 +70,12 @@ views are estimates.
 | Plain channels between partitions | at most 10 um | 9.856 um | top-place-5 (floorplan check) |
 | Vt mix | SLVT at most 25% of cells | 6.1% partition, 5.5% top, 6.0% in all (the top before its ECO) | own `vt_mix` (top-signoff-3) |
 | Placed cells | about 116,000 | 4 x 53,478 + 36,657 = 250,569 placed | channel-place-6, top-place-5 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, built by make (27 checks pass), at the earlier minimum input delays; top not signed off: a partial run before its ECO passes 10 checks, and gatesim and LVS but for stale pending rows, and leaves hold, slew, clocks, IR, equiv and rtl open | channel-signoff-10, top-signoff-3 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, built by make (27 checks pass); top not signed off: a partial run before its ECO passes 10 checks, and gatesim and LVS but for stale pending rows, and leaves hold, slew, clocks, IR, equiv and rtl open | channel-signoff-10, top-signoff-3 |
 
 ## What is closed and what is open
 
-The figures and lists here are from commit fad76fe and the records up to
-it, the last of them channel-eco-11 and top-route-11. The RTL was frozen
+The figures and lists here are from commit 05e13ef and the records up to
+it, the last of them channel-route-8 and top-route-11. The RTL was frozen
 at commit e748008. Four changes followed, each with its reason from a
 report or a failing check: commit 34fe3a5 registers `div_sync` on the
 ck_mem tree (top-cts-3); commit 014f7fc qualifies the RTL's checks by a
@@ -111,7 +108,7 @@ Closed:
   strip, and both levels are placed on it (743.85 x 164.16 um, 4.53:1,
   partition 107.73 x 154.44 um; top-place-5, channel-place-6). The
   floorplan check holds the strip to 4.4 to 4.6 and fails on a bad input.
-- The partition at its earlier minimum input delays, built by one `make`
+- The partition, built by one `make`
   chain from a clean checkout with the pin bands: routed with no marker
   (channel-route-7), its timing ECO with no marker (channel-eco-10), and
   SIGNOFF PASS with 27 checks passed (channel-signoff-10). Its targets of
@@ -148,22 +145,21 @@ Closed:
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
-- The partition with its new minimum input delays (-60 ps on the memory
-  controller's inputs, -50 ps on the PHY read data, 40 ps on the
-  pending-write read data; the plan's Port budgets). Those inputs reached
-  the partitions up to 38 ps too early for hold at FF on top-route-10,
-  whose ECO then could not fit the delay in the narrow strips beside the
-  partitions (top-eco-2). An ECO on the routed partition added the delay
-  (1,224 delay cells, or 3,785 buffers) but its detailed route stalled
-  both times (channel-eco-11). The partition is rebuilt from its clock
-  stage, whose hold repair placed 8,678 buffers before routing; that
-  build had not finished at this commit.
-- The top's hold, routing and ECO on the rebuilt partition. At global
-  route with this round's fixes on the earlier partition views
-  (top-route-11) the top's own worst hold is -16.6 ps at SS and -4.3 ps at
-  FF, and the partition inputs' misses are within the new minimums; the
-  overflow is 407 (M6 311, over the inner partitions), against 146 on
-  top-route-10.
+- The top's detailed route, ECO and sign-off with this round's fixes. At
+  global route (top-route-11) its worst hold is -16.6 ps at SS inside the
+  top and -33.2 ps at FF at the partitions' inputs from the top's ports and
+  SRAMs, for the ECO, and the overflow is 407 (M6 311 over the inner
+  partitions, where the global router counts half of M6's tracks),
+  against 146 on top-route-10. Its detailed route was running at the
+  commit above.
+- The hold of the top's inputs into the partitions. The partitions'
+  registers clock after the top's at FF, so those inputs arrive early. The
+  partition could not carry the delay itself: its ECO's route stalled
+  (channel-eco-11), and rebuilt from its clock stage with negative minimum
+  input delays it overflowed 40,494 times at global route (channel-route-8).
+  The top's clock stage places that delay before routing, and its ECO
+  repairs the rest in the strips beside the partitions, where top-eco-2
+  did not converge with 5,517 delay cells.
 - ck_half reaches the partitions 13 to 49 ps after ck_mem at SS
   (top-route-11). Inside u_channel1 that skew failed flat setup by 70 ps
   on the top-signoff-3 layouts, since the partition closes its crossings
