@@ -381,7 +381,8 @@ delays, the lockup latches in the RTL, the shift legs of the divided
 clocks, the partition clock stations and the grid's partition halo) was
 made against the requirements and the plan alone. It found that the
 lockup latches, the shift legs, the halo and the IR split hold, and found
-PR-1 to PR-6.
+PR-1 to PR-6. The negative minimums were withdrawn afterwards, because the
+partition could not place their hold delay (channel-route-8).
 
 .. list-table::
    :header-rows: 1
