@@ -578,9 +578,9 @@ pins on the north edge, and its global route overflowed 40,494 times
 repair, before routing, where top-route-10 routed 6,101 such buffers with
 no marker. The clock stage's stations and leaf buffers bring the
 partitions' flops within 21 to 31 ps of the top's registers at FF
-(top-cts-16), and the shortfall at global route is then 22 ps on the
-memory controller's inputs and 33 ps on the pending-write read data
-(top-route-11), which the top's timing ECO repairs.
+(top-cts-16). At global route the top's worst FF hold is then -22.8 ps
+over 1,625 endpoints, 1,489 of them partition inputs (top-route-11), which
+the top's timing ECO repairs.
 
 The center-side ports are not limited by the specification. The partition
 keeps 200 ps of a ck_mem cycle and 400 ps of a ck_half cycle for its pin

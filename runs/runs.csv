@@ -96,5 +96,5 @@ top-stitch-2,lamprey_ecc,stitch,-516.5,-14967.0,-17.4,,,36076,,lockup latches fr
 top-grid-2,lamprey_ecc,ir,,,,,,,,partition halo of the grid 1.08 to 0.81 um so that the south strip's top VDD rail keeps its vias; top-route-10 regridded: signoff ir VDD 14.52% to 1.59% and VSS 1.64% against 2.25%
 top-cts-16,lamprey_ecc,cts,0.0,0.0,-64.8,338,,,,"trials on top-route-10 stitched top at 4 threads, judged one corner a session at the stage and at GR; pin stations, off-slot gate buffers and leaf buffers: TT clock-pin slew at GR 410.6 to 53.8 ps (none over 60), 4839 hold buffers (6101); east ck_mem feed detoured at GR (FF hold -64.8 ps); ck_mem top registers 580.4 ps SS"
 channel-eco-11,lamprey_channel,eco,,,2.2,,1515,,,ECO for the new minimum input delays on channel-route-7: 1224 delay cells (route stalled at 1515 violations after nine passes) or 3785 buffers (95174 after the first pass); both stopped; rebuilt from the clock stage
-top-route-11,lamprey_ecc,route,0.0,,-33.2,407,,43138,,trial to global route with the RTL lockup latches, shift legs, grid halo and clock stations on channel-signoff-10's views; 5394 hold buffers; FF hold -33.2 (old pw_rd minimum), SS -16.6; ck_half 13 to 49 ps after ck_mem at the partitions at SS; overflow 407 (M6 311)
+top-route-11,lamprey_ecc,route,0.0,,-22.8,407,,43138,,RTL lockup latches, shift legs, grid halo and clock stations on channel-signoff-10's views; 5394 hold buffers; GR one corner a session: FF hold -22.8 ps (1625 endpoints, tns -6.8 ns), SS hold met; ck_half 29 to 51 ps after ck_mem at the partitions; overflow 407 (M6 311)
 channel-route-8,lamprey_channel,route,4.0,,8.4,40494,,64327,,from the clock stage with minimum input delays -60/-50/40 ps: 8678 hold buffers (5001 by the north pins); global route overflow 40494; stopped, minimums withdrawn

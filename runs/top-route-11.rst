@@ -5,13 +5,15 @@ top-route-11: the top with this round's fixes, to global route on the earlier pa
 placement, 8 for the back end), then the global-route session of
 ``flow/lamprey_ecc/route.tcl`` by hand, without the detailed route. The
 partition's views were copies of channel-signoff-10's (its final
-database, LEF, GDS, chains and timing views), because the partition was
-being rebuilt with its new minimum input delays (channel-eco-11). The run
+database, LEF, GDS, chains and timing views), taken while the partition
+was being rebuilt with new minimum input delays (channel-eco-11); they are
+byte for byte the ones in the partition's build folder, and the chain's
+files were then dated by ``make -t``. The run
 is the first top with the lockup latches from the RTL, the divided
 clocks' shift legs at the matched buffer (top-stitch-2), the grid's
 shallower partition halo (top-grid-2) and the clock stage's stations and
-leaf buffers (top-cts-16). Its hold figures at the partition pins are
-those of the earlier partition views and will change with the new ones.
+leaf buffers (top-cts-16). These are the partition views that the top is
+built on, since the new minimums were withdrawn (channel-route-8).
 
 From the logs and ``reports/cts.txt``::
 
@@ -25,41 +27,42 @@ From the logs and ``reports/cts.txt``::
                 channels 0 and 3
 
 Global-route parasitics, each corner in a session of its own (scratch
-script, the functional constraints)::
+script on ``grouted.odb``, the functional constraints)::
 
-  SS hold: -16.6 ps, u_park_store1.u_data_low (SRAM) to row_data[29]
-  FF hold: -33.2 ps, u_pw_store3.rd_data[138] to u_channel3 (pw_rd_data,
-           against the earlier minimum of 100 ps); -22.0 ps, mc2_wr_data
-           into u_channel2 (earlier minimum 0 ps); -4.3 ps inside the top
-           (u_park_store3.row_data[63] to u_ras_out.u_framer.row_bits[63])
+  SS: hold met, worst +17.8 ps (u_park_store3.u_check SRAM wd_in[21]);
+      setup met
+  FF: hold -22.8 ps (u_cfg_regs.cfg_lane_map[14]), 1,625 endpoints,
+      tns -6.8 ns; 1,489 of the endpoints are partition inputs (u_channel0
+      422, u_channel1 332, u_channel2 342, u_channel3 393), 136 are the
+      top's own
   partition clock pins, ps     u_channel0  u_channel1  u_channel2  u_channel3
-    ck_mem  SS                      327.4       333.2       345.3       367.9
-    ck_half SS                      372.6       365.4       394.1       380.6
-    ck_mem  FF                      231.8       209.2       221.2       274.2
-    ck_half FF                      262.1       238.3       263.5       269.6
-  register means: SS ck_mem 575.8, ck_half 621.2; FF ck_mem 359.3, ck_half 380.7
+    ck_mem  SS                      343.2       350.5       343.2       335.5
+    ck_half SS                      387.1       394.6       394.3       386.3
+    ck_mem  FF                      235.0       223.4       216.1       227.9
+    ck_half FF                      264.5       262.4       262.8       264.4
+  register means: SS ck_mem 595.8, ck_half 635.0; FF ck_mem 376.0, ck_half 388.4
 
-The session that loads both corners reads hold -113.1 ps at SS and
+On top-route-10 the same measure read FF hold -31.1 ps with tns -59.8 ns.
+A session that loads both corners reads hold -113.1 ps at SS and
 -118.8 ps at FF (``reports/route.txt``). With both corners loaded the
 timer gives the divided clocks a latency between the corners' (top-cts-16),
 so those figures are not the layout's.
 
 Findings:
 
-- With the new partition minimums (-60 and 40 ps on these inputs) the two
-  worst FF paths would hold by about 25 ps, and the top's own worst hold
-  is -16.6 ps at SS and -4.3 ps at FF, for the ECO.
+- FF hold at global route is -22.8 ps with a ninth of top-route-10's
+  total, left to the ECO; SS hold is met.
 - The overflow is almost all horizontal, 1 to 2 tracks a cell, over the
   inner partitions (x 100 to 250 and 500 to 650 um), where the outer
-  partitions' center-side buses cross on M6. It is nearly three times
-  top-route-10's 146. top-cts-16 found that its leaf buffers made the
-  global router detour the ck_mem hop to the east slot corner, and here
-  u_channel3's ck_mem pin is 43 to 53 ps later than the inner ones at FF.
-- ck_half reaches every partition 13 to 49 ps after ck_mem at SS. Inside
-  a partition this is the skew that failed flat setup by 70 ps
-  (top-signoff-3). The partition closes its crossings with both pins
-  together.
+  partitions' center-side buses cross on M6. The global router counts
+  only half of M6's tracks over a partition (``flow/lamprey_ecc/route.tcl``),
+  and on top-route-10 the detailed router cleared 146 such overflows. Here
+  there are nearly three times as many.
+- ck_half reaches every partition 29 to 47 ps after ck_mem at FF and 44 to
+  51 ps at SS. Inside a partition this is the skew that failed flat setup
+  by 70 ps (top-signoff-3). The partition closes its crossings with both
+  pins together.
 
-Not run: the repair at global route with the new views, the detailed
-route, the ECO and sign-off. The top is to be built again on the rebuilt
-partition's views.
+The detailed route was started on this ``grouted.odb`` at 17:33 (8 threads).
+
+Not run at this record: the ECO and sign-off.

@@ -59,7 +59,7 @@ views are estimates.
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
 | Setup at SS, 1.2 GHz, 5% OCV | met | partition +3.1 ps; top met in both modes at every corner, routed, before its ECO | channel-signoff-10, top-signoff-3 |
-| Hold at FF (and SS) | met | partition +5.5 ps, both modes, every corner; top before its ECO -38.0 ps func FF (4,316 endpoints, the partitions' port inputs), -126.1 ps shift SS, -105.1 ps shift FF; at global route with this round's fixes, the top's own worst -16.6 ps SS and -4.3 ps FF | channel-signoff-10, top-signoff-3, top-route-11 |
+| Hold at FF (and SS) | met | partition +5.5 ps, both modes, every corner; top before its ECO -38.0 ps func FF (4,316 endpoints, the partitions' port inputs), -126.1 ps shift SS, -105.1 ps shift FF; at global route with this round's fixes -22.8 ps FF (1,625 endpoints, tns -6.8 ns) and met at SS | channel-signoff-10, top-signoff-3, top-route-11 |
 | Flat timing across both levels | met | before the top's ECO: func SS setup -70.0 ps (inside u_channel1, ck_half to ck_mem), func FF hold -42.2 ps, shift hold -126.0 ps SS and -105.1 ps FF | own `flat_timing` (top-signoff-3) |
 | Insertion delay at SS | ck_mem 590 ps, divided 710 ps | flat, before the top's ECO: ck_mem latest 669.5 ps (mean 599.2 ps) on the top's gated u_pw_store0 branch, ck_half 693.1 ps, ck_qtr 611.1 ps | own `insertion` (top-signoff-3) |
 | Skew per domain across the hierarchy | at most 100 ps | flat, before the top's ECO, divider flops and lockup latches left out: ck_mem 152.5 ps SS and 133.4 ps FF, ck_half 131.8 ps SS and 133.9 ps FF, ck_qtr 32.5 ps | own `clock_skew` (top-signoff-3 layouts) |
@@ -146,9 +146,9 @@ Closed:
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
 - The top's detailed route, ECO and sign-off with this round's fixes. At
-  global route (top-route-11) its worst hold is -16.6 ps at SS inside the
-  top and -33.2 ps at FF at the partitions' inputs from the top's ports and
-  SRAMs, for the ECO, and the overflow is 407 (M6 311 over the inner
+  global route (top-route-11) its worst hold is -22.8 ps at FF over 1,625
+  endpoints (1,489 of them partition inputs) and met at SS, for the ECO,
+  and the overflow is 407 (M6 311 over the inner
   partitions, where the global router counts half of M6's tracks),
   against 146 on top-route-10. Its detailed route was running at the
   commit above.
@@ -160,8 +160,8 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   The top's clock stage places that delay before routing, and its ECO
   repairs the rest in the strips beside the partitions, where top-eco-2
   did not converge with 5,517 delay cells.
-- ck_half reaches the partitions 13 to 49 ps after ck_mem at SS
-  (top-route-11). Inside u_channel1 that skew failed flat setup by 70 ps
+- ck_half reaches the partitions 44 to 51 ps after ck_mem at SS and 29 to
+  47 ps at FF (top-route-11). Inside u_channel1 that skew failed flat setup by 70 ps
   on the top-signoff-3 layouts, since the partition closes its crossings
   with both clock pins together. A matched delay chosen on the true
   latencies brings the pins within 8 ps but raises ck_mem's insertion to
