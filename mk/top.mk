@@ -110,15 +110,17 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb flow/lamprey_ecc/route.tcl $(TOP_C
 # Repair slew and setup at the slow corner on the routed top, then
 # functional hold at the fast corner and shift hold at both, each step in a
 # session of its own. The result is timed again with each corner alone. The hold
-# repairs may add up to half as many buffers as there are cells and use the
-# kit's delay cells, legalized among the earlier steps' unrouted cells left
-# free (flow/common/eco.tcl). The shift mode has one clock and no generated
-# one, so its step loads both corners and repairs hold at both.
-# Each new cell keeps a clear site on either side. Without them, 5,517
-# delay cells fitted in the strips beside the partitions, but the detailed
-# route stopped converging on shorts there (top-eco-2). The partitions now
-# take the hold delay of their port inputs themselves.
-TOP_ECO_HOLD := ECO_HOLD_BUFFER_PERCENT=50 ECO_HOLD_DELAY_CELLS=1 ECO_FREE_UNROUTED=1
+# repairs may add up to half as many buffers as there are cells, legalized
+# among the earlier steps' unrouted cells left free (flow/common/eco.tcl).
+# The shift mode has one clock and no generated one, so its step loads both
+# corners and repairs hold at both.
+# The repairs use buffers alone, each with a clear site on either side.
+# With the kit's delay cells and no clear sites, 5,517 cells fitted in the
+# strips beside the partitions, but the detailed route stopped converging
+# on shorts there (top-eco-2), and the partition's route with delay cells
+# stalled too (channel-eco-11). The clock stage now leaves a ninth of
+# top-route-10's hold misses at global route (top-route-11).
+TOP_ECO_HOLD := ECO_HOLD_BUFFER_PERCENT=50 ECO_FREE_UNROUTED=1
 $(TOP_BUILD)/eco_setup.odb: $(TOP_BUILD)/routed.odb flow/common/eco.tcl flow/common/setup.tcl \
   constraints/lamprey_ecc.func.sdc constraints/scan_links.tcl $(TOP_CHANNEL_TIMING)
 	ECO_LEVEL=lamprey_ecc FLOW_CORNERS=slow ECO_STEP=setup $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/eco_setup.log flow/common/eco.tcl
