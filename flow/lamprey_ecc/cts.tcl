@@ -451,14 +451,12 @@ foreach iterm [$divider_net getITerms] {
 }
 puts $report "divider cells sized: $divider_cells"
 
-# Match the ck_mem branch to the divided ones at SS. The matched delay's
-# buffer takes the size that brings the ck_mem root driver's input closest
-# to the divided roots' mean, judged with the root drivers in place, on the
-# latencies that both corners loaded give. Timed a corner at a time, the
-# divided roots then come about 35 ps after ck_mem's at SS and 18 ps at FF.
-# Matched on those latencies (HB4xp67), the partitions' two clock pins came
-# within 8 ps at both corners, but ck_mem's insertion rose past the
-# specification's 590 ps (top-cts-14, top-cts-16).
+# Match the ck_mem branch to the divided ones at SS and FF. The matched
+# delay's buffer takes the size whose larger gap at the two corners between
+# the ck_mem root driver's input and the divided roots' mean is least,
+# judged with the root drivers in place. Matched at SS on the latencies
+# that both corners loaded give, ck_half's root came 36 ps after ck_mem's
+# at SS and 19 ps at FF, timed a corner at a time.
 set match [$block findInst u_clock_root.u_mem_match.u_buffer]
 detailed_placement
 set ::clock_tree_built 1
@@ -470,18 +468,20 @@ foreach candidate {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_
   HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL} {
   $match swapMaster [[ord::get_db] findMaster $candidate]
   estimate_clock_parasitics
+  measure_latency_offsets
   set arrivals [dict create]
   foreach corner {slow fast} {
     foreach clock {ck_mem ck_half ck_qtr} {
-      dict set arrivals $corner $clock [pin_arrival [dict get $root_pins $clock]/A $clock $corner 1]
+      dict set arrivals $corner $clock [pin_arrival [dict get $root_pins $clock]/A $clock $corner]
     }
   }
   set gaps [lmap corner {slow fast} {expr {[dict get $arrivals $corner ck_mem] \
     - ([dict get $arrivals $corner ck_half] + [dict get $arrivals $corner ck_qtr]) / 2}}]
   puts $report [format "  matched delay %-22s ck_mem minus divided %6.1f ps slow, %6.1f ps fast, ck_half root at %6.1f ps slow" \
     $candidate {*}$gaps [dict get $arrivals slow ck_half]]
-  if {$best eq "" || abs([lindex $gaps 0]) < abs([lindex $best 1])} {
-    set best [list $candidate [lindex $gaps 0]]
+  set error [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+  if {$best eq "" || $error < [lindex $best 1]} {
+    set best [list $candidate $error]
   }
 }
 $match swapMaster [[ord::get_db] findMaster [lindex $best 0]]
@@ -1003,6 +1003,13 @@ for {set pass 0} {$pass < 8} {incr pass} {
       dict set targets $domain [expr {[dict exists $targets $domain] ? max([dict get $targets $domain], $time) : $time}]
     }
     puts $report "balance targets at the slow corner: $targets"
+
+    # Aim both clock pins of a partition at one time, the later of the
+    # two domains' targets less the view's latency, since the partition
+    # times its crossings between them from its pins
+    set pin_target [tcl::mathfunc::max {*}[lmap clock $partition_clocks \
+      {expr {[dict get $targets $clock] - [dict get $view_latencies slow $clock]}}]]
+    puts $report [format "partition pin target at the slow corner: %.1f ps" $pin_target]
   }
 
   # Delay a clock's gates together first, by what its earliest-needing
@@ -1032,6 +1039,9 @@ for {set pass 0} {$pass < 8} {incr pass} {
   dict for {key time} $late {
     lassign $key clock where
     set target [dict get $targets [dict get $domains $clock]]
+    if {$where in $partitions} {
+      set target [expr {$pin_target + [dict get $view_latencies slow $clock]}]
+    }
     if {$target - $time <= 12.0} {
       continue
     }
