@@ -63,6 +63,9 @@ Findings:
   by 70 ps (top-signoff-3). The partition closes its crossings with both
   pins together.
 
-The detailed route was started on this ``grouted.odb`` at 17:33 (8 threads).
+Its detailed route was started and stopped again within its global-route
+pass, in favor of a clock stage that aims each partition's two clock pins
+at one time (top-route-12), because the skew between them fails flat
+timing by design.
 
 Not run at this record: the ECO and sign-off.

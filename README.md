@@ -26,8 +26,8 @@ the partitions' scan inputs in equiv and rtl were open there. The fixes
 for the last four (the lockup latches in the RTL, the grid's partition
 halo, the clock stage's leaf buffers) are shown on the stitched top, on a
 regridded copy and at global route (top-stitch-2, top-grid-2, top-cts-16,
-top-route-11). A top with all of them was being routed in detail at the
-commit below. What is closed and what is open is listed below.
+top-route-11). A top with all of them, and the partitions' two clock pins
+aimed at one time, was being routed at the commit below (top-route-12). What is closed and what is open is listed below.
 
 ## Documents
 
@@ -150,8 +150,8 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   endpoints (1,489 of them partition inputs) and met at SS, for the ECO,
   and the overflow is 407 (M6 311 over the inner
   partitions, where the global router counts half of M6's tracks),
-  against 146 on top-route-10. Its detailed route was running at the
-  commit above.
+  against 146 on top-route-10. The route of top-route-12 was running at
+  the commit above.
 - The hold of the top's inputs into the partitions. The partitions'
   registers clock after the top's at FF, so those inputs arrive early. The
   partition could not carry the delay itself: its ECO's route stalled
@@ -161,11 +161,13 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   repairs the rest in the strips beside the partitions, where top-eco-2
   did not converge with 5,517 delay cells.
 - ck_half reaches the partitions 44 to 51 ps after ck_mem at SS and 29 to
-  47 ps at FF (top-route-11). Inside u_channel1 that skew failed flat setup by 70 ps
-  on the top-signoff-3 layouts, since the partition closes its crossings
-  with both clock pins together. A matched delay chosen on the true
-  latencies brings the pins within 8 ps but raises ck_mem's insertion to
-  614 ps (top-cts-16).
+  47 ps at FF (top-route-11). Inside u_channel1 that skew failed flat
+  setup by 70 ps on the top-signoff-3 layouts, since the partition closes
+  its crossings with both clock pins together. The clock stage now
+  chooses the matched delay on both corners' true latencies and aims both
+  pins at one time; at its clock stage this brought the pins within 8 ps
+  and raised ck_mem's insertion at the top's registers to 614 ps
+  (top-cts-16). top-route-12 is its first top.
 - Clock insertion and skew: ck_mem's latest register at 669.5 ps against
   590 ps, ck_mem skew 152.5 ps and ck_half 131.8 ps against 100 ps, flat
   at SS on the top-signoff-3 layouts. The review of this round's plan
