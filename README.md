@@ -59,7 +59,7 @@ views are estimates.
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
 | Setup at SS, 1.2 GHz, 5% OCV | met | partition +3.1 ps; top met in both modes at every corner, routed, before its ECO | channel-signoff-10, top-signoff-3 |
-| Hold at FF (and SS) | met | partition +5.5 ps, both modes, every corner; top before its ECO -38.0 ps func FF (4,316 endpoints, the partitions' port inputs), -126.1 ps shift SS, -105.1 ps shift FF; at global route with this round's fixes -22.8 ps FF (1,625 endpoints, tns -6.8 ns) and met at SS | channel-signoff-10, top-signoff-3, top-route-11 |
+| Hold at FF (and SS) | met | partition +5.5 ps, both modes, every corner; top before its ECO -38.0 ps func FF (4,316 endpoints, the partitions' port inputs), -126.1 ps shift SS, -105.1 ps shift FF; at global route with this round's fixes -22.8 ps FF (1,157 endpoints, tns -9.9 ns) and met at SS | channel-signoff-10, top-signoff-3, top-route-12 |
 | Flat timing across both levels | met | before the top's ECO: func SS setup -70.0 ps (inside u_channel1, ck_half to ck_mem), func FF hold -42.2 ps, shift hold -126.0 ps SS and -105.1 ps FF | own `flat_timing` (top-signoff-3) |
 | Insertion delay at SS | ck_mem 590 ps, divided 710 ps | flat, before the top's ECO: ck_mem latest 669.5 ps (mean 599.2 ps) on the top's gated u_pw_store0 branch, ck_half 693.1 ps, ck_qtr 611.1 ps | own `insertion` (top-signoff-3) |
 | Skew per domain across the hierarchy | at most 100 ps | flat, before the top's ECO, divider flops and lockup latches left out: ck_mem 152.5 ps SS and 133.4 ps FF, ck_half 131.8 ps SS and 133.9 ps FF, ck_qtr 32.5 ps | own `clock_skew` (top-signoff-3 layouts) |
@@ -74,8 +74,8 @@ views are estimates.
 
 ## What is closed and what is open
 
-The figures and lists here are from commit 05e13ef and the records up to
-it, the last of them channel-route-8 and top-route-11. The RTL was frozen
+The figures and lists here are from commit 353d591 and the records up to
+top-route-12. The RTL was frozen
 at commit e748008. Four changes followed, each with its reason from a
 report or a failing check: commit 34fe3a5 registers `div_sync` on the
 ck_mem tree (top-cts-3); commit 014f7fc qualifies the RTL's checks by a
@@ -146,12 +146,10 @@ Closed:
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
 - The top's detailed route, ECO and sign-off with this round's fixes. At
-  global route (top-route-11) its worst hold is -22.8 ps at FF over 1,625
-  endpoints (1,489 of them partition inputs) and met at SS, for the ECO,
-  and the overflow is 407 (M6 311 over the inner
-  partitions, where the global router counts half of M6's tracks),
-  against 146 on top-route-10. The route of top-route-12 was running at
-  the commit above.
+  global route (top-route-12) its worst hold is -22.8 ps at FF over 1,157
+  endpoints (1,066 of them inputs of u_channel0 and u_channel1) and met at
+  SS, for the ECO, and the overflow is 162, against 146 on top-route-10.
+  Its detailed route was running at the commit above.
 - The hold of the top's inputs into the partitions. The partitions'
   registers clock after the top's at FF, so those inputs arrive early. The
   partition could not carry the delay itself: its ECO's route stalled
@@ -160,14 +158,14 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   The top's clock stage places that delay before routing, and its ECO
   repairs the rest in the strips beside the partitions, where top-eco-2
   did not converge with 5,517 delay cells.
-- ck_half reaches the partitions 44 to 51 ps after ck_mem at SS and 29 to
+- ck_half reached the partitions 44 to 51 ps after ck_mem at SS and 29 to
   47 ps at FF (top-route-11). Inside u_channel1 that skew failed flat
   setup by 70 ps on the top-signoff-3 layouts, since the partition closes
   its crossings with both clock pins together. The clock stage now
   chooses the matched delay on both corners' true latencies and aims both
-  pins at one time; at its clock stage this brought the pins within 8 ps
-  and raised ck_mem's insertion at the top's registers to 614 ps
-  (top-cts-16). top-route-12 is its first top.
+  pins at one time: at global route they are within 17 ps at SS and 30 ps
+  at FF, and ck_mem's mean at the top's registers rose to 631.4 ps at SS
+  (top-route-12). Flat timing has not been run on such a top.
 - Clock insertion and skew: ck_mem's latest register at 669.5 ps against
   590 ps, ck_mem skew 152.5 ps and ck_half 131.8 ps against 100 ps, flat
   at SS on the top-signoff-3 layouts. The review of this round's plan
