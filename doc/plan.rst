@@ -125,9 +125,17 @@ its scan links by 126 ps at SS (top-signoff-3). With ``test_mode`` at 0
 the shift leg of each mux is held off, so the buffer's extra loads change
 no function.
 
-The match is exact only at the corner for which the delay is sized. Whatever
-is left at the other corners shows in the crossing-skew report, which holds
-every crossing flop pair within the specification's 80 ps.
+The clock stage sizes the matched delay's buffer for both corners at once,
+on the divided clocks' true latencies timed a corner at a time, and aims
+each partition's ck_mem and ck_half pins at one time, because the
+partition closes its crossings with both pins together. Matched at SS
+alone, ck_half reached the partitions 44 to 51 ps after ck_mem at SS and
+29 to 47 ps at FF (top-route-11); matched at both, with an HB2xp67 delay
+cell in place of the RTL's buffer, the pins came within 17 ps at SS and
+30 ps at FF at global route, and ck_mem's mean at the top's registers rose
+from 595.8 to 631.4 ps at SS (top-route-12). Whatever is left shows in
+the crossing-skew report, which holds every crossing flop pair within the
+specification's 80 ps.
 
 The counter has no reset. A four-state simulation therefore pulses
 ``div_sync`` before the resets end, or no divided clock leaves X.
