@@ -100,3 +100,4 @@ top-route-11,lamprey_ecc,route,0.0,,-22.8,407,,43138,,RTL lockup latches, shift 
 channel-route-8,lamprey_channel,route,4.0,,8.4,40494,,64327,,from the clock stage with minimum input delays -60/-50/40 ps: 8678 hold buffers (5001 by the north pins); global route overflow 40494; stopped, minimums withdrawn
 ci-05e13ef,both,ci,,,,,,,,passed on a clean clone in about 29 minutes; earlier runs on 8e4ea8f (partition's top bench lacked the latch wrapper) and 5925fb7 (latch data pins unconstrained in the placed top) failed and were fixed
 top-route-12,lamprey_ecc,route,0.0,,-22.8,162,,43062,,matched delay HB2xp67 chosen on both corners' true latencies and partition pins aimed at one time; GR one corner a session: FF hold -22.8 ps (1157 endpoints, tns -9.9 ns), SS met; pins within 17 ps SS and 30 ps FF; ck_mem mean 631.4 ps SS; overflow 162; detailed route started
+ci-d74af84,both,ci,,,,,,,,passed on a clean clone in about 28 minutes beside the top's route

@@ -140,8 +140,8 @@ Closed:
   and writes the crossing-skew report; `doc/integration.rst` is the
   integration guide. The top's part has not run on a 4.5:1 layout, so the
   committed pin orders still come from top-route-3.
-- CI passed on clean clones of e9bb331, a064451 and 1e462f7; see the
-  ci records for later commits.
+- CI passed on clean clones of 05e13ef (ci-05e13ef) and d74af84
+  (ci-d74af84, about 28 minutes).
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
