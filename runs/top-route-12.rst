@@ -48,4 +48,18 @@ Findings:
   global route (595.8 ps on top-route-11), against 590 ps.
 - FF hold at global route is -22.8 ps over 1,157 endpoints, for the ECO.
 
-The detailed route started at 18:16 (8 threads) in the same make target.
+The detailed route (the second session of ``make top-route``, fast corner
+alone, 8 threads, 18:16 to 20:19 with its own global route) ended with
+one marker, after 54 passes::
+
+  14,383  2,781  2,328  370  296  190  151  95  56  7  7  2  2  1 ... 1
+
+  violation type: Metal Spacing, u_channel2 and net16185 on M3 at
+  (580.21, 4.06 to 4.08) um, on the partition's south edge
+
+That session's own reading at global route, fast corner alone: setup
++65.3 ps, hold -50.9 ps, tns -16.3 ns. Placed cells after the route:
+43,461. The marker and the hold are left to the ECO (``make top-finish``),
+which was started at 20:29 and was running at the end of the session.
+
+.. image:: top-route-12.png

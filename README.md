@@ -13,7 +13,7 @@ once and placed four times (the east copies mirrored), and the top
 `lamprey_ecc` with 16 SRAMs, the clock root and dividers, reset sequencing,
 scrubbing, configuration and the RAS sideband in a center slot.
 
-![The top routed on the 4.5:1 outline (top-route-10)](runs/top-route-10.png)
+![The top routed on the 4.5:1 outline with this round's fixes, one marker left for its ECO (top-route-12)](runs/top-route-12.png)
 
 The design is not signed off. The partition, built by one `make` chain,
 gives SIGNOFF PASS (channel-signoff-10). The top is routed by `make` on
@@ -27,7 +27,8 @@ for the last four (the lockup latches in the RTL, the grid's partition
 halo, the clock stage's leaf buffers) are shown on the stitched top, on a
 regridded copy and at global route (top-stitch-2, top-grid-2, top-cts-16,
 top-route-11). A top with all of them, and the partitions' two clock pins
-aimed at one time, was being routed at the commit below (top-route-12). What is closed and what is open is listed below.
+aimed at one time, is routed with one marker left for its ECO
+(top-route-12). What is closed and what is open is listed below.
 
 ## Documents
 
@@ -149,7 +150,8 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   global route (top-route-12) its worst hold is -22.8 ps at FF over 1,157
   endpoints (1,066 of them inputs of u_channel0 and u_channel1) and met at
   SS, for the ECO, and the overflow is 162, against 146 on top-route-10.
-  Its detailed route was running at the commit above.
+  Its detailed route ended with one marker (M3 spacing at u_channel2's
+  south edge), and its ECO was running at the end of the session.
 - The hold of the top's inputs into the partitions. The partitions'
   registers clock after the top's at FF, so those inputs arrive early. The
   partition could not carry the delay itself: its ECO's route stalled
