@@ -99,5 +99,5 @@ channel-eco-11,lamprey_channel,eco,,,2.2,,1515,,,ECO for the new minimum input d
 top-route-11,lamprey_ecc,route,0.0,,-22.8,407,,43138,,RTL lockup latches, shift legs, grid halo and clock stations on channel-signoff-10's views; 5394 hold buffers; GR one corner a session: FF hold -22.8 ps (1625 endpoints, tns -6.8 ns), SS hold met; ck_half 29 to 51 ps after ck_mem at the partitions; overflow 407 (M6 311)
 channel-route-8,lamprey_channel,route,4.0,,8.4,40494,,64327,,from the clock stage with minimum input delays -60/-50/40 ps: 8678 hold buffers (5001 by the north pins); global route overflow 40494; stopped, minimums withdrawn
 ci-05e13ef,both,ci,,,,,,,,passed on a clean clone in about 29 minutes; earlier runs on 8e4ea8f (partition's top bench lacked the latch wrapper) and 5925fb7 (latch data pins unconstrained in the placed top) failed and were fixed
-top-route-12,lamprey_ecc,route,0.0,,-22.8,162,,43062,,matched delay HB2xp67 chosen on both corners' true latencies and partition pins aimed at one time; GR one corner a session: FF hold -22.8 ps (1157 endpoints, tns -9.9 ns), SS met; pins within 17 ps SS and 30 ps FF; ck_mem mean 631.4 ps SS; overflow 162; detailed route started
+top-route-12,lamprey_ecc,route,0.0,,-22.8,162,1,43461,,matched delay HB2xp67 chosen on both corners' true latencies and partition pins aimed at one time; GR one corner a session: FF hold -22.8 ps (1157 endpoints, tns -9.9 ns), SS met; pins within 17 ps SS and 30 ps FF; ck_mem mean 631.4 ps SS; overflow 162; detailed route 1 marker (M3 spacing at u_channel2's south edge) after 54 passes
 ci-d74af84,both,ci,,,,,,,,passed on a clean clone in about 28 minutes beside the top's route
