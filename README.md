@@ -27,8 +27,8 @@ for the last four (the lockup latches in the RTL, the grid's partition
 halo, the clock stage's leaf buffers) are shown on the stitched top, on a
 regridded copy and at global route (top-stitch-2, top-grid-2, top-cts-16,
 top-route-11). A top with all of them, and the partitions' two clock pins
-aimed at one time, is routed with one marker left for its ECO
-(top-route-12). What is closed and what is open is listed below.
+aimed at one time, is routed with one marker (top-route-12), but its
+routed hold at FF was beyond what the ECO could place (top-eco-3). What is closed and what is open is listed below.
 
 ## Documents
 
@@ -76,7 +76,7 @@ views are estimates.
 ## What is closed and what is open
 
 The figures and lists here are from commit 353d591 and the records up to
-top-route-12. The RTL was frozen
+top-eco-3. The RTL was frozen
 at commit e748008. Four changes followed, each with its reason from a
 report or a failing check: commit 34fe3a5 registers `div_sync` on the
 ck_mem tree (top-cts-3); commit 014f7fc qualifies the RTL's checks by a
@@ -151,7 +151,13 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   endpoints (1,066 of them inputs of u_channel0 and u_channel1) and met at
   SS, for the ECO, and the overflow is 162, against 146 on top-route-10.
   Its detailed route ended with one marker (M3 spacing at u_channel2's
-  south edge), and its ECO was running at the end of the session.
+  south edge). Routed and extracted, its FF hold is -72.9 ps over 5,680
+  endpoints (tns -81.5 ns, 1,506 of them inside the top), because the
+  routed clock trees depart from the clock stage's estimate: a ck_half
+  register of u_cfg_regs clocks 146 ps after another, and the partitions'
+  flops 35 to 58 ps after the top's registers. The ECO's 15,185 hold
+  buffers did not legalize (top-eco-3). The clock stage must be judged on
+  routed clock nets before the next route.
 - The hold of the top's inputs into the partitions. The partitions'
   registers clock after the top's at FF, so those inputs arrive early. The
   partition could not carry the delay itself: its ECO's route stalled
