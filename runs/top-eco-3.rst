@@ -38,3 +38,16 @@ tns -16.3 ns in the route session. Neither estimate predicted the routed
 skew, and the ECO cannot place the fifteen thousand buffers that it
 takes. The clock stage must be judged on routed clock nets, or on
 estimates calibrated against them, before the next route.
+
+Where the routed ck_half tree departs, from a scratch session on the same
+files at FF (register clock arrivals midway between early and late)::
+
+  latest  u_scrub_sched.scrub_addr[99..106]  on leaf_buffered_5 to _7
+          449.5 to 472.1 ps (the top's ck_half mean is 371.9 ps)
+          also leaf_buffered_2 and _3 (418.2 to 432.8 ps) and ck_half_east
+  earliest top register: u_cfg_regs.packet[234] on off_slot_1, 335.3 ps
+
+The late registers all hang on the leaf buffers that the clock stage puts
+among far groups of a leaf net's sinks (top-cts-16), which it does not
+balance with the rest. ck_mem's latest are on ordinary leaves (410 to
+421 ps), so its spread is the partitions' and not the leaf buffers'.
