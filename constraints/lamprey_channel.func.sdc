@@ -51,11 +51,12 @@ set_output_delay {*}$half_edge -min 0 $mc_outputs
 # The partition keeps 200 ps of a ck_mem cycle and 400 ps of a ck_half cycle
 # for its pin register and buffer. The rest, after the setup uncertainty,
 # carries the outer partitions' signals over the inner one to the center.
-# The pending-write read data comes from the top's SRAM, whose clock-to-output
-# alone is 218 ps, so it takes its budget from the top's routed arrivals as
-# the design plan derives it under Port budgets.
+# The pending-write read data leaves the read-data register at the top's
+# SRAM, so its maximum comes from the top's routed arrivals and its minimum,
+# like every other input that a top register launches, is 0, as the design
+# plan derives them under Port budgets.
 set_input_delay {*}$mem_edge -max 450 [get_ports {pw_rd_valid pw_rd_data[*]}]
-set_input_delay {*}$mem_edge -min 100 [get_ports {pw_rd_valid pw_rd_data[*]}]
+set_input_delay {*}$mem_edge -min 0 [get_ports {pw_rd_valid pw_rd_data[*]}]
 set mem_center [get_ports {pw_req_valid pw_req_write pw_req_addr[*] pw_req_data[*] park_valid park_row[*] park_data[*] park_flags[*]}]
 set_output_delay {*}$mem_edge -max 608 $mem_center
 set_output_delay {*}$mem_edge -min 0 $mem_center

@@ -41,7 +41,3 @@ set_input_delay {*}$shift_edge -min 0 $shift_inputs
 set_output_delay {*}$shift_edge -max 4000 $shift_outputs
 set_output_delay {*}$shift_edge -min 0 $shift_outputs
 
-# The pending-write read data leaves the top's SRAM, which ck_shift clocks
-# in this mode too, so it keeps the functional mode's minimum, derived in
-# the design plan's port budgets
-set_input_delay {*}$shift_edge -min 100 [get_ports {pw_rd_valid pw_rd_data[*]}]

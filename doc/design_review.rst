@@ -432,8 +432,9 @@ partition could not place their hold delay (channel-route-8).
      - The pending-write read data's first minimum reads as 118 ps in the
        text and 100 ps in the table, and the table does not say whether the
        SRAM's 10% early derate is in the FF figure.
-     - The text now gives 100 ps. The FF figure comes from the top's own
-       constraints, which carry the SRAM derate.
+     - The minimum is now 0 ps, derived from the read-data register that
+       launches the data, not from the SRAM. The FF figure comes from the
+       top's own constraints, which carry the SRAM derate.
      - doc/plan.rst, Port budgets
    * - PR-6
      - low

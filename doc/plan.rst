@@ -598,27 +598,33 @@ inner partition on M6 and M7, repeated in the 10 um channels, to a retiming
 register at the center. That wire with its drivers is about 100 ps
 (estimate).
 
-Two center-side inputs take budgets derived from the routed top instead.
-The pending-write read data (``pw_rd_data``, ``pw_rd_valid``) leaves the
-top's SRAM 218 ps after its clock at every corner, since the SRAM's model
-has one corner, and has no retiming register on the way. On the routed top
-of top-route-3 it reached the partition pins at most 346 ps after the
-partition registers' mean clock arrival at SS (``u_channel0``, the farthest;
-188 to 241 ps for the others). The budget adds the specification's skew
-limit of 100 ps to that. Its minimum is 100 ps, about the SRAM's
-clock-to-output less the same 100 ps, with nothing counted for the wire.
+One center-side input takes its maximum from the routed top instead. The
+pending-write read data (``pw_rd_data``, ``pw_rd_valid``) is launched by
+the read-data register beside the top's SRAM (``pw_store``), on a gated
+branch of ck_mem, and crosses the inner partition to reach the outer ones.
+On the routed top of top-route-3 it reached the partition pins at most
+346 ps after the partition registers' mean clock arrival at SS
+(``u_channel0``, the farthest; 188 to 241 ps for the others). The maximum
+adds the specification's skew limit of 100 ps to that.
+
+Its minimum is 0 ps, as for every other input that a top register
+launches. The register's clock-to-output and the wire to the pin only add
+to the arrival; what the top's launch clock leads the partition's
+registers by at FF is the top's to carry, as for the other ports. On
+top-route-10 the data, with the partition closed at an earlier minimum of
+100 ps, reached the pins 37.7 ps earlier than that minimum allowed at FF,
+and the partitions' flops trailed the top's registers by up to 58 ps at FF
+on the routed top-route-12 (top-eco-3).
 
 ================= ======== =============== =============== ================
 Input             Clock    Routed arrival  Partition's     Left for the pin
                            at SS (worst)   delay, max/min  register
 ================= ======== =============== =============== ================
-``pw_rd_data``,   ck_mem   346 ps          450 / 100 ps    358 ps
+``pw_rd_data``,   ck_mem   346 ps          450 / 0 ps      358 ps
 ``pw_rd_valid``
 ================= ======== =============== =============== ================
 
-On top-route-3, before the SRAMs' clock pins hung on the register tree,
-the read data reached the pins up to 108 ps before the partition registers'
-mean clock arrival at FF.
+The shift mode gives these pins the same 0 ps minimum as its other inputs.
 
 A scan output ends at the top's lockup latch beside the pin, so in the
 functional mode it takes the top's own scan port budget of 300 ps.

@@ -134,11 +134,12 @@ output_ns = [0.0, 0.608]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# The pending-write read data, from the top's SRAM, as the plan derives it
+# The pending-write read data, from the read-data register at the top's
+# SRAM, as the plan derives it
 [[timing.port]]
 name = "pw_rd_*"
 modes = ["func"]
-input_ns = [0.100, 0.450]
+input_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
@@ -225,15 +226,6 @@ load_ff = 4
 [[timing.port]]
 name = "ck_*"
 modes = ["func"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# The pending-write read data in shift mode, from the SRAM on ck_shift, with
-# the functional mode's minimum
-[[timing.port]]
-name = "pw_rd_*"
-modes = ["shift"]
-input_ns = [0.100, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
