@@ -102,3 +102,4 @@ ci-05e13ef,both,ci,,,,,,,,passed on a clean clone in about 29 minutes; earlier r
 top-route-12,lamprey_ecc,route,0.0,,-22.8,162,1,43461,,matched delay HB2xp67 chosen on both corners' true latencies and partition pins aimed at one time; GR one corner a session: FF hold -22.8 ps (1157 endpoints, tns -9.9 ns), SS met; pins within 17 ps SS and 30 ps FF; ck_mem mean 631.4 ps SS; overflow 162; detailed route 1 marker (M3 spacing at u_channel2's south edge) after 54 passes
 ci-d74af84,both,ci,,,,,,,,passed on a clean clone in about 28 minutes beside the top's route
 top-eco-3,lamprey_ecc,eco,0.0,,-72.9,,,,,ECO on top-route-12: routed FF hold -72.9 ps (5680 endpoints, tns -81.5 ns; 1506 inside the top, the rest partition inputs); 15185 hold buffers did not legalize (DPL-0036 with every cell free); stopped
+ci-daaf046,both,ci,,,,,,,,passed on a clean clone in about 29 minutes
