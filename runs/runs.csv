@@ -24,7 +24,7 @@ top-cts-4,lamprey_ecc,cts,-157.0,,2.3,,,42912,,feeds on free ground; 6648 hold b
 top-cts-5,lamprey_ecc,cts,-19.3,-19.3,2.3,,,42810,,div_sync register on its own branch at 527.6 ps slow; insertion about 825 ps
 channel-eco-1,lamprey_channel,eco,,,,,,,,repairs estimated at +5.0 ps setup; detailed routing stopped at DRT-1231 on an untouched scan enable pin
 top-route-3,lamprey_ecc,route,-80.8,-709.6,-150.2,591,0,43075,,0 markers after 6 passes; hold not repaired after routing (tns -275467 ps at FF)
-top-signoff-1,lamprey_ecc,signoff,-80.8,,-190.5,,,43075,,SIGNOFF FAIL: 19 passed; crossings and levels fixed after, the rest in signoff/pending
+top-signoff-1,lamprey_ecc,signoff,-80.8,,-190.5,,,43075,,"SIGNOFF FAIL: 19 passed; crossings and levels fixed after, the rest in signoff/pending"
 top-signoff-2,lamprey_ecc,signoff,-80.8,,-190.5,,,43075,,SIGNOFF OPEN: 20 passed; every miss in signoff/pending
 top-place-5,lamprey_ecc,place,0.1,,,,,36557,,4.5:1 outline 743.4 x 164.2 um on the partition's placement abstract; ck_half +304.1 ck_qtr +249.7; slot 52.7%
 top-cts-6,lamprey_ecc,cts,-187.5,-1044.5,4.8,,,48942,,sized clock root 112 ps at SS; lockup latches; div_sync on the ordinary tree; insertion about 780 ps after 4205 trim buffers
@@ -47,13 +47,13 @@ channel-eco-5,lamprey_channel,eco,-154.2,-1903.0,,,1078,,,per-corner setup step;
 top-cts-10,lamprey_ecc,cts,-68.6,-252.6,-19.7,,,48495,,root nets were skipped by the tree builder (CTS-0105); heads marked as netlist cells and balancing by branch; ck_mem 593 ps top / 610-621 ps partition flops at SS (estimate); GR skew 97-117 ps; clock-pin slew ~200 ps on outer ck_mem pins and lockups
 top-cts-11,lamprey_ecc,cts,-3.9,-3.9,-32.8,,,48684,,top-cts-10's tree on the 1d5ff52 netlist; ck_mem 585 ps top / 618-635 ps partition flops SS (estimate); skew 139 ps; div_sync +68 ps
 top-place-6,lamprey_ecc,place,-2.4,,,,,36562,,1d5ff52 netlist on the fixed outline figures; die 743.85 x 164.16 um unchanged; slot 52.7%
-channel-route-5,lamprey_channel,route,-14.7,-112.5,-13.7,0,0,,,derived pw_rd and scan_out budgets, scan links between domains timed, slew margin 20%; no GR overflow; 0 markers; 6 threads
+channel-route-5,lamprey_channel,route,-14.7,-112.5,-13.7,0,0,,,"derived pw_rd and scan_out budgets, scan links between domains timed, slew margin 20%; no GR overflow; 0 markers; 6 threads"
 ci-5fda627,both,ci,,,,,,,,passed on a clean clone in 28.5 minutes with bench-cases
-channel-signoff-4,lamprey_channel,signoff,-14.7,,-47.1,,,,9300.9,23 passed; constrained and clocks pass (stale rows removed); open slack (setup -14.7, shift hold -46.9), electrical (19 SE pins), record; routed database without ECO
+channel-signoff-4,lamprey_channel,signoff,-14.7,,-47.1,,,,9300.9,"23 passed; constrained and clocks pass (stale rows removed); open slack (setup -14.7, shift hold -46.9), electrical (19 SE pins), record; routed database without ECO"
 ci-35d9eb8,both,ci,,,,,,,,passed on a clean clone in 29.6 minutes
 top-route-4,lamprey_ecc,route,-450.0,-1224.2,-82.0,1174,,,,exploratory; GR overflow 1174 (M6 647) on the 4.5:1 outline; setup repair at GR worsened to -450 ps on a few endpoints; detailed route not finished
 channel-eco-6,lamprey_channel,eco,5.1,0.0,7.1,,0,,,setup step at SS (81 cells) then hold step at FF (1002 buffers) on channel-route-5; both routes 0 markers; about 45 min each
-channel-signoff-5,lamprey_channel,signoff,-50.5,,-42.6,,,,9377.0,25 passed; recorded; open slack (scan_in to ck_half SI setup -50.5 after hold buffers; shift hold on hw_data banks and pw_rd_data), electrical (19 SE pins on one net); record row stale
+channel-signoff-5,lamprey_channel,signoff,-50.5,,-42.6,,,,9377.0,"25 passed; recorded; open slack (scan_in to ck_half SI setup -50.5 after hold buffers; shift hold on hw_data banks and pw_rd_data), electrical (19 SE pins on one net); record row stale"
 top-route-5,lamprey_ecc,route,-220.3,-599.3,-106.4,1403,,,,exploratory; pin bands on a patched abstract; clock NDRs kept; GR counts half of M6 over a block (about 870 tracks against 949 nets); detailed route not run
 ci-26358c8,both,ci,,,,,,,,passed on a clean clone in 26.8 minutes; earlier runs of a034b67 (flow check: an empty partition-input query) and of 33900e6 (collision with an orphaned run in the same folder) failed
 channel-eco-7,lamprey_channel,eco,5.5,0.0,5.8,,0,,,setup step with the SE split (SS) then shift-hold step (FF) on channel-eco-6; a first shift step with a zero pw_rd minimum stalled at about 900 markers at the east edge and was stopped
@@ -62,9 +62,9 @@ channel-signoff-7,lamprey_channel,signoff,5.4,,3.1,,,,9437.5,SIGNOFF PASS (28 pa
 ci-7b8288b,both,ci,,,,,,,,passed on a clean clone in about 30 minutes beside the top's detailed route
 top-route-6,lamprey_ecc,route,0.0,0.0,-67.8,1530,274,48172,,signed-off partition (old pins); clock NDRs off (TOP_CLOCK_NDR=off) after GRT-0273 with them kept; setup met at GR; detailed route stopped at pass 16 (274 markers: north-edge strap shorts and a south port-band hotspot)
 top-place-8,lamprey_ecc,place,119.7,,,122,,35906,,trial on the banded partition's clock-stage abstract: repeaters kept out of the strips gave 209 GR overflows against 122 with them free; rejected
-top-route-7,lamprey_ecc,route,1.1,0.0,,83,,,,trial on the banded partition's clock-stage abstract: clock NDRs kept, no GRT-0273, GR overflow 83 (M6 34) against 1,403 on a patched abstract; stopped in repair at GR
+top-route-7,lamprey_ecc,route,1.1,0.0,,83,,,,"trial on the banded partition's clock-stage abstract: clock NDRs kept, no GRT-0273, GR overflow 83 (M6 34) against 1,403 on a patched abstract; stopped in repair at GR"
 ci-d3045e7,both,ci,,,,,,,,passed on a clean clone in about 31 minutes beside the partition's detailed route
-channel-route-6,lamprey_channel,route,-10.7,-54.2,5.6,0,0,60193,,first make build with the pin bands (separate build folder, commit 014ffbd); routed with no marker; ECO, views and sign-off not run
+channel-route-6,lamprey_channel,route,-10.7,-54.2,5.6,0,0,60193,,"first make build with the pin bands (separate build folder, commit 014ffbd); routed with no marker; ECO, views and sign-off not run"
 ci-592bcdc,both,ci,,,,,,,,passed on a clean clone in about 29 minutes
 top-route-8,lamprey_ecc,route,,,,125,0,40057,,trial on channel-route-6's routed abstract (its slow model for both corners); clock NDRs kept; first top routed with no marker on the 4.5:1 outline (4 threads; 2 h 04 min); timing not the design's
 ci-444610a,both,ci,,,,,,,,passed on a clean clone in about 31 minutes beside the partition's ECO route
@@ -73,10 +73,10 @@ channel-signoff-8,lamprey_channel,signoff,-17.5,,8.2,,,,9497.0,SIGNOFF FAIL (25 
 top-eco-1,lamprey_ecc,eco,0.0,0.0,-125.3,,,,,trial on top-route-8 with channel-eco-8's views: SS setup met and SS hold -125.3 ps before the setup step (731 cells changed); route cut by the end of the session
 ci-4a6b9cf,both,ci,,,,,,,,passed on a clean clone in about 29 minutes
 ci-aad7a83,both,ci,,,,,,,,passed on a clean clone in about 39 minutes on a replaced machine (empty build folder)
-top-cts-12,lamprey_ecc,cts,0.0,,-24.8,,,47521,,exploratory on the partition's clock-stage abstract (slow model at both corners); ck_mem 531.5 ps at the top's registers, skew 120.1 ps; the model's partition tree latency is about 80 ps under the partition's own report
+top-cts-12,lamprey_ecc,cts,0.0,,-24.8,,,47521,,"exploratory on the partition's clock-stage abstract (slow model at both corners); ck_mem 531.5 ps at the top's registers, skew 120.1 ps; the model's partition tree latency is about 80 ps under the partition's own report"
 ci-db6e49a,both,ci,,,,,,,,passed on a clean clone in about 40 minutes
 channel-route-7,lamprey_channel,route,-10.7,-54.2,5.6,0,0,60193,,make rebuild on a replaced machine; repeats channel-route-6 to the figure; clock-pin slew up to 89.5 ps at TT on clknet_2_0_0_u_command_path.pin_clk (leaf buffers 20 to 60 um from their registers)
-top-route-9,lamprey_ecc,route,0.0,0.0,-85.6,1121,,47617,,trial on channel-route-7's routed views one corner a session (4 threads); 10095 hold buffers at the clock stage; GR overflow 1121 (M6 590), cause against top-route-8 not traced; stopped before detailed routing
+top-route-9,lamprey_ecc,route,0.0,0.0,-85.6,1121,,47617,,"trial on channel-route-7's routed views one corner a session (4 threads); 10095 hold buffers at the clock stage; GR overflow 1121 (M6 590), cause against top-route-8 not traced; stopped before detailed routing"
 channel-eco-9,lamprey_channel,eco,,,5.1,,0,,,one detailed route for all three steps (1 h 24 min); shift-mode resets constant; two clock leaf buffers of u_command_path.pin_clk moved to their registers; TT clock-pin slew 45.8 ps worst
 channel-signoff-9,lamprey_channel,signoff,-17.9,,5.1,,,,9495.0,SIGNOFF FAIL (23 passed): clocks now pass (leaf buffers moved); setup -17.9 ps at rst_mem_n (one ECO hold buffer on three from the clock stage); lvs/routing/parasitics on 41 new nets of the setup and hold steps that the one ECO route left unrouted (no guides)
 ci-e63e18a,both,ci,,,,,,,,passed on a clean clone in about 48 minutes beside the partition's sign-off
@@ -87,7 +87,7 @@ top-cts-14,lamprey_ecc,cts,,,5.0,,,43499,,trial: divided clocks timed from the d
 top-route-10,lamprey_ecc,route,0.0,0.0,-31.1,146,0,44105,,make chain on the partition final views; CLOCK-typed clock network; 6101 hold buffers at the clock stage to +5.0 ps; GR overflow 146; FF-alone hold at GR -31.1 ps tns -59.8 ns; detailed route 0 markers (1 h 54 min at 8 threads)
 ci-88677f9,both,ci,,,,,,,,passed on a clean clone in about 44 minutes beside the top run
 ci-e9bb331,both,ci,,,,,,,,passed on a clean clone in about 42 minutes beside the top's ECO route
-top-cts-15,lamprey_ecc,cts,0.0,,-50.0,101,,,,trials judged at GR: BUFx24 beside each partition clock pin (pins' spread 40 to 6.5 ps, overflow 237 to 101, 5253 hold buffers) but worst FF hold -50.0 ps; GR-judged stage and regional heads did not help; not adopted
+top-cts-15,lamprey_ecc,cts,0.0,,-50.0,101,,,,"trials judged at GR: BUFx24 beside each partition clock pin (pins' spread 40 to 6.5 ps, overflow 237 to 101, 5253 hold buffers) but worst FF hold -50.0 ps; GR-judged stage and regional heads did not help; not adopted"
 top-eco-2,lamprey_ecc,eco,,,,,3568,,,ECO on top-route-10: hold repair with 5517 HB delay cells (13820 buffers did not fit) and 765 shift-hold buffers; legalized without clear sites; detailed route stopped after ten passes at 3568 violations (from 38541)
 top-signoff-3,lamprey_ecc,signoff,0.0,,-126.1,,,,6470.5,partial run on top-route-10 before its ECO: 10 checks pass and gatesim and lvs pass but for stale pending rows; setup met; hold func FF -38.0 shift SS -126.1; VDD 14.5% in the south strip; equiv/rtl at 48 partition scan inputs through lockups; own flat setup -70.0 ps
 ci-a064451,both,ci,,,,,,,,passed on a clean clone in about 42 minutes beside the top's partial sign-off
@@ -96,10 +96,10 @@ top-stitch-2,lamprey_ecc,stitch,-516.5,-14967.0,-17.4,,,36076,,lockup latches fr
 top-grid-2,lamprey_ecc,ir,,,,,,,,partition halo of the grid 1.08 to 0.81 um so that the south strip's top VDD rail keeps its vias; top-route-10 regridded: signoff ir VDD 14.52% to 1.59% and VSS 1.64% against 2.25%
 top-cts-16,lamprey_ecc,cts,0.0,0.0,-64.8,338,,,,"trials on top-route-10 stitched top at 4 threads, judged one corner a session at the stage and at GR; pin stations, off-slot gate buffers and leaf buffers: TT clock-pin slew at GR 410.6 to 53.8 ps (none over 60), 4839 hold buffers (6101); east ck_mem feed detoured at GR (FF hold -64.8 ps); ck_mem top registers 580.4 ps SS"
 channel-eco-11,lamprey_channel,eco,,,2.2,,1515,,,ECO for the new minimum input delays on channel-route-7: 1224 delay cells (route stalled at 1515 violations after nine passes) or 3785 buffers (95174 after the first pass); both stopped; rebuilt from the clock stage
-top-route-11,lamprey_ecc,route,0.0,,-22.8,407,,43138,,RTL lockup latches, shift legs, grid halo and clock stations on channel-signoff-10's views; 5394 hold buffers; GR one corner a session: FF hold -22.8 ps (1625 endpoints, tns -6.8 ns), SS hold met; ck_half 29 to 51 ps after ck_mem at the partitions; overflow 407 (M6 311)
-channel-route-8,lamprey_channel,route,4.0,,8.4,40494,,64327,,from the clock stage with minimum input delays -60/-50/40 ps: 8678 hold buffers (5001 by the north pins); global route overflow 40494; stopped, minimums withdrawn
+top-route-11,lamprey_ecc,route,0.0,,-22.8,407,,43138,,"RTL lockup latches, shift legs, grid halo and clock stations on channel-signoff-10's views; 5394 hold buffers; GR one corner a session: FF hold -22.8 ps (1625 endpoints, tns -6.8 ns), SS hold met; ck_half 29 to 51 ps after ck_mem at the partitions; overflow 407 (M6 311)"
+channel-route-8,lamprey_channel,route,4.0,,8.4,40494,,64327,,"from the clock stage with minimum input delays -60/-50/40 ps: 8678 hold buffers (5001 by the north pins); global route overflow 40494; stopped, minimums withdrawn"
 ci-05e13ef,both,ci,,,,,,,,passed on a clean clone in about 29 minutes; earlier runs on 8e4ea8f (partition's top bench lacked the latch wrapper) and 5925fb7 (latch data pins unconstrained in the placed top) failed and were fixed
-top-route-12,lamprey_ecc,route,0.0,,-22.8,162,1,43461,,matched delay HB2xp67 chosen on both corners' true latencies and partition pins aimed at one time; GR one corner a session: FF hold -22.8 ps (1157 endpoints, tns -9.9 ns), SS met; pins within 17 ps SS and 30 ps FF; ck_mem mean 631.4 ps SS; overflow 162; detailed route 1 marker (M3 spacing at u_channel2's south edge) after 54 passes
+top-route-12,lamprey_ecc,route,0.0,,-22.8,162,1,43461,,"matched delay HB2xp67 chosen on both corners' true latencies and partition pins aimed at one time; GR one corner a session: FF hold -22.8 ps (1157 endpoints, tns -9.9 ns), SS met; pins within 17 ps SS and 30 ps FF; ck_mem mean 631.4 ps SS; overflow 162; detailed route 1 marker (M3 spacing at u_channel2's south edge) after 54 passes"
 ci-d74af84,both,ci,,,,,,,,passed on a clean clone in about 28 minutes beside the top's route
-top-eco-3,lamprey_ecc,eco,0.0,,-72.9,,,,,ECO on top-route-12: routed FF hold -72.9 ps (5680 endpoints, tns -81.5 ns; 1506 inside the top, the rest partition inputs); 15185 hold buffers did not legalize (DPL-0036 with every cell free); stopped
+top-eco-3,lamprey_ecc,eco,0.0,,-72.9,,,,,"ECO on top-route-12: routed FF hold -72.9 ps (5680 endpoints, tns -81.5 ns; 1506 inside the top, the rest partition inputs); 15185 hold buffers did not legalize (DPL-0036 with every cell free); stopped"
 ci-daaf046,both,ci,,,,,,,,passed on a clean clone in about 29 minutes
