@@ -85,7 +85,10 @@ that loads the neighbours' dividers, within the PHY input budget of
 300 ps. Instances that run from one ck_mem can share one pulse, because a
 pulse that finds a counter already in step changes nothing. A pulse that
 finds a counter out of step moves the phase of its divided clocks, so pulse
-``div_sync`` only while all three resets are asserted.
+``div_sync`` only while all three resets are asserted, no earlier than the
+66th ck_mem edge after the last of them fell, and hold the resets for 64
+ck_mem cycles after the pulse. Until then the resets' drains still pass reads
+and writes between ck_mem and ck_half, and a phase move breaks them.
 
 ``test_mode`` selects ``ck_shift`` in place of all three clocks at the
 root muxes, with the counter bypassed. Keep ``test_mode`` and ``scan_en`` at
@@ -132,11 +135,11 @@ all three      all        64 ck_mem      the above, and the lane maps, scrub int
                                          patrol addresses
 ============== ========== ============== =====================================================
 
-At power-up, start ``ck_mem``, assert all three resets, pulse ``div_sync``
-and hold the resets for at least 64 ck_mem cycles after the pulse. The
-resets can then be released in any order. A channel's memory-controller
-ports stay not ready until both its ck_mem and ck_half domains are out of
-reset.
+At power-up, start ``ck_mem``, assert all three resets, wait 66 ck_mem
+cycles, pulse ``div_sync`` and hold the resets for at least 64 ck_mem cycles
+after the pulse. The resets can then be released in any order. A channel's
+memory-controller ports stay not ready until both its ck_mem and ck_half
+domains are out of reset.
 
 A reset asserted alone during traffic first raises its domain's in-reset
 flag. The channels then drop their readies and start no PHY command, SRAM

@@ -121,18 +121,23 @@ ck_mem. The counter has no reset. ``div_sync`` is sampled on ck_mem by a
 register, and at the next edge the registered value loads the counter with
 0b11, so that the edge after that is a rising edge of ck_half and ck_qtr
 together: a ``div_sync`` sampled at edge N makes edge N + 2 the common rise.
-Your
-neighbours' dividers take the same ``div_sync``. A pulse that finds the
-counter out of step moves the divided clocks' phase, so apply it only while
-all three resets are asserted. A pulse that finds the counter in step changes
-nothing and may come at any time. Ports on ck_half and ck_qtr
-are timed to those clocks as seen at the block's edge.
+Your neighbours' dividers take the same ``div_sync``. A pulse that finds the
+counter in step changes nothing and may come at any time. A pulse that finds
+it out of step moves the divided clocks' phase. Apply such a pulse only while
+all three resets are asserted, sampled no earlier than ck_mem edge 66 after
+the last of them fell (counted as in "Reset timing"), and hold the resets for
+64 ck_mem cycles after it. The drains that follow each reset's assertion pass
+reads and writes already started between ck_mem and ck_half on the phase
+flags, and the last clear, that of ``rst_half_n`` at the partitions' pins,
+begins at edge 66. Ports on ck_half and ck_qtr are timed to those clocks as
+seen at the block's edge.
 
 ``half_phase`` is a partition input. At the output of its pin register it is
 1 exactly when the next ck_mem rising edge is also a ck_half rising edge. A
 ``div_sync`` pulse that moves the phase leaves ``half_phase`` and the top's own
-phase flags wrong for up to six ck_mem edges after the common rise, which is
-the reason for holding the resets around it.
+phase flags wrong for up to six ck_mem edges after the common rise. At the
+partition's pins, ck_half can skip a rise, and ``half_phase`` be wrong, only
+while both of the partition's clears are asserted.
 
 Crossings between ck_mem and ck_half are synchronous. Every ck_mem register
 that captures from ck_half, or that feeds a ck_half register, loads only at a
