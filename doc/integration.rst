@@ -148,9 +148,7 @@ started has finished, which the minimum lengths cover. The lane maps and
 scrub intervals survive a reset of one or two domains, so a dead lane stays
 marked. During ``rst_half_n``, read data of reads in flight is dropped, and
 their RAS events are still reported. ``rst_qtr_n`` empties the sideband queue
-into the dropped-event counts. After ``rst_mem_n``, don't dump a park slot
-that a record in flight across the reset names, because the slot may have
-been reused.
+into the dropped-event counts.
 
 Power
 -----
@@ -407,5 +405,3 @@ These limits also apply to what you receive:
   (channel-signoff-10, top-signoff-3). The scan shift simulation passes
   on the partition's final netlist; the top's chains were last simulated
   on the 4.12:1 netlists (top-signoff-1).
-* After ``rst_mem_n``, the two records already formed on the sideband keep
-  a park slot number that a later stripe may reuse (see "Resets").

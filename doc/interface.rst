@@ -456,10 +456,10 @@ Event                                               ``rst_mem_n`` ``rst_half_n``
                                                     (ck_mem)      (ck_half)      (ck_qtr)
 =================================================== ============= ============== =============
 port falls: last edge that can start a PHY command  6             6
-port falls: last edge that can accept a command or  8             7
-write word
+port falls: last acceptance of a command or word    8             7
 port falls: last host word on ``mc_rd``                           launched at 6
 port falls: last sideband word transferred                                       6
+port falls: park slots freed                        53
 port rises: first edge that can start a PHY command first ck_half 8
                                                     edge from 8
 port rises: readies high, first acceptance          first ck_half 9
@@ -476,7 +476,9 @@ one edge before the readies rise, so no transfer is accepted from the flag's
 rise to one cycle after its fall.
 
 While ``half_in_reset`` is high, ``mc_rd_valid`` stays low and the read data
-of reads in flight is dropped. Their events are still reported.
+of reads in flight is dropped. Their events are still reported. The last host
+word on ``mc_rd`` can be the first of its stripe, whose second word is then
+dropped.
 
 What each reset leaves
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -505,8 +507,11 @@ hits a pending WRITE after the reset is answered with that WRITE's data.
 ``rst_mem_n`` frees every park slot except those named by UNCORR records
 whose words the sideband framer has already formed, from the oldest record in
 the queue up to the one in the framer. Those records leave unchanged, and
-their slots stay busy until you release them, as after any other park. Every
-later UNCORR record in the queue reports its stripe as not parked. When
+their slots stay busy until you release them, as after any other park. A
+record whose last word was transferred before the edge in "Reset timing" at
+which the park slots are freed names a slot that is free again. Every UNCORR
+record whose last word is transferred from that edge on reports in its parked
+bit whether its slot was kept. When
 ``rst_qtr_n`` is asserted as well, the queue is emptied and no slot is kept.
 
 Partition interface
