@@ -346,6 +346,19 @@ Opcode Name                Fields
 others ignored             none
 ====== =================== ===============================================
 
+A CONFIG takes effect when the channel passes it to the top. It does so at
+the first ck_half edge that comes:
+
+* at least two edges after its packet was accepted,
+* at least one edge after the PHY command of every WRITE accepted before it,
+* at least one edge after the last host word of every READ and RETRY
+  accepted before it, and of every patrol read issued before it, whose words
+  are timed alike but stay off ``mc_rd``,
+* at least five edges after the CONFIG before it took effect.
+
+No CONFIG takes effect at an edge at which a reset keeps PHY commands from
+starting (see "Reset timing").
+
 The lane maps and scrub intervals survive a reset of any single domain. They
 are cleared only while all three resets are asserted together.
 
@@ -489,9 +502,13 @@ falling and the last acceptance in the table. A WRITE that was accepted but
 whose PHY write command was not issued is lost. It never reaches the DRAM, and
 the stripe keeps the data of the last WRITE to it whose PHY write command was
 issued. A WRITE whose PHY write command was issued is written whole, with its
-four data words six edges after the command as always. Do not send write data
-for a lost WRITE after the reset. A RETRY that reaches the channel after the
-reset finds no pending WRITE. The records already in the sideband queue are
+four data words six edges after the command as always. A CONFIG that took
+effect by ck_half edge 6 after the port fell, the last edge that can start a
+PHY command, is applied in full, whatever its opcode: its lane map or scrub
+interval is set, its dump is answered and its release is done. Any other
+CONFIG is lost. Do not send write data for a lost WRITE or CONFIG after the
+reset. A RETRY that reaches the channel after the reset finds no pending
+WRITE. The records already in the sideband queue are
 kept, but the corrected beats and the dropped events that a CORR record or a
 first word had not yet carried are discarded.
 
@@ -560,7 +577,24 @@ The partition's reset pins carry the top's synchronized clears and in-reset
 flags, with the timing of "Reset timing". Each flag rises at least the drain
 ahead of its clear (48 ck_mem cycles for ``rst_mem_n`` and 27 ck_half cycles
 for ``rst_half_n``), the clear stays low while the port is low, and the flag
-falls one cycle after the clear ends.
+falls one cycle after the clear ends. At the partition's pins the rows of
+"Reset timing" count from the edge R at which a flag rises there and the edge
+F at which it falls, in the flag's own clock:
+
+=================================================== ================= =================
+Event                                               ``mem_in_reset``  ``half_in_reset``
+                                                    (ck_mem)          (ck_half)
+=================================================== ================= =================
+flag rises: last edge that can start a PHY command  last ck_half edge R + 1
+                                                    up to R + 1
+flag rises: last acceptance of a command or word    last ck_half edge R + 2
+                                                    up to R + 3
+flag rises: last host word on ``mc_rd``                               launched at R + 1
+flag falls: first edge that can start a PHY command first ck_half     F + 2
+                                                    edge from F + 2
+flag falls: readies high, first acceptance          first ck_half     F + 3
+                                                    edge from F + 4
+=================================================== ================= =================
 
 Pending-write SRAM port
 ~~~~~~~~~~~~~~~~~~~~~~~
