@@ -277,11 +277,16 @@ RETRY A, WRITE A pending           hit on the newest pending WRITE A: the
                                    stripe is answered from the pending-write
                                    SRAM with status FORWARDED and no PHY
                                    command
-RETRY A, no WRITE A pending        miss: issued to the DRAM as a read ahead of
-                                   queued READs and WRITEs
-RETRY A, WRITE A issued earlier,   miss. A tag stops matching once its PHY
-tag still held for a forward       write has issued, although it keeps its
-                                   SRAM entry for forwards in progress
+RETRY A, no WRITE A pending        miss: issued to the DRAM as a read, ahead
+                                   of every queued READ and WRITE that has
+                                   not started its PHY command by the first
+                                   ck_half edge after the RETRY's acceptance,
+                                   unless the RETRY waits for a CONFIG
+RETRY A, WRITE A issued earlier    miss. A tag stops matching once its PHY
+                                   write has issued, although it keeps its
+                                   SRAM entry for forwards in progress. A
+                                   RETRY accepted at the edge that launches
+                                   its WRITE's PHY command misses
 RETRY hit before the WRITE's data  the retry waits in the retry queue, outside
                                    the command queue, and the queue goes on
 RETRY hit, data arrived            the forward starts only when all four SRAM

@@ -201,9 +201,7 @@ stated otherwise. The command path RTL must follow them.
    not held behind an older hit that waits for data, copies or the forward
    buffer. Two RETRYs are therefore answered in acceptance order only when
    the older one does not wait. A strictly first-in first-out retry queue
-   returns stale data (see "Miss held behind a waiting hit" below), so the
-   row "two RETRYs, answered in acceptance order" of the interface
-   specification's ordering table can't be kept as written.
+   returns stale data (see "Miss held behind a waiting hit" below).
 7. Each retry queue entry counts the CONFIGs ahead of it at acceptance (in
    the command queue or in progress) and proceeds only when the count has
    reached zero. The count drops by one on each ``cfg_done``.
