@@ -395,10 +395,12 @@ lost that way is reported as not parked.
 RAS sideband
 ------------
 
-The sideband carries records of 32-bit words. ``ras_data[31]``
-is 1 on the first word of each record and 0 on the rest. Bits [30:28] of the
-first word give the type, [27:26] the channel, and [25:22] the number of that
-channel's events dropped since its last record left (saturating at 15).
+The sideband carries records of 32-bit words. A word stays on ``ras_data``,
+with ``ras_valid`` high, until it is taken or ``rst_qtr_n`` withdraws it.
+``ras_data[31]`` is 1 on the first word of each record and 0 on the rest. Bits
+[30:28] of the first word give the type, [27:26] the channel, and [25:22] the
+number of that channel's events dropped since its last record left (saturating
+at 15).
 
 ===== ======= ================================================================
 Type  Name    Contents
@@ -412,18 +414,23 @@ Type  Name    Contents
               word alone. Otherwise 40 data
               words follow, ten per row in row order, each with [30:29]
               the row and [28:0] the next 29 bits of the row's 290 bits
-              {flags[1:0], check[31:0], data[255:0]}, low bits first
+              {flags[1:0], PHY word bits [287:0] as captured}, low bits
+              first
 ===== ======= ================================================================
 
 The event queue holds eight records. A CORR record enters only when at least
 three entries are free and at most once every 64 ck_qtr cycles per channel.
 When an UNCORR record finds the queue full it is dropped, counted, and its
-park slot freed. A dump requested while another dump is in progress is
-answered with a refused DUMP record. A release of a slot whose dump is in
-progress takes effect once that DUMP record has left or been dropped, so the
-dump returns the stripe that was parked there, and a stripe that fails in the
-meantime is parked in another slot. Nothing behind the sideband ever stops a
-channel or a CONFIG packet.
+park slot freed. Its slot is free again for a stripe whose first PHY word is
+sampled 16 or more ck_mem cycles after the dropped stripe's last PHY word, or
+15 when that last word was sampled at a ck_mem edge that is not a ck_half
+edge. A DUMP record that finds the queue full is dropped and counted like an
+UNCORR record. A dump requested while another dump of any channel is in
+progress is answered with a refused DUMP record. A release of a slot whose
+dump is in progress takes effect once that DUMP record has left or been
+dropped, so the dump returns the stripe that was parked there, and a stripe
+that fails in the meantime is parked in another slot. Nothing behind the
+sideband ever stops a channel or a CONFIG packet.
 
 ``rst_qtr_n`` alone empties the queue into the dropped counts, frees the park
 slots of the records it empties, and restarts record framing. Each record
@@ -433,6 +440,11 @@ and counts one. A record whose last word has been transferred has left the
 queue, so it is neither emptied nor counted, and its park slot stays busy.
 The dropped count in a first word counts as reported once that word has been
 transferred, even if the rest of its record is then emptied.
+
+While ``rst_qtr_n`` is low, and until the first sideband word can be
+transferred after it rises, UNCORR and DUMP records that have not left are
+dropped and counted as at a full queue, and corrected beats wait for the next
+CORR record.
 
 Resets
 ------
@@ -533,8 +545,8 @@ their slots stay busy until you release them, as after any other park. A
 record whose last word was transferred before the edge in "Reset timing" at
 which the park slots are freed names a slot that is free again. Every UNCORR
 record whose last word is transferred from that edge on reports in its parked
-bit whether its slot was kept. When
-``rst_qtr_n`` is asserted as well, the queue is emptied and no slot is kept.
+bit whether its slot was kept. When ``rst_qtr_n`` is asserted as well, the
+queue is emptied and no slot is kept.
 
 Partition interface
 -------------------
