@@ -351,8 +351,8 @@ Opcode Name                Fields
 others ignored             none
 ====== =================== ===============================================
 
-A CONFIG takes effect when the channel passes it to the top. It does so at
-the first ck_half edge that comes:
+Other bits of [63:0] are ignored. A CONFIG takes effect when the channel
+passes it to the top. It does so at the first ck_half edge that comes:
 
 * at least two edges after its packet was accepted,
 * at least one edge after the PHY command of every WRITE accepted before it,
@@ -372,11 +372,17 @@ Scrubbing
 
 Each channel has a patrol address, 0 after the three resets together, which
 advances by one stripe after each patrol read and wraps. With a non-zero
-interval I, a patrol read is requested once I/2 ck_half cycles have passed
-since the last one, and takes an issue slot that has no command waiting. Once
-I cycles have passed it is forced, and takes the next issue slot after any
-waiting RETRY. A patrol read's data never appears on ``mc_rd``. It is decoded
-and parked like any other read, and its events carry kind 2.
+interval I, a patrol read is requested once I/2 ck_half cycles, rounded down,
+have passed, counted from the last patrol read's issue, and takes an issue
+slot that has no command waiting. Once I cycles have passed it is forced, and
+takes the next issue slot after any waiting RETRY. A forced patrol read still
+waits while any RETRY that can issue waits, so a continuous stream of RETRYs
+delays it. No patrol read issues while a CONFIG is at the head of the command
+queue, that is from the time every READ and WRITE accepted before it has
+started its PHY command until its settings have reached the channel. A patrol
+read's data never appears on ``mc_rd``. It is decoded with the lane map in
+force when it is issued, and parked like any other read, and its events carry
+kind 2.
 
 Parking
 -------
