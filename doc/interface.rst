@@ -121,18 +121,23 @@ ck_mem. The counter has no reset. ``div_sync`` is sampled on ck_mem by a
 register, and at the next edge the registered value loads the counter with
 0b11, so that the edge after that is a rising edge of ck_half and ck_qtr
 together: a ``div_sync`` sampled at edge N makes edge N + 2 the common rise.
-Your
-neighbours' dividers take the same ``div_sync``. A pulse that finds the
-counter out of step moves the divided clocks' phase, so apply it only while
-all three resets are asserted. A pulse that finds the counter in step changes
-nothing and may come at any time. Ports on ck_half and ck_qtr
-are timed to those clocks as seen at the block's edge.
+Your neighbours' dividers take the same ``div_sync``. A pulse that finds the
+counter in step changes nothing and may come at any time. A pulse that finds
+it out of step moves the divided clocks' phase. Apply such a pulse only while
+all three resets are asserted, sampled no earlier than ck_mem edge 66 after
+the last of them fell (counted as in "Reset timing"), and hold the resets for
+64 ck_mem cycles after it. The drains that follow each reset's assertion pass
+reads and writes already started between ck_mem and ck_half on the phase
+flags, and the last clear, that of ``rst_half_n`` at the partitions' pins,
+begins at edge 66. Ports on ck_half and ck_qtr are timed to those clocks as
+seen at the block's edge.
 
 ``half_phase`` is a partition input. At the output of its pin register it is
 1 exactly when the next ck_mem rising edge is also a ck_half rising edge. A
 ``div_sync`` pulse that moves the phase leaves ``half_phase`` and the top's own
-phase flags wrong for up to six ck_mem edges after the common rise, which is
-the reason for holding the resets around it.
+phase flags wrong for up to six ck_mem edges after the common rise. At the
+partition's pins, ck_half can skip a rise, and ``half_phase`` be wrong, only
+while both of the partition's clears are asserted.
 
 Crossings between ck_mem and ck_half are synchronous. Every ck_mem register
 that captures from ck_half, or that feeds a ck_half register, loads only at a
@@ -272,11 +277,16 @@ RETRY A, WRITE A pending           hit on the newest pending WRITE A: the
                                    stripe is answered from the pending-write
                                    SRAM with status FORWARDED and no PHY
                                    command
-RETRY A, no WRITE A pending        miss: issued to the DRAM as a read ahead of
-                                   queued READs and WRITEs
-RETRY A, WRITE A issued earlier,   miss. A tag stops matching once its PHY
-tag still held for a forward       write has issued, although it keeps its
-                                   SRAM entry for forwards in progress
+RETRY A, no WRITE A pending        miss: issued to the DRAM as a read, ahead
+                                   of every queued READ and WRITE that has
+                                   not started its PHY command by the first
+                                   ck_half edge after the RETRY's acceptance,
+                                   unless the RETRY waits for a CONFIG
+RETRY A, WRITE A issued earlier    miss. A tag stops matching once its PHY
+                                   write has issued, although it keeps its
+                                   SRAM entry for forwards in progress. A
+                                   RETRY accepted at the edge that launches
+                                   its WRITE's PHY command misses
 RETRY hit before the WRITE's data  the retry waits in the retry queue, outside
                                    the command queue, and the queue goes on
 RETRY hit, data arrived            the forward starts only when all four SRAM
@@ -341,6 +351,19 @@ Opcode Name                Fields
 others ignored             none
 ====== =================== ===============================================
 
+Other bits of [63:0] are ignored. A CONFIG takes effect when the channel
+passes it to the top. It does so at the first ck_half edge that comes:
+
+* at least two edges after its packet was accepted,
+* at least one edge after the PHY command of every WRITE accepted before it,
+* at least one edge after the last host word of every READ and RETRY
+  accepted before it, and of every patrol read issued before it, whose words
+  are timed alike but stay off ``mc_rd``,
+* at least five edges after the CONFIG before it took effect.
+
+No CONFIG takes effect at an edge at which a reset keeps PHY commands from
+starting (see "Reset timing").
+
 The lane maps and scrub intervals survive a reset of any single domain. They
 are cleared only while all three resets are asserted together.
 
@@ -349,11 +372,17 @@ Scrubbing
 
 Each channel has a patrol address, 0 after the three resets together, which
 advances by one stripe after each patrol read and wraps. With a non-zero
-interval I, a patrol read is requested once I/2 ck_half cycles have passed
-since the last one, and takes an issue slot that has no command waiting. Once
-I cycles have passed it is forced, and takes the next issue slot after any
-waiting RETRY. A patrol read's data never appears on ``mc_rd``. It is decoded
-and parked like any other read, and its events carry kind 2.
+interval I, a patrol read is requested once I/2 ck_half cycles, rounded down,
+have passed, counted from the last patrol read's issue, and takes an issue
+slot that has no command waiting. Once I cycles have passed it is forced, and
+takes the next issue slot after any waiting RETRY. A forced patrol read still
+waits while any RETRY that can issue waits, so a continuous stream of RETRYs
+delays it. No patrol read issues while a CONFIG is at the head of the command
+queue, that is from the time every READ and WRITE accepted before it has
+started its PHY command until its settings have reached the channel. A patrol
+read's data never appears on ``mc_rd``. It is decoded with the lane map in
+force when it is issued, and parked like any other read, and its events carry
+kind 2.
 
 Parking
 -------
@@ -372,10 +401,12 @@ lost that way is reported as not parked.
 RAS sideband
 ------------
 
-The sideband carries records of 32-bit words. ``ras_data[31]``
-is 1 on the first word of each record and 0 on the rest. Bits [30:28] of the
-first word give the type, [27:26] the channel, and [25:22] the number of that
-channel's events dropped since its last record left (saturating at 15).
+The sideband carries records of 32-bit words. A word stays on ``ras_data``,
+with ``ras_valid`` high, until it is taken or ``rst_qtr_n`` withdraws it.
+``ras_data[31]`` is 1 on the first word of each record and 0 on the rest. Bits
+[30:28] of the first word give the type, [27:26] the channel, and [25:22] the
+number of that channel's events dropped since its last record left (saturating
+at 15).
 
 ===== ======= ================================================================
 Type  Name    Contents
@@ -389,18 +420,23 @@ Type  Name    Contents
               word alone. Otherwise 40 data
               words follow, ten per row in row order, each with [30:29]
               the row and [28:0] the next 29 bits of the row's 290 bits
-              {flags[1:0], check[31:0], data[255:0]}, low bits first
+              {flags[1:0], PHY word bits [287:0] as captured}, low bits
+              first
 ===== ======= ================================================================
 
 The event queue holds eight records. A CORR record enters only when at least
 three entries are free and at most once every 64 ck_qtr cycles per channel.
 When an UNCORR record finds the queue full it is dropped, counted, and its
-park slot freed. A dump requested while another dump is in progress is
-answered with a refused DUMP record. A release of a slot whose dump is in
-progress takes effect once that DUMP record has left or been dropped, so the
-dump returns the stripe that was parked there, and a stripe that fails in the
-meantime is parked in another slot. Nothing behind the sideband ever stops a
-channel or a CONFIG packet.
+park slot freed. Its slot is free again for a stripe whose first PHY word is
+sampled 16 or more ck_mem cycles after the dropped stripe's last PHY word, or
+15 when that last word was sampled at a ck_mem edge that is not a ck_half
+edge. A DUMP record that finds the queue full is dropped and counted like an
+UNCORR record. A dump requested while another dump of any channel is in
+progress is answered with a refused DUMP record. A release of a slot whose
+dump is in progress takes effect once that DUMP record has left or been
+dropped, so the dump returns the stripe that was parked there, and a stripe
+that fails in the meantime is parked in another slot. Nothing behind the
+sideband ever stops a channel or a CONFIG packet.
 
 ``rst_qtr_n`` alone empties the queue into the dropped counts, frees the park
 slots of the records it empties, and restarts record framing. Each record
@@ -410,6 +446,11 @@ and counts one. A record whose last word has been transferred has left the
 queue, so it is neither emptied nor counted, and its park slot stays busy.
 The dropped count in a first word counts as reported once that word has been
 transferred, even if the rest of its record is then emptied.
+
+While ``rst_qtr_n`` is low, and until the first sideband word can be
+transferred after it rises, UNCORR and DUMP records that have not left are
+dropped and counted as at a full queue, and corrected beats wait for the next
+CORR record.
 
 Resets
 ------
@@ -451,10 +492,10 @@ Event                                               ``rst_mem_n`` ``rst_half_n``
                                                     (ck_mem)      (ck_half)      (ck_qtr)
 =================================================== ============= ============== =============
 port falls: last edge that can start a PHY command  6             6
-port falls: last edge that can accept a command or  8             7
-write word
+port falls: last acceptance of a command or word    8             7
 port falls: last host word on ``mc_rd``                           launched at 6
 port falls: last sideband word transferred                                       6
+port falls: park slots freed                        53
 port rises: first edge that can start a PHY command first ck_half 8
                                                     edge from 8
 port rises: readies high, first acceptance          first ck_half 9
@@ -471,7 +512,9 @@ one edge before the readies rise, so no transfer is accepted from the flag's
 rise to one cycle after its fall.
 
 While ``half_in_reset`` is high, ``mc_rd_valid`` stays low and the read data
-of reads in flight is dropped. Their events are still reported.
+of reads in flight is dropped. Their events are still reported. The last host
+word on ``mc_rd`` can be the first of its stripe, whose second word is then
+dropped.
 
 What each reset leaves
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -482,9 +525,13 @@ falling and the last acceptance in the table. A WRITE that was accepted but
 whose PHY write command was not issued is lost. It never reaches the DRAM, and
 the stripe keeps the data of the last WRITE to it whose PHY write command was
 issued. A WRITE whose PHY write command was issued is written whole, with its
-four data words six edges after the command as always. Do not send write data
-for a lost WRITE after the reset. A RETRY that reaches the channel after the
-reset finds no pending WRITE. The records already in the sideband queue are
+four data words six edges after the command as always. A CONFIG that took
+effect by ck_half edge 6 after the port fell, the last edge that can start a
+PHY command, is applied in full, whatever its opcode: its lane map or scrub
+interval is set, its dump is answered and its release is done. Any other
+CONFIG is lost. Do not send write data for a lost WRITE or CONFIG after the
+reset. A RETRY that reaches the channel after the reset finds no pending
+WRITE. The records already in the sideband queue are
 kept, but the corrected beats and the dropped events that a CORR record or a
 first word had not yet carried are discarded.
 
@@ -500,9 +547,12 @@ hits a pending WRITE after the reset is answered with that WRITE's data.
 ``rst_mem_n`` frees every park slot except those named by UNCORR records
 whose words the sideband framer has already formed, from the oldest record in
 the queue up to the one in the framer. Those records leave unchanged, and
-their slots stay busy until you release them, as after any other park. Every
-later UNCORR record in the queue reports its stripe as not parked. When
-``rst_qtr_n`` is asserted as well, the queue is emptied and no slot is kept.
+their slots stay busy until you release them, as after any other park. A
+record whose last word was transferred before the edge in "Reset timing" at
+which the park slots are freed names a slot that is free again. Every UNCORR
+record whose last word is transferred from that edge on reports in its parked
+bit whether its slot was kept. When ``rst_qtr_n`` is asserted as well, the
+queue is emptied and no slot is kept.
 
 Partition interface
 -------------------
@@ -550,7 +600,24 @@ The partition's reset pins carry the top's synchronized clears and in-reset
 flags, with the timing of "Reset timing". Each flag rises at least the drain
 ahead of its clear (48 ck_mem cycles for ``rst_mem_n`` and 27 ck_half cycles
 for ``rst_half_n``), the clear stays low while the port is low, and the flag
-falls one cycle after the clear ends.
+falls one cycle after the clear ends. At the partition's pins the rows of
+"Reset timing" count from the edge R at which a flag rises there and the edge
+F at which it falls, in the flag's own clock:
+
+=================================================== ================= =================
+Event                                               ``mem_in_reset``  ``half_in_reset``
+                                                    (ck_mem)          (ck_half)
+=================================================== ================= =================
+flag rises: last edge that can start a PHY command  last ck_half edge R + 1
+                                                    up to R + 1
+flag rises: last acceptance of a command or word    last ck_half edge R + 2
+                                                    up to R + 3
+flag rises: last host word on ``mc_rd``                               launched at R + 1
+flag falls: first edge that can start a PHY command first ck_half     F + 2
+                                                    edge from F + 2
+flag falls: readies high, first acceptance          first ck_half     F + 3
+                                                    edge from F + 4
+=================================================== ================= =================
 
 Pending-write SRAM port
 ~~~~~~~~~~~~~~~~~~~~~~~
