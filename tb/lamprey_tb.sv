@@ -1158,6 +1158,8 @@ module lamprey_tb;
   // Parking, dumps, the event queue and sideband resets
   task automatic test_ras();
     int not_parked;
+    int dumps_before;
+    string fields;
     set_latencies(10, 14, 19, 9);
     power_up();
     ras_slot_check = 1;
@@ -1384,6 +1386,46 @@ module lamprey_tb;
     settle_sideband();
     if (envs[3].not_parked != not_parked) fail($sformatf("channel 3 could park only %0d of 64 stripes after dropped events",
                                                          64 - envs[3].not_parked + not_parked));
+    release_slots(3, 1);
+    drain("release channel 3");
+
+    // Drops seen while a first word waits with its count must reach a later record, not saturate against the
+    // count that the waiting word already carries
+    $display("ras: drops while a first word waits with its count");
+    envs[3].clear_sideband();
+    ras_ready_mode = 1;
+    failing_reads(3, 30'h8680, 8, 9);
+    failing_reads(3, 30'h8690, 9, 5);
+    drain("failures that fill the queue and drop 9");
+    edges(40);
+    ras_words_allowed = ras_words_seen + 2;
+    ras_ready_mode = 3;
+    edges(40);
+    if (!(ras_valid === 1'b1 && ras_data[31] && ras_data[27:26] == 2'd3 && ras_data[25:22] == 4'd9))
+      fail($sformatf("after one record left, the sideband offers %b %h, expected a channel 3 first word carrying 9",
+                     ras_valid, ras_data));
+    failing_reads(3, 30'h86A0, 1, 0);
+    failing_reads(3, 30'h86B0, 14, 5);
+    drain("failures that drop 14 behind the waiting word");
+    edges(40);
+    ras_ready_mode = 0;
+    settle_sideband();
+    dumps_before = envs[3].dumps_done;
+    for (int slot = 0; slot < 64; slot++) begin
+      if (envs[3].slot_known[slot]) begin
+        void'(envs[3].configure(4'd3, 32'(slot)));
+        break;
+      end
+    end
+    drain("dump after the drops");
+    settle_sideband();
+    fields = "";
+    foreach (envs[3].dropped_fields[index]) fields = {fields, $sformatf(" %0d", envs[3].dropped_fields[index])};
+    if (envs[3].dropped_fields.size() != 2 || envs[3].dropped_fields[0] != 9 || envs[3].dropped_fields[1] != 14)
+      fail($sformatf("channel 3 dropped fields read%s, expected 9 14 for 23 dropped events", fields));
+    else $display("channel 3 dropped fields read%s", fields);
+    if (envs[3].dumps_done != dumps_before + 1) fail("channel 3 gave no DUMP record after the drops");
+    envs[3].check_sideband(1, 1);
     release_slots(3, 1);
     drain("release channel 3");
 

@@ -351,6 +351,7 @@ package lamprey_tb_pkg;
     int failures_next;
     int failures_skipped;
     int dropped_reported;
+    int dropped_fields [$];
     bit dropped_saturated;
     longint corrected_expected;
     longint corrected_reported;
@@ -972,6 +973,7 @@ package lamprey_tb_pkg;
       int dropped;
       dropped = int'(word[25:22]);
       dropped_reported += dropped;
+      if (dropped != 0) dropped_fields.push_back(dropped);
       if (dropped == 15) dropped_saturated = 1;
     endfunction
 
@@ -1146,6 +1148,7 @@ package lamprey_tb_pkg;
       failures_next = 0;
       failures_skipped = 0;
       dropped_reported = 0;
+      dropped_fields.delete();
       dropped_saturated = 0;
       corrected_expected = 0;
       corrected_reported = 0;
