@@ -375,7 +375,9 @@ RAS sideband
 The sideband carries records of 32-bit words. ``ras_data[31]``
 is 1 on the first word of each record and 0 on the rest. Bits [30:28] of the
 first word give the type, [27:26] the channel, and [25:22] the number of that
-channel's events dropped since its last record left (saturating at 15).
+channel's dropped events that no earlier first word has reported (saturating
+at 15). This count is fixed once the word is on ``ras_data``, so events
+dropped while it waits there are reported by the channel's next first word.
 
 ===== ======= ================================================================
 Type  Name    Contents

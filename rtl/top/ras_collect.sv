@@ -14,6 +14,9 @@ module ras_collect
   input  logic [1:0]       taken_channel,
   input  logic [3:0]       taken_count,
   input  logic             taken_last,
+  input  logic             waiting_first,
+  input  logic [1:0]       waiting_channel,
+  input  logic [3:0]       waiting_count,
   input  logic [3:0]       ev_valid,
   input  logic [3:0]       ev_fail,
   input  logic [3:0][1:0]  ev_kind,
@@ -32,7 +35,7 @@ module ras_collect
   output logic [1:0]       head_channel,
   output logic             head_flag,
   output logic [45:0]      head_payload,
-  output logic [3:0][3:0]  drop_count,
+  output logic [3:0][4:0]  drop_count,
   output logic [3:0]       drop_free_valid,
   output logic [3:0][5:0]  drop_free_slot,
   output logic [3:0]       empty_free_valid,
@@ -157,8 +160,9 @@ module ras_collect
   // Drop accounting
   logic [3:0][2:0]   drops_now;
   logic [3:0][2:0]   drop_pending;
-  logic [3:0][3:0]   drop_left;
-  logic [3:0][4:0]   drop_sum;
+  logic [3:0][4:0]   drop_left;
+  logic [3:0][5:0]   drop_sum;
+  logic [3:0][4:0]   drop_limit;
   logic              cross_load;
   logic              head_clock;
   logic [2:0]        head_index;
@@ -315,6 +319,8 @@ module ras_collect
     // Count drops per channel, less the count that a transferred first word
     // carried. The count is read on ck_qtr, so it loads only between ck_qtr
     // edges, and drops seen on a ck_qtr edge wait one cycle in drop_pending.
+    // While a first word of the channel waits on the port, the count still
+    // holds that word's count, so it saturates 15 above it.
     always_ff @(posedge clk) begin
       if (!clear_n) drop_pending[channel] <= 3'd0;
       else if (cross_load) drop_pending[channel] <= 3'd0;
@@ -322,14 +328,15 @@ module ras_collect
     end
 
     assign drop_left[channel] = !(taken_first && taken_channel == 2'(channel)) ? drop_count[channel]
-                                : (drop_count[channel] > taken_count ? drop_count[channel] - taken_count : 4'd0);
-    assign drop_sum[channel] = {1'b0, drop_left[channel]} + 5'(drop_pending[channel]) + 5'(drops_now[channel]);
+                                : (drop_count[channel] > 5'(taken_count) ? drop_count[channel] - 5'(taken_count) : 5'd0);
+    assign drop_sum[channel] = {1'b0, drop_left[channel]} + 6'(drop_pending[channel]) + 6'(drops_now[channel]);
+    assign drop_limit[channel] = waiting_first && waiting_channel == 2'(channel) ? 5'(waiting_count) + 5'd15 : 5'd15;
 
     always_ff @(posedge clk) begin
       if (cross_load) begin
-        if (!clear_n) drop_count[channel] <= 4'd0;
-        else if (drop_sum[channel][4]) drop_count[channel] <= 4'd15;
-        else drop_count[channel] <= drop_sum[channel][3:0];
+        if (!clear_n) drop_count[channel] <= 5'd0;
+        else if (drop_sum[channel] > 6'(drop_limit[channel])) drop_count[channel] <= drop_limit[channel];
+        else drop_count[channel] <= drop_sum[channel][4:0];
       end
     end
 

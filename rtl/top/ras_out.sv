@@ -44,7 +44,7 @@ module ras_out (
   logic [1:0]      head_channel;
   logic            head_flag;
   logic [45:0]     head_payload;
-  logic [3:0][3:0] drop_count;
+  logic [3:0][4:0] drop_count;
   logic            record_done;
   logic            word_valid;
   logic [31:0]     word_data;
@@ -69,6 +69,9 @@ module ras_out (
     .taken_channel(taken_channel),
     .taken_count(taken_count),
     .taken_last(taken_last),
+    .waiting_first(ras_valid && ras_data[31]),
+    .waiting_channel(ras_data[27:26]),
+    .waiting_count(ras_data[25:22]),
     .ev_valid(ev_valid),
     .ev_fail(ev_fail),
     .ev_kind(ev_kind),

@@ -7,7 +7,7 @@ module ras_port (
   input  logic            word_valid,
   input  logic [31:0]     word_data,
   input  logic            word_last,
-  input  logic [3:0][3:0] drop_count,
+  input  logic [3:0][4:0] drop_count,
   output logic            port_ready,
   output logic            taken_first,
   output logic [1:0]      taken_channel,
@@ -26,7 +26,7 @@ module ras_port (
   logic        out_free;
   logic        taken;
   logic [31:0] next_data;
-  logic [3:0]  fill_count;
+  logic [4:0]  fill_count;
   logic        out_clock;
   logic        skid_clock;
 
@@ -40,12 +40,14 @@ module ras_port (
   // is taken back only once the word has been transferred, so a word lost to
   // rst_qtr_n loses no count. A first word of the same channel transferred on
   // this edge has not been taken back yet, so its count is taken off here.
+  // The count is never more than 15 above that of the word on offer, so what
+  // is left fits the field.
   always_comb begin
     next_data = skid_valid ? skid_data : word_data;
     fill_count = drop_count[next_data[27:26]];
     if (taken && ras_data[31] && ras_data[27:26] == next_data[27:26])
-      fill_count = fill_count > ras_data[25:22] ? fill_count - ras_data[25:22] : 4'd0;
-    if (next_data[31]) next_data[25:22] = fill_count;
+      fill_count = fill_count > 5'(ras_data[25:22]) ? fill_count - 5'(ras_data[25:22]) : 5'd0;
+    if (next_data[31]) next_data[25:22] = fill_count[3:0];
   end
 
   // Offer the skid word first, else the new one
