@@ -310,7 +310,7 @@ ck_qtr, a valid/ready port that moves one word per ck_qtr edge where both
 are high. Events travel as records of 32-bit words, and ``ras_data[31]`` is
 1 on the first word of each record. Bits [30:28] of that word give the
 type, [27:26] the channel and [25:22] the events of that channel dropped
-since its last record.
+that no earlier first word has reported, saturating at 15.
 
 ====== ============ =====================================================
 Type   Record       Carries
