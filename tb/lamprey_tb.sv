@@ -1584,6 +1584,167 @@ module lamprey_tb;
     report_offsets(what, first_kind);
   endtask
 
+  function automatic string reset_name(int which);
+    if (which == RESET_MEM) return "rst_mem_n";
+    return "rst_half_n";
+  endfunction
+
+  // Assert rst_mem_n or rst_half_n, and rst_qtr_n a number of ck_mem cycles later, each for its own length
+  task automatic apply_staggered_reset(int first, int first_length, int offset, int qtr_length);
+    int fall;
+    int qtr_fall;
+    bit lost_marked;
+    fall = cycle + 1;
+    qtr_fall = fall + offset;
+    $display("reset %s falls before ck_mem edge %0d for %0d cycles, rst_qtr_n before edge %0d for %0d cycles",
+             reset_name(first), fall, first_length, qtr_fall, qtr_length);
+    if (first == RESET_MEM) rst_mem_n = 1'b0;
+    else rst_half_n = 1'b0;
+    start_reset_windows(first, fall);
+    lost_marked = 0;
+    while (cycle + 1 < fall + first_length || cycle + 1 < qtr_fall + qtr_length) begin
+      if (cycle + 1 == qtr_fall) begin
+        rst_qtr_n = 1'b0;
+        start_reset_windows(RESET_QTR, qtr_fall);
+      end
+      edges(1);
+      if (first == RESET_HALF && !lost_marked && cycle > envs[0].accept_stop) begin
+        lost_marked = 1;
+        foreach (envs[channel]) envs[channel].mark_lost(next_half_edge(fall) + 2 * (HALF_LAST_ACCEPT - 2));
+      end
+      if (first == RESET_MEM && cycle == fall + MEM_CLEAR_DONE) foreach (envs[channel]) envs[channel].clear_slots();
+      if (cycle + 1 == qtr_fall + qtr_length) begin
+        rst_qtr_n = 1'b1;
+        end_reset_windows(RESET_QTR, qtr_fall, 0, qtr_length);
+      end
+      if (cycle + 1 == fall + first_length) begin
+        rst_mem_n = 1'b1;
+        rst_half_n = 1'b1;
+        end_reset_windows(first, fall, first_length, 0);
+      end
+    end
+  endtask
+
+  // Release every slot of a channel and start its sideband accounts afresh
+  task automatic fresh_slots(int channel);
+    release_slots(channel, 1);
+    drain("release every slot");
+    settle_sideband();
+    envs[channel].check_sideband(1, 1);
+    envs[channel].clear_sideband();
+  endtask
+
+  // Park failing stripes until one is in slot 0, the slot that a clear of the park store makes staging
+  task automatic park_in_slot0(int channel, logic [29:0] base);
+    for (int index = 0; index < 3 && !envs[channel].slot_known[0]; index++) begin
+      failing_reads(channel, base + 30'(index), 1, 0);
+      drain("failure to dump");
+      settle_sideband();
+    end
+    if (!envs[channel].slot_known[0]) fail($sformatf("channel %0d parked no stripe in slot 0", channel));
+  endtask
+
+  // Records queued with the sideband stalled, rst_mem_n or rst_half_n, then rst_qtr_n inside it. Every record
+  // that rst_qtr_n empties frees its slot, so all 64 slots take the next stripes.
+  task automatic empty_inside_reset(int first, int offset);
+    int channel;
+    int not_parked;
+    channel = 2;
+    $display("%s: rst_qtr_n %0d cycles into it empties records with parked slots", reset_name(first), offset);
+    fresh_slots(channel);
+    ras_ready_mode = 1;
+    failing_reads(channel, 30'h9800, 6, 4);
+    drain("failures queued for the resets");
+    edges(40);
+    apply_staggered_reset(first, 66, offset, 34);
+    edges(20);
+    settle_sideband();
+    release_slots(channel, 0);
+    drain("release reported slots");
+    not_parked = envs[channel].not_parked;
+    failing_reads(channel, 30'h9840, 66, 6);
+    drain("66 failures after the resets", 8000);
+    settle_sideband();
+    if (envs[channel].not_parked - not_parked != 2)
+      fail($sformatf("channel %0d parked %0d of 66 stripes after rst_qtr_n inside %s, expected 64", channel,
+                     66 - envs[channel].not_parked + not_parked, reset_name(first)));
+    fresh_slots(channel);
+  endtask
+
+  // A dump of a slot whose release waits for it, with rst_half_n while the DUMP record goes out slowly. The dump
+  // still returns its stripe, a failure after the reset parks elsewhere, and a second dump is refused.
+  task automatic dump_across_half_reset();
+    int dumps;
+    $display("rst_half_n: a dump in progress and its waiting release");
+    fresh_slots(3);
+    fresh_slots(0);
+    park_in_slot0(3, 30'h9900);
+    dumps = envs[3].dumps_done;
+    ras_ready_mode = 2;
+    ras_ready_percent = 8;
+    void'(envs[3].configure(4'd3, 32'd0));
+    void'(envs[3].configure(4'd4, 32'd0));
+    drain("dump and release");
+    edges(150);
+    apply_reset(RESET_HALF);
+    edges(20);
+    void'(envs[0].configure(4'd3, 32'd0));
+    failing_reads(3, 30'h9920, 6, 40);
+    drain("failures while the dump goes out");
+    settle_sideband();
+    if (envs[3].dumps_done != dumps + 1)
+      fail($sformatf("channel 3 gave %0d DUMP records across rst_half_n, expected 1", envs[3].dumps_done - dumps));
+    if (envs[0].dumps_refused != 1)
+      fail($sformatf("channel 0's dump during channel 3's dump gave %0d DUMP records and %0d refusals, expected a refusal",
+                     envs[0].dumps_done, envs[0].dumps_refused));
+    fresh_slots(3);
+    fresh_slots(0);
+  endtask
+
+  // A dump going out slowly across rst_mem_n, with or without a release waiting for it. Its slot keeps the stripe
+  // until the DUMP record has left, failures after the reset park elsewhere, and the slot is free after the dump.
+  task automatic dump_across_mem_reset(bit with_release);
+    int dumps;
+    int not_parked;
+    if (with_release) $display("rst_mem_n: a dump in progress and its waiting release");
+    else $display("rst_mem_n: a dump in progress");
+    fresh_slots(3);
+    park_in_slot0(3, 30'h9A00);
+    dumps = envs[3].dumps_done;
+    ras_ready_mode = 2;
+    ras_ready_percent = 6;
+    void'(envs[3].configure(4'd3, 32'd0));
+    drain("dump");
+    edges(60);
+    if (with_release) void'(envs[3].configure(4'd4, 32'd0));
+    drain("release");
+    edges(80);
+    apply_reset(RESET_MEM);
+    edges(30);
+    if (with_release) begin
+      failing_reads(3, 30'h9A10, 1, 0);
+      drain("failure while the dump goes out");
+      settle_sideband();
+      failing_reads(3, 30'h9A11, 2, 0);
+    end else begin
+      failing_reads(3, 30'h9A10, 6, 30);
+    end
+    drain("failures after the dump");
+    settle_sideband();
+    if (envs[3].dumps_done != dumps + 1)
+      fail($sformatf("channel 3 gave %0d DUMP records across rst_mem_n, expected 1", envs[3].dumps_done - dumps));
+    release_slots(3, 0);
+    drain("release reported slots");
+    not_parked = envs[3].not_parked;
+    failing_reads(3, 30'h9A40, 66, 6);
+    drain("66 failures after the dump", 8000);
+    settle_sideband();
+    if (envs[3].not_parked - not_parked != 2)
+      fail($sformatf("channel 3 parked %0d of 66 stripes after a dump across rst_mem_n, expected 64",
+                     66 - envs[3].not_parked + not_parked));
+    fresh_slots(3);
+  endtask
+
   // Each reset alone, and together. Channel 1 runs with two dead lanes, corrected only while its map holds,
   // channel 0 patrols, and every channel has stripes that fail.
   task automatic test_reset(int which);
@@ -1612,6 +1773,20 @@ module lamprey_tb;
     drain("patrol stop");
     settle_sideband();
     foreach (envs[channel]) envs[channel].check_sideband(1, 1);
+
+    // Park slots and dumps across resets
+    case (which)
+      RESET_MEM: begin
+        dump_across_mem_reset(1);
+        dump_across_mem_reset(0);
+        empty_inside_reset(RESET_MEM, 46);
+      end
+      RESET_HALF: begin
+        dump_across_half_reset();
+        empty_inside_reset(RESET_HALF, 30);
+      end
+      default: ;
+    endcase
   endtask
 
   // div_sync from every divider state, both phases of PHY arrival

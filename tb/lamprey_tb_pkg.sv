@@ -1156,15 +1156,20 @@ package lamprey_tb_pkg;
       corrected_slack = 0;
     endfunction
 
-    // Park slots freed by a reset of the ck_mem domain
+    // Park slots freed by a reset of the ck_mem domain. A slot with a dump still to come keeps its stripe until
+    // that DUMP record, and is freed then.
     function void clear_slots();
       for (int index = failures_next; index < failures.size(); index++) failures[index].park_reset = 1;
       foreach (slot_busy[slot]) begin
+        if (slot_known[slot] && slot inside {dump_requests}) begin
+          release_after_dump[slot] = 1;
+          continue;
+        end
         slot_busy[slot] = 0;
         slot_known[slot] = 0;
         predicted_busy[slot] = 0;
       end
-      staging_slot = 0;
+      staging_slot = lowest_free();
     endfunction
 
     function bit idle();
