@@ -524,12 +524,12 @@ module ras_collect
     end
   end
 
-  // Free the park slots of emptied UNCORR records
+  // Free the park slots of emptied UNCORR records. The ck_half clear leaves
+  // the queue to rst_qtr_n, so it must not stop these frees either.
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 4; channel++) begin
-      if (!clear_n) empty_free_valid[channel] <= 1'b0;
-      else empty_free_valid[channel] <= pop_empty && front_type == TYPE_UNCORR && front_flag
-                                        && front_channel == 2'(channel) && !park_cleared;
+      empty_free_valid[channel] <= pop_empty && front_type == TYPE_UNCORR && front_flag
+                                   && front_channel == 2'(channel) && !park_cleared;
     end
     empty_free_slot <= front_slot;
   end
