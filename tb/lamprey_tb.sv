@@ -1589,8 +1589,10 @@ module lamprey_tb;
     return "rst_half_n";
   endfunction
 
-  // Assert rst_mem_n or rst_half_n, and rst_qtr_n a number of ck_mem cycles later, each for its own length
-  task automatic apply_staggered_reset(int first, int first_length, int offset, int qtr_length);
+  // Assert rst_mem_n or rst_half_n, and rst_qtr_n a number of ck_mem cycles later, each for its own length. The
+  // sideband may take a number of words from a chosen cycle on.
+  task automatic apply_staggered_reset(int first, int first_length, int offset, int qtr_length, int words_offset = -1,
+                                      int words = 0);
     int fall;
     int qtr_fall;
     bit lost_marked;
@@ -1606,6 +1608,10 @@ module lamprey_tb;
       if (cycle + 1 == qtr_fall) begin
         rst_qtr_n = 1'b0;
         start_reset_windows(RESET_QTR, qtr_fall);
+      end
+      if (cycle + 1 == fall + words_offset) begin
+        ras_words_allowed = ras_words_seen + words;
+        ras_ready_mode = 3;
       end
       edges(1);
       if (first == RESET_HALF && !lost_marked && cycle > envs[0].accept_stop) begin
@@ -1645,29 +1651,39 @@ module lamprey_tb;
   endtask
 
   // Records queued with the sideband stalled, rst_mem_n or rst_half_n, then rst_qtr_n inside it. Every record
-  // that rst_qtr_n empties frees its slot, so all 64 slots take the next stripes.
-  task automatic empty_inside_reset(int first, int offset);
+  // that rst_qtr_n empties frees its slot, so all 64 slots take the next stripes. With a words offset, the oldest
+  // record leaves as the park store is cleared, and the slot that it names stays busy.
+  task automatic empty_inside_reset(int first, int offset, int words_offset = -1);
     int channel;
     int not_parked;
+    int kept;
     channel = 2;
-    $display("%s: rst_qtr_n %0d cycles into it empties records with parked slots", reset_name(first), offset);
+    if (words_offset < 0) $display("%s: rst_qtr_n %0d cycles into it empties records with parked slots", reset_name(first), offset);
+    else $display("%s: rst_qtr_n %0d cycles into it empties records, the oldest leaving", reset_name(first), offset);
     fresh_slots(channel);
     ras_ready_mode = 1;
     failing_reads(channel, 30'h9800, 6, 4);
     drain("failures queued for the resets");
     edges(40);
-    apply_staggered_reset(first, 66, offset, 34);
+    envs[channel].parked_across_reset = 0;
+    apply_staggered_reset(first, 66, offset, 34, words_offset, 2);
     edges(20);
     settle_sideband();
-    release_slots(channel, 0);
-    drain("release reported slots");
+    kept = envs[channel].parked_across_reset;
+    if (words_offset >= 0 && kept != 1)
+      fail($sformatf("channel %0d reported %0d records parked across the resets, expected the one that left", channel, kept));
+    if (words_offset < 0) begin
+      release_slots(channel, 0);
+      drain("release reported slots");
+      kept = 0;
+    end
     not_parked = envs[channel].not_parked;
     failing_reads(channel, 30'h9840, 66, 6);
     drain("66 failures after the resets", 8000);
     settle_sideband();
-    if (envs[channel].not_parked - not_parked != 2)
-      fail($sformatf("channel %0d parked %0d of 66 stripes after rst_qtr_n inside %s, expected 64", channel,
-                     66 - envs[channel].not_parked + not_parked, reset_name(first)));
+    if (envs[channel].not_parked - not_parked != 2 + kept)
+      fail($sformatf("channel %0d parked %0d of 66 stripes after rst_qtr_n inside %s, expected %0d", channel,
+                     66 - envs[channel].not_parked + not_parked, reset_name(first), 64 - kept));
     fresh_slots(channel);
   endtask
 
@@ -1780,6 +1796,7 @@ module lamprey_tb;
         dump_across_mem_reset(1);
         dump_across_mem_reset(0);
         empty_inside_reset(RESET_MEM, 46);
+        empty_inside_reset(RESET_MEM, 44, 58);
       end
       RESET_HALF: begin
         dump_across_half_reset();
