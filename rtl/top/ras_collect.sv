@@ -135,6 +135,8 @@ module ras_collect
   logic [QUEUE_DEPTH-1:0] in_window;
   logic [KEEPS-1:0]  keep_held;
   logic [KEEPS-1:0][1:0] keep_channel;
+  logic [3:0]        keep_base;
+  logic [KEEPS-1:0]  keep_emptied;
 
   // Arbitration
   logic [1:0]        turn;
@@ -477,24 +479,33 @@ module ras_collect
 
   always_ff @(posedge clk) begin
     park_cleared_last <= park_cleared;
+    if (clear_start) keep_base <= taken_pointer;
   end
 
+  // Drop a kept slot in the cycle that rst_qtr_n empties its record, which
+  // is the cycle that raises the record's slot free. The park store sees
+  // both on the same edge, so the slot ends up free whether its clear is
+  // still running or over. A kept record that leaves whole keeps its slot.
   for (genvar keep = 0; keep < KEEPS; keep++) begin : gen_keep
+    assign keep_emptied[keep] = pop_empty && taken_pointer == keep_base + 4'(keep);
+
     always_ff @(posedge clk) begin
       if (!park_cleared) begin
         keep_held[keep] <= 1'b0;
       end else if (clear_start) begin
         keep_held[keep] <= 4'(keep) < window_count
                            && queue_type[taken_pointer[2:0] + 3'(keep)] == TYPE_UNCORR
-                           && queue_flag[taken_pointer[2:0] + 3'(keep)];
+                           && queue_flag[taken_pointer[2:0] + 3'(keep)]
+                           && !(pop_empty && keep == 0);
         keep_channel[keep] <= queue_channel[taken_pointer[2:0] + 3'(keep)];
         keep_slot[keep] <= queue_slot[taken_pointer[2:0] + 3'(keep)];
+      end else if (keep_emptied[keep]) begin
+        keep_held[keep] <= 1'b0;
       end
     end
 
-    // Drop the kept slots while the queue itself is emptied by rst_qtr_n
     for (genvar channel = 0; channel < 4; channel++) begin : gen_keep_channel
-      assign keep_valid[channel][keep] = keep_held[keep] && !emptying && keep_channel[keep] == 2'(channel);
+      assign keep_valid[channel][keep] = keep_held[keep] && keep_channel[keep] == 2'(channel);
     end
   end
 
@@ -524,12 +535,13 @@ module ras_collect
     end
   end
 
-  // Free the park slots of emptied UNCORR records. The ck_half clear leaves
-  // the queue to rst_qtr_n, so it must not stop these frees either.
+  // Free the park slots of emptied UNCORR records, under any clear. A park
+  // store clear leaves the flag set only on the records whose slots it
+  // keeps, and the ck_half clear leaves the queue to rst_qtr_n.
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 4; channel++) begin
       empty_free_valid[channel] <= pop_empty && front_type == TYPE_UNCORR && front_flag
-                                   && front_channel == 2'(channel) && !park_cleared;
+                                   && front_channel == 2'(channel);
     end
     empty_free_slot <= front_slot;
   end
