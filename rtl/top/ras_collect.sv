@@ -97,6 +97,7 @@ module ras_collect
   logic [3:0]        release_now;
   logic              deferred_valid;
   logic              deferred_out;
+  logic              answer_lost;
 
   // Queue
   logic [QUEUE_DEPTH-1:0][1:0]  queue_type;
@@ -396,12 +397,18 @@ module ras_collect
     end
   end
 
+  // Keep a dump in progress across the ck_half clear once its DUMP record is
+  // in the queue, which rst_half_n leaves alone. The clear ends it only when
+  // it finds the accepted answer still waiting, and the queue's own clear
+  // ends it in any case, since no DUMP record outlives the emptying.
+  assign answer_lost = !clear_n && answer_valid[dump_channel] && !answer_refused[dump_channel]
+                       && !take_answer[dump_channel];
   assign dump_finished = (queue_pop && front_type == TYPE_DUMP && !front_flag)
-                         || |(drop_answer & ~answer_refused);
+                         || |(drop_answer & ~answer_refused) || answer_lost;
 
   always_ff @(posedge clk) begin
-    if (!clear_n) dump_busy <= 1'b0;
-    else dump_busy <= |answer_accept || (dump_busy && !dump_finished);
+    if (queue_clearing) dump_busy <= 1'b0;
+    else dump_busy <= (clear_n && |answer_accept) || (dump_busy && !dump_finished);
   end
 
   always_ff @(posedge clk) begin
@@ -421,20 +428,18 @@ module ras_collect
     assign release_now[channel] = release_valid[channel] && !release_deferred[channel];
   end
 
-  assign deferred_out = deferred_valid && (!dump_busy || dump_finished) && !release_now[dump_channel];
+  assign deferred_out = deferred_valid && (!dump_busy || dump_finished) && !(clear_n && release_now[dump_channel]);
 
+  // Keep the held release across the ck_half clear while its dump goes on
   always_ff @(posedge clk) begin
-    if (!clear_n) deferred_valid <= 1'b0;
+    if (!clear_n) deferred_valid <= deferred_valid && dump_busy && !dump_finished;
     else deferred_valid <= |release_deferred || (deferred_valid && !deferred_out);
   end
 
-  // Pass releases on to the park store, and the held one on the ck_half clear
+  // Pass releases on to the park store, the held one once its dump has ended
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 4; channel++) begin
-      if (!clear_n) begin
-        release_free_valid[channel] <= deferred_valid && dump_channel == 2'(channel);
-        release_free_slot[channel] <= dump_held_slot;
-      end else if (release_now[channel]) begin
+      if (clear_n && release_now[channel]) begin
         release_free_valid[channel] <= 1'b1;
         release_free_slot[channel] <= release_slot[channel];
       end else begin
