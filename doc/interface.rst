@@ -499,10 +499,15 @@ hits a pending WRITE after the reset is answered with that WRITE's data.
 
 ``rst_mem_n`` frees every park slot except those named by UNCORR records
 whose words the sideband framer has already formed, from the oldest record in
-the queue up to the one in the framer. Those records leave unchanged, and
-their slots stay busy until you release them, as after any other park. Every
-later UNCORR record in the queue reports its stripe as not parked. When
-``rst_qtr_n`` is asserted as well, the queue is emptied and no slot is kept.
+the queue up to the one in the framer, and the slot of a dump in progress.
+Those records leave unchanged, and their slots stay busy until you release
+them, as after any other park. Every later UNCORR record in the queue reports
+its stripe as not parked. The slot of a dump in progress keeps its stripe
+until the DUMP record has left or been dropped, so the dump returns that
+stripe and a stripe that fails in the meantime is parked in another slot. The
+slot is then free, unless one of those formed records names it. When
+``rst_qtr_n`` is asserted as well, every record that it empties frees its
+slot, kept or not.
 
 Partition interface
 -------------------

@@ -154,6 +154,8 @@ module lamprey_ecc (
   logic [5:0]          empty_free_slot;
   logic [3:0][3:0]     keep_valid;
   logic [3:0][5:0]     keep_slot;
+  logic [3:0]          dump_keep_valid;
+  logic [5:0]          dump_keep_slot;
   logic [3:0]          release_free_valid;
   logic [3:0][5:0]     release_free_slot;
 
@@ -352,6 +354,8 @@ module lamprey_ecc (
     .empty_free_slot(empty_free_slot),
     .keep_valid(keep_valid[0]),
     .keep_slot(keep_slot),
+    .dump_keep_valid(dump_keep_valid[0]),
+    .dump_keep_slot(dump_keep_slot),
     .fetch_req(fetch_req[0]),
     .fetch_slot(fetch_slot),
     .fetch_row(fetch_row),
@@ -450,6 +454,8 @@ module lamprey_ecc (
     .empty_free_slot(empty_free_slot),
     .keep_valid(keep_valid[1]),
     .keep_slot(keep_slot),
+    .dump_keep_valid(dump_keep_valid[1]),
+    .dump_keep_slot(dump_keep_slot),
     .fetch_req(fetch_req[1]),
     .fetch_slot(fetch_slot),
     .fetch_row(fetch_row),
@@ -548,6 +554,8 @@ module lamprey_ecc (
     .empty_free_slot(empty_free_slot),
     .keep_valid(keep_valid[2]),
     .keep_slot(keep_slot),
+    .dump_keep_valid(dump_keep_valid[2]),
+    .dump_keep_slot(dump_keep_slot),
     .fetch_req(fetch_req[2]),
     .fetch_slot(fetch_slot),
     .fetch_row(fetch_row),
@@ -646,6 +654,8 @@ module lamprey_ecc (
     .empty_free_slot(empty_free_slot),
     .keep_valid(keep_valid[3]),
     .keep_slot(keep_slot),
+    .dump_keep_valid(dump_keep_valid[3]),
+    .dump_keep_slot(dump_keep_slot),
     .fetch_req(fetch_req[3]),
     .fetch_slot(fetch_slot),
     .fetch_row(fetch_row),
@@ -720,6 +730,8 @@ module lamprey_ecc (
     .empty_free_slot(empty_free_slot),
     .keep_valid(keep_valid),
     .keep_slot(keep_slot),
+    .dump_keep_valid(dump_keep_valid),
+    .dump_keep_slot(dump_keep_slot),
     .release_free_valid(release_free_valid),
     .release_free_slot(release_free_slot),
     .ras_valid(ras_valid),

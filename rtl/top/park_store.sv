@@ -16,6 +16,8 @@ module park_store (
   input  logic [5:0]   empty_free_slot,
   input  logic [3:0]   keep_valid,
   input  logic [3:0][5:0] keep_slot,
+  input  logic         dump_keep_valid,
+  input  logic [5:0]   dump_keep_slot,
   input  logic         fetch_req,
   input  logic [5:0]   fetch_slot,
   input  logic [1:0]   fetch_row,
@@ -67,6 +69,9 @@ module park_store (
   logic [3:0]   keep_seen;
   logic [3:0][5:0] keep_seen_slot;
   logic [63:0]  keep_mask;
+  logic         dump_keep_seen;
+  logic [5:0]   dump_keep_seen_slot;
+  logic         dump_free_owed;
   logic         dump_issue;
   logic         read_back;
   logic         hold_valid;
@@ -126,6 +131,8 @@ module park_store (
       fetch_seen_row <= fetch_row;
       keep_seen <= keep_valid;
       keep_seen_slot <= keep_slot;
+      dump_keep_seen <= dump_keep_valid;
+      dump_keep_seen_slot <= dump_keep_slot;
     end
   end
 
@@ -210,18 +217,28 @@ module park_store (
   // Mark the parked slot busy and free the released and dropped ones
   assign free_mask = slot_decode(release_seen, release_seen_slot)
                    | slot_decode(drop_seen, drop_seen_slot)
-                   | slot_decode(empty_seen, empty_seen_slot);
+                   | slot_decode(empty_seen, empty_seen_slot)
+                   | slot_decode(dump_free_owed && !dump_keep_seen, dump_keep_seen_slot);
   assign busy_next = (busy & ~free_mask) | slot_decode(park_now, staging_slot);
 
-  // Clear every slot but those that formed sideband records still name
+  // Clear every slot but those that formed sideband records still name and
+  // the one being dumped
   always_comb begin
     keep_mask = 64'd0;
     for (int keep = 0; keep < 4; keep++) keep_mask = keep_mask | slot_decode(keep_seen[keep], keep_seen_slot[keep]);
   end
 
   always_ff @(posedge clk) begin
-    if (!clear_n) busy <= keep_mask;
+    if (!clear_n) busy <= keep_mask | slot_decode(dump_keep_seen, dump_keep_seen_slot);
     else busy <= busy_next;
+  end
+
+  // Keep the slot of a dump in progress through the clear, so that the dump
+  // returns the stripe parked there, and free it once the dump has ended,
+  // unless a formed record names it too
+  always_ff @(posedge clk) begin
+    if (!clear_n) dump_free_owed <= dump_keep_seen && !keep_mask[dump_keep_seen_slot];
+    else dump_free_owed <= dump_free_owed && dump_keep_seen;
   end
 
   // Register the free slots other than staging, with a flag per group of

@@ -40,7 +40,9 @@ module ras_collect
   output logic [3:0]       release_free_valid,
   output logic [3:0][5:0]  release_free_slot,
   output logic [3:0][3:0]  keep_valid,
-  output logic [3:0][5:0]  keep_slot
+  output logic [3:0][5:0]  keep_slot,
+  output logic [3:0]       dump_keep_valid,
+  output logic [5:0]       dump_keep_slot
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -429,6 +431,13 @@ module ras_collect
   end
 
   assign deferred_out = deferred_valid && (!dump_busy || dump_finished) && !(clear_n && release_now[dump_channel]);
+
+  // Name the dumped slot to its park store, which keeps it across a clear
+  for (genvar channel = 0; channel < 4; channel++) begin : gen_dump_keep
+    assign dump_keep_valid[channel] = dump_busy && dump_channel == 2'(channel);
+  end
+
+  assign dump_keep_slot = dump_held_slot;
 
   // Keep the held release across the ck_half clear while its dump goes on
   always_ff @(posedge clk) begin

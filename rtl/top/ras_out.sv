@@ -34,6 +34,8 @@ module ras_out (
   output logic [3:0][5:0]   release_free_slot,
   output logic [3:0][3:0]   keep_valid,
   output logic [3:0][5:0]   keep_slot,
+  output logic [3:0]        dump_keep_valid,
+  output logic [5:0]        dump_keep_slot,
   output logic              ras_valid,
   output logic [31:0]       ras_data,
   input  logic              ras_ready
@@ -95,7 +97,9 @@ module ras_out (
     .release_free_valid(release_free_valid),
     .release_free_slot(release_free_slot),
     .keep_valid(keep_valid),
-    .keep_slot(keep_slot)
+    .keep_slot(keep_slot),
+    .dump_keep_valid(dump_keep_valid),
+    .dump_keep_slot(dump_keep_slot)
   );
 
   // Frame the records into sideband words on ck_qtr
