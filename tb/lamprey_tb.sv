@@ -1797,6 +1797,7 @@ module lamprey_tb;
         dump_across_mem_reset(0);
         empty_inside_reset(RESET_MEM, 46);
         empty_inside_reset(RESET_MEM, 44, 58);
+        empty_inside_reset(RESET_MEM, 40, 52);
       end
       RESET_HALF: begin
         dump_across_half_reset();
