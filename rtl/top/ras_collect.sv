@@ -43,7 +43,9 @@ module ras_collect
   output logic [3:0]       release_free_valid,
   output logic [3:0][5:0]  release_free_slot,
   output logic [3:0][3:0]  keep_valid,
-  output logic [3:0][5:0]  keep_slot
+  output logic [3:0][5:0]  keep_slot,
+  output logic [3:0]       dump_keep_valid,
+  output logic [5:0]       dump_keep_slot
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -100,6 +102,7 @@ module ras_collect
   logic [3:0]        release_now;
   logic              deferred_valid;
   logic              deferred_out;
+  logic              answer_lost;
 
   // Queue
   logic [QUEUE_DEPTH-1:0][1:0]  queue_type;
@@ -138,6 +141,8 @@ module ras_collect
   logic [QUEUE_DEPTH-1:0] in_window;
   logic [KEEPS-1:0]  keep_held;
   logic [KEEPS-1:0][1:0] keep_channel;
+  logic [3:0]        keep_base;
+  logic [KEEPS-1:0]  keep_emptied;
 
   // Arbitration
   logic [1:0]        turn;
@@ -401,12 +406,18 @@ module ras_collect
     end
   end
 
+  // Keep a dump in progress across the ck_half clear once its DUMP record is
+  // in the queue, which rst_half_n leaves alone. The clear ends it only when
+  // it finds the accepted answer still waiting, and the queue's own clear
+  // ends it in any case, since no DUMP record outlives the emptying.
+  assign answer_lost = !clear_n && answer_valid[dump_channel] && !answer_refused[dump_channel]
+                       && !take_answer[dump_channel];
   assign dump_finished = (queue_pop && front_type == TYPE_DUMP && !front_flag)
-                         || |(drop_answer & ~answer_refused);
+                         || |(drop_answer & ~answer_refused) || answer_lost;
 
   always_ff @(posedge clk) begin
-    if (!clear_n) dump_busy <= 1'b0;
-    else dump_busy <= |answer_accept || (dump_busy && !dump_finished);
+    if (queue_clearing) dump_busy <= 1'b0;
+    else dump_busy <= (clear_n && |answer_accept) || (dump_busy && !dump_finished);
   end
 
   always_ff @(posedge clk) begin
@@ -426,20 +437,25 @@ module ras_collect
     assign release_now[channel] = release_valid[channel] && !release_deferred[channel];
   end
 
-  assign deferred_out = deferred_valid && (!dump_busy || dump_finished) && !release_now[dump_channel];
+  assign deferred_out = deferred_valid && (!dump_busy || dump_finished) && !(clear_n && release_now[dump_channel]);
 
+  // Name the dumped slot to its park store, which keeps it across a clear
+  for (genvar channel = 0; channel < 4; channel++) begin : gen_dump_keep
+    assign dump_keep_valid[channel] = dump_busy && dump_channel == 2'(channel);
+  end
+
+  assign dump_keep_slot = dump_held_slot;
+
+  // Keep the held release across the ck_half clear while its dump goes on
   always_ff @(posedge clk) begin
-    if (!clear_n) deferred_valid <= 1'b0;
+    if (!clear_n) deferred_valid <= deferred_valid && dump_busy && !dump_finished;
     else deferred_valid <= |release_deferred || (deferred_valid && !deferred_out);
   end
 
-  // Pass releases on to the park store, and the held one on the ck_half clear
+  // Pass releases on to the park store, the held one once its dump has ended
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 4; channel++) begin
-      if (!clear_n) begin
-        release_free_valid[channel] <= deferred_valid && dump_channel == 2'(channel);
-        release_free_slot[channel] <= dump_held_slot;
-      end else if (release_now[channel]) begin
+      if (clear_n && release_now[channel]) begin
         release_free_valid[channel] <= 1'b1;
         release_free_slot[channel] <= release_slot[channel];
       end else begin
@@ -484,24 +500,33 @@ module ras_collect
 
   always_ff @(posedge clk) begin
     park_cleared_last <= park_cleared;
+    if (clear_start) keep_base <= taken_pointer;
   end
 
+  // Drop a kept slot in the cycle that rst_qtr_n empties its record, which
+  // is the cycle that raises the record's slot free. The park store sees
+  // both on the same edge, so the slot ends up free whether its clear is
+  // still running or over. A kept record that leaves whole keeps its slot.
   for (genvar keep = 0; keep < KEEPS; keep++) begin : gen_keep
+    assign keep_emptied[keep] = pop_empty && taken_pointer == keep_base + 4'(keep);
+
     always_ff @(posedge clk) begin
       if (!park_cleared) begin
         keep_held[keep] <= 1'b0;
       end else if (clear_start) begin
         keep_held[keep] <= 4'(keep) < window_count
                            && queue_type[taken_pointer[2:0] + 3'(keep)] == TYPE_UNCORR
-                           && queue_flag[taken_pointer[2:0] + 3'(keep)];
+                           && queue_flag[taken_pointer[2:0] + 3'(keep)]
+                           && !(pop_empty && keep == 0);
         keep_channel[keep] <= queue_channel[taken_pointer[2:0] + 3'(keep)];
         keep_slot[keep] <= queue_slot[taken_pointer[2:0] + 3'(keep)];
+      end else if (keep_emptied[keep]) begin
+        keep_held[keep] <= 1'b0;
       end
     end
 
-    // Drop the kept slots while the queue itself is emptied by rst_qtr_n
     for (genvar channel = 0; channel < 4; channel++) begin : gen_keep_channel
-      assign keep_valid[channel][keep] = keep_held[keep] && !emptying && keep_channel[keep] == 2'(channel);
+      assign keep_valid[channel][keep] = keep_held[keep] && keep_channel[keep] == 2'(channel);
     end
   end
 
@@ -531,12 +556,13 @@ module ras_collect
     end
   end
 
-  // Free the park slots of emptied UNCORR records
+  // Free the park slots of emptied UNCORR records, under any clear. A park
+  // store clear leaves the flag set only on the records whose slots it
+  // keeps, and the ck_half clear leaves the queue to rst_qtr_n.
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 4; channel++) begin
-      if (!clear_n) empty_free_valid[channel] <= 1'b0;
-      else empty_free_valid[channel] <= pop_empty && front_type == TYPE_UNCORR && front_flag
-                                        && front_channel == 2'(channel) && !park_cleared;
+      empty_free_valid[channel] <= pop_empty && front_type == TYPE_UNCORR && front_flag
+                                   && front_channel == 2'(channel);
     end
     empty_free_slot <= front_slot;
   end
