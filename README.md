@@ -76,7 +76,15 @@ views are estimates.
 ## What is closed and what is open
 
 The figures and lists here are from commit 353d591 and the records up to
-top-eco-3. The RTL was frozen
+top-eco-3, except where channel-route-9 is named. Since then the top's RTL
+mends the RAS sideband's dropped counts behind a waiting first word and
+the park slots and dumps across each reset (bench runs `test=ras`,
+`test=reset_mem`, `test=reset_half`, `test=reset_qtr`), and the
+partition's minimum input delay on `pw_rd_*` is 0 ps in both modes, from
+the read-data register that launches it. Neither level has been laid out
+or signed off on these sources: the partition's detailed route with the
+new minimum stopped at 232 markers (channel-route-9), so channel-signoff-10
+and the top's figures describe the earlier sources. The RTL was frozen
 at commit e748008. Four changes followed, each with its reason from a
 report or a failing check: commit 34fe3a5 registers `div_sync` on the
 ck_mem tree (top-cts-3); commit 014f7fc qualifies the RTL's checks by a
@@ -189,8 +197,8 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 - Size: about 250,000 placed cells against the 116,000 first planned; the
   corrected plan and its reason are in the plan's "Levels and sizes".
 - Mutants: three of the partition's draw (5, 96, 109) and, on the RTL
-  with the latches, the top's survivors 1 and 25 of 30 (28 caught) and
-  controls 90, 91, 93 and 108 survive; the draws pass their bars. Mutant 25
+  with the latches, the top's survivors 1 and 26 of 30 (28 caught) and
+  controls 90, 91, 93 and 108 survive; the draws pass their bars. Mutant 26
   holds a lockup latch's clock at 1. In the RTL the partitions drive
   `scan_out` at 0 and have no chains, so no bench on the RTL can see a
   lockup latch; only the scan shift simulation of the netlist does, and
