@@ -9,8 +9,33 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 
 set block [ord::get_db_block]
 
+# Keep room beside the read data and spine pins. Their inputs take about
+# 900 hold buffers at the clock stage, which packed the column next to the
+# pins to 95% and overflowed global routing there (channel-route-9). The
+# placer honours a partial blockage only while it runs, and the legalizer
+# reports the taps under it, so it is removed once global placement is done.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set low [$die yMax]
+set high 0
+foreach bterm [$block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$bterm getIoType] eq "INPUT" && [$box xMax] == [$die xMax]} {
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+  }
+}
+if {$high <= $low} {
+  error "place: no input pin found on the east edge"
+}
+set pin_room [odb::dbBlockage_create $block [expr {[$die xMax] - 12 * $dbu}] [expr {$low - 4 * $dbu}] \
+  [$die xMax] [expr {$high + 4 * $dbu}]]
+$pin_room setMaxDensity 45
+puts [format "place: room beside the east inputs from %.2f to %.2f um" [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+
 # Place globally, timing-driven against the 833 ps ck_mem
 global_placement -timing_driven -density 0.60
+odb::dbBlockage_destroy $pin_room
 estimate_parasitics -placement
 
 # Buffer the ports. buffer_ports skips the scan controls because they are
