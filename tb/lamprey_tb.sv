@@ -1829,6 +1829,15 @@ module lamprey_tb;
     endcase
     void'(envs[0].configure(4'd2, 32'd0));
     drain("patrol stop");
+
+    // Correct one more beat on every channel. Its CORR record carries the dropped count of the channel's last
+    // events, which no later record may otherwise report.
+    foreach (envs[channel]) begin
+      if (envs[channel].dead_lanes == '0) inject(channel, 30'h3F00, 1);
+      void'(envs[channel].read(30'h3F00));
+    end
+    drain("count flush");
+    foreach (envs[channel]) inject(channel, 30'h3F00, 0);
     settle_sideband();
     foreach (envs[channel]) envs[channel].check_sideband(1, 1);
 
