@@ -231,7 +231,9 @@ module lamprey_tb;
     $finish;
   end
 
-  // Waits at the bench's decision point, the falling edge of ck_mem
+  // Waits at the bench's decision point, the falling edge of ck_mem. Wait a counted number of edges after driving
+  // a port or a phase setting. Verilator 5.046 drops a store that is followed by a while loop around a timing
+  // control and then by a second store to the same variable.
   task automatic edges(int count);
     repeat (count) @(negedge ck_mem);
   endtask
@@ -303,24 +305,28 @@ module lamprey_tb;
     end
   endtask
 
-  // Power-up: divider load, then all three resets. The state before div_sync is unknown, so the divided clocks'
-  // phase is checked only from the edge after it.
+  // Power-up: all three resets, the divider load at the earliest edge that they allow, and the release once they
+  // have been held after it. The state before div_sync is unknown, so the divided clocks' phase is checked only
+  // from the edge after it.
   task automatic power_up();
+    int fall;
     int load_edge;
+    fall = cycle + 1;
     rst_mem_n = 1'b0;
     rst_half_n = 1'b0;
     rst_qtr_n = 1'b0;
     phase_hold_until = 1 << 30;
-    edges(4);
-    load_edge = cycle + 1;
+    load_edge = fall + DIV_SYNC_EARLIEST - 1;
+    edges(load_edge - cycle - 1);
     div_sync = 1'b1;
     phase_load_edge = load_edge;
     earlier_common_edge = load_edge;
     common_edge = load_edge + DIV_SYNC_EDGES + phase_fault;
     phase_hold_until = load_edge + 1;
+    $display("power-up: div_sync sampled at ck_mem edge %0d, edge %0d of the resets", load_edge, load_edge - fall + 1);
     edges(1);
     div_sync = 1'b0;
-    edges(ALL_RESET_CYCLES + 8);
+    edges(load_edge + DIV_SYNC_HOLD - cycle);
     rst_mem_n = 1'b1;
     rst_half_n = 1'b1;
     rst_qtr_n = 1'b1;
@@ -1865,42 +1871,47 @@ module lamprey_tb;
     for (int state = 0; state < 4; state++) begin
       int load_edge;
       int fall;
+      int length;
       bit moves;
       drain("clocks idle");
       settle_sideband(200);
 
       // A pulse at divider state 2 finds the counter in step. Any other moves the phase, so it comes while all
-      // three resets are asserted.
+      // three resets are asserted, in the first edges that they allow.
       moves = state != 2;
       fall = cycle + 1;
+      load_edge = cycle + 3;
       if (moves) begin
         rst_mem_n = 1'b0;
         rst_half_n = 1'b0;
         rst_qtr_n = 1'b0;
         start_reset_windows(RESET_ALL, fall);
-        edges(8);
+        load_edge = fall + DIV_SYNC_EARLIEST - 1;
       end
-      load_edge = cycle + 3;
       while (((load_edge - common_edge) % 4 + 4) % 4 != state) load_edge++;
-      while (cycle + 1 < load_edge) edges(1);
+      edges(load_edge - cycle - 1);
       div_sync = 1'b1;
       earlier_common_edge = common_edge;
       phase_load_edge = load_edge;
       common_edge = load_edge + DIV_SYNC_EDGES;
       edges(1);
       div_sync = 1'b0;
+
+      // Release the resets after their hold
       if (moves) begin
-        while (cycle + 1 < fall + ALL_RESET_CYCLES) edges(1);
+        length = load_edge + DIV_SYNC_HOLD + 1 - fall;
+        edges(fall + length - cycle - 1);
         foreach (envs[channel]) envs[channel].clear_slots();
         rst_mem_n = 1'b1;
         rst_half_n = 1'b1;
         rst_qtr_n = 1'b1;
-        end_reset_windows(RESET_ALL, fall, ALL_RESET_CYCLES, ALL_RESET_CYCLES);
+        end_reset_windows(RESET_ALL, fall, length, length);
         edges(40);
       end
       edges(12);
       $display("clocks: div_sync from divider state %0d at ck_mem edge %0d%s", state, load_edge,
-               moves ? ", within all three resets" : "");
+               moves ? $sformatf(", edge %0d of all three resets, held %0d cycles after it", load_edge - fall + 1,
+                                 length - (load_edge - fall + 1)) : "");
       foreach (envs[channel]) begin
         envs[channel].measure_latency = 1;
         for (int index = 0; index < 24; index++) void'(envs[channel].read(30'hA100 + 30'(index)));

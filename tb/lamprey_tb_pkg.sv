@@ -20,6 +20,11 @@ package lamprey_tb_pkg;
   localparam int QTR_LAST_WORD = 6;
   localparam int QTR_FIRST_WORD = 8;
 
+  // A div_sync pulse that moves the phase is sampled no earlier than this ck_mem edge after all three resets fell,
+  // counted as above, and the resets stay asserted for this many ck_mem cycles after it
+  localparam int DIV_SYNC_EARLIEST = 66;
+  localparam int DIV_SYNC_HOLD = 64;
+
   typedef logic [1151:0] stripe_t;
   typedef logic [1023:0] stripe_data_t;
 
