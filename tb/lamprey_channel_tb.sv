@@ -307,6 +307,8 @@ module lamprey_channel_tb;
     $finish;
   end
 
+  // Wait a counted number of edges after driving a port or a phase setting. Verilator 5.046 drops a store that is
+  // followed by a while loop around a timing control and then by a second store to the same variable.
   task automatic edges(int count);
     repeat (count) @(negedge ck_mem);
   endtask
@@ -657,7 +659,7 @@ module lamprey_channel_tb;
   int phase_check_from = 0;
 
   task automatic load_divider(int load_edge);
-    while (cycle + 1 < load_edge) edges(1);
+    edges(load_edge - cycle - 1);
     div_sync = 1'b1;
     if (((load_edge + 2 - common_edge) % 4 + 4) % 4 != 0) phase_check_from = load_edge + 7;
     earlier_common_edge = common_edge;
@@ -667,8 +669,10 @@ module lamprey_channel_tb;
     div_sync = 1'b0;
   endtask
 
-  // Power-up: a turn in scan shift, the divider load and the resets. The phase is unknown until the load.
+  // Power-up: a turn in scan shift within the resets, then the divider load at the earliest edge that they allow
+  // and the release once they have been held after it. The phase is unknown until the load.
   task automatic power_up();
+    int fall;
     rst_mem_port = 1'b0;
     rst_half_port = 1'b0;
     clear_settings = 1'b1;
@@ -680,12 +684,17 @@ module lamprey_channel_tb;
       #2 ck_shift = 1'b0;
     end
     test_mode = 1'b0;
-    edges(2);
-    load_divider(cycle + 1);
+
+    // Count the resets' edges from the end of the scan turn, since ck_shift clocked the synchronizers until then
+    edges(1);
+    fall = cycle + 1;
+    load_divider(fall + DIV_SYNC_EARLIEST - 1);
+    $display("power-up: div_sync sampled at ck_mem edge %0d, edge %0d of the resets after the scan turn",
+             phase_load_edge, phase_load_edge - fall + 1);
     phase_hold_until = phase_load_edge + 1;
     phase_check_from = phase_load_edge + 7;
     phase_check_on = 1'b1;
-    edges(RESET_CYCLES + 8);
+    edges(phase_load_edge + DIV_SYNC_HOLD - cycle);
     rst_mem_port = 1'b1;
     rst_half_port = 1'b1;
     edges(4);
@@ -713,28 +722,37 @@ module lamprey_channel_tb;
     drain("random traffic");
 
     // A pulse at divider state 2 finds the counter in step, and any other moves the phase, which the
-    // specification allows only within the resets
+    // specification allows only within all three of the top's resets. Those clear the lane map, which is then
+    // set again.
     $display("pins: div_sync from every divider state");
     for (int state = 0; state < 4; state++) begin
       int load_edge;
       int fall;
+      int length;
       fall = cycle + 1;
+      load_edge = cycle + 3;
       if (state != 2) begin
         rst_mem_port = 1'b0;
         rst_half_port = 1'b0;
-        start_reset_windows(RESET_MEM | RESET_HALF, fall);
-        edges(8);
+        clear_settings = 1'b1;
+        start_reset_windows(RESET_ALL, fall);
+        load_edge = fall + DIV_SYNC_EARLIEST - 1;
       end
-      load_edge = cycle + 3;
       while (((load_edge - common_edge) % 4 + 4) % 4 != state) load_edge++;
       load_divider(load_edge);
       if (state != 2) begin
-        while (cycle + 1 < fall + RESET_CYCLES) edges(1);
+        length = load_edge + DIV_SYNC_HOLD + 1 - fall;
+        edges(fall + length - cycle - 1);
         envs[0].clear_slots();
         rst_mem_port = 1'b1;
         rst_half_port = 1'b1;
-        end_reset_windows(RESET_MEM | RESET_HALF, fall, RESET_CYCLES, RESET_CYCLES);
-        edges(40);
+        end_reset_windows(RESET_ALL, fall, length, length);
+        edges(4);
+        clear_settings = 1'b0;
+        edges(36);
+        void'(env.configure(4'd1, {14'd0, env.dead_lanes}));
+        $display("pins: div_sync from divider state %0d at edge %0d of all three resets, held %0d cycles after it",
+                 state, load_edge - fall + 1, length - (load_edge - fall + 1));
       end
       random_traffic(20, 30'h1000, 24);
       drain("traffic after div_sync");
