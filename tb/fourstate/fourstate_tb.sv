@@ -47,6 +47,9 @@
 module fourstate_tb;
 
   localparam int MEM_PERIOD = 833;
+
+  // Earliest ck_mem edge after the resets fell that may sample div_sync
+  localparam int LOAD_EDGE = 66;
   localparam int WATCHED = 33;
 
   logic        ck_mem;
@@ -138,7 +141,7 @@ module fourstate_tb;
 
     // Load the divider while the resets are held. Its counter has no
     // reset, so the divided clocks stay unknown until this pulse.
-    repeat (8) @(negedge ck_mem);
+    repeat (LOAD_EDGE - 1) @(negedge ck_mem);
     $display("fourstate: %0d div_sync pulses at %0t ps", div_sync_pulses, $time);
     repeat (div_sync_pulses) begin
       div_sync = 1'b1;
@@ -147,7 +150,11 @@ module fourstate_tb;
       @(negedge ck_mem);
     end
 
-    // Hold the resets for every clock, then release all three together
+    // Hold the resets for every clock, then release all three together.
+    // The default of 128 cycles is twice the hold that the specification
+    // asks for after the pulse, because the divided clocks start only at the
+    // pulse here, while silicon runs them from power-up, and their domains
+    // clear 68 ck_mem cycles after it.
     repeat (reset_cycles) @(negedge ck_mem);
     $display("fourstate: releasing the resets at %0t ps after %0d ck_mem cycles", $time, reset_cycles);
     rst_mem_n = 1'b1;
