@@ -104,3 +104,4 @@ ci-d74af84,both,ci,,,,,,,,passed on a clean clone in about 28 minutes beside the
 top-eco-3,lamprey_ecc,eco,0.0,,-72.9,,,,,"ECO on top-route-12: routed FF hold -72.9 ps (5680 endpoints, tns -81.5 ns; 1506 inside the top, the rest partition inputs); 15185 hold buffers did not legalize (DPL-0036 with every cell free); stopped"
 ci-daaf046,both,ci,,,,,,,,passed on a clean clone in about 29 minutes
 channel-route-9,lamprey_channel,route,,,8.4,548,232,60904,,pw_rd_* minimum 0 ps; clock stage hold met with 5255 buffers; GR overflow 548; detailed route stopped at 232 markers after 31 passes
+top-place-9,lamprey_ecc,place,-267.3,,,,,38109,,RTL with the park-slot and reset mends; slot 53.0%; ck_mem WNS is the lockup latch to scan_out path that the stitch removes
