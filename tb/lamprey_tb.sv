@@ -1759,6 +1759,60 @@ module lamprey_tb;
     fresh_slots(0);
   endtask
 
+  // rst_half_n while a first word carrying 9 dropped events waits on the sideband, then more drops behind it. The
+  // waiting word leaves after the reset with its 9, and the next first word must carry every later drop, up to 15.
+  task automatic drops_across_half_reset(int later_drops);
+    int channel;
+    int first_field;
+    int expected;
+    string fields;
+    channel = 3;
+    expected = later_drops > 15 ? 15 : later_drops;
+    $display("rst_half_n: a first word carrying 9 drops waits across it, then %0d more drops", later_drops);
+    fresh_slots(channel);
+
+    // Fill the queue, drop 9, and let one record leave so that the next first word carries them
+    ras_ready_mode = 1;
+    failing_reads(channel, 30'h9B00, 8, 9);
+    failing_reads(channel, 30'h9B10, 9, 5);
+    drain("failures that fill the queue and drop 9");
+    edges(40);
+    ras_words_allowed = ras_words_seen + 2;
+    ras_ready_mode = 3;
+    edges(40);
+    ras_ready_mode = 1;
+    if (!(ras_valid === 1'b1 && ras_data[31] && ras_data[27:26] == 2'(channel) && ras_data[25:22] == 4'd9))
+      fail($sformatf("before rst_half_n the sideband offers %b %h, expected a channel %0d first word carrying 9",
+                     ras_valid, ras_data, channel));
+    first_field = envs[channel].dropped_fields.size();
+
+    // Clear the ck_half domain under the waiting word, then fill the queue again and drop behind it
+    apply_reset(RESET_HALF);
+    edges(20);
+    failing_reads(channel, 30'h9B20, 1, 0);
+    failing_reads(channel, 30'h9B30, later_drops, 5);
+    drain("failures that drop behind the waiting word");
+    edges(40);
+    if (!(ras_valid === 1'b1 && ras_data[31] && ras_data[27:26] == 2'(channel) && ras_data[25:22] == 4'd9))
+      fail($sformatf("after rst_half_n the sideband offers %b %h, expected the waiting first word carrying 9",
+                     ras_valid, ras_data));
+
+    // Release the sideband, and add a record that would carry any count left over
+    settle_sideband();
+    failing_reads(channel, 30'h9B60, 1, 0);
+    drain("failure after the drops");
+    settle_sideband();
+    fields = "";
+    for (int index = first_field; index < envs[channel].dropped_fields.size(); index++)
+      fields = {fields, $sformatf(" %0d", envs[channel].dropped_fields[index])};
+    if (envs[channel].dropped_fields.size() != first_field + 2 || envs[channel].dropped_fields[first_field] != 9 ||
+        envs[channel].dropped_fields[first_field + 1] != expected)
+      fail($sformatf("after rst_half_n channel %0d dropped fields read%s, expected 9 %0d for the waiting word's 9 and %0d later",
+                     channel, fields, expected, later_drops));
+    else $display("after rst_half_n channel %0d dropped fields read%s", channel, fields);
+    fresh_slots(channel);
+  endtask
+
   // A dump going out slowly across rst_mem_n, with or without a release waiting for it. Its slot keeps the stripe
   // until the DUMP record has left, failures after the reset park elsewhere, and the slot is free after the dump.
   task automatic dump_across_mem_reset(bit with_release);
@@ -1844,6 +1898,8 @@ module lamprey_tb;
       RESET_HALF: begin
         dump_across_half_reset();
         empty_inside_reset(RESET_HALF, 30);
+        drops_across_half_reset(5);
+        drops_across_half_reset(20);
       end
       default: ;
     endcase
