@@ -325,7 +325,9 @@ module ras_collect
     // carried. The count is read on ck_qtr, so it loads only between ck_qtr
     // edges, and drops seen on a ck_qtr edge wait one cycle in drop_pending.
     // While a first word of the channel waits on the port, the count still
-    // holds that word's count, so it saturates 15 above it.
+    // holds that word's count, so it saturates 15 above it. The ck_half clear
+    // leaves that count in place, because the port keeps the word and takes
+    // its count back once it is transferred.
     always_ff @(posedge clk) begin
       if (!clear_n) drop_pending[channel] <= 3'd0;
       else if (cross_load) drop_pending[channel] <= 3'd0;
@@ -339,7 +341,7 @@ module ras_collect
 
     always_ff @(posedge clk) begin
       if (cross_load) begin
-        if (!clear_n) drop_count[channel] <= 5'd0;
+        if (!clear_n) drop_count[channel] <= waiting_first && waiting_channel == 2'(channel) ? 5'(waiting_count) : 5'd0;
         else if (drop_sum[channel] > 6'(drop_limit[channel])) drop_count[channel] <= drop_limit[channel];
         else drop_count[channel] <= drop_sum[channel][4:0];
       end
