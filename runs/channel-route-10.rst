@@ -17,13 +17,14 @@ the mean), and the legalizer put them next to the pins.
 Fix. During global placement a partial blockage at 45% covers the 12 um
 beside the east edge's input pins (67.9 to 120.3 um, plus 4 um at each
 end), and it is removed before legalization. Cell area in the 5 um
-column next to the pins, by 10 um of height::
+column 5 to 10 um inside the east edge (x = 100 to 105 um), by 10 um of
+height, from a scratch session on each database::
 
                      placed    clock stage   (channel-route-9, global route)
   y = 80 to 90 um     29%         42%          80%
   y = 90 to 100 um    31%         49%          93%
   y = 100 to 110 um   28%         54%          95%
-  y = 110 to 120 um   52%         58%          95%
+  y = 110 to 120 um   30%         58%          95%
 
 Results against channel-route-9::
 
