@@ -746,8 +746,15 @@ package lamprey_tb_pkg;
         other.served = item.served;
         other.served.owner = other;
       end else begin
+        int place;
         other.served = null;
-        if (other.op == REF_READ) reads_waiting.push_front(other);
+
+        // Put the READ back in acceptance order, since a READ put back by an earlier swap may still wait
+        if (other.op == REF_READ) begin
+          place = 0;
+          while (place < reads_waiting.size() && reads_waiting[place].id < other.id) place++;
+          reads_waiting.insert(place, other);
+        end
       end
       if (item.op == REF_READ) reads_waiting = reads_waiting.find(waiting) with (waiting != item);
       item.served = taken;
