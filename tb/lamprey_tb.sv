@@ -1018,6 +1018,22 @@ module lamprey_tb;
       else if (retried[channel].served.launch_edge < blocker[channel].issue_edge)
         fail($sformatf("channel %0d RETRY passed a CONFIG accepted before it", channel));
     end
+
+    // Hold two READ and RETRY pairs behind a CONFIG, then keep the READs back with a stream of RETRYs, so that both
+    // RETRYs of the pairs are answered before either READ issues
+    $display("ordering: READ and RETRY pairs behind a CONFIG");
+    foreach (envs[channel]) begin
+      void'(envs[channel].write(30'h6320, random_stripe(), 0, 1));
+      void'(envs[channel].configure(4'd0, 32'd0));
+      void'(envs[channel].read(30'h6321));
+      void'(envs[channel].read(30'h6322));
+      void'(envs[channel].retry(30'h6321));
+      void'(envs[channel].retry(30'h6322));
+      for (int index = 0; index < 12; index++) void'(envs[channel].retry(30'h6330 + 30'(index)));
+    end
+    half_cycles(24);
+    release_all();
+    drain("READ and RETRY pairs behind a CONFIG");
     foreach (envs[channel]) expect_statuses(channel, 1, 0, 0, 1);
     settle_sideband();
     foreach (envs[channel]) envs[channel].check_sideband(1, 1);
