@@ -537,6 +537,13 @@ address, and the park check symbols and flags at the south end, nearest the
 carries no center-side pin, which leaves those M6 rows to the top's own nets
 for the outer partition's south edge.
 
+The read-data and spine inputs need hold buffers next to their pins (one
+or two BUFx2 each at FF with a 0 ps minimum). Placed freely, the logic
+filled the 5 um beside those pins to 95% once the buffers were in, and
+global routing overflowed there (channel-route-9). The partition's global
+placement therefore holds the 12 um beside the east edge's inputs to a cell
+density of at most 45%, which leaves them room (channel-route-10).
+
 The south edge carries 610 PHY pins and 41 clock, reset, phase and test pins,
 alternating on M5 and M3 like the north edge, and needs 26.1 um.
 
