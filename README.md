@@ -110,8 +110,8 @@ Closed:
   the DR-18 retry offsets, and has a bench of the partition at its own pins
   and phase checks against the real divided clock edges (mutants-1). Both
   levels pass every bench run, coverage and their mutants draws
-  (mutants-2; on the RTL with the latches the top's draw catches 28 of 30,
-  see below). `make bench-cases` shows the phase checks failing on two
+  (mutants-2 for the partition, mutants-4 for the top, and CI at commit
+  1dedd0a for both; see below for the survivors). `make bench-cases` shows the phase checks failing on two
   planted faults.
 - The outline: the partition's floorplan solves its height for a 4.5:1
   strip, and both levels are placed on it (743.85 x 164.16 um, 4.53:1,
@@ -196,18 +196,24 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 - The partition's worst setup margin at SS is thin: +3.1 ps on `phase`.
 - Size: about 250,000 placed cells against the 116,000 first planned; the
   corrected plan and its reason are in the plan's "Levels and sizes".
-- Mutants: three of the partition's draw (5, 96, 109) and, on the RTL
-  with the latches, the top's survivors 1 and 26 of 30 (28 caught) and
-  controls 90, 91, 93 and 108 survive; the draws pass their bars. Mutant 26
-  holds a lockup latch's clock at 1. In the RTL the partitions drive
-  `scan_out` at 0 and have no chains, so no bench on the RTL can see a
-  lockup latch; only the scan shift simulation of the netlist does, and
-  the top's run of it has not finished (top-signoff-3). The others are
-  explained in mutants-1.
+- Mutants: three of the partition's draw (5, 96, 109) and, on the
+  current RTL, the top's survivors 1 and 26 of 30 (28 caught) and controls
+  90, 91 and 93 (17 of 20 caught) survive; the draws pass their bars
+  (mutants-4). Mutant 26 holds a lockup latch's clock at 1. In the RTL the
+  partitions drive `scan_out` at 0 and have no chains, so no bench on the
+  RTL can see a lockup latch; only the scan shift simulation of the
+  netlist does, and the top's run of it has not finished (top-signoff-3).
+  The others are explained in mutants-1.
 - The partition's own bench and the clock-root phase checks run as extra
   benches, which signoff runs on the RTL only, so the gate-level runs carry
   only the top bench's phase checks at the ports. `test=random` counts
-  dropped sideband records with a tolerance rather than exactly.
+  dropped sideband records with a tolerance rather than exactly, and any
+  `rst_half_n` clear excuses the events not yet seen, except in the
+  dropped-count case of `test=reset_half`.
+- `test=reset_all` with seed 23, which is not among the configured runs,
+  fails its own reach check: all three resets hit channel 0's sideband
+  record at 11 of the 12 offsets. The ordering check does not place a
+  RETRY miss among the READs of other stripes behind a CONFIG.
 
 ## Building
 
