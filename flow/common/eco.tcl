@@ -666,8 +666,14 @@ proc route_changes {} {
   }
   return $pins
 }
+# Each round names a new net, so the rounds are bounded. On the partition's
+# shift step a second net stopped the route after the first was destroyed
+# (channel-eco-12).
 set pins [route_changes]
-if {[llength $pins]} {
+for {set round 1} {[llength $pins]} {incr round} {
+  if {$round > 5} {
+    error "eco: DRT-1231 still after $round rounds of destroying the named nets"
+  }
   set named [dict create]
   foreach pin $pins {
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
@@ -679,9 +685,7 @@ if {[llength $pins]} {
   }
   puts $report "DRT-1231 on [dict keys $named]: wires destroyed [destroy_wires [dict values $named]], routing again"
   flush $report
-  if {[llength [route_changes]]} {
-    error "eco: DRT-1231 again after the named nets were destroyed"
-  }
+  set pins [route_changes]
 }
 
 set markers [count_markers $build/reports/${output}_drc.rpt]
