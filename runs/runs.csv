@@ -107,3 +107,4 @@ channel-route-9,lamprey_channel,route,,,8.4,548,232,60904,,pw_rd_* minimum 0 ps;
 top-place-9,lamprey_ecc,place,-267.3,,,,,38109,,RTL with the park-slot and reset mends; slot 53.0%; ck_mem WNS is the lockup latch to scan_out path that the stitch removes
 channel-route-10,lamprey_channel,route,-6.4,-8.8,6.4,0,0,60169,,partial blockage (45%) beside the east inputs during global placement; GR slow setup +9.7 ps after repair; detailed route 0 markers after 37 passes
 ci-1dedd0a,both,ci,,,,,,,,passed on a clean clone in about 46 minutes beside the partition ECO
+channel-eco-12,lamprey_channel,eco,-1.0,,8.1,,,,,first attempt: the shift step route stopped at DRT-1231 twice on untouched nets; ECO now retries up to five rounds

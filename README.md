@@ -16,7 +16,9 @@ scrubbing, configuration and the RAS sideband in a center slot.
 ![The top routed on the 4.5:1 outline with this round's fixes, one marker left for its ECO (top-route-12)](runs/top-route-12.png)
 
 The design is not signed off. The partition, built by one `make` chain,
-gives SIGNOFF PASS (channel-signoff-10). The top is routed by `make` on
+gives SIGNOFF PASS (channel-signoff-10) on the sources before its 0 ps
+minimum on `pw_rd_*`, and on the current ones it is routed with no marker
+(channel-route-10). The top is routed by `make` on
 the partition's final views with no marker (top-route-10). A partial
 `signoff run` on that layout before its timing ECO (top-signoff-3) passes
 gatesim, LVS, routing, the grid, placement, macros, crossings, corners and
@@ -76,15 +78,19 @@ views are estimates.
 ## What is closed and what is open
 
 The figures and lists here are from commit 353d591 and the records up to
-top-eco-3, except where channel-route-9 is named. Since then the top's RTL
+top-eco-3, except where a later run is named. Since then the top's RTL
 mends the RAS sideband's dropped counts behind a waiting first word and
-the park slots and dumps across each reset (bench runs `test=ras`,
-`test=reset_mem`, `test=reset_half`, `test=reset_qtr`), and the
-partition's minimum input delay on `pw_rd_*` is 0 ps in both modes, from
-the read-data register that launches it. Neither level has been laid out
-or signed off on these sources: the partition's detailed route with the
-new minimum stopped at 232 markers (channel-route-9), so channel-signoff-10
-and the top's figures describe the earlier sources. The RTL was frozen
+across `rst_half_n`, and the park slots and dumps across each reset (bench
+runs `test=ras`, `test=reset_mem`, `test=reset_half`, `test=reset_qtr`),
+and the partition's minimum input delay on `pw_rd_*` is 0 ps in both
+modes, from the read-data register that launches it. The top has not been
+laid out on these sources beyond placement (top-place-9). The partition,
+whose RTL did not change, is routed on the new minimum with no marker
+(channel-route-10): its placement now keeps room beside its east inputs
+for their hold buffers, without which the route had overflowed
+(channel-route-9). Its ECO, views and sign-off on these sources have not
+finished, so channel-signoff-10 and the top's figures describe the earlier
+sources. The RTL was frozen
 at commit e748008. Four changes followed, each with its reason from a
 report or a failing check: commit 34fe3a5 registers `div_sync` on the
 ck_mem tree (top-cts-3); commit 014f7fc qualifies the RTL's checks by a
@@ -121,7 +127,8 @@ Closed:
   chain from a clean checkout with the pin bands: routed with no marker
   (channel-route-7), its timing ECO with no marker (channel-eco-10), and
   SIGNOFF PASS with 27 checks passed (channel-signoff-10). Its targets of
-  `make handoff` ran on that layout.
+  `make handoff` ran on that layout. On the 0 ps `pw_rd_*` minimum the same
+  chain routes with no overflow and no marker (channel-route-10).
 - The top routed by `make` on those partition views with no marker
   (top-route-10). Before its ECO (top-signoff-3) it passes gatesim, LVS,
   routing, grid, placement, macros, crossings, corners, sdc, constrained
@@ -153,6 +160,13 @@ Closed:
   (ci-d74af84, about 28 minutes).
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
+
+- The partition's ECO, views and sign-off on the 0 ps `pw_rd_*` minimum.
+  Its shift step's detailed route stopped twice on pins without an access
+  point (DRT-1231) on nets that it had not touched; the ECO now routes
+  again after each such net, up to five rounds (channel-eco-12), and has
+  not yet finished on that change. Then the top on the current RTL and
+  those views.
 
 - The top's detailed route, ECO and sign-off with this round's fixes. At
   global route (top-route-12) its worst hold is -22.8 ps at FF over 1,157
