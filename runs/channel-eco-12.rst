@@ -25,7 +25,7 @@ routed again, and the second route stopped on
 script stopped, as it then allowed only one such round. Each stop came
 10 to 16 minutes into the route.
 
-Change (commit after dc0910c): the ECO routes again after each DRT-1231
+Change (commit 4768fd2): the ECO routes again after each DRT-1231
 that names a new net, up to five rounds, and stops after that. The setup
 and hold steps do not route, so their databases were kept (dated with
 ``touch``), and the shift step was run again from the hold step's
