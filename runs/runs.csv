@@ -108,3 +108,4 @@ top-place-9,lamprey_ecc,place,-267.3,,,,,38109,,RTL with the park-slot and reset
 channel-route-10,lamprey_channel,route,-6.4,-8.8,6.4,0,0,60169,,partial blockage (45%) beside the east inputs during global placement; GR slow setup +9.7 ps after repair; detailed route 0 markers after 37 passes
 ci-1dedd0a,both,ci,,,,,,,,passed on a clean clone in about 46 minutes beside the partition ECO
 channel-eco-12,lamprey_channel,eco,-1.0,,8.1,,,,,first attempt: the shift step route stopped at DRT-1231 twice on untouched nets; ECO now retries up to five rounds
+ci-2aa3aec,both,ci,,,,,,,,passed on a clean clone in about 48 minutes beside the partition ECO

@@ -156,8 +156,8 @@ Closed:
   and writes the crossing-skew report; `doc/integration.rst` is the
   integration guide. The top's part has not run on a 4.5:1 layout, so the
   committed pin orders still come from top-route-3.
-- CI passed on clean clones of 05e13ef (ci-05e13ef) and d74af84
-  (ci-d74af84, about 28 minutes).
+- CI passed on clean clones of 1dedd0a (ci-1dedd0a, about 46 minutes) and
+  2aa3aec (ci-2aa3aec, about 48 minutes).
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
