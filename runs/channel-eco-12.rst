@@ -30,3 +30,15 @@ that names a new net, up to five rounds, and stops after that. The setup
 and hold steps do not route, so their databases were kept (dated with
 ``touch``), and the shift step was run again from the hold step's
 database.
+
+Second attempt (commit 4768fd2, 19:44 UTC). The shift step repeated the
+first attempt's figures, and its route stopped on the same two pins in
+turn; the third route passed them. Its markers at the end of each pass
+as far as this record goes (21:49 UTC)::
+
+  20705 4319
+
+The route had not finished when this record was written, so the ECO's
+final slack, its views and the partition's sign-off on the 0 ps minimum
+are not in it. Each DRT-1231 round cost 20 to 40 minutes of a route that
+started again from the incremental global route.
