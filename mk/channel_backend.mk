@@ -37,9 +37,12 @@ $(CHANNEL_BACKEND_BUILD)/eco_hold.odb: $(CHANNEL_BACKEND_BUILD)/eco_setup.odb fl
   constraints/lamprey_channel.func.sdc constraints/scan_links.tcl
 	ECO_LEVEL=lamprey_channel FLOW_CORNERS='slow fast' ECO_STEP=hold $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco_hold.log flow/common/eco.tcl
 
+# The nets on which channel-eco-12's shift step stopped at DRT-1231, one
+# route round (20 to 40 minutes) each, untouched by the ECO
+CHANNEL_SHIFT_STOPS := u_host_buffer.pin_data\[350\] u_rd_path.g_solve\[1\].next_position_match\[1\]
 $(CHANNEL_BACKEND_BUILD)/eco.odb: $(CHANNEL_BACKEND_BUILD)/eco_hold.odb flow/common/eco.tcl flow/common/setup.tcl \
   constraints/lamprey_channel.shift.sdc
-	ECO_LEVEL=lamprey_channel FLOW_CORNERS=fast ECO_STEP=shift $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco.log flow/common/eco.tcl
+	ECO_LEVEL=lamprey_channel FLOW_CORNERS=fast ECO_STEP=shift ECO_DESTROY_NETS='$(CHANNEL_SHIFT_STOPS)' $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco.log flow/common/eco.tcl
 
 $(CHANNEL_BACKEND_BUILD)/final.odb $(CHANNEL_BACKEND_BUILD)/final.gds &: $(CHANNEL_BACKEND_BUILD)/eco.odb flow/lamprey_channel/finish.tcl
 	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/finish.log flow/lamprey_channel/finish.tcl

@@ -637,6 +637,22 @@ proc offside_nets {} {
 }
 set offside [offside_nets]
 puts $report "untouched nets meeting a pin only away from its access points: [llength $offside], wires destroyed [destroy_wires $offside]"
+# ECO_DESTROY_NETS names nets on which an earlier run of the same step
+# stopped at DRT-1231, so that the route doesn't spend a round finding
+# them again. A name that isn't in the database is an error.
+if {[info exists ::env(ECO_DESTROY_NETS)] && $::env(ECO_DESTROY_NETS) ne ""} {
+  set known {}
+  # Split on white space, not as a Tcl list, so that the backslashes of
+  # escaped bus brackets stay in the names, as the database has them
+  foreach name [regexp -all -inline {\S+} $::env(ECO_DESTROY_NETS)] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: ECO_DESTROY_NETS names $name, which is not a net"
+    }
+    lappend known $net
+  }
+  puts $report "nets named by ECO_DESTROY_NETS: [llength $known], wires destroyed [destroy_wires $known]"
+}
 flush $report
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_$output.rpt
