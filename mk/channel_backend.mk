@@ -10,7 +10,7 @@ CHANNEL_VIEWS := $(foreach corner,slow typical fast,$(CHANNEL_BACKEND_BUILD)/lam
 channel-stitch: $(CHANNEL_BACKEND_BUILD)/stitched.odb
 channel-cts: $(CHANNEL_BACKEND_BUILD)/cts.odb
 channel-route: $(CHANNEL_BACKEND_BUILD)/routed.odb
-channel-eco: $(CHANNEL_BACKEND_BUILD)/eco.odb
+channel-eco: $(CHANNEL_BACKEND_BUILD)/eco_vt.odb
 channel-finish: $(CHANNEL_BACKEND_BUILD)/final.gds
 channel-views: $(CHANNEL_VIEWS) $(CHANNEL_BACKEND_BUILD)/lamprey_channel.lef
 channel-backend: channel-views
@@ -44,7 +44,20 @@ $(CHANNEL_BACKEND_BUILD)/eco.odb: $(CHANNEL_BACKEND_BUILD)/eco_hold.odb flow/com
   constraints/lamprey_channel.shift.sdc
 	ECO_LEVEL=lamprey_channel FLOW_CORNERS=fast ECO_STEP=shift ECO_DESTROY_NETS='$(CHANNEL_SHIFT_STOPS)' $(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/eco.log flow/common/eco.tcl
 
-$(CHANNEL_BACKEND_BUILD)/final.odb $(CHANNEL_BACKEND_BUILD)/final.gds &: $(CHANNEL_BACKEND_BUILD)/eco.odb flow/lamprey_channel/finish.tcl
+# Swap the cells of the last paths within 15 ps of setup at the slow
+# corner for their SLVT twins, which changes no wire, then time the result
+# in both modes, each in a session of its own (flow/common/eco_vt.tcl)
+CHANNEL_ECO_VT = ECO_LEVEL=lamprey_channel FLOW_CORNERS='slow fast' $(CHANNEL_BACKEND_OPENROAD)
+$(CHANNEL_BACKEND_BUILD)/eco_vt.odb: $(CHANNEL_BACKEND_BUILD)/eco.odb flow/common/eco_vt.tcl flow/common/setup.tcl \
+  constraints/lamprey_channel.func.sdc constraints/lamprey_channel.shift.sdc constraints/scan_links.tcl
+	rm -f $@
+	$(CHANNEL_ECO_VT) -log $(CHANNEL_BACKEND_BUILD)/logs/eco_vt.log flow/common/eco_vt.tcl
+	ECO_VT_CHECK=func $(CHANNEL_ECO_VT) -log $(CHANNEL_BACKEND_BUILD)/logs/eco_vt_func.log flow/common/eco_vt.tcl \
+	  || { rm -f $@; exit 1; }
+	ECO_VT_CHECK=shift $(CHANNEL_ECO_VT) -log $(CHANNEL_BACKEND_BUILD)/logs/eco_vt_shift.log flow/common/eco_vt.tcl \
+	  || { rm -f $@; exit 1; }
+
+$(CHANNEL_BACKEND_BUILD)/final.odb $(CHANNEL_BACKEND_BUILD)/final.gds &: $(CHANNEL_BACKEND_BUILD)/eco_vt.odb flow/lamprey_channel/finish.tcl
 	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/finish.log flow/lamprey_channel/finish.tcl
 
 # Each corner's timing view is written in a session of its own, because a

@@ -1,20 +1,20 @@
 name,figure,value
 lamprey_channel,bench_gbps_per_channel,307.3
 lamprey_channel,bench_read_latency_cycles,9
-lamprey_channel,cell_area_um2,9494.88
+lamprey_channel,cell_area_um2,9442.4
 lamprey_channel,core_area_um2,16076.2
 lamprey_channel,die_area_um2,16637.8
 lamprey_channel,excepted_endpoints,17626
 lamprey_channel,exceptions,14
-lamprey_channel,hold_slack_ns,0.005473
+lamprey_channel,hold_slack_ns,0.005037
 lamprey_channel,max_delays_ns,1.666
 lamprey_channel,multicycles,1
 lamprey_channel,period_ns,0.833
-lamprey_channel,power_mw,19.0216
-lamprey_channel,setup_slack_ns,0.00312
+lamprey_channel,power_mw,18.9335
+lamprey_channel,setup_slack_ns,-0.008023
 lamprey_channel,synth_cells,51897
 lamprey_channel,timed_endpoints,44271
-lamprey_channel,wire_length_um,514336
+lamprey_channel,wire_length_um,521437
 lamprey_ecc,bench_gbps_per_channel,307.3
 lamprey_ecc,bench_read_latency_cycles,9
 lamprey_ecc,cell_area_um2,6306.7

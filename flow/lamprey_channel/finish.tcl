@@ -2,7 +2,7 @@
 
 source flow/common/setup.tcl
 set build build/lamprey_channel
-read_db $build/eco.odb
+read_db $build/eco_vt.odb
 
 # Fill every gap in the rows with fillers of each Vt, since a gap takes the
 # implant of its neighbours. Decap cells are left out, because their metal,
