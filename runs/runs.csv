@@ -109,3 +109,5 @@ channel-route-10,lamprey_channel,route,-6.4,-8.8,6.4,0,0,60169,,partial blockage
 ci-1dedd0a,both,ci,,,,,,,,passed on a clean clone in about 46 minutes beside the partition ECO
 channel-eco-12,lamprey_channel,eco,-1.0,,8.1,,,,,first attempt: the shift step route stopped at DRT-1231 twice on untouched nets; ECO now retries up to five rounds
 ci-2aa3aec,both,ci,,,,,,,,passed on a clean clone in about 48 minutes beside the partition ECO
+channel-eco-13,lamprey_channel,eco,,,5.0,,0,,,"shift step with the two DRT-1231 nets' wires destroyed ahead of the route; one DR 1 h 09 min, 0 markers after 7 passes; shift hold +5.0 ps FF"
+channel-signoff-11,lamprey_channel,signoff,-8.0,-8.0,5.0,,0,61121,9442.4,"SIGNOFF FAIL: 26 passed, slack fails setup func SS on half_phase to phase (-8.0 ps; the ECO's timer read -1.0 ps); Vt step added after it"
