@@ -138,3 +138,14 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_hold.odb flow/common/eco.tcl flow/common/
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/eco.odb flow/lamprey_ecc/finish.tcl $(TOP_CHANNEL_LEF) \
   $(TOP_CHANNEL_GDS)
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/finish.log flow/lamprey_ecc/finish.tcl
+
+# Route the clock stage's clock nets alone, extract them, and compare each
+# register's clock arrival with the stage's estimate, one corner a session
+# (flow/lamprey_ecc/clock_probe.tcl, top-cts-17)
+.PHONY: top-clock-probe
+top-clock-probe: $(TOP_BUILD)/cts.odb $(TOP_CHANNEL_TIMING)
+	TOP_PROBE_STEP=route $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/clock_probe_route.log flow/lamprey_ecc/clock_probe.tcl
+	for corner in slow fast; do \
+	  TOP_PROBE_STEP=time TOP_PROBE_CORNER=$$corner $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/logs/clock_probe_$$corner.log \
+	    flow/lamprey_ecc/clock_probe.tcl || exit 1; \
+	done

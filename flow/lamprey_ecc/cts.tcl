@@ -831,6 +831,7 @@ estimate_clock_parasitics
 # SS passes 60 ps, three quarters of the TT limit, since routing adds to it.
 set slew_before [worst_sink_slew]
 set leaf_buffers 0
+set leaf_feeds 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
@@ -880,13 +881,37 @@ foreach net [$block getNets] {
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
         -buffer_name leaf_buffer_$leaf_buffers -net_name leaf_buffered_$leaf_buffers
     }
+    # Feed the buffer from its driver's input net, beside the driver, where
+    # that net carries buffers alone. On the leaf net the wire out to the
+    # far group drives clock sinks, so the global router keeps it off the
+    # clock layers and it runs on M2 and M3 at about twice M5's resistance,
+    # which the estimate doesn't see: on top-route-12 the registers on
+    # these buffers clocked 80 to 100 ps after the estimate at the fast
+    # corner (top-eco-3).
+    set upper [[$driver findITerm A] getNet]
+    set feeds_buffers_only [expr {$upper ne "NULL"}]
+    if {$feeds_buffers_only} {
+      foreach iterm [$upper getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set feeds_buffers_only 0
+        }
+      }
+    }
+    if {$feeds_buffers_only} {
+      # insert_buffer appends a number to the name given, so the buffer
+      # is found as the driver of its loads
+      set input [[[[[lindex $members 0 0] getNet] getFirstOutput] getInst] findITerm A]
+      $input disconnect
+      $input connect $upper
+      incr leaf_feeds
+    }
     incr leaf_buffers
   }
 }
 detailed_placement
 estimate_clock_parasitics
-puts $report [format "leaf buffers among far sinks: %d, worst clock sink slew %.1f ps before, %.1f ps after" \
-  $leaf_buffers $slew_before [worst_sink_slew]]
+puts $report [format "leaf buffers among far sinks: %d (%d fed beside their driver), worst clock sink slew %.1f ps before, %.1f ps after" \
+  $leaf_buffers $leaf_feeds $slew_before [worst_sink_slew]]
 flush $report
 
 # Group the top's registers by branch: the ungated tree of each clock, and
