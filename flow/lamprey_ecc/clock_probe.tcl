@@ -11,6 +11,7 @@
 #
 #   TOP_PROBE_STEP=route           route and extract the clock nets
 #   TOP_PROBE_STEP=time            compare at TOP_PROBE_CORNER (slow, fast)
+#                                  on clock_probe or TOP_PROBE_INPUT
 #
 # The other nets are made special while the clock nets are routed, so that
 # neither router takes them, and plain again before the database is
@@ -96,7 +97,10 @@ foreach sram {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
   read_liberty $platform/lib/NLDM/$sram.lib
 }
 read_liberty $::env(TOP_CHANNEL_LIB_[string toupper $corner])
-read_db $build/clock_probe.odb
+# TOP_PROBE_INPUT names another routed database with its parasitics, such
+# as routed (routed.odb, routed.spef), to compare a full route instead
+set input [expr {[info exists ::env(TOP_PROBE_INPUT)] ? $::env(TOP_PROBE_INPUT) : "clock_probe"}]
+read_db $build/$input.odb
 set block [ord::get_db_block]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -138,15 +142,15 @@ set estimated [arrivals]
 set estimated_pins [pin_arrivals]
 
 # The routed clock nets' extracted parasitics
-read_spef $build/clock_probe.spef
+read_spef $build/$input.spef
 set routed [arrivals]
 set routed_pins [pin_arrivals]
 
 proc mean {values} {
   return [expr {[llength $values] ? [tcl::mathop::+ 0.0 {*}$values] / [llength $values] : 0.0}]
 }
-set report [open $build/reports/clock_probe_$corner.txt w]
-puts $report "clock probe at the $corner corner alone: estimate (M5 for every clock net) against the routed clock nets, ps"
+set report [open $build/reports/clock_probe_${input}_$corner.txt w]
+puts $report "clock probe on $input at the $corner corner alone: estimate (M5 for every clock net) against the extracted clock nets, ps"
 
 # Group the registers by the kind of net at their clock pin: the leaf
 # buffers among far sinks, the off-slot buffers, the partitions' lockup
@@ -193,4 +197,4 @@ foreach row [lrange [lsort -real -increasing -index 0 $rows] 0 9] {
   puts $report [format "  %+6.1f %-7s %-55s %-30s %6.1f %6.1f" $difference $clock $pin $net $time $later]
 }
 close $report
-puts [exec cat $build/reports/clock_probe_$corner.txt]
+puts [exec cat $build/reports/clock_probe_${input}_$corner.txt]
