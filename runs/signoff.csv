@@ -10,8 +10,8 @@ lamprey_channel,hold_slack_ns,0.005037
 lamprey_channel,max_delays_ns,1.666
 lamprey_channel,multicycles,1
 lamprey_channel,period_ns,0.833
-lamprey_channel,power_mw,18.9335
-lamprey_channel,setup_slack_ns,-0.008023
+lamprey_channel,power_mw,18.9341
+lamprey_channel,setup_slack_ns,0.013136
 lamprey_channel,synth_cells,51897
 lamprey_channel,timed_endpoints,44271
 lamprey_channel,wire_length_um,521437
