@@ -36,8 +36,8 @@ in sign-off's timing (a scratch session on sign-off's own FF script).
 The other figures: 61,121 placed cells, 59.1% utilization, 521,437 um of
 wire, 18.9 mW, IR drop 0.32%, clock skew 47.3 ps.
 
-Change: a Vt step after the ECO (``flow/common/eco_vt.tcl``, commit after
-4f8e8bb) swaps the cells of each path within 15 ps of setup at SS for
+Change: a Vt step after the ECO (``flow/common/eco_vt.tcl``, commit
+506a88a) swaps the cells of each path within 15 ps of setup at SS for
 their SLVT twins, which share the footprint and pins, so no wire changes,
 and times the result in both modes. See channel-eco-13 and the next
 sign-off.

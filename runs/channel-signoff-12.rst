@@ -2,7 +2,7 @@ channel-signoff-12: the partition on the current sources, SIGNOFF PASS
 ======================================================================
 
 ``make signoff-lamprey_channel SIGNOFF_THREADS=6`` (``signoff run
-signoff/lamprey_channel.toml -j 6 --record``) at commit 6eb1089, on the
+signoff/lamprey_channel.toml -j 6 --record``) at commit e96052c, on the
 layout and views that ``make channel-views`` wrote after the Vt step
 (``flow/common/eco_vt.tcl``) on channel-eco-13's database, 02:00 to 02:41
 UTC (beside the top's trial route)::

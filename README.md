@@ -16,21 +16,22 @@ scrubbing, configuration and the RAS sideband in a center slot.
 ![The top routed on the 4.5:1 outline with this round's fixes, one marker left for its ECO (top-route-12)](runs/top-route-12.png)
 
 The design is not signed off. The partition, built by one `make` chain,
-gives SIGNOFF PASS (channel-signoff-10) on the sources before its 0 ps
-minimum on `pw_rd_*`, and on the current ones it is routed with no marker
-(channel-route-10). The top is routed by `make` on
-the partition's final views with no marker (top-route-10). A partial
-`signoff run` on that layout before its timing ECO (top-signoff-3) passes
-gatesim, LVS, routing, the grid, placement, macros, crossings, corners and
-the constraint checks, and meets setup in both modes at every corner.
-Hold, data slew, clock-pin slew, the VDD drop south of the partitions, and
-the partitions' scan inputs in equiv and rtl were open there. The fixes
-for the last four (the lockup latches in the RTL, the grid's partition
-halo, the clock stage's leaf buffers) are shown on the stitched top, on a
-regridded copy and at global route (top-stitch-2, top-grid-2, top-cts-16,
-top-route-11). A top with all of them, and the partitions' two clock pins
-aimed at one time, is routed with one marker (top-route-12), but its
-routed hold at FF was beyond what the ECO could place (top-eco-3). What is closed and what is open is listed below.
+gives SIGNOFF PASS on the current sources, with its 0 ps minimum on
+`pw_rd_*` (channel-signoff-12). The top is laid out on the current RTL
+only in trials: placed by `make` (top-place-9), and its clock stage and
+route run on the partition's routed views (top-cts-17, top-route-13). The
+top last went through a partial `signoff run` on the earlier sources
+(top-route-10 before its ECO, top-signoff-3), which passed gatesim, LVS,
+routing, the grid, placement, macros, crossings, corners and the
+constraint checks, and met setup in both modes at every corner, with hold,
+data slew, clock-pin slew, the VDD drop south of the partitions, and the
+partitions' scan inputs in equiv and rtl open. The fixes for the last four
+(the lockup latches in the RTL, the grid's partition halo, the clock
+stage's leaf buffers) are shown on the stitched top, on a regridded copy
+and at global route (top-stitch-2, top-grid-2, top-cts-16, top-route-11).
+Routed, the earlier top's hold at FF was beyond what the ECO could place,
+because the routed clock trees departed from the clock stage's estimate
+(top-eco-3). What is closed and what is open is listed below.
 
 ## Documents
 
@@ -48,10 +49,11 @@ routed hold at FF was beyond what the ECO could place (top-eco-3). What is close
 
 The table lists the specification's targets. Each figure names the run
 that made it, with its record in `runs/`. The partition's figures come from
-its layout built by one `make` chain on the 4.5:1 outline (channel-eco-10,
-channel-signoff-10). The top's come from the same chain's routed top on
-that partition's final views before its ECO (top-route-10, top-signoff-3),
-and where no run on it exists yet, from the older 4.12:1 layouts
+its layout on the current sources, built by one `make` chain on the 4.5:1
+outline (channel-eco-13, channel-signoff-12), except where an own check's
+run is named. The top's come from the same chain's routed top on the
+earlier sources and that earlier partition's final views, before its ECO
+(top-route-10, top-signoff-3), and where no run on it exists yet, from the older 4.12:1 layouts
 (top-route-3, top-signoff-1 and -2), marked so. Figures that rest on the
 SRAMs' typical-only models, on placement parasitics or on the partition's
 views are estimates.
@@ -61,19 +63,19 @@ views are estimates.
 | Throughput per channel | at least 307 Gb/s | 307.3 Gb/s | bench `test=workload` |
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
-| Setup at SS, 1.2 GHz, 5% OCV | met | partition +3.1 ps; top met in both modes at every corner, routed, before its ECO | channel-signoff-10, top-signoff-3 |
-| Hold at FF (and SS) | met | partition +5.5 ps, both modes, every corner; top before its ECO -38.0 ps func FF (4,316 endpoints, the partitions' port inputs), -126.1 ps shift SS, -105.1 ps shift FF; at global route with this round's fixes -22.8 ps FF (1,157 endpoints, tns -9.9 ns) and met at SS | channel-signoff-10, top-signoff-3, top-route-12 |
+| Setup at SS, 1.2 GHz, 5% OCV | met | partition +13.1 ps; top met in both modes at every corner, routed, before its ECO (earlier sources) | channel-signoff-12, top-signoff-3 |
+| Hold at FF (and SS) | met | partition +5.0 ps, both modes, every corner; top before its ECO -38.0 ps func FF (4,316 endpoints, the partitions' port inputs), -126.1 ps shift SS, -105.1 ps shift FF; at global route with this round's fixes -22.8 ps FF (1,157 endpoints, tns -9.9 ns) and met at SS | channel-signoff-12, top-signoff-3, top-route-12 |
 | Flat timing across both levels | met | before the top's ECO: func SS setup -70.0 ps (inside u_channel1, ck_half to ck_mem), func FF hold -42.2 ps, shift hold -126.0 ps SS and -105.1 ps FF | own `flat_timing` (top-signoff-3) |
 | Insertion delay at SS | ck_mem 590 ps, divided 710 ps | flat, before the top's ECO: ck_mem latest 669.5 ps (mean 599.2 ps) on the top's gated u_pw_store0 branch, ck_half 693.1 ps, ck_qtr 611.1 ps | own `insertion` (top-signoff-3) |
 | Skew per domain across the hierarchy | at most 100 ps | flat, before the top's ECO, divider flops and lockup latches left out: ck_mem 152.5 ps SS and 133.4 ps FF, ck_half 131.8 ps SS and 133.9 ps FF, ck_qtr 32.5 ps | own `clock_skew` (top-signoff-3 layouts) |
 | ck_mem to divided-clock arrival at crossing pairs | at most 80 ps a pair | every functional pair within 80 ps: worst 65.8 ps SS, 56.4 ps FF (scan inputs and lockup latches left out) | own `crossing_skew` (top-signoff-3 layouts) |
-| Static IR drop | 3% per rail (partition 0.75%, top 2.25%) | partition passes; top VDD 14.5% in the strip south of the partitions on the routed top before its ECO, VDD 1.59% and VSS 1.64% on the same layout with the new grid | channel-signoff-10, top-signoff-3, top-grid-2 |
+| Static IR drop | 3% per rail (partition 0.75%, top 2.25%) | partition passes (0.32%); top VDD 14.5% in the strip south of the partitions on the routed top before its ECO, VDD 1.59% and VSS 1.64% on the same layout with the new grid | channel-signoff-12, top-signoff-3, top-grid-2 |
 | Starting utilization | 52% | partition 52.0% of its core at the start, 53.5% placed, 59.1% final; center slot 52.0% at the start and placed, 53.1% final (the top before its ECO) | own `utilization` (top-signoff-3) |
 | Outline | strip of about 4.5:1 | 743.85 x 164.16 um, 4.53:1; partition 107.73 x 154.44 um | top-place-5, channel-place-6 |
 | Plain channels between partitions | at most 10 um | 9.856 um | top-place-5 (floorplan check) |
 | Vt mix | SLVT at most 25% of cells | 6.1% partition, 5.5% top, 6.0% in all (the top before its ECO) | own `vt_mix` (top-signoff-3) |
 | Placed cells | about 116,000 | 4 x 53,478 + 36,657 = 250,569 placed | channel-place-6, top-place-5 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, built by make (27 checks pass); top not signed off: a partial run before its ECO passes 10 checks, and gatesim and LVS but for stale pending rows, and leaves hold, slew, clocks, IR, equiv and rtl open | channel-signoff-10, top-signoff-3 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS on the current sources, built by make (27 checks pass); top not signed off: a partial run before its ECO passes 10 checks, and gatesim and LVS but for stale pending rows, and leaves hold, slew, clocks, IR, equiv and rtl open | channel-signoff-12, top-signoff-3 |
 
 ## What is closed and what is open
 
@@ -84,13 +86,16 @@ across `rst_half_n`, and the park slots and dumps across each reset (bench
 runs `test=ras`, `test=reset_mem`, `test=reset_half`, `test=reset_qtr`),
 and the partition's minimum input delay on `pw_rd_*` is 0 ps in both
 modes, from the read-data register that launches it. The top has not been
-laid out on these sources beyond placement (top-place-9). The partition,
-whose RTL did not change, is routed on the new minimum with no marker
-(channel-route-10): its placement now keeps room beside its east inputs
-for their hold buffers, without which the route had overflowed
-(channel-route-9). Its ECO, views and sign-off on these sources have not
-finished, so channel-signoff-10 and the top's figures describe the earlier
-sources. The RTL was frozen
+laid out on these sources beyond placement (top-place-9), except in the
+trials top-cts-17 and top-route-13 on the partition's routed views. The
+partition, whose RTL did not change, is routed on the new minimum with no
+marker (channel-route-10): its placement now keeps room beside its east
+inputs for their hold buffers, without which the route had overflowed
+(channel-route-9). Its ECO routed with no marker (channel-eco-13), and
+after a Vt step that swaps the cells of the last setup paths for their
+SLVT twins (11 cells, no wire changed) it gives SIGNOFF PASS
+(channel-signoff-12); the partition's figures below are from that run,
+the top's from the earlier sources. The RTL was frozen
 at commit e748008. Four changes followed, each with its reason from a
 report or a failing check: commit 34fe3a5 registers `div_sync` on the
 ck_mem tree (top-cts-3); commit 014f7fc qualifies the RTL's checks by a
@@ -123,12 +128,13 @@ Closed:
   strip, and both levels are placed on it (743.85 x 164.16 um, 4.53:1,
   partition 107.73 x 154.44 um; top-place-5, channel-place-6). The
   floorplan check holds the strip to 4.4 to 4.6 and fails on a bad input.
-- The partition, built by one `make`
-  chain from a clean checkout with the pin bands: routed with no marker
-  (channel-route-7), its timing ECO with no marker (channel-eco-10), and
-  SIGNOFF PASS with 27 checks passed (channel-signoff-10). Its targets of
-  `make handoff` ran on that layout. On the 0 ps `pw_rd_*` minimum the same
-  chain routes with no overflow and no marker (channel-route-10).
+- The partition, built by one `make` chain from a clean checkout with the
+  pin bands, on the current sources with the 0 ps `pw_rd_*` minimum:
+  routed with no marker (channel-route-10), its timing ECO with no marker
+  (channel-eco-13), a Vt step that swaps 11 cells of the last setup paths
+  for their SLVT twins, and SIGNOFF PASS with 27 checks passed
+  (channel-signoff-12). `make handoff` last ran on the earlier layout of
+  channel-signoff-10.
 - The top routed by `make` on those partition views with no marker
   (top-route-10). Before its ECO (top-signoff-3) it passes gatesim, LVS,
   routing, grid, placement, macros, crossings, corners, sdc, constrained
@@ -160,13 +166,6 @@ Closed:
   2aa3aec (ci-2aa3aec, about 48 minutes).
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
-
-- The partition's ECO, views and sign-off on the 0 ps `pw_rd_*` minimum.
-  Its shift step's detailed route stopped twice on pins without an access
-  point (DRT-1231) on nets that it had not touched; the ECO now routes
-  again after each such net, up to five rounds (channel-eco-12), and has
-  not yet finished on that change. Then the top on the current RTL and
-  those views.
 
 - The top's detailed route, ECO and sign-off with this round's fixes. At
   global route (top-route-12) its worst hold is -22.8 ps at FF over 1,157
@@ -207,7 +206,9 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 - Data slew on the top before its ECO's slew repair (466 pins at SS).
 - `make signoff` has not been run end to end in one go, and release 1.0 has
   not been made.
-- The partition's worst setup margin at SS is thin: +3.1 ps on `phase`.
+- The partition's worst margins are thin: setup +13.1 ps at SS (`mem_flag`,
+  from `mem_in_reset`) and hold +5.0 ps in the shift mode at FF
+  (channel-signoff-12).
 - Size: about 250,000 placed cells against the 116,000 first planned; the
   corrected plan and its reason are in the plan's "Levels and sizes".
 - Mutants: three of the partition's draw (5, 96, 109) and, on the
