@@ -26,17 +26,28 @@ if {[info exists ::env(TOP_TIMING_CORNER)]} {
     read_liberty $platform/lib/NLDM/$sram.lib
   }
   read_liberty $::env(TOP_CHANNEL_LIB_[string toupper $corner])
-  read_db $build/eco.odb
-  read_spef $build/eco.spef
+  # TOP_TIMING_INPUT names another extracted database, such as routed
+  set input [expr {[info exists ::env(TOP_TIMING_INPUT)] ? $::env(TOP_TIMING_INPUT) : "eco"}]
+  read_db $build/$input.odb
+  read_spef $build/$input.spef
   set ::clock_tree_built 1
   read_sdc constraints/lamprey_ecc.func.sdc
 
   set report [open $build/reports/route.txt a]
-  puts $report "after the ECO, extracted, $corner corner alone"
+  puts $report "[expr {$input eq "eco" ? "after the ECO" : $input}], extracted, $corner corner alone"
   foreach {side word} {max setup min hold} {
     set paths [find_timing_paths -path_delay $side -group_path_count 1]
     set slack [expr {[llength $paths] ? [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]] : "none"}]
     puts $report [format "  %-5s worst slack %s ps, tns %.1f ps" $word $slack [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+    # Count the failing endpoints inside each partition and in the top
+    set counts [dict create]
+    foreach path [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+      set where [lindex [split [get_full_name [get_property $path endpoint]] /] 0]
+      dict incr counts [expr {[regexp {^u_channel[0-3]$} $where] ? $where : "top"}]
+    }
+    if {[dict size $counts]} {
+      puts $report "        failing endpoints: [join [lmap {where count} $counts {string cat $where " " $count}] {, }]"
+    }
   }
   close $report
   puts [exec cat $build/reports/route.txt]
