@@ -178,7 +178,7 @@ drops of the two levels add, so the budget is shared between them:
 ========== ============= ============== ========================== =============
 Level      Share of 3%   Drop at 0.70 V Measured                   Run
 ========== ============= ============== ========================== =============
-partition  0.75%         5.25 mV        within its share           channel-signoff-10
+partition  0.75%         5.25 mV        0.32%                      channel-signoff-12
 top        2.25%         15.75 mV       VDD 14.5%, VSS within      top-signoff-3
 ========== ============= ============== ========================== =============
 
@@ -350,7 +350,9 @@ Known misses and limits
 -----------------------
 
 The partition in this hand-off is the one built by ``make`` on the 4.5:1
-outline, which gives SIGNOFF PASS (channel-signoff-10). The top is not
+outline from the current sources, which gives SIGNOFF PASS
+(channel-signoff-12); ``make handoff`` last ran on the earlier partition
+of channel-signoff-10, before the 0 ps minimum on ``pw_rd_*``. The top is not
 signed off. Its routed layout on that partition (top-route-10) has not
 been through its timing ECO, so the top's views, pin orders and
 crossing-skew report have not been written from it, and the table gives
@@ -360,8 +362,8 @@ with its figure.
 ================================= ======================= =========================== =================
 Target                            Limit                   Measured                    Run
 ================================= ======================= =========================== =================
-partition setup, SS               met                     +3.1 ps                     channel-signoff-10
-partition hold, FF                met                     +5.5 ps, both modes         channel-signoff-10
+partition setup, SS               met                     +13.1 ps                    channel-signoff-12
+partition hold, FF                met                     +5.0 ps, both modes         channel-signoff-12
 top setup, SS                     met                     met, both modes             top-signoff-3
 top hold                          met                     -38.0 ps func FF, -126.1 ps top-signoff-3
                                                           shift SS, not repaired
