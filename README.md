@@ -168,6 +168,21 @@ Closed:
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
+- The top on the current RTL and the partition of channel-signoff-12:
+  its clock stage, route, ECO and sign-off by `make`. Trials on the
+  partition's routed views (same LEF, views without the ECO's 395 cells):
+  the clock stage now feeds its far-sink leaf buffers beside their
+  drivers on clock-layer nets, which took its hold buffers from 5,060 to
+  3,713 (top-cts-17). At global route (top-route-13) FF hold misses only
+  at the partitions' inputs, -19.3 ps over 1,523 endpoints, none inside
+  the top, and SS setup misses by 21.2 ps on 42 registers of
+  u_scrub_sched; overflow 217. The partitions' ck_half flops clock 40 to
+  56 ps after the top's ck_half registers at FF while within 10 ps at SS,
+  because the stage balances at SS with delay buffers that shrink at FF.
+  Its detailed route was at 132 markers after 16 passes when this was
+  written, so no routed timing came from it. Clock nets routed alone
+  (the clock probe) arrive 13 to 73 ps before the stage's estimate, by
+  branch, which bounds the estimate's error from one side only.
 - The top's detailed route, ECO and sign-off with this round's fixes. At
   global route (top-route-12) its worst hold is -22.8 ps at FF over 1,157
   endpoints (1,066 of them inputs of u_channel0 and u_channel1) and met at
