@@ -33,7 +33,7 @@ after the parasitics)::
                   FF ck_mem 409.7, ck_half 378.4, ck_qtr 369.1
 
 Seen through the views' latency (FF: ck_mem 168.9 ps, ck_half 162.0 ps),
-the partitions. ck_half flops clock 40 to 56 ps after the top's ck_half
+the partitions' ck_half flops clock 40 to 56 ps after the top's ck_half
 registers at FF, while at SS they stand within 10 ps of them. The stage
 balances at SS by padding the top's branches with delay buffers (121
 here), whose delay shrinks at FF by more than the partitions' wire-heavy
