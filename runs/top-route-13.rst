@@ -44,10 +44,12 @@ earlier, so that the top's branches need less padding, or splitting the
 pin target between the corners, is the next change to judge at this
 stage.
 
-The detailed route (the second session, fast corner alone) had not
-finished when this record was written. Markers at the end of each pass::
+The detailed route (the second session, fast corner alone) did not
+converge in the session and was stopped at 04:50 UTC, after 19 passes.
+Markers at the end of each pass::
 
   16330 3497 2866 635 546 458 409 379 342 284 250 237 205 163 151 132
+  131 1010 263
 
 Its markers stood at two spots: at the die's north edge beside
 u_channel2 (x 560 to 600 um, y 160 um: the PHY write data of channel 2

@@ -179,8 +179,8 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   u_scrub_sched; overflow 217. The partitions' ck_half flops clock 40 to
   56 ps after the top's ck_half registers at FF while within 10 ps at SS,
   because the stage balances at SS with delay buffers that shrink at FF.
-  Its detailed route was at 132 markers after 16 passes when this was
-  written, so no routed timing came from it. Clock nets routed alone
+  Its detailed route did not converge (263 markers after 19 passes, 132
+  at the best) and was stopped, so no routed timing came from it. Clock nets routed alone
   (the clock probe) arrive 13 to 73 ps before the stage's estimate, by
   branch, which bounds the estimate's error from one side only.
 - The top's detailed route, ECO and sign-off with this round's fixes. At
