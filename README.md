@@ -163,8 +163,8 @@ Closed:
   integration guide. The top's part has not run on a 4.5:1 layout, so the
   committed pin orders still come from top-route-3.
 - CI passed on clean clones of 1dedd0a (ci-1dedd0a, about 46 minutes),
-  2aa3aec (ci-2aa3aec, about 48 minutes) and 9944533 (ci-9944533, about 46
-  minutes).
+  2aa3aec (ci-2aa3aec, about 48 minutes), 9944533 (ci-9944533, about 46
+  minutes) and 4e27b4b (ci-4e27b4b, about 53 minutes).
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
