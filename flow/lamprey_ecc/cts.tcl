@@ -127,7 +127,13 @@ proc lockup_partition {inst} {
   }
   return ""
 }
-set delay_cell BUFx4_ASAP7_75t_L
+# Pad the top's branches with a cell that slows from FF to SS as the
+# partitions' trees do. Those trees are SLVT buffers and wire, which keep
+# 0.68 of their SS latency at FF; a lightly loaded BUFx4 in LVT keeps 0.59
+# to 0.63 and a BUFx12 in SLVT 0.66 to 0.68 (the kit's tables at 30 ps of
+# slew and 2 to 8 fF). With BUFx4 in LVT, balanced at SS, the partitions'
+# ck_half flops clocked 40 to 56 ps after the top's at FF (top-route-13).
+set delay_cell BUFx12_ASAP7_75t_SL
 
 # Type every net of the clock network CLOCK before each estimate. The
 # nets that insert_buffer makes here (root, feeds, stations and delays) are
@@ -525,9 +531,11 @@ puts $report "SRAM clock pins taken off the tree: [llength $srams]"
 
 # Drive every gated branch from an ICGx4 at the center of its registers.
 # Placement leaves the ICGx1 of the RTL wrapper near its enable logic, and
-# on one branch it drove the wire to its registers with 1 ns of slew.
+# on one branch it drove the wire to its registers with 1 ns of slew. The
+# gate is SLVT: in RVT it keeps 0.48 to 0.55 of its SS delay at FF, in
+# SLVT 0.54 to 0.62, nearer the partitions' trees.
 set gated_nets {}
-set icg_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set icg_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
