@@ -264,6 +264,14 @@ buffers scale apart), of the feeds (10 ps) and the spread of the two leaf
 groups (40 ps): 70 ps. At the top the register tree of each clock is
 balanced to the same target, with the same parts.
 
+The top balances at SS, so the cells that pad its branches must slow from
+FF to SS as the partitions' trees do, or the two part at FF. The
+partitions' SLVT trees and feeds keep about 0.68 of their SS latency at
+FF. The padding is SLVT BUFx12 (0.66 to 0.68 at light load) and the gated
+branches hang on SLVT ICGx4 (0.54 to 0.62); with LVT BUFx4 (0.59 to 0.63)
+and RVT ICGx4 (0.48 to 0.55) the partitions' flops clocked 20 to 37 ps
+after the top's ck_half registers at FF (top-cts-18).
+
 Skew is held to 100 ps per domain across the hierarchy: the flops of one
 partition spread over 60 ps, the four partition pins over 15 ps, and the
 top's registers over 60 ps, all centred on the same target. The clock
