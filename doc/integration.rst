@@ -353,11 +353,15 @@ The partition in this hand-off is the one built by ``make`` on the 4.5:1
 outline from the current sources, which gives SIGNOFF PASS
 (channel-signoff-12); ``make handoff`` last ran on the earlier partition
 of channel-signoff-10, before the 0 ps minimum on ``pw_rd_*``. The top is not
-signed off. Its routed layout on that partition (top-route-10) has not
-been through its timing ECO, so the top's views, pin orders and
-crossing-skew report have not been written from it, and the table gives
-its figures before the ECO. Each miss stands in the sign-off pending list
-with its figure.
+signed off. Its last finished layout (top-route-10, commit ad8f0df) is of
+earlier sources: it lacks the RTL mends of the park store's slots across
+resets and of the RAS sideband's dumps and dropped counts, and it has not
+been through its timing ECO. On the current sources the top has been laid
+out only through its clock stage (top-cts-18). The top's views, pin
+orders and crossing-skew report have therefore not been written from a
+layout of the current sources, and the table gives top-route-10's figures
+before its ECO. Each miss stands in the sign-off pending list with its
+figure.
 
 ================================= ======================= =========================== =================
 Target                            Limit                   Measured                    Run

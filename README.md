@@ -13,25 +13,21 @@ once and placed four times (the east copies mirrored), and the top
 `lamprey_ecc` with 16 SRAMs, the clock root and dividers, reset sequencing,
 scrubbing, configuration and the RAS sideband in a center slot.
 
-![The top routed on the 4.5:1 outline with this round's fixes, one marker left for its ECO (top-route-12)](runs/top-route-12.png)
+![The top's last finished layout, routed with no marker on earlier sources (top-route-10, commit ad8f0df)](runs/top-route-10.png)
 
 The design is not signed off. The partition, built by one `make` chain,
 gives SIGNOFF PASS on the current sources, with its 0 ps minimum on
-`pw_rd_*` (channel-signoff-12). The top is laid out on the current RTL
-only in trials: placed by `make` (top-place-9), and its clock stage and
-route run on the partition's routed views (top-cts-17, top-route-13). The
-top last went through a partial `signoff run` on the earlier sources
-(top-route-10 before its ECO, top-signoff-3), which passed gatesim, LVS,
-routing, the grid, placement, macros, crossings, corners and the
-constraint checks, and met setup in both modes at every corner, with hold,
-data slew, clock-pin slew, the VDD drop south of the partitions, and the
-partitions' scan inputs in equiv and rtl open. The fixes for the last four
-(the lockup latches in the RTL, the grid's partition halo, the clock
-stage's leaf buffers) are shown on the stitched top, on a regridded copy
-and at global route (top-stitch-2, top-grid-2, top-cts-16, top-route-11).
-Routed, the earlier top's hold at FF was beyond what the ECO could place,
-because the routed clock trees departed from the clock stage's estimate
-(top-eco-3). What is closed and what is open is listed below.
+`pw_rd_*` (channel-signoff-12). The top's RTL carries the mends of five
+faults of the park store and the RAS sideband, listed under Open; no
+layout of the top carries them. On the current sources the top has been
+laid out through its clock stage on channel-signoff-12's views
+(top-cts-18), and no further: no route, ECO or sign-off run of it exists.
+The top's last finished layout is top-route-10, routed with no marker at
+commit ad8f0df on earlier sources and an earlier partition; it carries
+none of those mends, and its partial sign-off run before its ECO
+(top-signoff-3) met setup in both modes at every corner and left hold,
+slew, clocks, IR, equiv and rtl open. What is closed and what is open is
+listed below.
 
 ## Documents
 
@@ -51,12 +47,14 @@ The table lists the specification's targets. Each figure names the run
 that made it, with its record in `runs/`. The partition's figures come from
 its layout on the current sources, built by one `make` chain on the 4.5:1
 outline (channel-eco-13, channel-signoff-12), except where an own check's
-run is named. The top's come from the same chain's routed top on the
-earlier sources and that earlier partition's final views, before its ECO
-(top-route-10, top-signoff-3), and where no run on it exists yet, from the older 4.12:1 layouts
-(top-route-3, top-signoff-1 and -2), marked so. Figures that rest on the
-SRAMs' typical-only models, on placement parasitics or on the partition's
-views are estimates.
+run is named. The top's layout and timing figures come from its last
+finished layout, top-route-10 at commit ad8f0df, before its ECO
+(top-signoff-3): earlier sources, without the RTL mends listed under Open,
+on the earlier partition of channel-signoff-10. Where no run on that
+layout exists, they come from the older 4.12:1 layouts (top-route-3,
+top-signoff-1 and -2), marked so. Figures that rest on the SRAMs'
+typical-only models, on placement parasitics or on the partition's views
+are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,7 +62,7 @@ views are estimates.
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
 | Setup at SS, 1.2 GHz, 5% OCV | met | partition +13.1 ps; top met in both modes at every corner, routed, before its ECO (earlier sources) | channel-signoff-12, top-signoff-3 |
-| Hold at FF (and SS) | met | partition +5.0 ps, both modes, every corner; top before its ECO -38.0 ps func FF (4,316 endpoints, the partitions' port inputs), -126.1 ps shift SS, -105.1 ps shift FF; at global route with this round's fixes -22.8 ps FF (1,157 endpoints, tns -9.9 ns) and met at SS | channel-signoff-12, top-signoff-3, top-route-12 |
+| Hold at FF (and SS) | met | partition +5.0 ps, both modes, every corner; top before its ECO -38.0 ps func FF (4,316 endpoints, the partitions' port inputs), -126.1 ps shift SS, -105.1 ps shift FF; on the current sources only the clock stage has run: FF -39.5 ps before its hold repair (tns -0.81 ns, 607 buffers) | channel-signoff-12, top-signoff-3, top-cts-18 |
 | Flat timing across both levels | met | before the top's ECO: func SS setup -70.0 ps (inside u_channel1, ck_half to ck_mem), func FF hold -42.2 ps, shift hold -126.0 ps SS and -105.1 ps FF | own `flat_timing` (top-signoff-3) |
 | Insertion delay at SS | ck_mem 590 ps, divided 710 ps | flat, before the top's ECO: ck_mem latest 669.5 ps (mean 599.2 ps) on the top's gated u_pw_store0 branch, ck_half 693.1 ps, ck_qtr 611.1 ps | own `insertion` (top-signoff-3) |
 | Skew per domain across the hierarchy | at most 100 ps | flat, before the top's ECO, divider flops and lockup latches left out: ck_mem 152.5 ps SS and 133.4 ps FF, ck_half 131.8 ps SS and 133.9 ps FF, ck_qtr 32.5 ps | own `clock_skew` (top-signoff-3 layouts) |
@@ -79,38 +77,11 @@ views are estimates.
 
 ## What is closed and what is open
 
-The figures and lists here are from commit 353d591 and the records up to
-top-eco-3, except where a later run is named. Since then the top's RTL
-mends the RAS sideband's dropped counts behind a waiting first word and
-across `rst_half_n`, and the park slots and dumps across each reset (bench
-runs `test=ras`, `test=reset_mem`, `test=reset_half`, `test=reset_qtr`),
-and the partition's minimum input delay on `pw_rd_*` is 0 ps in both
-modes, from the read-data register that launches it. The top has not been
-laid out on these sources beyond placement (top-place-9), except in the
-trials top-cts-17 and top-route-13 on the partition's routed views. The
-partition, whose RTL did not change, is routed on the new minimum with no
-marker (channel-route-10): its placement now keeps room beside its east
-inputs for their hold buffers, without which the route had overflowed
-(channel-route-9). Its ECO routed with no marker (channel-eco-13), and
-after a Vt step that swaps the cells of the last setup paths for their
-SLVT twins (11 cells, no wire changed) it gives SIGNOFF PASS
-(channel-signoff-12); the partition's figures below are from that run,
-the top's from the earlier sources. The RTL was frozen
-at commit e748008. Four changes followed, each with its reason from a
-report or a failing check: commit 34fe3a5 registers `div_sync` on the
-ck_mem tree (top-cts-3); commit 014f7fc qualifies the RTL's checks by a
-first reset (the gate-level runs failed at time 0), keeps parked slots
-named by sideband records across `rst_mem_n` (a listed weakness), and packs
-three arrays so that the rtl check pairs every register; commit 1d5ff52
-starts the sideband queue's emptying one ck_qtr cycle after `rst_qtr_n`'s
-flag, because a record whose last word the port still transferred was
-emptied, its slot freed and the queue popped empty (`test=reset_qtr`
-failed at both levels), and holds the park store's dump timing check off
-after a phase slip (a random start failed it); commits 6d956f4 and
-4221ae5 put the lockup latches between the partitions into the top's RTL
-(equiv and rtl failed on the partitions' scan inputs, top-signoff-3) and
-start the divided clocks' shift legs at the matched delay's buffer (shift
-hold -126.1 ps, top-signoff-3).
+The figures and lists here come from the run records they name, the
+latest being top-cts-18 (the top's clock stage at commit 81538ec on the
+current sources) and channel-signoff-12 (the partition). The RTL was
+frozen at commit e748008; each later change gives its reason, a report or
+a failing check, in its commit message.
 
 Closed:
 
@@ -135,10 +106,11 @@ Closed:
   for their SLVT twins, and SIGNOFF PASS with 27 checks passed
   (channel-signoff-12). `make handoff` last ran on the earlier layout of
   channel-signoff-10.
-- The top routed by `make` on those partition views with no marker
-  (top-route-10). Before its ECO (top-signoff-3) it passes gatesim, LVS,
-  routing, grid, placement, macros, crossings, corners, sdc, constrained
-  and exceptions, and meets setup in both modes at every corner.
+- On earlier sources and the partition of channel-signoff-10, the top
+  routed by `make` with no marker (top-route-10, commit ad8f0df). Before
+  its ECO (top-signoff-3) it passes gatesim, LVS, routing, grid,
+  placement, macros, crossings, corners, sdc, constrained and exceptions,
+  and meets setup in both modes at every corner.
 - The scan structure: every top chain runs after `u_channel3`, with a
   lockup latch behind each partition's `scan_out`. The latches are in the
   RTL (`lockup_latch`), so synthesis and the layout join the levels alike:
@@ -168,58 +140,55 @@ Closed:
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
-- The top on the current RTL and the partition of channel-signoff-12:
-  its clock stage, route, ECO and sign-off by `make`. Trials on the
-  partition's routed views (same LEF, views without the ECO's 395 cells):
-  the clock stage now feeds its far-sink leaf buffers beside their
-  drivers on clock-layer nets, which took its hold buffers from 5,060 to
-  3,713 (top-cts-17). At global route (top-route-13) FF hold misses only
-  at the partitions' inputs, -19.3 ps over 1,523 endpoints, none inside
-  the top, and SS setup misses by 21.2 ps on 42 registers of
-  u_scrub_sched; overflow 217. The partitions' ck_half flops clock 40 to
-  56 ps after the top's ck_half registers at FF while within 10 ps at SS,
-  because the stage balances at SS with delay buffers that shrink at FF.
-  Its detailed route did not converge (263 markers after 19 passes, 132
-  at the best) and was stopped, so no routed timing came from it. Clock nets routed alone
-  (the clock probe) arrive 13 to 73 ps before the stage's estimate, by
-  branch, which bounds the estimate's error from one side only.
-- The top's detailed route, ECO and sign-off with this round's fixes. At
-  global route (top-route-12) its worst hold is -22.8 ps at FF over 1,157
-  endpoints (1,066 of them inputs of u_channel0 and u_channel1) and met at
-  SS, for the ECO, and the overflow is 162, against 146 on top-route-10.
-  Its detailed route ended with one marker (M3 spacing at u_channel2's
-  south edge). Routed and extracted, its FF hold is -72.9 ps over 5,680
-  endpoints (tns -81.5 ns, 1,506 of them inside the top), because the
-  routed clock trees depart from the clock stage's estimate: a ck_half
-  register of u_cfg_regs clocks 146 ps after another, and the partitions'
-  flops 35 to 58 ps after the top's registers. The ECO's 15,185 hold
-  buffers did not legalize (top-eco-3). The clock stage must be judged on
-  routed clock nets before the next route.
-- The hold of the top's inputs into the partitions. The partitions'
-  registers clock after the top's at FF, so those inputs arrive early. The
-  partition could not carry the delay itself: its ECO's route stalled
-  (channel-eco-11), and rebuilt from its clock stage with negative minimum
-  input delays it overflowed 40,494 times at global route (channel-route-8).
-  The top's clock stage places that delay before routing, and its ECO
-  repairs the rest in the strips beside the partitions, where top-eco-2
-  did not converge with 5,517 delay cells.
-- ck_half reached the partitions 44 to 51 ps after ck_mem at SS and 29 to
-  47 ps at FF (top-route-11). Inside u_channel1 that skew failed flat
-  setup by 70 ps on the top-signoff-3 layouts, since the partition closes
-  its crossings with both clock pins together. The clock stage now
-  chooses the matched delay on both corners' true latencies and aims both
-  pins at one time: at global route they are within 17 ps at SS and 30 ps
-  at FF, and ck_mem's mean at the top's registers rose to 631.4 ps at SS
-  (top-route-12). Flat timing has not been run on such a top.
-- Clock insertion and skew: ck_mem's latest register at 669.5 ps against
-  590 ps, ck_mem skew 152.5 ps and ck_half 131.8 ps against 100 ps, flat
-  at SS on the top-signoff-3 layouts. The review of this round's plan
-  changes (PR-1) finds the same from the plan's own figures.
-- Clock-pin slew at TT (323.7 ps on the routed top-route-10; 53.8 ps at
-  global route with the leaf buffers, top-cts-16) and the port registers'
-  skew (u_reset_mem.clear_copy[0] 52.6 ps off the mean at SS, still over
-  at global route in top-cts-16).
-- Data slew on the top before its ECO's slew repair (466 pins at SS).
+- Five faults mended in the top's RTL and carried by no layout. Each
+  stays open until a signed-off layout carries its mend; the bench run
+  named fails without it:
+  - `rst_half_n` forgot a dump in progress: its slot was parked into under
+    the dump and a second dump was delivered, not refused (commit 58db5f8;
+    `test=reset_half`).
+  - A dump in progress across `rst_mem_n`: its slot was parked into under
+    it, and a waiting release then freed a stripe parked after the reset
+    (commit 44394dd; `test=reset_mem`).
+  - Dropped counts beyond 15 less the count in a waiting first word were
+    lost, and the ck_half clear zeroed the count that the waiting word's
+    transfer later takes off (commits adb0b07 and d1861de; `test=ras`,
+    `test=reset_half`).
+  - `rst_qtr_n` 44 to 49 ck_mem cycles after `rst_mem_n` left two park
+    slots busy with no record naming them (commit c9ed965;
+    `test=reset_mem`).
+  - `rst_qtr_n` 24 to 51 ck_mem cycles after `rst_half_n` left the slots
+    of emptied records busy (commit 783fac4; `test=reset_half`).
+- The top's layout on the current sources stopped after its clock stage
+  on channel-signoff-12's views (top-cts-18): FF hold before repair
+  -39.5 ps (tns -0.81 ns), 607 hold buffers, 40,118 placed cells. No route
+  has run on that clock stage. The one route on the mended RTL, on an
+  earlier clock stage and the partition's routed views (top-route-13),
+  had a global-route overflow of 217, FF hold -19.3 ps over 1,523
+  partition inputs and SS setup -21.2 ps on 42 registers of
+  u_scrub_sched; its detailed route did not converge (263 markers after
+  19 passes) at the die's north edge beside u_channel2 and its south edge
+  near x 160 um, and was stopped. Sign-off, whose gate-level simulation
+  runs `test=ras`, `test=reset_mem`, `test=reset_half` and
+  `test=reset_qtr` on the netlist, has not run on a top of the current
+  sources.
+- Hold of the top: on its last finished layout before the ECO, -38.0 ps
+  func FF (4,316 endpoints, the partitions' port inputs), -126.1 ps shift
+  SS and -105.1 ps shift FF (top-signoff-3). The partitions' registers
+  clock after the top's at FF, so the top's inputs into them arrive
+  early; the partition could not carry that delay itself (channel-eco-11,
+  channel-route-8), so the top's clock stage places it (top-cts-18). The
+  ECOs of the earlier layouts did not route (top-eco-2) or legalize
+  (top-eco-3).
+- Flat timing, clock insertion and skew on the top-signoff-3 layouts: func
+  SS setup -70.0 ps inside u_channel1 (ck_half reached the partition
+  after ck_mem), FF hold -42.2 ps; ck_mem's latest register at 669.5 ps
+  against 590 ps; skew ck_mem 152.5 ps and ck_half 131.8 ps against
+  100 ps at SS. The review of the plan's port minimums and clock stations
+  (PR-1) finds the same from the plan's own figures.
+- Clock-pin slew at TT (323.7 ps on top-route-10; 53.8 ps at global route
+  with the leaf buffers, top-cts-16), the port registers' skew
+  (u_reset_mem.clear_copy[0] 52.6 ps off the mean at SS) and data slew
+  (466 pins over at SS), all on the top before its ECO (top-signoff-3).
 - `make signoff` has not been run end to end in one go, and release 1.0 has
   not been made.
 - The partition's worst margins are thin: setup +13.1 ps at SS (`mem_flag`,
