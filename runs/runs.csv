@@ -117,3 +117,5 @@ ci-9944533,both,ci,,,,,,,,passed on a clean clone in about 46 minutes beside the
 top-route-13,lamprey_ecc,route,-21.2,-22.1,-19.3,217,263,42906,,"trial on the routed partition's views with leaf feeds: GR one corner a session: FF hold -19.3 ps over 1523 endpoints, all partition inputs; SS setup -21.2 ps (42, u_scrub_sched); detailed route stopped at 263 markers after 19 passes (132 at the best), not converging"
 ci-4e27b4b,both,ci,,,,,,,,passed on a clean clone in about 53 minutes
 top-cts-18,lamprey_ecc,cts,,,-39.5,,,40118,,"final partition views; padding BUFx12 SLVT and SLVT ICGx4 in place of BUFx4 LVT and RVT ICGx4: FF hold tns before repair -7.49 to -0.81 ns, hold buffers 2475 to 607"
+top-place-10,lamprey_ecc,place,-265.8,,,,,38275,,"current RTL (commit a810c26, in CI's run ci-a810c26): slot 53.0%; ck_mem WNS is the lockup latch to scan_out path that the stitch removes"
+ci-a810c26,both,ci,,,,,,,,passed on a clean clone in about 41 minutes beside the partition's rebuild

@@ -136,7 +136,8 @@ Closed:
   committed pin orders still come from top-route-3.
 - CI passed on clean clones of 1dedd0a (ci-1dedd0a, about 46 minutes),
   2aa3aec (ci-2aa3aec, about 48 minutes), 9944533 (ci-9944533, about 46
-  minutes) and 4e27b4b (ci-4e27b4b, about 53 minutes).
+  minutes), 4e27b4b (ci-4e27b4b, about 53 minutes) and a810c26
+  (ci-a810c26, about 41 minutes).
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
