@@ -357,7 +357,7 @@ signed off. Its last finished layout (top-route-10, commit ad8f0df) is of
 earlier sources: it lacks the RTL mends of the park store's slots across
 resets and of the RAS sideband's dumps and dropped counts, and it has not
 been through its timing ECO. On the current sources the top has been laid
-out only through its clock stage (top-cts-18). The top's views, pin
+out only through global route (top-route-14). The top's views, pin
 orders and crossing-skew report have therefore not been written from a
 layout of the current sources, and the table gives top-route-10's figures
 before its ECO. Each miss stands in the sign-off pending list with its

@@ -17,11 +17,13 @@ scrubbing, configuration and the RAS sideband in a center slot.
 
 The design is not signed off. The partition, built by one `make` chain,
 gives SIGNOFF PASS on the current sources, with its 0 ps minimum on
-`pw_rd_*` (channel-signoff-12). The top's RTL carries the mends of five
+`pw_rd_*` (channel-signoff-12, and rebuilt by `make` on a new machine
+with the same figures, channel-signoff-13). The top's RTL carries the mends of five
 faults of the park store and the RAS sideband, listed under Open; no
 layout of the top carries them. On the current sources the top has been
-laid out through its clock stage on channel-signoff-12's views
-(top-cts-18), and no further: no route, ECO or sign-off run of it exists.
+laid out through its clock stage and global route on the partition's
+final views (top-route-14), and no further: no detailed route, ECO or
+sign-off run of it has finished.
 The top's last finished layout is top-route-10, routed with no marker at
 commit ad8f0df on earlier sources and an earlier partition; it carries
 none of those mends, and its partial sign-off run before its ECO
@@ -62,7 +64,7 @@ are estimates.
 | Read latency, PHY pins to host pins | at most 11 ck_mem cycles | 9 cycles | bench `test=workload` |
 | Retry check against all pending-write tags | one ck_half cycle | one cycle, newest match selected | bench `test=retry`, `make model` |
 | Setup at SS, 1.2 GHz, 5% OCV | met | partition +13.1 ps; top met in both modes at every corner, routed, before its ECO (earlier sources) | channel-signoff-12, top-signoff-3 |
-| Hold at FF (and SS) | met | partition +5.0 ps, both modes, every corner; top before its ECO -38.0 ps func FF (4,316 endpoints, the partitions' port inputs), -126.1 ps shift SS, -105.1 ps shift FF; on the current sources only the clock stage has run: FF -39.5 ps before its hold repair (tns -0.81 ns, 607 buffers) | channel-signoff-12, top-signoff-3, top-cts-18 |
+| Hold at FF (and SS) | met | partition +5.0 ps, both modes, every corner; top before its ECO -38.0 ps func FF (4,316 endpoints, the partitions' port inputs), -126.1 ps shift SS, -105.1 ps shift FF; on the current sources the clock stage reads FF -46.3 ps before its hold repair (tns -2.04 ns, 928 buffers) | channel-signoff-12, top-signoff-3, top-route-14 |
 | Flat timing across both levels | met | before the top's ECO: func SS setup -70.0 ps (inside u_channel1, ck_half to ck_mem), func FF hold -42.2 ps, shift hold -126.0 ps SS and -105.1 ps FF | own `flat_timing` (top-signoff-3) |
 | Insertion delay at SS | ck_mem 590 ps, divided 710 ps | flat, before the top's ECO: ck_mem latest 669.5 ps (mean 599.2 ps) on the top's gated u_pw_store0 branch, ck_half 693.1 ps, ck_qtr 611.1 ps | own `insertion` (top-signoff-3) |
 | Skew per domain across the hierarchy | at most 100 ps | flat, before the top's ECO, divider flops and lockup latches left out: ck_mem 152.5 ps SS and 133.4 ps FF, ck_half 131.8 ps SS and 133.9 ps FF, ck_qtr 32.5 ps | own `clock_skew` (top-signoff-3 layouts) |
@@ -78,8 +80,9 @@ are estimates.
 ## What is closed and what is open
 
 The figures and lists here come from the run records they name, the
-latest being top-cts-18 (the top's clock stage at commit 81538ec on the
-current sources) and channel-signoff-12 (the partition). The RTL was
+latest being top-route-14 (the top's clock stage and global route at
+commit d86d363 on the current sources) and channel-signoff-13 (the
+partition). The RTL was
 frozen at commit e748008; each later change gives its reason, a report or
 a failing check, in its commit message.
 
@@ -104,7 +107,8 @@ Closed:
   routed with no marker (channel-route-10), its timing ECO with no marker
   (channel-eco-13), a Vt step that swaps 11 cells of the last setup paths
   for their SLVT twins, and SIGNOFF PASS with 27 checks passed
-  (channel-signoff-12). `make handoff` last ran on the earlier layout of
+  (channel-signoff-12); rebuilt from an empty build folder on a new
+  machine, it passes again with the same figures (channel-signoff-13). `make handoff` last ran on the earlier layout of
   channel-signoff-10.
 - On earlier sources and the partition of channel-signoff-10, the top
   routed by `make` with no marker (top-route-10, commit ad8f0df). Before
@@ -159,16 +163,15 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
     `test=reset_mem`).
   - `rst_qtr_n` 24 to 51 ck_mem cycles after `rst_half_n` left the slots
     of emptied records busy (commit 783fac4; `test=reset_half`).
-- The top's layout on the current sources stopped after its clock stage
-  on channel-signoff-12's views (top-cts-18): FF hold before repair
-  -39.5 ps (tns -0.81 ns), 607 hold buffers, 40,118 placed cells. No route
-  has run on that clock stage. The one route on the mended RTL, on an
-  earlier clock stage and the partition's routed views (top-route-13),
-  had a global-route overflow of 217, FF hold -19.3 ps over 1,523
-  partition inputs and SS setup -21.2 ps on 42 registers of
-  u_scrub_sched; its detailed route did not converge (263 markers after
-  19 passes) at the die's north edge beside u_channel2 and its south edge
-  near x 160 um, and was stopped. Sign-off, whose gate-level simulation
+- The top's layout on the current sources stopped at global route, on
+  the partition's final views (top-route-14): the clock stage reads FF
+  hold -46.3 ps before its repair (tns -2.04 ns) and adds 928 hold
+  buffers (40,200 placed cells); the global-route overflow is 191 (M2 25,
+  M4 30, M6 136), 140 of it on M6 over the inner partitions and 51 in the
+  strips along the die's north and south edges. Its detailed route has not
+  run to an end. The one earlier route on the mended RTL, on an earlier
+  clock stage (top-route-13), stalled in those two strips (263 markers
+  after 19 passes) and was stopped. Sign-off, whose gate-level simulation
   runs `test=ras`, `test=reset_mem`, `test=reset_half` and
   `test=reset_qtr` on the netlist, has not run on a top of the current
   sources.
@@ -177,7 +180,7 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   SS and -105.1 ps shift FF (top-signoff-3). The partitions' registers
   clock after the top's at FF, so the top's inputs into them arrive
   early; the partition could not carry that delay itself (channel-eco-11,
-  channel-route-8), so the top's clock stage places it (top-cts-18). The
+  channel-route-8), so the top's clock stage places it (top-route-14). The
   ECOs of the earlier layouts did not route (top-eco-2) or legalize
   (top-eco-3).
 - Flat timing, clock insertion and skew on the top-signoff-3 layouts: func
