@@ -122,3 +122,4 @@ ci-a810c26,both,ci,,,,,,,,passed on a clean clone in about 41 minutes beside the
 channel-signoff-13,lamprey_channel,signoff,13.1,,5.0,,0,61121,9442.4,"SIGNOFF PASS (28 passed) on the partition rebuilt by make from an empty build folder on a new machine; ECO route passes differed from channel-eco-13, figures equal"
 top-cts-19,lamprey_ecc,cts,,,-46.3,,,40200,,clock stage of 81538ec on channel-signoff-13's views: FF hold before repair -46.3 ps tns -2.04 ns; 928 hold buffers (607 on top-cts-18)
 top-route-14,lamprey_ecc,route,-10.5,-23.9,,191,,,,"global route on the current sources and final views: overflow 191 (M2 25, M4 30, M6 136; 51 in the edge strips); detailed route not run to an end"
+ci-d86d363,both,ci,,,,,,,,passed on a clean clone beside the partition's sign-off and the top's route

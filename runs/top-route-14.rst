@@ -34,3 +34,9 @@ database before its ECO (a separate work tree), gave hold -52.0 ps before
 repair, 1,176 hold buffers and an overflow of 575 (M2 49, M4 30, M6 496),
 and was stopped in its detailed-route session to free the machine for
 this run.
+
+The detailed-route session, fast corner alone, read at global route::
+
+  setup +87.8 ps, hold -26.3 ps, tns -20.8 ns
+
+Its detailed route was stopped unfinished when the session ended.

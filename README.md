@@ -140,8 +140,8 @@ Closed:
   committed pin orders still come from top-route-3.
 - CI passed on clean clones of 1dedd0a (ci-1dedd0a, about 46 minutes),
   2aa3aec (ci-2aa3aec, about 48 minutes), 9944533 (ci-9944533, about 46
-  minutes), 4e27b4b (ci-4e27b4b, about 53 minutes) and a810c26
-  (ci-a810c26, about 41 minutes).
+  minutes), 4e27b4b (ci-4e27b4b, about 53 minutes), a810c26
+  (ci-a810c26, about 41 minutes) and d86d363 (ci-d86d363).
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
@@ -168,7 +168,8 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   hold -46.3 ps before its repair (tns -2.04 ns) and adds 928 hold
   buffers (40,200 placed cells); the global-route overflow is 191 (M2 25,
   M4 30, M6 136), 140 of it on M6 over the inner partitions and 51 in the
-  strips along the die's north and south edges. Its detailed route has not
+  strips along the die's north and south edges; FF hold at global route
+  reads -26.3 ps (tns -20.8 ns). Its detailed route has not
   run to an end. The one earlier route on the mended RTL, on an earlier
   clock stage (top-route-13), stalled in those two strips (263 markers
   after 19 passes) and was stopped. Sign-off, whose gate-level simulation
