@@ -16,7 +16,7 @@ CI_LIBS_lamprey_ecc := build/lamprey_ecc/lamprey_channel.lib
 
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan check-cases bench-cases
 
-ci: ci-function ci-flow ci-early ci-floorplan check-cases bench-cases
+ci: ci-function ci-flow ci-early ci-floorplan check-cases bench-cases snapshot-cases
 	@echo "ci: every check passed"
 
 # signoff's function checks, each level in its own folder
