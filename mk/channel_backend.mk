@@ -57,7 +57,7 @@ $(CHANNEL_BACKEND_BUILD)/eco_vt.odb: $(CHANNEL_BACKEND_BUILD)/eco.odb flow/commo
 	ECO_VT_CHECK=shift $(CHANNEL_ECO_VT) -log $(CHANNEL_BACKEND_BUILD)/logs/eco_vt_shift.log flow/common/eco_vt.tcl \
 	  || { rm -f $@; exit 1; }
 
-$(CHANNEL_BACKEND_BUILD)/final.odb $(CHANNEL_BACKEND_BUILD)/final.gds &: $(CHANNEL_BACKEND_BUILD)/eco_vt.odb flow/lamprey_channel/finish.tcl
+$(CHANNEL_BACKEND_BUILD)/final.odb $(CHANNEL_BACKEND_BUILD)/final.gds &: $(CHANNEL_BACKEND_BUILD)/eco_vt.odb flow/lamprey_channel/finish.tcl flow/common/stream_gds.tcl
 	$(CHANNEL_BACKEND_OPENROAD) -log $(CHANNEL_BACKEND_BUILD)/logs/finish.log flow/lamprey_channel/finish.tcl
 
 # Each corner's timing view is written in a session of its own, because a

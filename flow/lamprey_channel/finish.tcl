@@ -14,36 +14,7 @@ global_connect
 write_db $build/final.odb
 write_def $build/final.def
 
-# Write KLayout's technology with the kit's LEFs named from the DEF's folder,
-# because KLayout resolves them from there and a DEF streamed with wrong
-# paths loses its vias with only a warning
-set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
-foreach vt {L R SL} {
-  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
-  --template $platform/KLayout/asap7.lyt \
-  --output $build/klayout.lyt \
-  --lef-files {*}$lefs \
-  --reference-dir $build
-
 # Merge the kit's cell layouts into the routed DEF
-set cell_gds {}
-foreach vt {L R SL} {
-  lappend cell_gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
-}
-set status [catch {
-  exec klayout -zz \
-    -rd design_name=lamprey_channel \
-    -rd in_def=$build/final.def \
-    -rd in_files=[join $cell_gds " "] \
-    -rd seal_file= \
-    -rd out_file=$build/final.gds \
-    -rd tech_file=$build/klayout.lyt \
-    -rd layer_map= \
-    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
-} message]
-if {$status} {
-  error "finish: the GDS merge failed: $message"
-}
+source flow/common/stream_gds.tcl
+stream_gds lamprey_channel $build/final.def $build/merge $build/final.gds
 puts "finish: wrote $build/final.gds"
