@@ -2,7 +2,7 @@
 
 CHANNEL_BUILD := build/lamprey_channel
 CHANNEL_RESULTS := $(CHANNEL_BUILD)/orfs/results/asap7/lamprey_channel/base
-CHANNEL_THREADS := 12
+CHANNEL_THREADS := 6
 CHANNEL_RTL := $(wildcard rtl/common/*.sv rtl/channel/*.sv)
 
 # DFFHQx4 has no scan twin, so synthesis must map to DFFHQN. The platform

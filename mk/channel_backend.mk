@@ -1,7 +1,7 @@
 # Channel partition: scan stitching through hand-off views
 
 CHANNEL_BACKEND_BUILD := build/lamprey_channel
-CHANNEL_BACKEND_THREADS := 12
+CHANNEL_BACKEND_THREADS := 6
 CHANNEL_BACKEND_OPENROAD = FLOW_THREADS=$(CHANNEL_BACKEND_THREADS) openroad -no_init -exit -threads $(CHANNEL_BACKEND_THREADS)
 CHANNEL_VIEWS := $(foreach corner,slow typical fast,$(CHANNEL_BACKEND_BUILD)/lamprey_channel_$(corner).lib)
 

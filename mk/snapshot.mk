@@ -2,15 +2,17 @@
 # committed so that a machine whose build folder starts empty can go on
 # from them
 #
-# make channel-snapshot writes snapshot/lamprey_channel from a finished
-# partition: its final database as DEF with what DEF doesn't carry
-# (flow/common/snapshot.tcl), the scan chain list and the checksums of the
-# hand-off views. make channel-restore rebuilds final.odb and final.gds
-# from it, writes the views again, each corner in a session of its own,
-# and fails unless they match the checksums. make top-snapshot and
-# make top-restore do the same for the top's globally routed database
-# (grouted.odb), on the restored partition. A plain make rebuilds every
-# level from its sources and never reads a snapshot.
+# make channel-snapshot writes snapshot/lamprey_channel from a finished or
+# routed partition: its database as DEF with what DEF doesn't carry
+# (flow/common/snapshot.tcl) and the scan chain list, with the checksums
+# of the hand-off views, or with the router's report and the checksum of
+# the parasitics. make channel-restore rebuilds the database from it (and
+# the GDS of a final one), stops unless the views or parasitics written
+# again match their checksums, and goes on with the partition's own rules
+# from there. make top-snapshot and make top-restore do the same for the
+# top's globally routed database (grouted.odb), on the restored partition.
+# A plain make rebuilds every level from its sources and never reads a
+# snapshot.
 
 SNAPSHOT_CHANNEL := snapshot/lamprey_channel
 SNAPSHOT_CHANNEL_BUILD := build/lamprey_channel
@@ -22,24 +24,44 @@ SNAPSHOT_OPENROAD = FLOW_THREADS=$(CHANNEL_BACKEND_THREADS) openroad -no_init -e
 
 .PHONY: channel-snapshot channel-restore top-snapshot top-restore snapshot-cases
 
-channel-snapshot: $(addprefix $(SNAPSHOT_CHANNEL_BUILD)/,final.odb chains.txt $(SNAPSHOT_CHANNEL_VIEWS))
+# The partition's snapshot is of its final database, or of its routed one
+# (CHANNEL_SNAPSHOT_STAGE=routed, with the router's report and a checksum of
+# the parasitics), from which make goes on through the ECO
+CHANNEL_SNAPSHOT_STAGE ?= final
+channel-snapshot: $(addprefix $(SNAPSHOT_CHANNEL_BUILD)/,$(CHANNEL_SNAPSHOT_STAGE).odb chains.txt)
 	rm -rf $(SNAPSHOT_CHANNEL)
-	SNAPSHOT_STEP=write SNAPSHOT_DB=$(SNAPSHOT_CHANNEL_BUILD)/final.odb SNAPSHOT_DIR=$(SNAPSHOT_CHANNEL) \
+	SNAPSHOT_STEP=write SNAPSHOT_DB=$(SNAPSHOT_CHANNEL_BUILD)/$(CHANNEL_SNAPSHOT_STAGE).odb SNAPSHOT_DIR=$(SNAPSHOT_CHANNEL) \
 	  $(SNAPSHOT_OPENROAD) -log $(SNAPSHOT_CHANNEL_BUILD)/logs/snapshot.log flow/common/snapshot.tcl
+	echo $(CHANNEL_SNAPSHOT_STAGE) > $(SNAPSHOT_CHANNEL)/stage.txt
 	cp $(SNAPSHOT_CHANNEL_BUILD)/chains.txt $(SNAPSHOT_CHANNEL)/chains.txt
-	cd $(SNAPSHOT_CHANNEL_BUILD) && sha256sum $(SNAPSHOT_CHANNEL_VIEWS) > $(CURDIR)/$(SNAPSHOT_CHANNEL)/views.sha256
+	if [ $(CHANNEL_SNAPSHOT_STAGE) = final ]; then \
+	  cd $(SNAPSHOT_CHANNEL_BUILD) && sha256sum $(SNAPSHOT_CHANNEL_VIEWS) > $(CURDIR)/$(SNAPSHOT_CHANNEL)/views.sha256; \
+	else \
+	  cp $(SNAPSHOT_CHANNEL_BUILD)/reports/route_drc.rpt $(SNAPSHOT_CHANNEL)/route_drc.rpt && \
+	  grep -v '^\*DATE' $(SNAPSHOT_CHANNEL_BUILD)/routed.spef | sha256sum > $(SNAPSHOT_CHANNEL)/spef.sha256; \
+	fi
 
-# The views are written by the partition's own rules; -o keeps make from
-# rebuilding the back end's stages behind the restored database
+# Views, or the ECO and views, are made by the partition's own rules; -o
+# keeps make from rebuilding the stages behind the restored database
 channel-restore:
-	mkdir -p $(SNAPSHOT_CHANNEL_BUILD)/logs
-	rm -f $(addprefix $(SNAPSHOT_CHANNEL_BUILD)/,final.odb final.gds $(SNAPSHOT_CHANNEL_VIEWS))
-	SNAPSHOT_STEP=read SNAPSHOT_DB=$(SNAPSHOT_CHANNEL_BUILD)/final.odb SNAPSHOT_DIR=$(SNAPSHOT_CHANNEL) \
-	  SNAPSHOT_GDS=$(SNAPSHOT_CHANNEL_BUILD)/final.gds \
-	  $(SNAPSHOT_OPENROAD) -log $(SNAPSHOT_CHANNEL_BUILD)/logs/restore.log flow/common/snapshot.tcl
-	cp $(SNAPSHOT_CHANNEL)/chains.txt $(SNAPSHOT_CHANNEL_BUILD)/chains.txt
-	$(MAKE) -o $(SNAPSHOT_CHANNEL_BUILD)/final.odb -o $(SNAPSHOT_CHANNEL_BUILD)/final.gds channel-views
-	cd $(SNAPSHOT_CHANNEL_BUILD) && sha256sum --check $(CURDIR)/$(SNAPSHOT_CHANNEL)/views.sha256
+	mkdir -p $(SNAPSHOT_CHANNEL_BUILD)/logs $(SNAPSHOT_CHANNEL_BUILD)/reports
+	set -e; stage=$$(cat $(SNAPSHOT_CHANNEL)/stage.txt); build=$(SNAPSHOT_CHANNEL_BUILD); \
+	cp $(SNAPSHOT_CHANNEL)/chains.txt $$build/chains.txt; \
+	case $$stage in \
+	  final) rm -f $(addprefix $$build/,final.odb final.gds $(SNAPSHOT_CHANNEL_VIEWS)); \
+	    SNAPSHOT_STEP=read SNAPSHOT_DB=$$build/final.odb SNAPSHOT_DIR=$(SNAPSHOT_CHANNEL) SNAPSHOT_GDS=$$build/final.gds \
+	      $(SNAPSHOT_OPENROAD) -log $$build/logs/restore.log flow/common/snapshot.tcl; \
+	    $(MAKE) -o $$build/final.odb -o $$build/final.gds channel-views; \
+	    (cd $$build && sha256sum --check $(CURDIR)/$(SNAPSHOT_CHANNEL)/views.sha256) ;; \
+	  routed) rm -f $$build/routed.odb $$build/routed.spef; \
+	    SNAPSHOT_STEP=read SNAPSHOT_DB=$$build/routed.odb SNAPSHOT_DIR=$(SNAPSHOT_CHANNEL) SNAPSHOT_SPEF=$$build/routed.spef \
+	      $(SNAPSHOT_OPENROAD) -log $$build/logs/restore.log flow/common/snapshot.tcl; \
+	    grep -v '^\*DATE' $$build/routed.spef | sha256sum --check --status $(SNAPSHOT_CHANNEL)/spef.sha256 \
+	      || { echo "channel-restore: the restored parasitics differ from the routed stage's"; exit 1; }; \
+	    cp $(SNAPSHOT_CHANNEL)/route_drc.rpt $$build/reports/route_drc.rpt; \
+	    $(MAKE) -o $$build/routed.odb channel-views ;; \
+	  *) echo "channel-restore: $(SNAPSHOT_CHANNEL)/stage.txt names no stage"; exit 1 ;; \
+	esac
 	@echo "channel-restore: $(SNAPSHOT_CHANNEL_BUILD) holds the snapshot's layout and views"
 
 top-snapshot: $(addprefix $(SNAPSHOT_TOP_BUILD)/,grouted.odb chains.txt)

@@ -10,7 +10,8 @@
 # SNAPSHOT_STEP=read: read the kit's LEFs, the macros' LEFs in
 # SNAPSHOT_LEFS and the DEF, and stop unless the database writes the DEF
 # back and, with the attributes set again, gives the same facts; then write
-# SNAPSHOT_DB, and the GDS merged from it where SNAPSHOT_GDS names one.
+# SNAPSHOT_DB, its extracted parasitics where SNAPSHOT_SPEF names a file
+# and the GDS merged from it where SNAPSHOT_GDS names one.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(FLOW_THREADS)
@@ -116,6 +117,10 @@ if {$step eq "write"} {
   snapshot_write_file $dir/facts.txt "$header\n[snapshot_facts]"
   puts "snapshot: wrote $dir from $database"
 } elseif {$step eq "read"} {
+  # The parasitics are extracted with the flow's views and corners loaded
+  if {[info exists ::env(SNAPSHOT_SPEF)] && $::env(SNAPSHOT_SPEF) ne ""} {
+    source flow/common/setup.tcl
+  }
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -156,6 +161,16 @@ if {$step eq "write"} {
   puts "snapshot: the restored database has the snapshot's facts"
   write_db $database
   puts "snapshot: wrote $database"
+
+  # Extract the parasitics where SNAPSHOT_SPEF names a file for them, as
+  # the routing stage does
+  if {[info exists ::env(SNAPSHOT_SPEF)] && $::env(SNAPSHOT_SPEF) ne ""} {
+    source $platform/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(SNAPSHOT_SPEF)
+    puts "snapshot: wrote $::env(SNAPSHOT_SPEF)"
+  }
 
   # Stream the GDS from the restored database where SNAPSHOT_GDS names it
   if {[info exists ::env(SNAPSHOT_GDS)] && $::env(SNAPSHOT_GDS) ne ""} {

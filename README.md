@@ -232,8 +232,8 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | The test command: signoff's lock, design, bench, coverage and mutants checks at both levels, both levels through placement with the flow checks, signoff's early runs, the floorplan check, and each check's bad inputs, the benches' phase checks among them |
 | `make model` | Both protocol models, outside CI (`make model-faults` shows each fault variant failing) |
-| `make channel-place`, `make top-place` | Each level from synthesis through placement (12 threads for the partition and 4 for the top, as in CI) |
-| `make channel-views` | The partition to GDS and its timing views: stitch, clock trees, routing, the timing ECO, fill (12 threads) |
+| `make channel-place`, `make top-place` | Each level from synthesis through placement (6 threads for the partition and 4 for the top, as in CI) |
+| `make channel-views` | The partition to GDS and its timing views: stitch, clock trees, routing, the timing ECO, fill (6 threads) |
 | `make top-finish TOP_PARTITION_DB=build/lamprey_channel/final.odb` | The top on the routed partition, to GDS (8 threads) |
 | `make top-bumps` | Writes `flow/lamprey_ecc/bumps.toml` for the current top core, after a floorplan change |
 | `make signoff` | Both levels to GDS, the full `signoff run` of each level in both modes with `--record`, then the own scripts |
