@@ -6,13 +6,13 @@
 # routed partition: its database as DEF with what DEF doesn't carry
 # (flow/common/snapshot.tcl) and the scan chain list, with the checksums
 # of the hand-off views, or with the router's report and the checksum of
-# the parasitics. make channel-restore rebuilds the database from it (and
-# the GDS of a final one), stops unless the views or parasitics written
-# again match their checksums, and goes on with the partition's own rules
-# from there. make top-snapshot and make top-restore do the same for the
-# top's globally routed database (grouted.odb), on the restored partition.
-# A plain make rebuilds every level from its sources and never reads a
-# snapshot.
+# each net's extracted capacitance (scripts/spef_net_caps.py). make
+# channel-restore rebuilds the database from it (and the GDS of a final
+# one), stops unless the views or capacitances come out the same again,
+# and goes on with the partition's own rules from there. make top-snapshot
+# and make top-restore do the same for the top's globally routed database
+# (grouted.odb), on the restored partition. A plain make rebuilds every
+# level from its sources and never reads a snapshot.
 
 SNAPSHOT_CHANNEL := snapshot/lamprey_channel
 SNAPSHOT_CHANNEL_BUILD := build/lamprey_channel
@@ -38,7 +38,7 @@ channel-snapshot: $(addprefix $(SNAPSHOT_CHANNEL_BUILD)/,$(CHANNEL_SNAPSHOT_STAG
 	  cd $(SNAPSHOT_CHANNEL_BUILD) && sha256sum $(SNAPSHOT_CHANNEL_VIEWS) > $(CURDIR)/$(SNAPSHOT_CHANNEL)/views.sha256; \
 	else \
 	  cp $(SNAPSHOT_CHANNEL_BUILD)/reports/route_drc.rpt $(SNAPSHOT_CHANNEL)/route_drc.rpt && \
-	  grep -v '^\*DATE' $(SNAPSHOT_CHANNEL_BUILD)/routed.spef | sha256sum > $(SNAPSHOT_CHANNEL)/spef.sha256; \
+	  python3 scripts/spef_net_caps.py $(SNAPSHOT_CHANNEL_BUILD)/routed.spef | sha256sum > $(SNAPSHOT_CHANNEL)/spef.sha256; \
 	fi
 
 # Views, or the ECO and views, are made by the partition's own rules; -o
@@ -56,7 +56,7 @@ channel-restore:
 	  routed) rm -f $$build/routed.odb $$build/routed.spef; \
 	    SNAPSHOT_STEP=read SNAPSHOT_DB=$$build/routed.odb SNAPSHOT_DIR=$(SNAPSHOT_CHANNEL) SNAPSHOT_SPEF=$$build/routed.spef \
 	      $(SNAPSHOT_OPENROAD) -log $$build/logs/restore.log flow/common/snapshot.tcl; \
-	    grep -v '^\*DATE' $$build/routed.spef | sha256sum --check --status $(SNAPSHOT_CHANNEL)/spef.sha256 \
+	    python3 scripts/spef_net_caps.py $$build/routed.spef | sha256sum --check --status $(SNAPSHOT_CHANNEL)/spef.sha256 \
 	      || { echo "channel-restore: the restored parasitics differ from the routed stage's"; exit 1; }; \
 	    cp $(SNAPSHOT_CHANNEL)/route_drc.rpt $$build/reports/route_drc.rpt; \
 	    $(MAKE) -o $$build/routed.odb channel-views ;; \

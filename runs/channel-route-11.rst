@@ -1,0 +1,43 @@
+channel-route-11: the partition rebuilt at 12 threads, routed with no marker after 37 passes
+===========================================================================================
+
+``make channel-views CHANNEL_THREADS=12 CHANNEL_BACKEND_THREADS=12`` at
+commit a551908's sources (the pins then set to 12 in commits 1bf6025 and
+d7eda17) from an empty build folder on a new machine, from 15:05 UTC.
+Synthesis through the clock stage as in channel-signoff-13's build; the
+routing stage started at 15:30.
+
+Global route and its repair, from ``reports/route.txt``::
+
+  after repair at global route: slow setup +9.7 ps, slow hold +25.8 ps,
+                                fast setup +102.7 ps, fast hold +7.5 ps
+  antenna violations after global route: 0
+
+Detailed route, markers at the end of each pass (``logs/route.log``)::
+
+  25435 4872 4222 473 164 77 39 34 34, then 1 for 27 passes, then 0
+  elapsed 2 h 55 min (the 6-thread builds: 2 h 10 min), peak 26.5 GB
+
+The last marker stood from the 10th pass to the 36th: M3 spacing between
+VDD and net10687 at x 39.42 um, y 149.29 um
+(``reports/route_drc.rpt-40.rpt``). Both 6-thread builds of these
+sources converged with no such stall, so the partition's stages are
+pinned at 6 threads again (commit e336a17).
+
+Extracted after the detailed route::
+
+  slow setup -6.4 ps (tns -8.8 ps), slow hold +26.0 ps,
+  fast setup +100.5 ps, fast hold +6.4 ps
+  (left for the ECO's setup step, as on the earlier builds)
+
+The routed database is kept in ``snapshot/lamprey_channel``
+(``make channel-snapshot CHANNEL_SNAPSHOT_STAGE=routed``), from which
+``make channel-restore`` goes on through the ECO and the views. Its read
+step was run once on a scratch folder: the database wrote the DEF back,
+had the snapshot's facts, and its extraction gave every net the same
+total capacitance as the routing stage's (the SPEF files differ only in
+the order of their name maps). The ECO stages that
+followed at 12 threads in this build were stopped unfinished with the
+session, and no final database, view or sign-off came from this build.
+
+.. image:: channel-route-11.png

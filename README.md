@@ -18,7 +18,9 @@ scrubbing, configuration and the RAS sideband in a center slot.
 The design is not signed off. The partition, built by one `make` chain,
 gives SIGNOFF PASS on the current sources, with its 0 ps minimum on
 `pw_rd_*` (channel-signoff-12, and rebuilt by `make` on a new machine
-with the same figures, channel-signoff-13). The top's RTL carries the mends of five
+with the same figures, channel-signoff-13). Its latest build, routed
+with no marker at 12 threads (channel-route-11), is kept in
+`snapshot/lamprey_channel` ahead of its ECO; no sign-off has run on it. The top's RTL carries the mends of five
 faults of the park store and the RAS sideband, listed under Open; no
 layout of the top carries them. On the current sources the top has been
 laid out through its clock stage and global route on the partition's
@@ -81,8 +83,9 @@ are estimates.
 
 The figures and lists here come from the run records they name, the
 latest being top-route-14 (the top's clock stage and global route at
-commit d86d363 on the current sources) and channel-signoff-13 (the
-partition). The RTL was
+commit d86d363 on the current sources), channel-signoff-13 (the
+partition's last sign-off) and channel-route-11 (the partition routed
+again at commit e336a17's flow, kept as a snapshot). The RTL was
 frozen at commit e748008; each later change gives its reason, a report or
 a failing check, in its commit message.
 
@@ -110,6 +113,13 @@ Closed:
   (channel-signoff-12); rebuilt from an empty build folder on a new
   machine, it passes again with the same figures (channel-signoff-13). `make handoff` last ran on the earlier layout of
   channel-signoff-10.
+- Snapshots: `make channel-snapshot` keeps a routed or finished partition
+  (and `make top-snapshot` the top's global route) as DEF with the
+  attributes that DEF doesn't carry, and the restore stops unless the
+  database writes the DEF back, has the same facts and gives the same
+  views or per-net capacitance (`make snapshot-cases`, in CI, shows the
+  read step failing on three bad inputs). The committed snapshot is the
+  partition's routed database of channel-route-11.
 - On earlier sources and the partition of channel-signoff-10, the top
   routed by `make` with no marker (top-route-10, commit ad8f0df). Before
   its ECO (top-signoff-3) it passes gatesim, LVS, routing, grid,
@@ -194,6 +204,13 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
   with the leaf buffers, top-cts-16), the port registers' skew
   (u_reset_mem.clear_copy[0] 52.6 ps off the mean at SS) and data slew
   (466 pins over at SS), all on the top before its ECO (top-signoff-3).
+- The partition's stages run at 6 threads: at 12 (channel-route-11) the
+  detailed route held one marker for 27 passes and took 2 h 55 min
+  against 2 h 10 min. The committed snapshot comes from that 12-thread
+  route, so a plain `make` doesn't give it back; its ECO, views and
+  sign-off have not run. `make channel-restore` has run only as its read
+  step on a scratch folder, and `make top-snapshot` and `make top-restore`
+  have not run.
 - `make signoff` has not been run end to end in one go, and release 1.0 has
   not been made.
 - The partition's worst margins are thin: setup +13.1 ps at SS (`mem_flag`,
@@ -230,11 +247,13 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: signoff's lock, design, bench, coverage and mutants checks at both levels, both levels through placement with the flow checks, signoff's early runs, the floorplan check, and each check's bad inputs, the benches' phase checks among them |
+| `make ci` | The test command: signoff's lock, design, bench, coverage and mutants checks at both levels, both levels through placement with the flow checks, signoff's early runs, the floorplan check, and each check's bad inputs, the benches' phase checks and the snapshot's read step among them |
 | `make model` | Both protocol models, outside CI (`make model-faults` shows each fault variant failing) |
 | `make channel-place`, `make top-place` | Each level from synthesis through placement (6 threads for the partition and 4 for the top, as in CI) |
 | `make channel-views` | The partition to GDS and its timing views: stitch, clock trees, routing, the timing ECO, fill (6 threads) |
 | `make top-finish TOP_PARTITION_DB=build/lamprey_channel/final.odb` | The top on the routed partition, to GDS (8 threads) |
+| `make channel-snapshot`, `make channel-restore` | Keeps the routed (`CHANNEL_SNAPSHOT_STAGE=routed`) or finished partition in `snapshot/lamprey_channel`, and rebuilds the build folder from it, then runs the partition's later stages |
+| `make top-snapshot`, `make top-restore` | The same for the top's globally routed database, on a restored partition |
 | `make top-bumps` | Writes `flow/lamprey_ecc/bumps.toml` for the current top core, after a floorplan change |
 | `make signoff` | Both levels to GDS, the full `signoff run` of each level in both modes with `--record`, then the own scripts |
 | `make own-checks` | The project's own sign-off scripts (`make own-checks-selftest` shows each failing on its bad input) |
