@@ -124,3 +124,4 @@ top-cts-19,lamprey_ecc,cts,,,-46.3,,,40200,,clock stage of 81538ec on channel-si
 top-route-14,lamprey_ecc,route,-10.5,-23.9,,191,,,,"global route on the current sources and final views: overflow 191 (M2 25, M4 30, M6 136; 51 in the edge strips); detailed route not run to an end"
 ci-d86d363,both,ci,,,,,,,,passed on a clean clone beside the partition's sign-off and the top's route
 channel-route-11,lamprey_channel,route,-6.4,-8.8,6.4,,0,,,"partition rebuilt at 12 threads: detailed route 2 h 55 min, one marker (M3 spacing to VDD) for 27 passes then 0; stages pinned at 6 threads again; routed database kept as snapshot/lamprey_channel"
+ci-b0e7469,both,ci,,,,,,,,passed on a clean clone in about 67 minutes beside the partition's ECO stages

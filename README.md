@@ -151,7 +151,8 @@ Closed:
 - CI passed on clean clones of 1dedd0a (ci-1dedd0a, about 46 minutes),
   2aa3aec (ci-2aa3aec, about 48 minutes), 9944533 (ci-9944533, about 46
   minutes), 4e27b4b (ci-4e27b4b, about 53 minutes), a810c26
-  (ci-a810c26, about 41 minutes) and d86d363 (ci-d86d363).
+  (ci-a810c26, about 41 minutes), d86d363 (ci-d86d363) and b0e7469
+  (ci-b0e7469, about 67 minutes beside the partition's ECO).
 
 Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 
