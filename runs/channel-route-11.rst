@@ -30,14 +30,24 @@ Extracted after the detailed route::
   fast setup +100.5 ps, fast hold +6.4 ps
   (left for the ECO's setup step, as on the earlier builds)
 
-The routed database is kept in ``snapshot/lamprey_channel``
-(``make channel-snapshot CHANNEL_SNAPSHOT_STAGE=routed``), from which
-``make channel-restore`` goes on through the ECO and the views. Its read
-step was run once on a scratch folder: the database wrote the DEF back,
-had the snapshot's facts, and its extraction gave every net the same
-total capacitance as the routing stage's (the SPEF files differ only in
-the order of their name maps). The ECO stages that
-followed at 12 threads in this build were stopped unfinished with the
-session, and no final database, view or sign-off came from this build.
+The routed database was first kept in ``snapshot/lamprey_channel``
+(``make channel-snapshot CHANNEL_SNAPSHOT_STAGE=routed``, commit b0e7469).
+Its read step was run once on a scratch folder: the database wrote the
+DEF back, had the snapshot's facts, and its extraction gave every net the
+same total capacitance as the routing stage's (the SPEF files differ only
+in the order of their name maps).
+
+The ECO stages then ran on in the same build at 12 threads, at the lowest
+priority beside CI, from ``reports/eco.txt`` and the logs::
+
+  setup step: -6.4 ps -> +7.8 ps slow before its route, 58 cells
+  shift step: hold -0.8 -> +5.0 ps fast, 395 cells; route markers 0
+  Vt step: 11 cells swapped; func setup +15.1 ps slow, hold +21.4 ps
+           slow and +5.0 ps fast; shift hold +5.0 ps fast
+
+The final database and its views (20:41 to 20:47 UTC) replace the routed
+one in ``snapshot/lamprey_channel`` (``make channel-snapshot``). No
+sign-off has run on this build, and ``make channel-restore`` has not run
+on the final snapshot.
 
 .. image:: channel-route-11.png

@@ -125,3 +125,4 @@ top-route-14,lamprey_ecc,route,-10.5,-23.9,,191,,,,"global route on the current 
 ci-d86d363,both,ci,,,,,,,,passed on a clean clone beside the partition's sign-off and the top's route
 channel-route-11,lamprey_channel,route,-6.4,-8.8,6.4,,0,,,"partition rebuilt at 12 threads: detailed route 2 h 55 min, one marker (M3 spacing to VDD) for 27 passes then 0; stages pinned at 6 threads again; routed database kept as snapshot/lamprey_channel"
 ci-b0e7469,both,ci,,,,,,,,passed on a clean clone in about 67 minutes beside the partition's ECO stages
+channel-eco-14,lamprey_channel,eco,15.1,,5.0,,0,,,"ECO of channel-route-11 at 12 threads: shift route no marker, 11 Vt swaps; final database kept as snapshot/lamprey_channel; not signed off"
