@@ -19,8 +19,8 @@ The design is not signed off. The partition, built by one `make` chain,
 gives SIGNOFF PASS on the current sources, with its 0 ps minimum on
 `pw_rd_*` (channel-signoff-12, and rebuilt by `make` on a new machine
 with the same figures, channel-signoff-13). Its latest build, routed
-with no marker at 12 threads (channel-route-11), is kept in
-`snapshot/lamprey_channel` ahead of its ECO; no sign-off has run on it. The top's RTL carries the mends of five
+with no marker at 12 threads and taken through its ECO (channel-route-11),
+is kept in `snapshot/lamprey_channel`; no sign-off has run on it. The top's RTL carries the mends of five
 faults of the park store and the RAS sideband, listed under Open; no
 layout of the top carries them. On the current sources the top has been
 laid out through its clock stage and global route on the partition's
@@ -85,7 +85,8 @@ The figures and lists here come from the run records they name, the
 latest being top-route-14 (the top's clock stage and global route at
 commit d86d363 on the current sources), channel-signoff-13 (the
 partition's last sign-off) and channel-route-11 (the partition routed
-again at commit e336a17's flow, kept as a snapshot). The RTL was
+again at commit e336a17's flow and taken through its ECO, kept as a
+snapshot). The RTL was
 frozen at commit e748008; each later change gives its reason, a report or
 a failing check, in its commit message.
 
@@ -119,7 +120,7 @@ Closed:
   database writes the DEF back, has the same facts and gives the same
   views or per-net capacitance (`make snapshot-cases`, in CI, shows the
   read step failing on three bad inputs). The committed snapshot is the
-  partition's routed database of channel-route-11.
+  partition's final database of channel-route-11, after its ECO.
 - On earlier sources and the partition of channel-signoff-10, the top
   routed by `make` with no marker (top-route-10, commit ad8f0df). Before
   its ECO (top-signoff-3) it passes gatesim, LVS, routing, grid,
@@ -208,9 +209,10 @@ Open (each sign-off miss is in `signoff/pending` with its figure and cause):
 - The partition's stages run at 6 threads: at 12 (channel-route-11) the
   detailed route held one marker for 27 passes and took 2 h 55 min
   against 2 h 10 min. The committed snapshot comes from that 12-thread
-  route, so a plain `make` doesn't give it back; its ECO, views and
-  sign-off have not run. `make channel-restore` has run only as its read
-  step on a scratch folder, and `make top-snapshot` and `make top-restore`
+  build (ECO at 12 threads too: func setup +15.1 ps SS, hold +5.0 ps FF),
+  so a plain `make` doesn't give it back; no sign-off has run on it.
+  `make channel-restore` has run only as its read step, on the routed
+  snapshot in a scratch folder, and `make top-snapshot` and `make top-restore`
   have not run.
 - `make signoff` has not been run end to end in one go, and release 1.0 has
   not been made.
